@@ -1,0 +1,265 @@
+Tile-bin sorter specification
+=============================
+
+The tile-bin sorter sits in the tessellation front end of a mobile GPU. It
+takes domain triangles from four tessellator lanes, works out which 32x32-pixel
+tiles each triangle's bounding box touches, and appends one 64-bit bin entry
+per tile to that tile's bin. Bins live in eight identical slices
+(``bin_slice``), each owning 256 of the 2048 tiles. Each bin is kept in patch
+submission order. Full 256-bit chunks of a bin are spilled to memory over a
+256-bit AXI4 port, and at the end of a pass the render pass reads every bin
+back over a 128-bit drain port. The design is built in ASAP7 at 1.06 GHz
+(943 ps) as a top level (``tile_sorter``) with eight hardened instances of the
+slice.
+
+Ports, registers and every outcome that a testbench can observe are given in
+the interface description (*Interface of the tile-bin sorter*). This document
+explains how the design produces them.
+
+Data flow
+---------
+
+A triangle beat enters on one of the four lanes (``tess_bbox``), which
+computes the tile box and walks it row by row, two tiles a cycle. The tile
+with even ``tx`` leaves on the lane's source 0 and the odd one on source 1,
+so the eight sources each reach four slices (even ``tx`` goes to slices 0, 2,
+4 and 6). The crossbar (``entry_xbar``) queues each entry by source and
+destination slice and matches queues to slices once a cycle. An entry then
+crosses the spine in two link registers and enters its slice.
+
+In the slice, the reorder stage (``reorder_stage``) lets an entry of the
+oldest open patch pass straight on and holds entries of younger patches until
+the retire pointer reaches their patch. The append path (``tile_table`` and
+``bin_cache``) then reads the tile's record, writes the entry into the tile's
+open chunk row, and sends full chunks to the spill link. The AXI master
+(``axi_master``) writes chunks to each tile's ring in memory. The patch
+sequencer (``patch_sequencer``) retires patches in order and broadcasts the
+retire pointer. At the end of a pass, FLUSH spills the partly filled chunks
+and DRAIN (``bin_drain``) reads every bin back.
+
+=============== ===== ================================================================================
+unit            level job
+=============== ===== ================================================================================
+tess_bbox       top   one a lane: beat register, tile box, walk, window and pass limit, patch-end marks
+entry_xbar      top   queues by source and slice, allocator, reorder credits, link register
+patch_sequencer top   patch completion and the retire pointer
+axi_master      top   spill buffers, AXI writes, refill reads for the drain
+bin_drain       top   record fetch, refill and the drain port
+l2_station      top   one register stage of the L2 bus, two in the spine
+sorter_regs     top   APB slave on ``pclk``, handshake into ``clk``, registers and the pass states
+reset_sync      both  reset synchroniser and pipeline
+reorder_stage   slice held entries, per-patch lists, release list
+tile_table      slice tile records with same-tile forwarding
+bin_cache       slice chunk rows, row pool, spill buffer and spill link
+=============== ===== ================================================================================
+
+Every register bank with an enable is clocked through ``clock_gate``, whose
+test enable is ``scan_en``. SRAMs sit behind ``sram_1r1w_128x64`` and
+``sram_1rw_256x64``, and synchronisers behind ``sync_cell``. Flip-flops have a
+synchronous reset or none, because the kit's scan flip-flops have no
+asynchronous reset. A gated bank that has a reset gets the reset ORed into its
+clock gate's enable, so a reset in mid-traffic reaches it.
+
+Sequence numbers
+----------------
+
+Patch numbers are 16 bits and wrap. All comparisons are taken relative to the
+retire pointer ``R``: the distance of patch ``p`` is ``(p - R) mod 65536``.
+At most ``REORDER_WINDOW`` patches are open, so every patch that a slice or
+the crossbar sees has a distance below the window. The window is the block's
+size parameter: 64 by default, 32 to 96 accepted.
+
+Top level
+---------
+
+Bounding box and walk
+~~~~~~~~~~~~~~~~~~~~~
+
+A coordinate in signed 14.4 fixed point gives its tile by an arithmetic shift
+right by 9. The unit takes the minimum and maximum over the three vertices,
+tests the box against the screen before clamping (a wholly off-screen box
+gives no tile), clamps it, and walks rows from ``ty_min`` to ``ty_max``. In
+each row it steps over column pairs from ``tx_min & ~1``. A beat occupies the
+unit for rows times pairs cycles, and the next beat is taken as the last pair
+of the current one leaves, so a one-tile beat costs one cycle.
+
+After the last tile of an ``eop`` beat, or alone for an ``eop`` beat with no
+tile, the unit emits a patch-end mark to the sequencer. A beat waits in the
+lane register while its patch is outside the window or beyond FLUSH_PATCH
+(the rule is in the interface description).
+
+Crossbar and credits
+~~~~~~~~~~~~~~~~~~~~
+
+Each source has a queue of two entries for each of its four slices, 32 queues
+in all, split into an even and an odd half of four lanes by four slices. Every
+cycle a separable allocator picks, for each slice, one of the four queue heads
+that aim at it and hold a credit. Heads of the oldest open patch win, and
+round robin decides among the rest. The walk stalls only when its own queue
+for a tile is full, so one blocked slice does not stall the others.
+
+Each slice has 256 reorder slots. The crossbar counts credits for each slice in
+two classes: 16 reserve credits that only an entry of the patch at the retire
+pointer may charge, and 240 ordinary credits for all the others. An entry
+charges the reserve when its patch is the oldest and a reserve credit is left,
+and an ordinary credit otherwise. The entry carries the class it charged, and
+the slice returns each credit to that class when the entry leaves its reorder
+stage. The oldest patch can therefore always progress, and the classes stay
+balanced however the pointer moves while entries are in flight.
+
+The crossbar output is the first link register. A second register for each
+slice stands in the spine beside it, and the slice registers its inputs again.
+The retire pointer, ``flush_req``, the record requests and the setting pass
+through the same stages, so a slice sees the pointer three cycles after the
+sequencer, together with exactly the entries sent before it. Returning links
+(credits, spill beats, record responses, status) have a slice output register
+and two spine registers.
+
+Patch sequencer
+~~~~~~~~~~~~~~~
+
+Each lane keeps a queue of its patch-end marks. The oldest mark of a lane is
+complete once no queue of that lane's two sources holds an entry of its patch
+at its head; entries of one lane leave every queue in patch order, so that
+means all of them have entered a link. Completion sets a bit in a 128-entry
+table indexed by the patch's low seven bits. The pointer moves past the patch
+at its position when that bit is set, one patch a cycle, and clears the bit.
+
+Registers and passes
+~~~~~~~~~~~~~~~~~~~~
+
+``sorter_regs`` holds every setting once, in the ``clk`` domain. The APB side
+on ``pclk`` raises a request level with the address and data held, the
+``clk`` side performs the access once it sees the request through a
+synchroniser, and raises an acknowledge that returns through another one.
+The ``pclk`` side ends the APB access, drops the request, and starts no new
+one until it sees the acknowledge low. An APB reset only drops the request,
+and the ``clk`` side then finishes its half of the handshake on its own. A
+copy of the raw core reset and of the core's clearing flag, each through a
+synchroniser, lets the ``pclk`` side end an access with PSLVERR while the core
+cannot serve it.
+
+The pass states and the rules for each register are in the interface
+description. FLUSH_DONE needs the pointer past FLUSH_PATCH, ``flush_done``
+from every slice (which comes back through the same stages as the spill
+link, so any chunk sent before it has arrived), an empty spill buffer in the
+AXI master and no write waiting for its response.
+
+AXI master
+~~~~~~~~~~
+
+The master has two chunk buffers per slice, matching the slice's two spill
+credits, and returns a credit when a buffer empties. A round robin picks one
+full buffer a cycle, and the address is ``BIN_BASE + (tile * TILE_CHUNKS +
+chunk) * 32`` with the global tile ``{local[7:4], slice[2], local[3:0],
+slice[1:0]}``. Writes are single beats with AW and W offered together, and at
+most 32 may wait for their response. Refill reads for the drain are one burst
+a tile, in tile order, with ID 0, so their data returns in order.
+
+Drain
+~~~~~
+
+In DRAINING, ``bin_drain`` requests the records of tiles 0 to 2047 from their
+slices, up to eight ahead of the tile being sent, reading and clearing each.
+For a tile with ``n`` entries it issues one read of ``ceil(n / 4)`` chunks and
+splits each 256-bit beat into two drain beats. An empty tile sends one beat
+with ``drain_keep`` 0. When the last beat has been taken the state returns to
+OPEN.
+
+Slice
+-----
+
+Reorder stage
+~~~~~~~~~~~~~
+
+Held entries are kept in linked lists. A slot holds the bin entry itself
+(64 bits) in the two 128x64 register files (slot ``s`` in file ``s[0]`` at
+word ``s[7:1]``), and its local tile, its list link and its credit class in
+flip-flops beside them. Keeping the whole entry in the register file keeps the
+patch number with it, which a released entry needs after its patch's slot has
+been reused. Free slots form a list of their own in the link flip-flops.
+
+There is one per-patch list for each open patch, with head, tail and a
+non-empty flag. The lists are indexed by a counter that steps with the retire
+pointer, not by the sequence number modulo the window.
+
+1. When the pointer reaches patch ``P`` (that is, ``R`` becomes ``P``), the
+   list of ``P`` is spliced onto the tail of the release list with one link
+   write, and its slot is freed.
+2. An arriving entry of patch ``P == R`` passes straight on when the release
+   list is empty and the append path takes it. Otherwise it joins the tail of
+   the release list.
+3. An entry of a younger patch joins the tail of its patch's list.
+4. The release list gives one entry a cycle to the append path, ahead of any
+   arriving entry.
+
+An entry that arrives in the cycle in which the pointer reaches its patch is
+taken after the splice, so it follows the held entries of its patch. Each
+entry that leaves the stage, straight or from the release list, returns its
+credit.
+
+Append path
+~~~~~~~~~~~
+
+A tile record is 64 bits in the two 128x64 register files of ``tile_table``
+(tile ``t`` in file ``t[0]`` at word ``t[7:1]``):
+
+========== ======= ====================================================
+bits       field   meaning
+========== ======= ====================================================
+9:0        count   entries in the bin
+17:10      row     bin-cache row of the open chunk
+18         open    the tile holds a row
+others     --      zero
+========== ======= ====================================================
+
+The chunk index of the entry being appended is ``count[9:2]`` and its place in
+the chunk is ``count[1:0]``. The record is read in one cycle and updated and
+written back in the next. When the next append is for the same tile it takes
+the updated record from the pipeline, not from the register file, so
+back-to-back appends to one tile see each other's count and row.
+
+``bin_cache`` holds 256 rows of four 64-bit banks (``sram_1rw_256x64``),
+entry ``k`` of a chunk in bank ``k``. A tile takes a free row only when an
+entry arrives and it holds none. Entries 0 to 2 are written to their banks.
+Entry 3 is not written: in that cycle banks 0 to 2 of the row are read, the
+chunk goes to the two-deep spill buffer with entry 3 from the pipeline, and
+the row is freed at once. Only when the spill buffer is full is entry 3
+written to bank 3, and the full row then waits in the pool. A waiting row is
+read one bank a cycle, in cycles when the append writes another bank or none,
+and goes to the spill buffer once all four banks are read. An append stalls
+only when its tile needs a row and none is free. A chunk leaves the spill
+buffer as two 128-bit beats when the slice holds a spill credit.
+
+A bin at its ring's size (``4 * TILE_CHUNKS`` entries) drops further entries
+and pulses ``drop_pulse``.
+
+Flush and records
+~~~~~~~~~~~~~~~~~
+
+When ``flush_req`` is high and the reorder stage, the append path, the
+waiting rows and the spill buffer are empty, the slice walks its 256 records,
+spills the open row of each tile that holds one with ``spill_keep`` marking
+its entries, and clears the ``open`` flag. It then holds ``flush_done`` high
+until ``flush_req`` falls. A record request reads the tile's record, answers
+with its count and writes zero back.
+
+Resets
+------
+
+``rst_n`` passes a ``sync_cell`` in the ``clk`` domain and a reset pipeline to
+each slice and spine region. ``presetn`` passes its own ``sync_cell`` in the
+``pclk`` domain. After a core reset each slice clears its tile table (128
+cycles, both register files at once) and its free lists, and raises
+``slice_ready``. The top clears its sequencer table, then enters IDLE.
+
+Throughput
+----------
+
+The eight slices append up to eight entries a cycle, one each. Eight appends a
+cycle fill two chunks a cycle, while the AXI port writes one, so the bin
+caches act as a write-back pool. A pass whose open tiles plus waiting chunks
+stay within each slice's 256 rows bins at eight appends a cycle while spill
+catches up. This holds for about 1,900 cycles when each slice has 16 open
+tiles. A pass that keeps every tile open, such as a full-screen one, settles
+at the AXI port's four appends a cycle.
