@@ -120,22 +120,22 @@ with ``ar``; ``axi_rid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``,
 3, ``axburst`` 2, ``axlock`` 1, ``axcache`` 4, ``axprot`` 3, ``axqos`` 4,
 ``xresp`` 2, ``wstrb`` 32).
 
-=================== ==============================================================
-field               value
-=================== ==============================================================
-axi_awid, axi_arid  0
-axi_awlen           0: every write is a single beat
-axi_arlen           number of chunks read, minus one (0..127)
-axi_awsize, arsize  5 (32 bytes)
-axi_awburst, arburst 1 (INCR)
-axi_awlock, arlock  0
-axi_awcache, arcache 4'b0011 (normal, non-cacheable, bufferable)
-axi_awprot, arprot  0
-axi_awqos, arqos    0
-axi_wlast           1
-axi_wstrb           one byte lane per byte of each entry the chunk holds
-axi_bready          high outside reset
-=================== ==============================================================
+======================== =========================================================
+field                    value
+======================== =========================================================
+axi_awid, axi_arid       0
+axi_awlen                0: every write is a single beat
+axi_arlen                number of chunks read, minus one (0..127)
+axi_awsize, axi_arsize   5 (32 bytes)
+axi_awburst, axi_arburst 1 (INCR)
+axi_awlock, axi_arlock   0
+axi_awcache, axi_arcache 4'b0011 (normal, non-cacheable, bufferable)
+axi_awprot, axi_arprot   0
+axi_awqos, axi_arqos     0
+axi_wlast                1
+axi_wstrb                one byte lane per byte of each entry the chunk holds
+axi_bready, axi_rready   high outside reset and clearing
+======================== =========================================================
 
 Only the bins use memory. Tile ``t`` owns a ring of ``TILE_CHUNKS`` chunks of
 32 bytes at ``BIN_BASE + t * TILE_CHUNKS * 32``. Chunk ``c`` of the ring holds
