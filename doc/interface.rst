@@ -134,7 +134,8 @@ axi_awprot, axi_arprot   0
 axi_awqos, axi_arqos     0
 axi_wlast                1
 axi_wstrb                one byte lane per byte of each entry the chunk holds
-axi_bready, axi_rready   high outside reset and clearing
+axi_bready               high outside reset and clearing
+axi_rready               high while the drain has room for a beat
 ======================== =========================================================
 
 Only the bins use memory. Tile ``t`` owns a ring of ``TILE_CHUNKS`` chunks of
