@@ -221,11 +221,14 @@ DRAINING   every bin is sent on the drain port in tile order and cleared. After 
 A lane takes a beat of patch ``p`` only in OPEN or FLUSHING, and only while
 ``(p - RETIRE_PTR) mod 65536`` is below both the reorder window (64) and
 ``(FLUSH_PATCH + 1 - RETIRE_PTR) mod 65536``; a distance of 32768 or more
-counts as zero. Otherwise ``tessN_ready`` stays low and the beat waits. The
+counts as zero. Each lane has a register for two beats. A beat that fails the
+rule waits there, and ``tessN_ready`` is low while the register is full, in
+every state but OPEN and FLUSHING, and during reset and clearing. The
 retire pointer moves past a patch once all its beats have been taken and all
 its bin entries have left the crossbar. Software raises FLUSH_PATCH as it
-submits patches, so a patch of the next pass can never enter before the
-current pass is drained.
+submits patches, so a patch of the next pass can never enter a walk before
+the current pass is drained. FLUSH_PATCH must only be raised: a beat may enter
+a walk under the old value for up to two cycles after a write.
 
 Register writes that meet other activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,8 +241,8 @@ FLUSH_PATCH written in FLUSHING, FLUSHED, DRAINING  PSLVERR, no effect
 FLUSH outside OPEN                                  PSLVERR, no effect
 DRAIN in any state but FLUSHED                      write completes, DRAIN_REFUSED is set, no other effect
 BIN_BASE_* or TILE_CHUNKS written while a pass      PSLVERR, no effect. A pass holds data from the
-holds data                                          first beat taken after it opened until its
-                                                    drain ends
+holds data                                          first beat that enters a walk after it opened
+                                                    until its drain ends
 two commands in one COMMAND write                   taken in the order FLUSH, DRAIN, PERF_SNAPSHOT
 PERF_SNAPSHOT                                       PERF_CYCLES and PERF_APPENDS take their
                                                     counters' values of the same cycle

@@ -84,9 +84,20 @@ unit for rows times pairs cycles, and the next beat is taken as the last pair
 of the current one leaves, so a one-tile beat costs one cycle.
 
 After the last tile of an ``eop`` beat, or alone for an ``eop`` beat with no
-tile, the unit emits a patch-end mark to the sequencer. A beat waits in the
-lane register while its patch is outside the window or beyond FLUSH_PATCH
-(the rule is in the interface description).
+tile, the unit emits a patch-end mark to the sequencer. The mark is offered
+with the last pair and waits with it, so it reaches the sequencer on the same
+edge as the patch's last entries reach the crossbar queues.
+
+The lane register holds two beats, so ``tessN_ready`` comes straight from a
+flip-flop, as the 425 ps input and output budgets require, and a beat can
+still be taken every cycle. Only bits 17:9 of each coordinate are kept, since
+those give the tile. The head beat enters the walk when the intake rule holds
+and the walk is on its last pair. A beat that fails the rule waits in the lane
+register. The rule is evaluated against the pointer of the previous cycle and
+a registered copy of FLUSH_PATCH. That can hold a beat back a cycle or two but
+never lets one in early, because the pointer only moves forward and software
+only raises FLUSH_PATCH. An ``empty`` or off-screen beat without ``eop``
+occupies the walk for one cycle.
 
 Crossbar and credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -95,8 +106,18 @@ Each source has a queue of two entries for each of its four slices, 32 queues
 in all, split into an even and an odd half of four lanes by four slices. Every
 cycle a separable allocator picks, for each slice, one of the four queue heads
 that aim at it and hold a credit. Heads of the oldest open patch win, and
-round robin decides among the rest. The walk stalls only when its own queue
-for a tile is full, so one blocked slice does not stall the others.
+round robin, starting from the lane after the one granted last, decides among
+the rest. The walk stalls only when a queue for one of its current pair is
+full, so a blocked slice stalls only the lanes that have an entry for it at
+that moment. A full queue takes no entry, even in a cycle in which it sends
+one, so the walk's ready does not depend on the allocator.
+
+Each queue keeps a registered flag saying that its head belongs to the patch
+at the pointer. It compares the head with the previous cycle's pointer, which
+is enough because a patch with an entry in a queue cannot retire, so a head
+counts as oldest one cycle after the pointer reaches its patch. Heads are
+compared on the patch's low seven bits, which is exact for a window of at most
+96.
 
 Each slice has 256 reorder slots. The crossbar counts credits for each slice in
 two classes: 16 reserve credits that only an entry of the patch at the retire
@@ -118,12 +139,16 @@ and two spine registers.
 Patch sequencer
 ~~~~~~~~~~~~~~~
 
-Each lane keeps a queue of its patch-end marks. The oldest mark of a lane is
-complete once no queue of that lane's two sources holds an entry of its patch
-at its head; entries of one lane leave every queue in patch order, so that
-means all of them have entered a link. Completion sets a bit in a 128-entry
-table indexed by the patch's low seven bits. The pointer moves past the patch
-at its position when that bit is set, one patch a cycle, and clears the bit.
+Each lane keeps a queue of four patch-end marks, and while it is full the
+walk holds its last pair. The oldest mark of a lane is complete once no queue
+of that lane's two sources holds an entry of its patch at its head. Entries of
+one lane leave every queue in patch order, so that means all of them have
+entered a link. Completion sets a bit in a 128-entry table indexed by the
+patch's low seven bits, one cycle after the mark leaves its queue. The pointer
+moves past the patch at its position when that bit is set, one patch a cycle,
+and clears the bit. The pointer therefore passes a patch no sooner than four
+cycles after the patch's last grant, and a slice sees the patch's last entry
+at least four cycles before that pointer value.
 
 Registers and passes
 ~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +281,13 @@ cycles, both register files at once) and its free lists, and raises
 Throughput
 ----------
 
-The eight slices append up to eight entries a cycle, one each. Eight appends a
+The eight slices append up to eight entries a cycle, one each. The crossbar
+delivers that only when the lanes' tiles are spread so that each slice
+receives one entry a cycle. A lane that walks 4x2-tile boxes visits the four
+slice pairs once every four cycles, and four lanes whose boxes start at
+different column and row parities visit them in a different order each cycle,
+so no two meet. Random traffic meets at the slices and gets less; the random
+run records the figure. Eight appends a
 cycle fill two chunks a cycle, while the AXI port writes one, so the bin
 caches act as a write-back pool. A pass whose open tiles plus waiting chunks
 stay within each slice's 256 rows bins at eight appends a cycle while spill
