@@ -1,0 +1,17 @@
+# Buffering, legal placement and setup repair
+set stage 5_placed
+set stage_input 4_place
+source flow/common/setup.tcl
+source flow/common/design.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+source flow/common/report.tcl
+source flow/common/save.tcl

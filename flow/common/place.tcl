@@ -1,0 +1,18 @@
+# First global placement, then the scan chains by location
+set stage 4_place
+set stage_input 3_scan
+source flow/common/setup.tcl
+source flow/common/design.tcl
+
+global_placement -density $placement_density -skip_io
+
+# The partial blockages in the macro pin channels have kept logic out of them. They
+# go now, so that legalisation and the later hold buffers may use the room, and
+# because taps under them fail the placement check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+source flow/common/scan_stitch.tcl
+
+source flow/common/save.tcl
