@@ -197,12 +197,14 @@ Slice
 Reorder stage
 ~~~~~~~~~~~~~
 
-Held entries are kept in linked lists. A slot holds the bin entry itself
-(64 bits) in the two 128x64 register files (slot ``s`` in file ``s[0]`` at
-word ``s[7:1]``), and its local tile, its list link and its credit class in
-flip-flops beside them. Keeping the whole entry in the register file keeps the
-patch number with it, which a released entry needs after its patch's slot has
-been reused. Free slots form a list of their own in the link flip-flops.
+Held entries are kept in linked lists. A slot holds the bin entry itself in
+the two 128x64 register files (slot ``s`` in file ``s[0]`` at word
+``s[7:1]``), with the entry's credit class in the reserved bit 62, and its
+local tile and list link in flip-flops beside them. Keeping the whole entry in
+the register file keeps the patch number with it, which a released entry
+needs after its patch's slot has been reused. Bits 63:62 of every entry leave
+the slice as zero. Free slots are a bitmap whose lowest member is staged in a
+register, so a slot is ready in every cycle.
 
 There is one per-patch list for each open patch, with head, tail and a
 non-empty flag. The lists are indexed by a counter that steps with the retire
@@ -222,6 +224,15 @@ An entry that arrives in the cycle in which the pointer reaches its patch is
 taken after the splice, so it follows the held entries of its patch. Each
 entry that leaves the stage, straight or from the release list, returns its
 credit.
+
+The stage has five pipeline steps: distance to the pointer, list index, list
+reads, list update and leaving. The update takes, in this order, one
+release-list pop, the splice of the patch the pointer has reached, and the
+arriving entry. List reads forward the update of the same cycle. Leaving
+entries enter a four-entry queue, and the stage sends only while the queue
+has room, so a stalled append holds entries in the store, whose slots the
+credits cover. The pointer moves by at most one patch a cycle at the slice,
+except at START after a reset, when every list is empty.
 
 Append path
 ~~~~~~~~~~~
@@ -251,10 +262,20 @@ Entry 3 is not written: in that cycle banks 0 to 2 of the row are read, the
 chunk goes to the two-deep spill buffer with entry 3 from the pipeline, and
 the row is freed at once. Only when the spill buffer is full is entry 3
 written to bank 3, and the full row then waits in the pool. A waiting row is
-read one bank a cycle, in cycles when the append writes another bank or none,
-and goes to the spill buffer once all four banks are read. An append stalls
-only when its tile needs a row and none is free. A chunk leaves the spill
-buffer as two 128-bit beats when the slice holds a spill credit.
+read in cycles when the append writes another bank or none, taking every bank
+that the append leaves free, and goes to the spill buffer once all four banks
+are read. Waiting rows are kept in a bitmap with their tile and chunk in
+flip-flops, and are read lowest row first, so chunks may reach the spill link
+in any order; every chunk carries its own address. An append stalls only when
+its tile needs a row and none is free. A chunk leaves the spill buffer as two
+128-bit beats when the slice holds a spill credit. Both beats carry the tile,
+chunk and keep bits.
+
+The append path has four steps. A1 reads the tile record. A2 updates it,
+writes it back and sends the command to the bin cache, forwarding both the
+record written in this cycle and the one written in the cycle of the read.
+A3 drives the banks and A4 takes their data into the spill buffer. The flush
+walk and record requests use the same steps.
 
 A bin at its ring's size (``4 * TILE_CHUNKS`` entries) drops further entries
 and pulses ``drop_pulse``.
@@ -267,7 +288,9 @@ waiting rows and the spill buffer are empty, the slice walks its 256 records,
 spills the open row of each tile that holds one with ``spill_keep`` marking
 its entries, and clears the ``open`` flag. It then holds ``flush_done`` high
 until ``flush_req`` falls. A record request reads the tile's record, answers
-with its count and writes zero back.
+with its count four cycles later and writes zero back. Record requests come
+only after FLUSH_DONE, when no tile holds a row, and entries and record
+requests come only after ``slice_ready``.
 
 Resets
 ------
