@@ -1,0 +1,163 @@
+# H-tree for clk: a trunk from the pin at the south edge centre up the centre
+# south channel to the root at the spine's centre, branches on M6 along the
+# spine to the two half centres and on to the four column centres, and at
+# each column centre a tap buffer for the column's two slice clk pins and the
+# buffer of that quarter of the spine. The tools build only the trees below
+# the quarter buffers.
+
+set block [ord::get_db_block]
+set tree_buffer BUFx16f_ASAP7_75t_L
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+
+proc micron {value} {
+  expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc box_centre {box} {
+  list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Points of the tree
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bin_slice"} continue
+  regexp {(\d+)$} [$inst getName] -> index
+  dict set slices $index $inst
+}
+set spine_bottom [micron [[[dict get $slices 4] getBBox] yMax]]
+set spine_top [micron [[[dict get $slices 0] getBBox] yMin]]
+set spine_centre [expr {($spine_bottom + $spine_top) / 2.0}]
+set column_x {}
+foreach column {0 1 2 3} {
+  lappend column_x [lindex [box_centre [[[dict get $slices $column] findITerm clk] getBBox]] 0]
+}
+set half_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}] \
+                 [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]]
+set clock_port [$block findBTerm clk]
+lassign [box_centre [$clock_port getBBox]] trunk_x -
+set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2.0}]
+if {abs($root_x - $trunk_x) > 1.0} {
+  error "clock: the clk pin at x = $trunk_x is not under the spine's centre ($root_x)"
+}
+
+# Buffers
+# Each buffer's centre is put on its point, in the row there, and fixed, so
+# that legalisation moves the other cells and keeps the tree symmetric.
+proc place_tree_buffer {name x y} {
+  global block tree_master tree_buffer
+  set width [micron [$tree_master getWidth]]
+  set row_found ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [micron [$box yMin]] && $y < [micron [$box yMax]] \
+        && $x - $width / 2 >= [micron [$box xMin]] && $x + $width / 2 <= [micron [$box xMax]]} {
+      set row_found $row
+    }
+  }
+  if {$row_found eq ""} {
+    error "clock: no row for $name at $x $y"
+  }
+  set site [micron [[$row_found getSite] getWidth]]
+  set row_box [$row_found getBBox]
+  set left [expr {[micron [$row_box xMin]] + round(($x - $width / 2 - [micron [$row_box xMin]]) / $site) * $site}]
+  make_instance $name $tree_buffer
+  place_inst -name $name -location [list $left [micron [$row_box yMin]]] \
+    -orientation [$row_found getOrient] -status FIRM
+  return [$block findInst $name]
+}
+
+set clock_net [$clock_port getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] ne "bin_slice"} {
+    lappend sinks $iterm
+  }
+}
+
+set pin_buffer [place_tree_buffer clk_tree_pin $trunk_x 0.5]
+set root [place_tree_buffer clk_tree_root $root_x $spine_centre]
+set halves {}
+foreach x $half_x index {0 1} {
+  lappend halves [place_tree_buffer clk_tree_half$index $x $spine_centre]
+}
+set taps {}
+set quarters {}
+foreach x $column_x index {0 1 2 3} {
+  lappend taps [place_tree_buffer clk_tree_tap$index $x $spine_centre]
+  lappend quarters [place_tree_buffer clk_tree_quarter$index [expr {$x + 2.16}] $spine_centre]
+}
+
+# Nets
+proc tree_net {name driver loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    if {[$load getTypeName] eq "dbInst"} {
+      [$load findITerm A] connect $net
+    } else {
+      $load connect $net
+    }
+  }
+  return $net
+}
+
+foreach iterm [$clock_net getITerms] { $iterm disconnect }
+[$pin_buffer findITerm A] connect $clock_net
+set tree_nets {}
+lappend tree_nets [tree_net clk_tree_trunk $pin_buffer [list $root]]
+lappend tree_nets [tree_net clk_tree_spine $root $halves]
+foreach half $halves index {0 1} {
+  lappend tree_nets [tree_net clk_tree_half$index $half [lrange $taps [expr {2 * $index}] [expr {2 * $index + 1}]]]
+}
+foreach tap $taps quarter $quarters column {0 1 2 3} {
+  set loads [list [[dict get $slices $column] findITerm clk] [[dict get $slices [expr {$column + 4}]] findITerm clk] $quarter]
+  lappend tree_nets [tree_net clk_tree_tap$column $tap $loads]
+}
+
+# Spine quarters
+# A sink joins the quarter whose column centre is nearest.
+set quarter_loads [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x
+  set x [micron $x]
+  set quarter 0
+  foreach boundary [list [lindex $half_x 0] $root_x [lindex $half_x 1]] {
+    if {$x >= $boundary} { incr quarter }
+  }
+  dict lappend quarter_loads $quarter $iterm
+}
+set leaf_nets {}
+foreach quarter $quarters index {0 1 2 3} {
+  lappend leaf_nets [tree_net clk_leaf$index $quarter [dict get $quarter_loads $index]]
+  puts "clock: quarter $index drives [llength [dict get $quarter_loads $index]] sinks"
+}
+
+# Wires of the tree
+# Double width and spacing on M6 and M7, and equal lengths among the nets of
+# each level.
+create_ndr -name clock_tree_double -width *2 -spacing *2
+foreach net $tree_nets {
+  assign_ndr -ndr clock_tree_double -net [$net getName]
+}
+set_net_routing -layers M6-M7 [get_nets clk_tree_*]
+set_net_routing -match_length 2 [get_nets {clk_tree_half0 clk_tree_half1}]
+set_net_routing -match_length 2 [get_nets {clk_tree_tap0 clk_tree_tap1 clk_tree_tap2 clk_tree_tap3}]
+
+# Nets below the taps
+# The tree builder works on the quarter nets and on every net behind a clock
+# gate that hangs on them, since it builds no tree on a gated net that it is
+# not given.
+set gated_nets {}
+foreach net $leaf_nets {
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      lappend gated_nets $output
+    }
+  }
+}
+set tree_leaf_nets [lmap net [concat $leaf_nets $gated_nets] { $net getName }]
+puts "clock: [llength $tree_nets] tree nets, [llength $tree_leaf_nets] nets for the tree builder"

@@ -1,0 +1,217 @@
+# Placement regions for the top's units in the spine
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+
+# Units by register name
+# Each region takes the registers whose names match and the logic that feeds
+# only them. The APB side, the registers and the reset pipelines stay free.
+set units {
+  tess_bbox   {u_tess_bbox*}
+  crossbar    {u_entry_xbar.* u_patch_sequencer.*}
+  axi_master  {u_axi_master.*}
+  bin_drain   {u_bin_drain.*}
+  l2_station0 {u_l2_station0.*}
+  l2_station1 {u_l2_station1.*}
+}
+for {set s 0} {$s < 8} {incr s} {
+  lappend units link$s [list u_slice_link$s.*]
+}
+
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+
+# Members and their input cones
+# Logic without a name of its own (_123_ in the netlist) joins the first unit
+# whose registers it feeds. Clock nets, named cells and the slices end the
+# search.
+set owner [dict create]
+set members [dict create]
+dict for {unit patterns} $units {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    # Names from the netlist keep the escapes of their brackets.
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        dict set owner [$inst getName] $unit
+        break
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    error "regions: no register matches $patterns for $unit"
+  }
+  dict set members $unit $found
+}
+dict for {unit found} $members {
+  set queue $found
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      if {[$iterm isClocked] || [$net getName] eq "clk"} { continue }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} { continue }
+        set source [$driver getInst]
+        set name [$source getName]
+        if {[[$source getMaster] isBlock] || [dict exists $owner $name]} { continue }
+        if {![regexp {^_\d+_$} $name]} { continue }
+        dict set owner $name $unit
+        dict lappend members $unit $source
+        lappend queue $source
+      }
+    }
+  }
+}
+
+# Spine bands
+# Rows of the spine lie a halo clear of the slices. The link registers of
+# each slice take a band along the slice's edge, the other units the middle
+# band and whatever the links leave.
+set slice_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bin_slice"} { continue }
+  regexp {(\d+)$} [$inst getName] -> index
+  set box [$inst getBBox]
+  dict set slice_boxes $index [list [micron [$box xMin]] [micron [$box yMin]] \
+    [micron [$box xMax]] [micron [$box yMax]]]
+}
+set die_width [micron [[$block getDieArea] dx]]
+set spine_bottom [expr {[lindex [dict get $slice_boxes 4] 3] + $macro_halo}]
+set spine_top [expr {[lindex [dict get $slice_boxes 0] 1] - $macro_halo}]
+
+set unit_area [dict create]
+dict for {unit found} $members {
+  set area 0.0
+  foreach inst $found { set area [expr {$area + [cell_area $inst]}] }
+  dict set unit_area $unit $area
+}
+
+# Fill
+# Every region is filled alike, to the share of the spine's rows that all of
+# the top's cells take, so that the units spread over the whole spine and
+# what the free logic needs stays over in gaps between them.
+set cell_total 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} { set cell_total [expr {$cell_total + [cell_area $inst]}] }
+}
+set spine_area [expr {($spine_top - $spine_bottom) * $die_width}]
+set fill [expr {max(0.5, $cell_total / $spine_area)}]
+puts [format "regions: %.0f um2 of cells in %.0f um2 of spine rows, fill %.2f" $cell_total $spine_area $fill]
+
+set link_area 0.0
+for {set s 0} {$s < 8} {incr s} {
+  set link_area [expr {max($link_area, [dict get $unit_area link$s])}]
+}
+set slice_width [expr {[lindex [dict get $slice_boxes 0] 2] - [lindex [dict get $slice_boxes 0] 0]}]
+# A link's band is deep enough for its cells over four fifths of its slice.
+set band_rows [expr {max(4, int(ceil($link_area / ($fill * 0.8 * $slice_width) / $row_height)))}]
+set band [expr {$band_rows * $row_height}]
+set bands [dict create \
+  south  [list $spine_bottom [expr {$spine_bottom + $band}]] \
+  middle [list [expr {$spine_bottom + $band}] [expr {$spine_top - $band}]] \
+  north  [list [expr {$spine_top - $band}] $spine_top]]
+
+# Slots
+# The spine is cut into 1.08 um columns; a unit claims free slots from its
+# anchor outwards until they hold its cells at the fill.
+set slot_width 1.08
+set slot_count [expr {int(floor($die_width / $slot_width))}]
+set taken [dict create]
+
+proc slot_capacity {band_name} {
+  global bands slot_width fill
+  lassign [dict get $bands $band_name] low high
+  return [expr {($high - $low) * $slot_width * $fill}]
+}
+
+proc claim {unit band_names anchor direction} {
+  global taken slot_count slot_width unit_area
+  set need [dict get $unit_area $unit]
+  set start [expr {int(floor($anchor / $slot_width))}]
+  set start [expr {min(max($start, 0), $slot_count - 1)}]
+  set order {}
+  switch $direction {
+    east  { for {set i $start} {$i < $slot_count} {incr i} { lappend order $i } }
+    west  { for {set i $start} {$i >= 0} {incr i -1} { lappend order $i } }
+    both  {
+      lappend order $start
+      for {set step 1} {$step < $slot_count} {incr step} {
+        if {$start + $step < $slot_count} { lappend order [expr {$start + $step}] }
+        if {$start - $step >= 0} { lappend order [expr {$start - $step}] }
+      }
+    }
+  }
+  foreach i $order {
+    foreach band_name $band_names {
+      if {$need <= 0} { return }
+      if {[dict exists $taken $i,$band_name]} { continue }
+      dict set taken $i,$band_name $unit
+      set need [expr {$need - [slot_capacity $band_name]}]
+    }
+  }
+  if {$need > 0} {
+    error [format "regions: %s lacks %.1f um2 of spine at a fill of %.2f" $unit $need $::fill]
+  }
+}
+
+for {set s 0} {$s < 8} {incr s} {
+  lassign [dict get $slice_boxes $s] west - east -
+  set side [expr {$s < 4 ? "north" : "south"}]
+  claim link$s [list $side] [expr {($west + $east) / 2.0}] both
+}
+claim l2_station0 {middle} [expr {$die_width / 3.0}] both
+claim l2_station1 {middle} [expr {2.0 * $die_width / 3.0}] both
+claim tess_bbox {middle south north} 0.0 east
+set crossbar_start 0.0
+dict for {key unit} $taken {
+  if {$unit eq "tess_bbox"} {
+    set crossbar_start [expr {max($crossbar_start, ([lindex [split $key ,] 0] + 1) * $slot_width)}]
+  }
+}
+claim crossbar {middle south north} $crossbar_start east
+claim bin_drain {middle south north} $die_width west
+claim axi_master {middle north south} [expr {$die_width / 2.0}] both
+
+# Fences
+# Rectangles of consecutive slots in one band make each unit's region.
+dict for {unit found} $members {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst $found { $group addInst $inst }
+  set boxes 0
+  dict for {band_name range} $bands {
+    lassign $range low high
+    set run_start -1
+    for {set i 0} {$i <= $slot_count} {incr i} {
+      set mine [expr {$i < $slot_count && [dict exists $taken $i,$band_name] \
+        && [dict get $taken $i,$band_name] eq $unit}]
+      if {$mine && $run_start < 0} { set run_start $i }
+      if {!$mine && $run_start >= 0} {
+        odb::dbBox_create $region \
+          [expr {round($run_start * $slot_width * $dbu)}] [expr {round($low * $dbu)}] \
+          [expr {round(min($i * $slot_width, $die_width) * $dbu)}] [expr {round($high * $dbu)}]
+        incr boxes
+        set run_start -1
+      }
+    }
+  }
+  puts [format "regions: %-12s %6d cells %8.1f um2 in %d boxes" $unit [llength $found] \
+    [dict get $unit_area $unit] $boxes]
+}
+puts [format "regions: link bands %d rows, middle band %.2f um" $band_rows \
+  [expr {[lindex [dict get $bands middle] 1] - [lindex [dict get $bands middle] 0]}]]

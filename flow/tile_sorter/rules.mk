@@ -1,0 +1,29 @@
+# Top level: what the level's stages need beyond the common rules, a picture
+# of the placement and the bump feed points for the drop analysis.
+
+# Slice views, the partition's own unless a folder of the same layout is named
+# (make tile_sorter-place SLICE_VIEWS=DIR)
+SLICE_VIEWS ?= build/bin_slice/views
+export SLICE_VIEWS
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/bin_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/bin_slice_$(corner).lib)
+
+ifeq ($(SLICE_VIEWS),build/bin_slice/views)
+$(SLICE_VIEW_FILES): build/bin_slice/views.ok ;
+endif
+
+build/tile_sorter/2_floorplan.odb: $(SLICE_VIEW_FILES)
+build/tile_sorter/4_place.odb: flow/tile_sorter/regions.tcl
+
+# Pictures are drawn by OpenROAD, offscreen.
+build/tile_sorter/%.png: build/tile_sorter/%.odb flow/tile_sorter/image.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=build/tile_sorter/$*.def TOP_IMAGE=$@ \
+	  openroad -exit flow/tile_sorter/image.tcl 2>&1 | tee build/tile_sorter/$*.image.log
+
+# The feed points follow the M9 straps and the outline, so they are made again
+# from the floorplan and kept beside the scripts for the sign-off configuration.
+flow/tile_sorter/power_sources.toml: build/tile_sorter/2_floorplan.odb flow/tile_sorter/power_sources.tcl
+	TOP_DB=$< TOP_SOURCES=$@ $(PNR_RUN) flow/tile_sorter/power_sources.tcl
+
+.PHONY: tile_sorter-picture tile_sorter-sources
+tile_sorter-picture: build/tile_sorter/4_place.png build/tile_sorter/5_placed.png
+tile_sorter-sources: flow/tile_sorter/power_sources.toml

@@ -1,0 +1,58 @@
+# Top settings and the slice's views
+
+# Cells
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# Outline and keep-outs (um)
+# Rows stay one row clear of the slices on every side. The spine's M5 straps
+# then end short of the slices' M5 pins, and a 4 um channel keeps 3.6 um of
+# rows.
+set utilisation 0.54
+set channel 4.0
+set macro_halo 0.27
+set bump_pitch 40.0
+
+# Rows, taps and layers
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+set scan_chains 17
+set scan_enable scan_en
+set synchroniser_first_stage {*sync*stage1*}
+
+# Placement
+# The channels count as free area for the spine's height but take little
+# logic, so the spine runs at about two thirds full and the placer's target
+# density sits above that.
+set placement_density 0.75
+
+# Pins and supply
+set pin_layers {M4 M5 M6 M7}
+set supply_pin_layer M9
+set routing_top_layer M7
+
+# Slice views
+# The partition's own views, or others in a folder of the same layout
+# (SLICE_VIEWS): bin_slice.lef and bin_slice_CORNER.lib.
+set slice_views build/bin_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views $::env(SLICE_VIEWS)
+}
+
+# A flow stage has loaded the kit and its corners by now; a check that reads
+# only these settings has not.
+if {[info exists corners]} {
+  read_lef $slice_views/bin_slice.lef
+  foreach corner [dict keys $corners] {
+    read_liberty -corner $corner $slice_views/bin_slice_$corner.lib
+  }
+
+  # The platform gives M8 and M9 no resistance, which stops the grid analysis.
+  # 0.01 kohm/um is what sign-off takes for both (0.4 ohm a square at 40 nm).
+  set_layer_rc -layer M8 -resistance 1.0e-2
+  set_layer_rc -layer M9 -resistance 1.0e-2
+}
