@@ -4,7 +4,21 @@ set stage_input 3_scan
 source flow/common/setup.tcl
 source flow/common/design.tcl
 
+# A level with placement regions fences its units for the first placement only
+if {[file exists flow/$design/regions.tcl]} {
+  source flow/$design/regions.tcl
+}
+
 global_placement -density $placement_density -skip_io
+
+# Fences kept through repair pulled new buffers up to 200 um away, so they go
+# once the units have found their places.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # The partial blockages in the macro pin channels have kept logic out of them. They
 # go now, so that legalisation and the later hold buffers may use the room, and
