@@ -1,0 +1,92 @@
+# Project checks beside sign-off
+
+CHECKS := build/checks
+
+# Database stage that the scan and target checks read, placed until routing exists
+CHECK_SOURCE ?= 5_placed
+
+simulator = $(if $(SIM_TOP),$(SIM_RUN) $(SIM_TOP),$(error tools/tools.mk names no SIM_TOP))
+
+.PHONY: checks checks-faults flat-timing clock-figures \
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,scan-shift reset-check targets))
+
+# Netlist of a stage, as the layout tool writes it
+$(CHECKS)/%/$(CHECK_SOURCE).v: build/%/$(CHECK_SOURCE).odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl
+
+# Scan shift through every chain, with the kit's cell models
+MACRO_MODELS := sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+SCAN_bin_slice := --chains 16 --clock clk --hold rst=0
+SCAN_tile_sorter := --chains 17 --clock clk --clock pclk --hold rst_n=1 --hold presetn=1
+SCAN_NETLISTS_bin_slice := $(CHECKS)/bin_slice/$(CHECK_SOURCE).v
+SCAN_NETLISTS_tile_sorter := $(CHECKS)/tile_sorter/$(CHECK_SOURCE).v $(CHECKS)/bin_slice/$(CHECK_SOURCE).v
+
+scan_shift = python3 scripts/scan_shift.py --top $(1) $(SCAN_$(1)) $(addprefix --netlist ,$(SCAN_NETLISTS_$(1))) \
+  $(addprefix --model ,$(MACRO_MODELS)) --simulator "$(simulator)"
+
+$(CHECKS)/%/scan_shift.ok: $$(SCAN_NETLISTS_$$*) scripts/scan_shift.py
+	$(call scan_shift,$*) --work $(CHECKS)/$*/scan_shift 2>&1 | tee $(CHECKS)/$*/scan_shift.log
+	touch $@
+
+# Control outputs known after reset, in four states. The top clears its tables
+# within 300 cycles of the reset.
+SIM_MODELS := sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+RESET_bin_slice := --clock clk=943 --reset rst=1 --ready slice_ready --settle 400 \
+  --control credit_valid --control spill_valid --control rec_rsp_valid --control append_pulse \
+  --control drop_pulse --control flush_done --control slice_ready
+RESET_tile_sorter := --clock clk=943 --clock pclk=5000 --reset rst_n=0 --reset presetn=0 --settle 300 \
+  --apb-read "32'h008" --control 'tess*_ready' --control irq --control apb_pready --control apb_pslverr \
+  --control 'axi_*valid' --control axi_bready --control axi_rready --control drain_valid
+
+reset_check = python3 scripts/reset_check.py --top $(1) $(RESET_$(1)) --rtl $(RTL_$(1)) --model $(SIM_MODELS) \
+  --simulator "$(simulator)"
+
+$(CHECKS)/%/reset_check.ok: $$(RTL_$$*) $(SIM_MODELS) scripts/reset_check.py
+	mkdir -p $(@D)
+	$(call reset_check,$*) --work $(CHECKS)/$*/reset_check 2>&1 | tee $(CHECKS)/$*/reset_check.log
+	touch $@
+
+# SLVT share, hold buffers, utilisation and channels
+$(CHECKS)/%/targets.ok: build/%/$(CHECK_SOURCE).odb scripts/check_targets.tcl flow/%/setup.tcl
+	mkdir -p $(@D)
+	DESIGN=$* DEF=build/$*/$(CHECK_SOURCE).def openroad -no_init -exit scripts/check_targets.tcl 2>&1 \
+	  | tee $(CHECKS)/$*/targets.log
+	touch $@
+
+$(foreach level,$(LEVELS),$(eval $(level)-scan-shift: $(CHECKS)/$(level)/scan_shift.ok))
+$(foreach level,$(LEVELS),$(eval $(level)-reset-check: $(CHECKS)/$(level)/reset_check.ok))
+$(foreach level,$(LEVELS),$(eval $(level)-targets: $(CHECKS)/$(level)/targets.ok))
+
+checks: $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-reset-check $(level)-targets)
+
+# Flat timing and clock figures across both levels at each corner, from the
+# sign-off runs' netlists and parasitics (scripts/flat_load.tcl names the files)
+FLAT_CORNERS := slow fast
+
+flat-timing:
+	mkdir -p $(CHECKS)/flat
+	for corner in $(FLAT_CORNERS); do \
+	  CORNER=$$corner $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat/timing_$$corner.log || exit 1; \
+	done
+
+clock-figures:
+	mkdir -p $(CHECKS)/flat
+	for corner in $(FLAT_CORNERS); do \
+	  CORNER=$$corner $(PNR_RUN) scripts/clock_figures.tcl 2>&1 | tee $(CHECKS)/flat/clock_$$corner.log || exit 1; \
+	done
+
+# Each check on a planted fault, in a copy. The target passes only when every
+# check fails as it should.
+FAULTS := $(CHECKS)/faults
+expect_failure = if $(1) > $(FAULTS)/$(2).log 2>&1; then echo "$(2): the fault was not found"; exit 1; \
+  else echo "$(2): failed as it should"; tail -n 4 $(FAULTS)/$(2).log; fi
+
+checks-faults: $(CHECKS)/bin_slice/$(CHECK_SOURCE).v build/bin_slice/$(CHECK_SOURCE).odb
+	mkdir -p $(FAULTS)
+	$(call expect_failure,$(call scan_shift,bin_slice) --work $(FAULTS)/scan_cut --cut-chain 5,scan_cut)
+	$(call expect_failure,$(call reset_check,bin_slice) --work $(FAULTS)/reset_slice --drop-reset tile_table.v:ready,reset_slice)
+	$(call expect_failure,$(call reset_check,tile_sorter) --work $(FAULTS)/reset_top --drop-reset axi_master.v:axi_awvalid,reset_top)
+	sed -E 's/(^ +- \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/bin_slice/$(CHECK_SOURCE).def > $(FAULTS)/all_slvt.def
+	$(call expect_failure,DESIGN=bin_slice DEF=$(FAULTS)/all_slvt.def openroad -no_init -exit scripts/check_targets.tcl,targets_slvt)
+	$(call expect_failure,CORNER=slow TOP_NETLIST=$(FAULTS)/missing.v $(PNR_RUN) scripts/flat_timing.tcl,flat_missing)
