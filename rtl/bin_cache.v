@@ -327,7 +327,7 @@ module bin_cache (
                 ~reader_active & waiting_empty & spill_empty;
 
   // a flush command always finds a slot, because A2 waited for flush_room
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     a3_flush |-> append_granted);
 
 endmodule

@@ -239,7 +239,7 @@ module bin_slice #(
   end
 
   // No entry or record request arrives before the tables are clear.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     entry_valid_in || rec_req_valid_in |-> table_ready);
 
 endmodule

@@ -155,11 +155,11 @@ module entry_xbar #(
       assign distance0 = entry0[61:46] - retire_ptr;
       assign distance1 = entry1[61:46] - retire_ptr;
 
-      head_inside_window: assert property (@(posedge clk) disable iff (rst)
+      head_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         valid0[q] |-> distance0 < REORDER_WINDOW)
         else $error("queue %0d head holds a patch the pointer %0d has passed", q, retire_ptr);
 
-      second_inside_window: assert property (@(posedge clk) disable iff (rst)
+      second_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         valid1[q] |-> distance1 < REORDER_WINDOW)
         else $error("queue %0d holds a patch the pointer %0d has passed", q, retire_ptr);
     end
@@ -321,23 +321,23 @@ module entry_xbar #(
       assign entry_tile[8 * k +: 8] = link_word[69:62];
       assign entry_class[k] = link_class;
 
-      credits_in_range: assert property (@(posedge clk) disable iff (rst)
+      credits_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         reserve_count <= RESERVE_CREDITS && ordinary_count <= ORDINARY_CREDITS)
         else $error("slice %0d credits out of range: reserve %0d ordinary %0d", k, reserve_count, ordinary_count);
 
-      left_flags: assert property (@(posedge clk) disable iff (rst)
+      left_flags: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         reserve_left == (reserve_count != 5'd0) && ordinary_left == (ordinary_count != 8'd0))
         else $error("slice %0d credit flags disagree with the counts", k);
 
-      charge_has_credit: assert property (@(posedge clk) disable iff (rst)
+      charge_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         granted |-> (reserve_charge ? reserve_left : ordinary_left))
         else $error("slice %0d charged a class with no credit left", k);
 
-      credits_home: assert property (@(posedge clk) disable iff (rst)
+      credits_home: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         quiescent |-> reserve_count == RESERVE_CREDITS && ordinary_count == ORDINARY_CREDITS)
         else $error("slice %0d idle with credits away: reserve %0d ordinary %0d", k, reserve_count, ordinary_count);
 
-      one_oldest: assert property (@(posedge clk) disable iff (rst)
+      one_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (oldest & (oldest - 4'd1)) == 4'd0)
         else $error("slice %0d has heads of the oldest patch from two lanes", k);
     end
@@ -361,7 +361,7 @@ module entry_xbar #(
     for (s = 0; s < 8; s = s + 1) begin : g_source_check
       localparam [31:0] PARITY = s % 2;
 
-      source_parity: assert property (@(posedge clk) disable iff (rst)
+      source_parity: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         source_valid[s] |-> source_slice[3 * s] == PARITY[0] && source_entry[64 * s + 63 -: 2] == 2'b00)
         else $error("source %0d offers a word for the wrong half", s);
     end

@@ -106,13 +106,13 @@ module index_pool #(
 
   // An index is never added while it is in the pool, so no slot or row is
   // freed twice.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     add0_valid |-> !members[add0_index] && !(staged_valid && staged_index == add0_index));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     add1_valid |-> !members[add1_index] && !(staged_valid && staged_index == add1_index));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     add0_valid && add1_valid |-> add0_index != add1_index);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take |-> staged_valid);
 
 endmodule

@@ -117,7 +117,7 @@ module patch_sequencer #(
 
       assign mark_distance = mark_patch[16 * l +: 16] - pointer;
 
-      mark_inside_window: assert property (@(posedge clk) disable iff (rst)
+      mark_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         push |-> mark_distance < REORDER_WINDOW)
         else $error("lane %0d marks patch %0d outside the window at pointer %0d", l, mark_patch[16 * l +: 16], pointer);
     end
@@ -163,11 +163,11 @@ module patch_sequencer #(
                    | (lane_set[1] & (lane_set[2] | lane_set[3]))
                    | (lane_set[2] & lane_set[3]);
 
-  set_once: assert property (@(posedge clk) disable iff (rst)
+  set_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (set & done) == 128'd0 && set_twice == 128'd0)
     else $error("a patch completed twice");
 
-  start_when_empty: assert property (@(posedge clk) disable iff (rst)
+  start_when_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     start_valid |-> done == 128'd0 && set == 128'd0)
     else $error("START with patches still completing");
 

@@ -491,22 +491,22 @@ module reorder_stage #(
   assign idle = ~entry_valid & ~s1_valid & ~s2_valid & ~s3_valid & ~s5_valid & ~out_valid & (held_count == 9'd0);
 
   // The store never overflows: the credits cover every slot.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     store |-> slot_available);
   // A credit goes back once per entry, so a slot leaves only while held.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pop |-> held_count != 9'd0);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     held_count <= 9'd256);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     entry_valid |-> distance < {8'd0, WINDOW});
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s1_jump |-> list_nonempty == {REORDER_WINDOW{1'b0}});
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     splice_link_write && entry_link_write |-> release_tail != entry_link_slot);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     out_take |-> out_valid);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     young_cleared && s2_valid && !s2_oldest |-> !young_appended);
 
 endmodule

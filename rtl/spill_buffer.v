@@ -155,11 +155,11 @@ module spill_buffer (
 
   assign empty = (claimed == 2'b00) & ~sending;
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credits <= 2'd2);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (complete & ~claimed) == 2'b00);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     reader_meta_write |-> claimed[reader_meta_slot]);
 
 endmodule

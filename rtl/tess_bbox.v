@@ -373,11 +373,11 @@ module tess_bbox #(
 
   assign walk_distance = walk_entry[61:46] - retire_ptr;
 
-  walk_inside_window: assert property (@(posedge clk) disable iff (rst)
+  walk_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     walk_valid |-> walk_distance < REORDER_WINDOW)
     else $error("walk holds patch %0d outside the window at pointer %0d", walk_entry[61:46], retire_ptr);
 
-  taken_inside_rule: assert property (@(posedge clk) disable iff (rst)
+  taken_inside_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     head_go |-> $past(lanes_open))
     else $error("beat taken while the lanes are closed");
 

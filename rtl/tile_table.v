@@ -313,16 +313,16 @@ module tile_table (
 
   // Back-to-back appends to one tile: the second one sees the count and row
   // that the first one wrote in the cycle before.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write_back && a1_valid && (a1_tile == a2_tile) |=> a2_record == $past(new_record));
   // Record requests arrive only while the pipeline can take them.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     record_valid |-> ready && advance);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     append_ok && !open |-> count[1:0] == 2'd0);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     record_op |-> !open);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     append_valid |-> ready);
 
 endmodule
