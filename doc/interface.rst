@@ -146,7 +146,8 @@ of at most 128, so a ring never crosses a 4 KB boundary. A bin starts at
 chunk 0 of its ring in every pass, so a refill never wraps and reads chunks
 0 to ``ceil(count / 4) - 1`` in one burst.
 
-A write response other than OKAY sets the event ``AXI_WRITE_ERROR``. The chunk
+At most 32 writes wait for their response at any time. A write response other
+than OKAY sets the event ``AXI_WRITE_ERROR``. The chunk
 may then be lost, and the pass goes on. A read response other than OKAY sets
 ``AXI_READ_ERROR``, and the drain sends the beat's data as received.
 
@@ -172,9 +173,9 @@ An access takes several ``pclk`` cycles, because every register lives in the
 Registers
 ---------
 
-=========== ============= ====== ======= ======================================================
+=========== ============= ====== ======= =============================================================================
 offset      name          access reset   meaning
-=========== ============= ====== ======= ======================================================
+=========== ============= ====== ======= =============================================================================
 0x000       ID            RO     see     [31:16] 0x5442, [15:8] version 1, [7:0] reorder window
 0x008       STATUS        RO     0       [2:0] state: 0 IDLE, 1 OPEN, 2 FLUSHING, 3 FLUSHED, 4 DRAINING
 0x00C       EVENTS        W1C    0       sticky events, bits below; writing 1 clears a bit
@@ -188,8 +189,8 @@ offset      name          access reset   meaning
 0x02C       TILE_CHUNKS   RW     3       [2:0] log2 of the ring size in chunks (1 to 128)
 0x030       DROP_COUNT    RO     0       entries dropped on a full ring in this pass, saturating
 0x034       PERF_CYCLES   RO     0       ``clk`` cycles since reset, as of the last snapshot
-0x038       PERF_APPENDS  RO     0       entries appended since reset, as of the last snapshot
-=========== ============= ====== ======= ======================================================
+0x038       PERF_APPENDS  RO     0       entries kept in bins since reset (drops not counted), as of the last snapshot
+=========== ============= ====== ======= =============================================================================
 
 Event bits (EVENTS and IRQ_ENABLE): bit 0 FLUSH_DONE, bit 1 DRAIN_DONE, bit 2
 DRAIN_REFUSED, bit 3 AXI_WRITE_ERROR, bit 4 AXI_READ_ERROR, bit 5
@@ -300,8 +301,9 @@ Resets
 case                outcome
 =================== =====================================================================================
 core reset          (``rst_n`` low for at least 4 ``clk`` cycles) clears every register of the ``clk``
-                    domain, settings and events included, and the pass in flight is lost. No port takes a
-                    transfer while the core is in reset or clearing its tables afterwards (at most 300
+                    domain, settings and events included, and the pass in flight is lost. From at most 8
+                    ``clk`` cycles after ``rst_n`` falls, no port takes a transfer while the core is in
+                    reset or clearing its tables afterwards (at most 300
                     ``clk`` cycles after ``rst_n`` rises): ``tessN_ready``, ``drain_valid``,
                     ``axi_*valid``, ``axi_bready`` and ``axi_rready`` are low. APB accesses then end with
                     PSLVERR. The state is IDLE once clearing ends, and the lanes stay closed until START

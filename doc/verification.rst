@@ -1,0 +1,170 @@
+Verification of the tile-bin sorter
+===================================
+
+The sorter is verified at its ports by one self-checking testbench
+(``tile_sorter_tb``) against a Python reference model. Both are written from
+the interface description (*Interface of the tile-bin sorter*) and the
+specification (*Tile-bin sorter specification*), not from the RTL. Checks
+that need internal signals (the retire pointer reaching every slice within
+three cycles, the same-tile tail update in one cycle, credits home when idle)
+are assertions inside the RTL and are not repeated here.
+
+Reference model and cases
+-------------------------
+
+``model/tile_sorter_model.py`` takes the beats that a pass delivers on each
+lane and computes every tile's bin. It applies the tile box rule of the
+interface description (arithmetic shift right by 9, the off-screen test
+before clamping, clamping to 64 x 32 tiles), drops ``empty`` beats, orders
+entries by patch distance from the pass's first patch and then by lane order,
+and keeps the first ``4 * TILE_CHUNKS`` entries of a bin, counting the rest
+as dropped.
+
+``model/make_cases.py`` builds every case from a fixed seed and writes it to
+``tests/cases/NAME/``. Running ``python3 model/make_cases.py`` from the
+project root reproduces the committed files exactly. Each file starts with a
+comment that names its generator and seed. A case has these files, all read
+with ``$readmemh``:
+
+================== ===========================================================================
+file               content
+================== ===========================================================================
+``settings.hex``   32-bit words: pass count, beats per lane, injected error addresses, and for
+                   each pass its first and last patch, TILE_CHUNKS, BIN_BASE, kept and dropped
+                   entries, chunk writes, filled tiles, beats per lane and the error events
+``laneN.hex``      the 172-bit beats of lane N, all passes in order
+``countsP.hex``    the kept entry count of each of the 2048 tiles in pass P
+``entriesP.hex``   the kept entries of pass P, tile by tile, each bin in order
+================== ===========================================================================
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (0.943 ns by default) and
+``pclk`` at 5.0 ns from an offset of 1.37 ns, so the two never share an edge.
+The bench drives inputs with non-blocking assignments on the rising edge and
+samples outputs on the same edge.
+
+The lane drivers offer each lane's beats in file order and move on only when
+``tessN_ready`` takes a beat. They know nothing of the window or FLUSH_PATCH.
+Runs may leave random gaps in ``tessN_valid``. On every beat taken, the bench
+checks that its patch lies between the pass's first patch and the FLUSH_PATCH
+value being written or last written, and that it lies less than the window
+(``ID[7:0]``) past the oldest patch whose beats are not all taken. The retire
+pointer can never be ahead of that patch, so this is a safe bound of the
+acceptance rule.
+
+The AXI memory (``tb/axi_memory.sv``) accepts AW and W independently,
+answers writes in order after a random latency and reads in order with
+random gaps, and holds each ready low at random for a set share of cycles.
+It stores writes under WSTRB, returns SLVERR on the write and read addresses
+that a case lists (a failed write is not stored), and drops its queues and
+contents while ``rst_n`` is low, as the interconnect is reset with the core.
+
+The APB master runs every access as setup and access phases on ``pclk`` and
+waits up to 400 cycles for PREADY. An access whose PRESETN falls is
+abandoned.
+
+Checks in every run
+-------------------
+
+======================================= ======================================================================
+check                                   rule
+======================================= ======================================================================
+drained bins                            tiles 0 to 2047 in order, each bin's entries and order as the model's,
+                                        ``drain_keep`` and ``drain_last`` as the interface description states,
+                                        an empty tile as one beat with keep 0, data 0 and last 1
+spilled chunks                          every write lands on a chunk that the pass fills, exactly once, with
+                                        WSTRB covering the entries it holds and their data as the model's
+flush completion                        when ``irq`` rises for FLUSH_DONE, every chunk of the pass is written
+                                        and every write has its response
+refill reads                            only in DRAINING, after every write response, one burst per filled
+                                        tile in tile order, at the ring's start with ``ceil(count / 4)`` beats
+AXI attributes                          IDs, sizes, bursts, cache and protection codes as listed, single-beat
+                                        writes, no burst across a 4 KB page, at most 32 writes waiting
+handshakes                              AW, W, AR and the drain hold payload and valid until taken
+reset                                   from 8 cycles after ``rst_n`` falls until START, no lane is ready, no
+                                        drain or AXI valid is high, BREADY and RREADY are low during reset,
+                                        BREADY is high outside reset and clearing
+clearing                                APB accesses during reset and clearing end with PSLVERR and read data
+                                        0, and one is served within 300 cycles after ``rst_n`` rises
+L2 bus                                  ``l2_out`` equals ``l2_in`` of two cycles before in every cycle,
+                                        through every reset
+registers                               reset values, RETIRE_PTR = FLUSH_PATCH + 1 and DROP_COUNT as the
+                                        model's once flushed, DROP_COUNT 0 after the drain, EVENTS as
+                                        expected at flush and drain end, PERF_APPENDS equal to the entries
+                                        appended since reset
+======================================= ======================================================================
+
+Runs
+----
+
+Each run is one plusargs entry, ``+test=NAME``, and reads ``tests/cases/NAME``.
+
+=============== ==============================================================================================
+run             stimulus and what it adds to the common checks
+=============== ==============================================================================================
+workload        16 tiles per slice, each lane on its own pair of slices, one two-tile triangle per beat and no
+                gaps, 1,248 beats per lane. Prints ``FIGURE appends_per_cycle``
+full_screen     every tile gets six entries from two-tile triangles spread over the screen. Prints
+                ``FIGURE full_screen_appends_per_cycle``
+random          two passes of random patches starting at patch 65400, so the second pass wraps through
+                65535. FLUSH_PATCH is raised as patches arrive, BIN_BASE, TILE_CHUNKS and START writes are
+                refused while the pass holds data, and the second pass uses other ring settings
+same_tile       long runs of one-tile triangles on one tile from several lanes, alternating tiles of one
+                slice, and a 128-chunk ring that overflows (a 4 KB refill burst)
+full_window     a long patch on lane 0 floods slice 0 while AWREADY is held low for 2,000 cycles, so
+                appends stall for want of rows, while the other lanes open the full window of 64 patches
+                (patches 5 and 7 hold entries in slice 0 and 6 has none there). The run checks that the
+                window filled and was never exceeded, and the pointer then retires 63 patches in a row
+edges           register access rules first (unmapped offsets, read-only and write-only registers, field
+                widths, address bits 1:0, W1C, ``irq``, FLUSH and DRAIN in IDLE), then empty patches,
+                empty beats within a patch, boxes on tile borders, partly and wholly off screen, and boxes
+                from the extreme coordinates clamped into the screen's corners
+core_reset      a reset of 150 cycles in mid-traffic with accesses inside it, then a restart with other
+                settings, then a reset of 4 cycles in mid-traffic and a final restart that completes.
+                The lanes offer the first beat before START, and it must be taken within 40 cycles
+apb_reset       a write of IRQ_ENABLE abandoned by PRESETN in its access phase, with traffic running. The
+                first access after PRESETN rises (raising FLUSH_PATCH) must succeed, settings must be
+                unchanged and the pass must complete
+axi_errors      40% back-pressure on every AXI channel, slow responses, SLVERR on two chunk writes and one
+                refill beat, a 2-chunk ring that overflows. Checks DROP_COUNT, RING_OVERFLOW,
+                AXI_WRITE_ERROR, AXI_READ_ERROR and ``irq``. Entries of a failed chunk write are not compared
+flush_drain     FLUSH while lanes deliver, AWREADY held low so that the flush waits on the AXI port, FLUSH
+                and FLUSH_PATCH refused in FLUSHING, DRAIN refused before FLUSH_DONE. Beats of the next pass
+                must wait until FLUSH_PATCH is raised after the drain. A pass of empty patches only, closed
+                by FLUSH and DRAIN in one write, and a last pass under back-pressure
+=============== ==============================================================================================
+
+Figures
+-------
+
+During the workload and full-screen passes the bench repeats PERF_SNAPSHOT
+followed by reads of PERF_CYCLES and PERF_APPENDS. A snapshot counts when all
+four lanes still had beats of the pass to offer, and had taken at least 3% of
+them, both before and after its COMMAND write. The lanes offer a beat in every
+cycle, so the load is full between such snapshots. The figure is the
+difference in PERF_APPENDS over the difference in PERF_CYCLES between the
+first and last of them, and the window must span at least 1,000 cycles. The
+bench also compares PERF_CYCLES with its own cycle count and prints the chunk
+writes in the window.
+
+Note that the full-screen pass gives each tile only six entries, to keep the
+run short. Its figure is the average over the pass, in which the row pool
+first fills at up to eight appends a cycle and the rest then waits for
+spilled rows. It is not the settled rate of a long full-screen pass.
+
+Every run prints ``FIGURE cycles`` with the ``clk`` cycles it took.
+
+Running
+-------
+
+The sign-off command builds the bench with Verilator and runs each entry. By
+hand, from the project root::
+
+    verilator --binary --timing -j 4 --top-module tile_sorter_tb -Mdir build/bench/obj \
+        rtl/*.v sim/*.v tb/bench_checks.sv tb/axi_memory.sv tb/tile_sorter_tb.sv -o tile_sorter_tb
+    build/bench/obj/tile_sorter_tb +test=workload
+
+The bench also runs in the four-state simulator, which the tools
+description names.

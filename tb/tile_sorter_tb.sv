@@ -1,0 +1,1497 @@
+// Self-checking testbench of tile_sorter, one run per +test=NAME
+`timescale 1ns/1ps
+
+module tile_sorter_tb;
+
+  localparam int LANES = 4;
+  localparam int TILES = 2048;
+  localparam int MAX_BEATS = 4096;
+  localparam int MAX_ENTRIES = 32768;
+  localparam int MAX_PASSES = 4;
+  localparam int PASS_SETTINGS = 32;
+  localparam int PASS_STRIDE = 16;
+  localparam int RESET_GRACE = 8;
+  localparam int CLEARING_CYCLES = 300;
+  localparam longint RUN_CYCLES = 60000;
+
+  // register map
+  localparam logic [11:0] ID           = 12'h000;
+  localparam logic [11:0] STATUS       = 12'h008;
+  localparam logic [11:0] EVENTS       = 12'h00C;
+  localparam logic [11:0] START        = 12'h010;
+  localparam logic [11:0] FLUSH_PATCH  = 12'h014;
+  localparam logic [11:0] COMMAND      = 12'h018;
+  localparam logic [11:0] RETIRE_PTR   = 12'h01C;
+  localparam logic [11:0] IRQ_ENABLE   = 12'h020;
+  localparam logic [11:0] BIN_BASE_LO  = 12'h024;
+  localparam logic [11:0] BIN_BASE_HI  = 12'h028;
+  localparam logic [11:0] TILE_CHUNKS  = 12'h02C;
+  localparam logic [11:0] DROP_COUNT   = 12'h030;
+  localparam logic [11:0] PERF_CYCLES  = 12'h034;
+  localparam logic [11:0] PERF_APPENDS = 12'h038;
+
+  localparam logic [31:0] FLUSH = 1;
+  localparam logic [31:0] DRAIN = 2;
+  localparam logic [31:0] PERF_SNAPSHOT = 4;
+
+  localparam logic [31:0] FLUSH_DONE = 1;
+  localparam logic [31:0] DRAIN_DONE = 2;
+  localparam logic [31:0] DRAIN_REFUSED = 4;
+  localparam logic [31:0] AXI_WRITE_ERROR = 8;
+  localparam logic [31:0] AXI_READ_ERROR = 16;
+  localparam logic [31:0] RING_OVERFLOW = 32;
+
+  localparam logic [31:0] IDLE = 0;
+  localparam logic [31:0] OPEN = 1;
+  localparam logic [31:0] FLUSHING = 2;
+  localparam logic [31:0] FLUSHED = 3;
+  localparam logic [31:0] DRAINING = 4;
+
+  // Clocks and resets
+
+  real period_ns;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // APB clock starts off the core clock's grid
+  initial begin
+    #1.37;
+    forever begin
+      #2.5;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Design
+
+  logic [LANES-1:0] lane_valid = '0;
+  logic [171:0]     lane_data [LANES] = '{default: '0};
+  logic [LANES-1:0] lane_ready;
+  logic [287:0]     l2_in = '0;
+  logic [287:0]     l2_out;
+  logic             drain_valid;
+  logic             drain_ready = 0;
+  logic [127:0]     drain_data;
+  logic [1:0]       drain_keep;
+  logic [10:0]      drain_tile;
+  logic             drain_last;
+  logic             apb_psel = 0;
+  logic             apb_penable = 0;
+  logic             apb_pwrite = 0;
+  logic [11:0]      apb_paddr = '0;
+  logic [31:0]      apb_pwdata = '0;
+  logic [31:0]      apb_prdata;
+  logic             apb_pready;
+  logic             apb_pslverr;
+  logic             irq;
+  logic [16:0]      scan_out;
+
+  logic [3:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awlock;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic [3:0]   axi_awqos;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arlock;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic [3:0]   axi_arqos;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  tile_sorter dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .scan_en      (1'b0),
+    .scan_in      (17'b0),
+    .scan_out     (scan_out),
+    .irq          (irq),
+    .tess0_valid  (lane_valid[0]),
+    .tess0_ready  (lane_ready[0]),
+    .tess0_data   (lane_data[0]),
+    .tess1_valid  (lane_valid[1]),
+    .tess1_ready  (lane_ready[1]),
+    .tess1_data   (lane_data[1]),
+    .tess2_valid  (lane_valid[2]),
+    .tess2_ready  (lane_ready[2]),
+    .tess2_data   (lane_data[2]),
+    .tess3_valid  (lane_valid[3]),
+    .tess3_ready  (lane_ready[3]),
+    .tess3_data   (lane_data[3]),
+    .l2_in        (l2_in),
+    .l2_out       (l2_out),
+    .drain_valid  (drain_valid),
+    .drain_ready  (drain_ready),
+    .drain_data   (drain_data),
+    .drain_keep   (drain_keep),
+    .drain_tile   (drain_tile),
+    .drain_last   (drain_last),
+    .axi_awid     (axi_awid),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_awsize   (axi_awsize),
+    .axi_awburst  (axi_awburst),
+    .axi_awlock   (axi_awlock),
+    .axi_awcache  (axi_awcache),
+    .axi_awprot   (axi_awprot),
+    .axi_awqos    (axi_awqos),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_wlast    (axi_wlast),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_bid      (axi_bid),
+    .axi_bresp    (axi_bresp),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_arlock   (axi_arlock),
+    .axi_arcache  (axi_arcache),
+    .axi_arprot   (axi_arprot),
+    .axi_arqos    (axi_arqos),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr)
+  );
+
+  // Memory
+
+  logic            aw_stall = 0;
+  logic [6:0]      ready_low_percent = 0;
+  logic [6:0]      response_gap_percent = 0;
+  logic [5:0]      write_latency_max = 4;
+  logic [2:0]      write_error_count = 0;
+  logic [3:0][39:0] write_error_address = '0;
+  logic [2:0]      read_error_count = 0;
+  logic [3:0][39:0] read_error_address = '0;
+  logic            write_seen;
+  logic [39:0]     write_address;
+  logic [255:0]    write_data;
+  logic [31:0]     write_strobe;
+  logic            read_seen;
+  logic [39:0]     read_address;
+  logic [7:0]      read_length;
+  int              aw_count;
+  int              b_count;
+  int              write_errors_sent;
+  int              read_errors_sent;
+  int              memory_errors;
+
+  axi_memory bin_memory (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .awid                 (axi_awid),
+    .awaddr               (axi_awaddr),
+    .awlen                (axi_awlen),
+    .awsize               (axi_awsize),
+    .awburst              (axi_awburst),
+    .awlock               (axi_awlock),
+    .awcache              (axi_awcache),
+    .awprot               (axi_awprot),
+    .awqos                (axi_awqos),
+    .awvalid              (axi_awvalid),
+    .awready              (axi_awready),
+    .wdata                (axi_wdata),
+    .wstrb                (axi_wstrb),
+    .wlast                (axi_wlast),
+    .wvalid               (axi_wvalid),
+    .wready               (axi_wready),
+    .bid                  (axi_bid),
+    .bresp                (axi_bresp),
+    .bvalid               (axi_bvalid),
+    .bready               (axi_bready),
+    .arid                 (axi_arid),
+    .araddr               (axi_araddr),
+    .arlen                (axi_arlen),
+    .arsize               (axi_arsize),
+    .arburst              (axi_arburst),
+    .arlock               (axi_arlock),
+    .arcache              (axi_arcache),
+    .arprot               (axi_arprot),
+    .arqos                (axi_arqos),
+    .arvalid              (axi_arvalid),
+    .arready              (axi_arready),
+    .rid                  (axi_rid),
+    .rdata                (axi_rdata),
+    .rresp                (axi_rresp),
+    .rlast                (axi_rlast),
+    .rvalid               (axi_rvalid),
+    .rready               (axi_rready),
+    .aw_stall             (aw_stall),
+    .ready_low_percent    (ready_low_percent),
+    .response_gap_percent (response_gap_percent),
+    .write_latency_max    (write_latency_max),
+    .write_error_count    (write_error_count),
+    .write_error_address  (write_error_address),
+    .read_error_count     (read_error_count),
+    .read_error_address   (read_error_address),
+    .write_seen           (write_seen),
+    .write_address        (write_address),
+    .write_data           (write_data),
+    .write_strobe         (write_strobe),
+    .read_seen            (read_seen),
+    .read_address         (read_address),
+    .read_length          (read_length),
+    .aw_count             (aw_count),
+    .b_count              (b_count),
+    .write_errors_sent    (write_errors_sent),
+    .read_errors_sent     (read_errors_sent),
+    .errors               (memory_errors)
+  );
+
+  // Verdict
+
+  string test;
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (bench_checks::errors == 0 && memory_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", bench_checks::errors + memory_errors);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    bench_checks::fail(message);
+  endfunction
+
+  // stop after the first few failures
+  always @(posedge clk)
+    if (bench_checks::errors + memory_errors >= 10)
+      finish_run();
+
+  initial begin
+    longint limit;
+    limit = RUN_CYCLES;
+    #1;
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: run still going after %0d cycles", limit));
+    finish_run();
+  end
+
+  // Case data
+
+  logic [31:0]  settings [0:95];
+  logic [171:0] lane0_beats [0:MAX_BEATS-1];
+  logic [171:0] lane1_beats [0:MAX_BEATS-1];
+  logic [171:0] lane2_beats [0:MAX_BEATS-1];
+  logic [171:0] lane3_beats [0:MAX_BEATS-1];
+  logic [15:0]  expected_count [0:TILES-1];
+  int           expected_first [0:TILES-1];
+  logic [63:0]  expected_entries [0:MAX_ENTRIES-1];
+
+  function automatic logic [171:0] lane_beat(input int lane, input int position);
+    case (lane)
+      0: return lane0_beats[position];
+      1: return lane1_beats[position];
+      2: return lane2_beats[position];
+      default: return lane3_beats[position];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] pass_setting(input int pass, input int field);
+    return settings[PASS_SETTINGS + PASS_STRIDE * pass + field];
+  endfunction
+
+  // Pass state, written by the main sequence
+
+  int           pass_index = 0;
+  logic [15:0]  pass_first = 0;
+  logic [15:0]  flush_limit = 0;
+  int           tile_chunks_log2 = 3;
+  logic [39:0]  bin_base = 0;
+  int           pass_lane_start [LANES];
+  int           pass_lane_end [LANES];
+  int           window = 64;
+  int           pass_epoch = 0;
+  int           start_epoch = 0;
+  int           live_epoch = -1;
+  int           drain_request = 0;
+  bit           flush_watch = 0;
+  int           lane_gap_percent = 0;
+  int           drain_stall_percent = 0;
+  int           rewind_request = 0;
+  longint       appends_before_pass = 0;
+  int           rewind_position [LANES];
+  logic [15:0]  rewind_patch = 0;
+
+  // Reset tracking
+
+  int reset_epoch = 0;
+  int reset_low_cycles = 0;
+  int cycles_since_reset = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_low_cycles == 0) begin
+        reset_epoch <= reset_epoch + 1;
+        cycles_since_reset <= 0;
+      end else begin
+        cycles_since_reset <= cycles_since_reset + 1;
+      end
+      reset_low_cycles <= reset_low_cycles + 1;
+    end else begin
+      reset_low_cycles <= 0;
+      cycles_since_reset <= cycles_since_reset + 1;
+    end
+  end
+
+  // The design sees rst_n through a synchroniser and a reset pipeline, so its
+  // ports may still move for a few cycles after rst_n falls.
+  function automatic bit ports_closed();
+    if (reset_epoch == 0 || cycles_since_reset < RESET_GRACE)
+      return 0;
+    return start_epoch != reset_epoch;
+  endfunction
+
+  function automatic bit core_live();
+    return rst_n && live_epoch == reset_epoch;
+  endfunction
+
+  // No transfer while in reset or clearing
+  always @(posedge clk) begin
+    if (ports_closed()) begin
+      if (lane_ready !== '0)
+        fail($sformatf("tessN_ready %b while the core is in reset, clearing or idle", lane_ready));
+      if (drain_valid !== 0)
+        fail("drain_valid high while the core is in reset or clearing");
+      if (axi_awvalid !== 0 || axi_wvalid !== 0 || axi_arvalid !== 0)
+        fail("AXI valid high while the core is in reset or clearing");
+      if (!rst_n && reset_low_cycles >= RESET_GRACE && (axi_bready !== 0 || axi_rready !== 0))
+        fail("BREADY or RREADY high during core reset");
+    end
+    if (core_live() && axi_bready !== 1)
+      fail("BREADY low outside reset");
+  end
+
+  // L2 bus
+
+  logic [287:0] l2_sampled [2] = '{default: '0};
+  int           l2_history = 0;
+
+  always @(posedge clk) begin
+    if (l2_history >= 2 && l2_out !== l2_sampled[1])
+      fail($sformatf("l2_out is not l2_in of two cycles before (%h, expected %h)", l2_out, l2_sampled[1]));
+    l2_sampled[1] = l2_sampled[0];
+    l2_sampled[0] = l2_in;
+    if (l2_history < 2)
+      l2_history++;
+    l2_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  end
+
+  // Lane drivers
+
+  int          lane_position [LANES];
+  int          lane_total [LANES];
+  bit          lanes_enabled = 0;
+  int          rewind_seen = 0;
+  bit          patch_done [0:65535];
+  logic [15:0] oldest_open = 0;
+  int          max_distance = 0;
+  longint      beats_taken = 0;
+  longint      beats_taken_in_apb_reset = 0;
+  longint      first_take_cycle = -1;
+
+  task automatic take_beat(input int lane, input logic [171:0] beat);
+    logic [15:0] patch;
+    int distance;
+    patch = beat[123:108];
+    if (ports_closed()) begin
+      fail($sformatf("lane %0d took patch %0d while the core is in reset, clearing or idle", lane, patch));
+    end else begin
+      if (16'(patch - pass_first) > 16'(flush_limit - pass_first))
+        fail($sformatf("lane %0d took patch %0d beyond FLUSH_PATCH %0d", lane, patch, flush_limit));
+      distance = int'(16'(patch - oldest_open));
+      if (distance >= window)
+        fail($sformatf("lane %0d took patch %0d, %0d past the oldest open patch %0d (lanes offer %0d %0d %0d %0d)",
+                       lane, patch, distance, oldest_open, lane_data[0][123:108], lane_data[1][123:108],
+                       lane_data[2][123:108], lane_data[3][123:108]));
+      else if (distance > max_distance)
+        max_distance = distance;
+    end
+    if (beat[170])
+      patch_done[patch] = 1;
+    while (patch_done[oldest_open]) begin
+      patch_done[oldest_open] = 0;
+      oldest_open++;
+    end
+    beats_taken++;
+    if (!presetn)
+      beats_taken_in_apb_reset++;
+    if (first_take_cycle < 0)
+      first_take_cycle = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    bit taken;
+    bit rewound;
+    rewound = 0;
+    if (rewind_request != rewind_seen) begin
+      rewind_seen = rewind_request;
+      for (int distance = 0; distance < 256; distance++)
+        patch_done[16'(oldest_open + distance)] = 0;
+      oldest_open = rewind_patch;
+      max_distance = 0;
+      first_take_cycle = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_position[lane] = rewind_position[lane];
+      rewound = 1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      taken = !rewound && lane_valid[lane] === 1 && lane_ready[lane] === 1;
+      if (taken) begin
+        take_beat(lane, lane_data[lane]);
+        lane_position[lane]++;
+      end
+      if (!lane_valid[lane] || taken || rewound) begin
+        if (lanes_enabled && lane_position[lane] < lane_total[lane] &&
+            $urandom_range(99) >= lane_gap_percent) begin
+          lane_valid[lane] <= 1;
+          lane_data[lane] <= lane_beat(lane, lane_position[lane]);
+        end else begin
+          lane_valid[lane] <= 0;
+          lane_data[lane] <= '0;
+        end
+      end
+    end
+  end
+
+  function automatic bit pass_traffic_done();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_position[lane] < pass_lane_end[lane])
+        return 0;
+    return 1;
+  endfunction
+
+  int ramp_percent = 3;
+
+  // every lane still offers beats of the pass and has passed its ramp
+  function automatic bit full_load();
+    int length;
+    for (int lane = 0; lane < LANES; lane++) begin
+      length = pass_lane_end[lane] - pass_lane_start[lane];
+      if (lane_position[lane] >= pass_lane_end[lane])
+        return 0;
+      if ((lane_position[lane] - pass_lane_start[lane]) * 100 < length * ramp_percent)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Expected bins
+
+  function automatic bit entry_masked(input int tile, input int index);
+    logic [39:0] address;
+    address = bin_base + 40'(((tile << tile_chunks_log2) + index / 4) * 32);
+    for (int n = 0; n < 4; n++)
+      if (n < write_error_count && write_error_address[n] == address)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [39:0] ring_base(input int tile);
+    return bin_base + 40'((tile << tile_chunks_log2) * 32);
+  endfunction
+
+  // Spill writes and refill reads
+
+  logic [127:0] chunk_written [0:TILES-1];
+  int           writes_in_pass = 0;
+  int           observed_pass_epoch = 0;
+  int           next_read_tile = 0;
+  int           reads_in_drain = 0;
+  int           drain_started = 0;
+  int           drain_finished = 0;
+  int           read_epoch = 0;
+
+  always @(posedge clk) begin
+    longint offset;
+    int tile;
+    int chunk;
+    int count;
+    int stored;
+    logic [31:0] strobe;
+    if (observed_pass_epoch != pass_epoch) begin
+      observed_pass_epoch = pass_epoch;
+      for (int n = 0; n < TILES; n++)
+        chunk_written[n] = '0;
+      writes_in_pass = 0;
+    end
+    if (read_epoch != drain_request) begin
+      read_epoch = drain_request;
+      next_read_tile = 0;
+      reads_in_drain = 0;
+    end
+
+    if (write_seen) begin
+      offset = longint'(write_address) - longint'(bin_base);
+      tile = int'(offset / 32) >> tile_chunks_log2;
+      chunk = int'(offset / 32) & ((1 << tile_chunks_log2) - 1);
+      if (offset < 0 || tile >= TILES) begin
+        fail($sformatf("write to %h outside the bins at %h", write_address, bin_base));
+      end else if (drain_started != drain_finished) begin
+        fail($sformatf("write to %h during the drain", write_address));
+      end else begin
+        count = expected_count[tile];
+        stored = count - 4 * chunk;
+        if (stored <= 0) begin
+          fail($sformatf("write of chunk %0d of tile %0d, which holds %0d entries", chunk, tile, count));
+        end else begin
+          if (chunk_written[tile][chunk])
+            fail($sformatf("chunk %0d of tile %0d written twice in one pass", chunk, tile));
+          chunk_written[tile][chunk] = 1;
+          writes_in_pass++;
+          strobe = stored >= 4 ? 32'hFFFF_FFFF : (32'h1 << (8 * stored)) - 1;
+          if (write_strobe !== strobe)
+            fail($sformatf("chunk %0d of tile %0d: WSTRB %h, expected %h (data %h)", chunk, tile, write_strobe,
+                           strobe, write_data));
+          for (int k = 0; k < 4 && k < stored; k++)
+            if (write_data[64 * k +: 64] !== expected_entries[expected_first[tile] + 4 * chunk + k])
+              fail($sformatf("chunk %0d of tile %0d entry %0d: written %h, expected %h", chunk, tile, k,
+                             write_data[64 * k +: 64], expected_entries[expected_first[tile] + 4 * chunk + k]));
+        end
+      end
+    end
+
+    if (read_seen) begin
+      if (drain_started == drain_finished)
+        fail($sformatf("read of %h outside a drain", read_address));
+      if (aw_count != b_count)
+        fail($sformatf("read of %h while %0d writes wait for their response", read_address, aw_count - b_count));
+      while (next_read_tile < TILES && expected_count[next_read_tile] == 0)
+        next_read_tile++;
+      if (next_read_tile >= TILES) begin
+        fail($sformatf("read of %h after the last filled tile", read_address));
+      end else begin
+        if (read_address !== ring_base(next_read_tile) ||
+            int'(read_length) != (int'(expected_count[next_read_tile]) + 3) / 4 - 1)
+          fail($sformatf("read of %h length %0d, expected tile %0d at %h length %0d", read_address,
+                         int'(read_length) + 1, next_read_tile, ring_base(next_read_tile),
+                         (int'(expected_count[next_read_tile]) + 3) / 4));
+        next_read_tile++;
+        reads_in_drain++;
+      end
+    end
+  end
+
+  // Drain port
+
+  int          drain_tile_expected = 0;
+  int          drain_entry = 0;
+  logic        drain_valid_before = 0;
+  logic        drain_ready_before = 0;
+  logic [141:0] drain_payload_before = '0;
+
+  always @(posedge clk) begin
+    int count;
+    int remaining;
+    logic [63:0] first_entry;
+    logic [63:0] second_entry;
+    if (drain_started != drain_request) begin
+      drain_started = drain_request;
+      drain_tile_expected = 0;
+      drain_entry = 0;
+    end
+    if (drain_valid !== 0 && drain_started == drain_finished && core_live())
+      fail($sformatf("drain_valid high outside DRAINING (tile %0d)", drain_tile));
+
+    if (rst_n && drain_valid_before === 1 && drain_ready_before === 0 &&
+        (drain_valid !== 1 || {drain_data, drain_keep, drain_tile, drain_last} !== drain_payload_before))
+      fail("drain beat dropped or changed before drain_ready");
+
+    if (drain_valid === 1 && drain_ready === 1) begin
+      if (drain_started == drain_finished) begin
+        fail($sformatf("drain beat for tile %0d outside DRAINING", drain_tile));
+      end else begin
+        count = expected_count[drain_tile_expected];
+        remaining = count - drain_entry;
+        if (int'(drain_tile) != drain_tile_expected)
+          fail($sformatf("drain beat for tile %0d, expected tile %0d", drain_tile, drain_tile_expected));
+        if (count == 0) begin
+          if (drain_keep !== 2'b00 || drain_data !== '0 || drain_last !== 1)
+            fail($sformatf("empty tile %0d: keep %b last %b data %h", drain_tile_expected, drain_keep,
+                           drain_last, drain_data));
+          remaining = 0;
+        end else begin
+          first_entry = expected_entries[expected_first[drain_tile_expected] + drain_entry];
+          second_entry = expected_entries[expected_first[drain_tile_expected] + drain_entry + 1];
+          if (drain_keep !== (remaining >= 2 ? 2'b11 : 2'b01) || drain_last !== (remaining <= 2))
+            fail($sformatf("tile %0d entry %0d of %0d: keep %b last %b", drain_tile_expected, drain_entry,
+                           count, drain_keep, drain_last));
+          if (!entry_masked(drain_tile_expected, drain_entry) && drain_data[63:0] !== first_entry)
+            fail($sformatf("tile %0d entry %0d: drained %h, expected %h", drain_tile_expected, drain_entry,
+                           drain_data[63:0], first_entry));
+          if (remaining >= 2 && !entry_masked(drain_tile_expected, drain_entry + 1) &&
+              drain_data[127:64] !== second_entry)
+            fail($sformatf("tile %0d entry %0d: drained %h, expected %h", drain_tile_expected,
+                           drain_entry + 1, drain_data[127:64], second_entry));
+          drain_entry += 2;
+          remaining -= 2;
+        end
+        if (remaining <= 0) begin
+          drain_tile_expected++;
+          drain_entry = 0;
+          if (drain_tile_expected == TILES)
+            drain_finished = drain_started;
+        end
+      end
+    end
+
+
+    drain_valid_before <= drain_valid;
+    drain_ready_before <= drain_ready;
+    drain_payload_before <= {drain_data, drain_keep, drain_tile, drain_last};
+    drain_ready <= $urandom_range(99) >= drain_stall_percent;
+  end
+
+  // Flush completion seen on irq
+
+  logic irq_before = 0;
+  int   expected_writes = 0;
+
+  always @(posedge clk) begin
+    if (flush_watch && irq === 1 && irq_before !== 1) begin
+      if (writes_in_pass != expected_writes)
+        fail($sformatf("FLUSH_DONE after %0d of %0d chunk writes", writes_in_pass, expected_writes));
+      if (aw_count != b_count)
+        fail($sformatf("FLUSH_DONE while %0d writes wait for their response", aw_count - b_count));
+    end
+    irq_before <= irq;
+  end
+
+  // APB master
+
+  bit          apb_request_write = 0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  int          apb_requested = 0;
+  int          apb_served = 0;
+  logic [31:0] apb_result = '0;
+  bit          apb_result_error = 0;
+  bit          apb_result_aborted = 0;
+
+  // Every access goes through this one process, which keeps each caller small.
+  initial begin : apb_master
+    int waits;
+    forever begin
+      wait (apb_requested != apb_served);
+      waits = 0;
+      apb_result_aborted = 0;
+      apb_result_error = 0;
+      apb_result = '0;
+      @(posedge pclk);
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= apb_request_write;
+      apb_paddr <= apb_request_address;
+      apb_pwdata <= apb_request_data;
+      @(posedge pclk);
+      apb_penable <= 1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          apb_result_aborted = 1;
+          break;
+        end
+        if (apb_pready === 1) begin
+          apb_result = apb_prdata;
+          apb_result_error = apb_pslverr === 1;
+          if (apb_pslverr !== 0 && apb_pslverr !== 1)
+            fail($sformatf("PSLVERR unknown at offset %h", apb_request_address));
+          break;
+        end
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("APB access at offset %h never ended", apb_request_address));
+          finish_run();
+        end
+      end
+      apb_psel <= 0;
+      apb_penable <= 0;
+      apb_served = apb_requested;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit aborted);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_requested++;
+    wait (apb_served == apb_requested);
+    read_data = apb_result;
+    error = apb_result_error;
+    aborted = apb_result_aborted;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input bit expect_error = 0);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    apb_access(1, address, data, read_data, error, aborted);
+    bench_checks::check_access(1, address, data, error, aborted, expect_error);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               input bit expect_error = 0);
+    bit error;
+    bit aborted;
+    apb_access(0, address, 0, data, error, aborted);
+    bench_checks::check_access(0, address, data, error, aborted, expect_error);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    bench_checks::check_value(address, data, expected);
+  endtask
+
+  // Core reset and clearing
+
+  task automatic wait_clearing(input realtime rise_time, input bit first_must_fail);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int attempts;
+    attempts = 0;
+    forever begin
+      apb_access(0, ID, 0, data, error, aborted);
+      if (error && data !== 0)
+        fail($sformatf("read during clearing with PSLVERR returned %h, not 0", data));
+      if (attempts == 0 && first_must_fail && !error)
+        fail("first APB access after the core reset was served during clearing");
+      attempts++;
+      if (!error)
+        break;
+      if ($realtime - rise_time > CLEARING_CYCLES * period_ns + 200.0) begin
+        fail("core still clearing 300 cycles after rst_n rose");
+        finish_run();
+      end
+    end
+    if ($realtime - rise_time > CLEARING_CYCLES * period_ns + 200.0)
+      fail("first served APB access came later than 300 cycles of clearing allow");
+    live_epoch = reset_epoch;
+    window = data[7:0];
+    if (data !== {16'h5442, 8'h01, 8'd64})
+      fail($sformatf("ID reads %h, expected 54420140", data));
+  endtask
+
+  task automatic check_reset_values();
+    expect_register(STATUS, IDLE);
+    expect_register(EVENTS, 0);
+    expect_register(FLUSH_PATCH, 0);
+    expect_register(RETIRE_PTR, 0);
+    expect_register(IRQ_ENABLE, 0);
+    expect_register(BIN_BASE_LO, 0);
+    expect_register(BIN_BASE_HI, 0);
+    expect_register(TILE_CHUNKS, 3);
+    expect_register(DROP_COUNT, 0);
+    expect_register(PERF_CYCLES, 0);
+    expect_register(PERF_APPENDS, 0);
+    if (irq !== 0)
+      fail("irq high after reset");
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    presetn = 0;
+    repeat (20) @(posedge clk);
+    @(posedge pclk);
+    presetn <= 1;
+    @(posedge clk);
+    rst_n <= 1;
+    @(posedge clk);
+    wait_clearing($realtime, 0);
+    check_reset_values();
+  endtask
+
+  task automatic core_reset(input int low_cycles, input bit access_in_reset);
+    logic [31:0] data;
+    realtime rise_time;
+    @(posedge clk);
+    rst_n <= 0;
+    if (access_in_reset) begin
+      repeat (RESET_GRACE + 4) @(posedge clk);
+      read_register(STATUS, data, 1);
+      write_register(BIN_BASE_LO, 32'h0001_0000, 1);
+    end
+    while (reset_low_cycles < low_cycles)
+      @(posedge clk);
+    rst_n <= 1;
+    @(posedge clk);
+    rise_time = $realtime;
+
+    // beats taken before the design saw the reset are lost with the pass
+    while (cycles_since_reset < RESET_GRACE)
+      @(posedge clk);
+    rewind_patch = pass_first;
+    for (int lane = 0; lane < LANES; lane++)
+      rewind_position[lane] = pass_lane_start[lane];
+    rewind_request++;
+    pass_epoch++;
+    appends_before_pass = 0;
+    wait_clearing(rise_time, 1);
+    check_reset_values();
+  endtask
+
+  // Passes
+
+  task automatic load_pass(input int pass);
+    string folder;
+    int total;
+    folder = {"tests/cases/", test, "/"};
+    for (int tile = 0; tile < TILES; tile++)
+      expected_count[tile] = 0;
+    $readmemh({folder, $sformatf("counts%0d.hex", pass)}, expected_count);
+    $readmemh({folder, $sformatf("entries%0d.hex", pass)}, expected_entries);
+    total = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      expected_first[tile] = total;
+      total += expected_count[tile];
+    end
+    if (total != pass_setting(pass, 5))
+      fail($sformatf("case files disagree: %0d entries, settings say %0d", total, pass_setting(pass, 5)));
+    pass_index = pass;
+    tile_chunks_log2 = pass_setting(pass, 2);
+    bin_base = {pass_setting(pass, 4)[7:0], pass_setting(pass, 3)};
+    expected_writes = pass_setting(pass, 7);
+    for (int lane = 0; lane < LANES; lane++) begin
+      pass_lane_start[lane] = pass == 0 ? 0 : pass_lane_end[lane];
+      pass_lane_end[lane] = pass_lane_start[lane] + pass_setting(pass, 9 + lane);
+    end
+    pass_epoch++;
+  endtask
+
+  // settings written before the lanes open
+  task automatic write_settings(input logic [39:0] base);
+    bin_base = base;
+    write_register(BIN_BASE_LO, base[31:0]);
+    write_register(BIN_BASE_HI, {24'b0, base[39:32]});
+    if (tile_chunks_log2 != 3 || pass_index != 0)
+      write_register(TILE_CHUNKS, tile_chunks_log2);
+    expect_register(BIN_BASE_LO, {base[31:12], 12'b0});
+    expect_register(BIN_BASE_HI, {24'b0, base[39:32]});
+    expect_register(TILE_CHUNKS, tile_chunks_log2);
+  endtask
+
+  longint start_done_cycle = 0;
+
+  task automatic start_pass(input logic [15:0] limit, input logic [31:0] irq_enable);
+    pass_first = pass_setting(pass_index, 0);
+    flush_limit = limit;
+    rewind_patch = pass_first;
+    for (int lane = 0; lane < LANES; lane++)
+      rewind_position[lane] = pass_lane_start[lane];
+    rewind_request++;
+    lanes_enabled = 1;
+    write_register(IRQ_ENABLE, irq_enable);
+    write_register(FLUSH_PATCH, limit);
+    start_epoch = reset_epoch;
+    write_register(START, pass_first);
+    start_done_cycle = cycle;
+  endtask
+
+  task automatic raise_limit(input logic [15:0] limit);
+    flush_limit = limit;
+    write_register(FLUSH_PATCH, limit);
+  endtask
+
+  task automatic next_pass(input int pass);
+    load_pass(pass);
+    write_settings(bin_base);
+    pass_first = pass_setting(pass, 0);
+    raise_limit(pass_setting(pass, 1));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_traffic(input longint budget);
+    longint started;
+    started = cycle;
+    while (!pass_traffic_done()) begin
+      wait_cycles(32);
+      if (cycle - started > budget) begin
+        fail($sformatf("pass %0d: lanes still hold beats after %0d cycles (positions %0d %0d %0d %0d)",
+                       pass_index, budget, lane_position[0], lane_position[1], lane_position[2],
+                       lane_position[3]));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_event(input logic [31:0] mask, input longint budget, output logic [31:0] events);
+    longint started;
+    started = cycle;
+    forever begin
+      read_register(EVENTS, events);
+      if ((events & mask) != 0)
+        break;
+      if (cycle - started > budget) begin
+        fail($sformatf("pass %0d: event %h not set after %0d cycles", pass_index, mask, budget));
+        finish_run();
+      end
+      wait_cycles(24);
+    end
+  endtask
+
+  task automatic check_irq(input logic [31:0] irq_enable);
+    logic [31:0] events;
+    read_register(EVENTS, events);
+    wait_cycles(4);
+    if (irq !== |(events & irq_enable))
+      fail($sformatf("irq %b with EVENTS %h and IRQ_ENABLE %h", irq, events, irq_enable));
+  endtask
+
+  task automatic flush_pass(input bit issue_flush, input longint budget);
+    logic [31:0] events;
+    logic [31:0] data;
+    logic [31:0] expected_events;
+    flush_watch = 1;
+    if (issue_flush)
+      write_register(COMMAND, FLUSH);
+    wait_event(FLUSH_DONE, budget, events);
+    flush_watch = 0;
+    if (writes_in_pass != expected_writes || aw_count != b_count)
+      fail($sformatf("pass %0d flushed with %0d of %0d chunks written, %0d responses missing", pass_index,
+                     writes_in_pass, expected_writes, aw_count - b_count));
+    expect_register(STATUS, FLUSHED);
+    expect_register(RETIRE_PTR, 16'(flush_limit + 1));
+    expect_register(DROP_COUNT, pass_setting(pass_index, 6));
+    write_register(COMMAND, PERF_SNAPSHOT);
+    read_register(PERF_APPENDS, data);
+    if (data != appends_before_pass + pass_setting(pass_index, 5))
+      fail($sformatf("PERF_APPENDS %0d, expected %0d entries appended since reset", data,
+                     appends_before_pass + pass_setting(pass_index, 5)));
+    appends_before_pass += pass_setting(pass_index, 5);
+    read_register(EVENTS, events);
+    expected_events = FLUSH_DONE;
+    if (pass_setting(pass_index, 6) != 0)
+      expected_events |= RING_OVERFLOW;
+    if (pass_setting(pass_index, 13) != 0)
+      expected_events |= AXI_WRITE_ERROR;
+    if ((events & ~DRAIN_REFUSED) != expected_events)
+      fail($sformatf("pass %0d flushed with EVENTS %h, expected %h", pass_index, events, expected_events));
+  endtask
+
+  task automatic drain_pass(input int stall_percent, input longint budget);
+    logic [31:0] events;
+    logic [31:0] expected_events;
+    longint started;
+    drain_stall_percent = stall_percent;
+    drain_request++;
+    write_register(COMMAND, DRAIN);
+    started = cycle;
+    while (drain_finished != drain_request) begin
+      wait_cycles(64);
+      if (cycle - started > budget) begin
+        fail($sformatf("pass %0d: drain at tile %0d after %0d cycles", pass_index, drain_tile_expected, budget));
+        finish_run();
+      end
+    end
+    wait_event(DRAIN_DONE, 2000, events);
+    if (reads_in_drain != pass_setting(pass_index, 8))
+      fail($sformatf("drain read %0d bins from memory, expected %0d", reads_in_drain, pass_setting(pass_index, 8)));
+    expected_events = FLUSH_DONE | DRAIN_DONE;
+    if (pass_setting(pass_index, 6) != 0)
+      expected_events |= RING_OVERFLOW;
+    if (pass_setting(pass_index, 13) != 0)
+      expected_events |= AXI_WRITE_ERROR;
+    if (pass_setting(pass_index, 14) != 0)
+      expected_events |= AXI_READ_ERROR;
+    if ((events & ~DRAIN_REFUSED) != expected_events)
+      fail($sformatf("pass %0d drained with EVENTS %h, expected %h", pass_index, events, expected_events));
+    expect_register(STATUS, OPEN);
+    expect_register(RETIRE_PTR, 16'(flush_limit + 1));
+    expect_register(DROP_COUNT, 0);
+    write_register(EVENTS, 32'h3F);
+    expect_register(EVENTS, 0);
+  endtask
+
+  // Throughput from PERF_SNAPSHOT pairs taken under full offered load
+
+  task automatic measure_rate(input string figure, input int min_window, input longint budget);
+    logic [31:0] cycles_now;
+    logic [31:0] appends_now;
+    logic [31:0] cycles_first;
+    logic [31:0] appends_first;
+    logic [31:0] cycles_last;
+    logic [31:0] appends_last;
+    longint bench_first;
+    longint bench_last;
+    longint bench_now;
+    longint started;
+    int writes_first;
+    int writes_last;
+    bit loaded;
+    int samples;
+    real rate;
+    samples = 0;
+    started = cycle;
+    while (!pass_traffic_done()) begin
+      loaded = full_load();
+      write_register(COMMAND, PERF_SNAPSHOT);
+      bench_now = cycle;
+      loaded &= full_load();
+      read_register(PERF_CYCLES, cycles_now);
+      read_register(PERF_APPENDS, appends_now);
+      if (loaded) begin
+        if (samples == 0) begin
+          cycles_first = cycles_now;
+          appends_first = appends_now;
+          bench_first = bench_now;
+          writes_first = aw_count;
+        end
+        writes_last = aw_count;
+        cycles_last = cycles_now;
+        appends_last = appends_now;
+        bench_last = bench_now;
+        samples++;
+      end
+      if (cycle - started > budget) begin
+        fail($sformatf("lanes still hold beats after %0d cycles", budget));
+        finish_run();
+      end
+    end
+    if (samples < 2) begin
+      fail("no two snapshots under full load");
+      return;
+    end
+    if (cycles_last - cycles_first < min_window)
+      fail($sformatf("full load held for only %0d cycles between snapshots", cycles_last - cycles_first));
+    if ((longint'(cycles_last - cycles_first) - (bench_last - bench_first)) > 40 ||
+        (longint'(cycles_last - cycles_first) - (bench_last - bench_first)) < -40)
+      fail($sformatf("PERF_CYCLES advanced %0d cycles while the bench counted %0d", cycles_last - cycles_first,
+                     bench_last - bench_first));
+    rate = real'(appends_last - appends_first) / real'(cycles_last - cycles_first);
+    $display("window of %0d cycles, %0d appends, %0d chunk writes", cycles_last - cycles_first,
+             appends_last - appends_first, writes_last - writes_first);
+    $display("FIGURE %s %0.3f", figure, rate);
+  endtask
+
+  // Runs
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", test, "/"};
+    for (int n = 0; n < 96; n++)
+      settings[n] = 'x;
+    $readmemh({folder, "settings.hex"}, settings);
+    if (settings[0] !== 1) begin
+      fail($sformatf("no case files for test '%s'", test));
+      finish_run();
+    end
+    $readmemh({folder, "lane0.hex"}, lane0_beats);
+    $readmemh({folder, "lane1.hex"}, lane1_beats);
+    $readmemh({folder, "lane2.hex"}, lane2_beats);
+    $readmemh({folder, "lane3.hex"}, lane3_beats);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_total[lane] = settings[2 + lane];
+    write_error_count = settings[6][2:0];
+    read_error_count = settings[7][2:0];
+    for (int n = 0; n < 4; n++) begin
+      write_error_address[n] = {settings[9 + 2 * n][7:0], settings[8 + 2 * n]};
+      read_error_address[n] = {settings[17 + 2 * n][7:0], settings[16 + 2 * n]};
+    end
+  endtask
+
+  // one pass opened after reset, run to its drain
+  task automatic simple_pass(input int stall_percent);
+    load_pass(0);
+    write_settings(bin_base);
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    expect_register(STATUS, OPEN);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(stall_percent, 40000);
+  endtask
+
+  task automatic run_measured(input string figure, input int ramp, input int min_window);
+    ramp_percent = ramp;
+    load_pass(0);
+    write_settings(bin_base);
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    measure_rate(figure, min_window, 40000);
+    flush_pass(1, 30000);
+    drain_pass(0, 40000);
+  endtask
+
+  task automatic run_random();
+    logic [15:0] last;
+    logic [31:0] data;
+    lane_gap_percent = 20;
+    ready_low_percent = 20;
+    response_gap_percent = 20;
+    write_latency_max = 20;
+    load_pass(0);
+    write_settings(bin_base);
+    last = pass_setting(0, 1);
+    start_pass(16'(pass_setting(0, 0) + 24), FLUSH_DONE | DRAIN_DONE);
+    wait (first_take_cycle >= 0);
+    write_register(BIN_BASE_LO, 32'h0200_0000, 1);
+    write_register(TILE_CHUNKS, 5, 1);
+    write_register(START, 0, 1);
+    expect_register(BIN_BASE_LO, bin_base[31:0]);
+
+    // FLUSH_PATCH raised as patches arrive
+    while (flush_limit != last) begin
+      while (16'(flush_limit + 1 - oldest_open) > 12)
+        wait_cycles(16);
+      raise_limit(16'(flush_limit - pass_first) + 40 >= 16'(last - pass_first) ? last : 16'(flush_limit + 40));
+    end
+    wait_cycles(200);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(30, 40000);
+
+    // second pass with other ring settings
+    next_pass(1);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(30, 40000);
+  endtask
+
+  task automatic run_full_window();
+    write_latency_max = 8;
+    load_pass(0);
+    write_settings(bin_base);
+    aw_stall = 1;
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    wait_cycles(2000);
+    if (max_distance != window - 1)
+      fail($sformatf("window not filled: largest distance from the oldest open patch %0d", max_distance));
+    aw_stall = 0;
+    ready_low_percent = 10;
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(20, 40000);
+  endtask
+
+  task automatic check_register_access();
+    logic [31:0] data;
+
+    // unmapped, read-only and write-only
+    read_register(12'h004, data, 1);
+    write_register(12'h004, 32'h1, 1);
+    read_register(12'h03C, data, 1);
+    read_register(12'hFFC, data, 1);
+    write_register(12'h800, 32'h1, 1);
+    read_register(START, data, 1);
+    read_register(COMMAND, data, 1);
+    write_register(ID, 32'h0, 1);
+    write_register(STATUS, 32'h1, 1);
+    write_register(RETIRE_PTR, 32'h5, 1);
+    write_register(DROP_COUNT, 32'h5, 1);
+    write_register(PERF_CYCLES, 32'h5, 1);
+    write_register(PERF_APPENDS, 32'h5, 1);
+    expect_register(RETIRE_PTR, 0);
+    expect_register(STATUS, IDLE);
+
+    // field widths, and address bits 1:0 ignored
+    write_register(BIN_BASE_LO, 32'hFFFF_FFFF);
+    expect_register(BIN_BASE_LO, 32'hFFFF_F000);
+    write_register(BIN_BASE_HI, 32'hFFFF_FFFF);
+    expect_register(BIN_BASE_HI, 32'h0000_00FF);
+    write_register(TILE_CHUNKS | 12'h3, 32'hFFFF_FFF8);
+    expect_register(TILE_CHUNKS, 0);
+    write_register(TILE_CHUNKS, 32'hFFFF_FFFF);
+    expect_register(TILE_CHUNKS | 12'h2, 7);
+    write_register(IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(IRQ_ENABLE, 32'h3F);
+    write_register(FLUSH_PATCH | 12'h1, 32'hFFFF_FFFF);
+    expect_register(FLUSH_PATCH, 32'hFFFF);
+    write_register(IRQ_ENABLE, 0);
+
+    // commands outside their state
+    write_register(COMMAND, FLUSH, 1);
+    expect_register(STATUS, IDLE);
+    write_register(COMMAND, DRAIN);
+    expect_register(EVENTS, DRAIN_REFUSED);
+    wait_cycles(4);
+    if (irq !== 0)
+      fail("irq high with IRQ_ENABLE 0");
+    write_register(IRQ_ENABLE, DRAIN_REFUSED);
+    wait_cycles(4);
+    if (irq !== 1)
+      fail("irq low with DRAIN_REFUSED enabled and set");
+    write_register(EVENTS, ~DRAIN_REFUSED);
+    expect_register(EVENTS, DRAIN_REFUSED);
+    write_register(EVENTS, DRAIN_REFUSED);
+    expect_register(EVENTS, 0);
+    wait_cycles(4);
+    if (irq !== 0)
+      fail("irq high after its event was cleared");
+    write_register(IRQ_ENABLE, 0);
+    write_register(COMMAND, PERF_SNAPSHOT);
+    read_register(PERF_CYCLES, data);
+    if (data == 0)
+      fail("PERF_CYCLES still 0 after a snapshot");
+    expect_register(PERF_APPENDS, 0);
+    write_register(BIN_BASE_LO, 0);
+    write_register(BIN_BASE_HI, 0);
+    write_register(TILE_CHUNKS, 3);
+  endtask
+
+  task automatic run_core_reset();
+    lane_gap_percent = 10;
+    ready_low_percent = 10;
+    load_pass(0);
+    write_settings(bin_base);
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    wait_cycles(700);
+
+    // long reset with accesses inside it
+    core_reset(150, 1);
+    load_pass(0);
+    write_settings({settings[25][7:0], settings[24]});
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    wait (first_take_cycle >= 0);
+    if (first_take_cycle > start_done_cycle + 40)
+      fail($sformatf("first beat taken %0d cycles after START ended", first_take_cycle - start_done_cycle));
+    wait_cycles(500);
+
+    // shortest reset
+    core_reset(4, 0);
+    load_pass(0);
+    write_settings({settings[25][7:0], settings[24]});
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(25, 40000);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic [31:0] old_enable;
+    logic [31:0] new_enable;
+    bit error;
+    bit aborted;
+    lane_gap_percent = 10;
+    load_pass(0);
+    write_settings(bin_base);
+    old_enable = FLUSH_DONE | DRAIN_DONE;
+    new_enable = FLUSH_DONE | DRAIN_DONE | RING_OVERFLOW;
+    start_pass(16'(pass_setting(0, 0) + 100), old_enable);
+    wait_cycles(150);
+
+    // abandon a write in its access phase
+    fork
+      apb_access(1, IRQ_ENABLE, new_enable, data, error, aborted);
+      begin
+        repeat (3) @(posedge pclk);
+        presetn <= 0;
+        repeat (6) @(posedge pclk);
+        presetn <= 1;
+      end
+    join
+    if (!aborted)
+      fail("APB access ended although presetn fell in its access phase");
+
+    // the first access after the reset
+    raise_limit(pass_setting(0, 1));
+    read_register(IRQ_ENABLE, data);
+    if (data !== old_enable && data !== new_enable)
+      fail($sformatf("IRQ_ENABLE reads %h after the abandoned write, expected %h or %h", data, old_enable,
+                     new_enable));
+    write_register(IRQ_ENABLE, old_enable);
+    expect_register(BIN_BASE_LO, bin_base[31:0]);
+    expect_register(BIN_BASE_HI, {24'b0, bin_base[39:32]});
+    expect_register(TILE_CHUNKS, tile_chunks_log2);
+    expect_register(FLUSH_PATCH, flush_limit);
+    expect_register(STATUS, OPEN);
+    if (beats_taken_in_apb_reset == 0)
+      fail("no beat taken while presetn was low");
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(25, 40000);
+  endtask
+
+  task automatic run_axi_errors();
+    logic [31:0] events;
+    lane_gap_percent = 10;
+    ready_low_percent = 40;
+    response_gap_percent = 30;
+    write_latency_max = 40;
+    load_pass(0);
+    write_settings(bin_base);
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    if (write_errors_sent == 0)
+      fail("no write error was injected");
+    write_register(IRQ_ENABLE, AXI_WRITE_ERROR | RING_OVERFLOW);
+    check_irq(AXI_WRITE_ERROR | RING_OVERFLOW);
+    write_register(EVENTS, AXI_WRITE_ERROR | RING_OVERFLOW);
+    check_irq(AXI_WRITE_ERROR | RING_OVERFLOW);
+    write_register(IRQ_ENABLE, AXI_READ_ERROR);
+    check_irq(AXI_READ_ERROR);
+    drain_stall_percent = 40;
+    drain_request++;
+    write_register(COMMAND, DRAIN);
+    while (drain_finished != drain_request)
+      wait_cycles(64);
+    wait_event(DRAIN_DONE, 2000, events);
+    if (events != (FLUSH_DONE | DRAIN_DONE | AXI_READ_ERROR))
+      fail($sformatf("EVENTS %h after a drain with a read error", events));
+    if (read_errors_sent == 0)
+      fail("no read error was injected");
+    check_irq(AXI_READ_ERROR);
+    if (irq !== 1)
+      fail("irq low with AXI_READ_ERROR set and enabled");
+    expect_register(STATUS, OPEN);
+    expect_register(DROP_COUNT, 0);
+  endtask
+
+  task automatic run_flush_drain();
+    logic [31:0] events;
+    logic [31:0] data;
+    lane_gap_percent = 15;
+    write_latency_max = 10;
+
+    // FLUSH while the lanes deliver, chunks stuck behind AWREADY
+    load_pass(0);
+    write_settings(bin_base);
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    wait_cycles(60);
+    write_register(COMMAND, FLUSH);
+    aw_stall = 1;
+    write_register(COMMAND, FLUSH, 1);
+    write_register(FLUSH_PATCH, pass_setting(0, 1) + 5, 1);
+    write_register(COMMAND, DRAIN);
+    expect_register(EVENTS, DRAIN_REFUSED);
+    wait_traffic(40000);
+    wait_cycles(1500);
+    expect_register(STATUS, FLUSHING);
+    write_register(COMMAND, DRAIN);
+    write_register(EVENTS, DRAIN_REFUSED);
+    aw_stall = 0;
+    flush_pass(0, 30000);
+    write_register(FLUSH_PATCH, pass_setting(0, 1) + 5, 1);
+    drain_pass(30, 40000);
+
+    // beats of the next pass wait for FLUSH_PATCH
+    wait_cycles(300);
+    if (lane_position[0] != pass_lane_end[0] || lane_position[1] != pass_lane_end[1] ||
+        lane_position[2] != pass_lane_end[2] || lane_position[3] != pass_lane_end[3])
+      fail("a beat of the next pass was taken before FLUSH_PATCH was raised");
+    write_register(START, pass_setting(1, 0), 1);
+
+    // empty bins only; FLUSH and DRAIN in one write
+    next_pass(1);
+    wait_traffic(20000);
+    write_register(COMMAND, FLUSH | DRAIN);
+    flush_pass(0, 30000);
+    read_register(EVENTS, events);
+    if ((events & DRAIN_REFUSED) == 0)
+      fail("DRAIN written with FLUSH in OPEN was not refused");
+    drain_pass(0, 40000);
+
+    // a last pass with back-pressure everywhere
+    ready_low_percent = 30;
+    response_gap_percent = 30;
+    next_pass(2);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(40, 40000);
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    load_case();
+    power_up();
+
+    case (test)
+      "workload": run_measured("appends_per_cycle", 3, 1000);
+      "full_screen": run_measured("full_screen_appends_per_cycle", 3, 1000);
+      "random": run_random();
+      "same_tile": simple_pass(40);
+      "full_window": run_full_window();
+      "edges": begin
+        check_register_access();
+        simple_pass(20);
+      end
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "axi_errors": run_axi_errors();
+      "flush_drain": run_flush_drain();
+      default: fail($sformatf("unknown test '%s'", test));
+    endcase
+
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
