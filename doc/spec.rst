@@ -215,7 +215,9 @@ pointer, not by the sequence number modulo the window.
    write, and its slot is freed.
 2. An arriving entry of patch ``P == R`` passes straight on when the release
    list is empty and the append path takes it. Otherwise it joins the tail of
-   the release list.
+   the release list. The release list counts as empty only after this cycle's
+   splice, and an entry being popped from it counts as still on it until it
+   has left the stage, so a straight entry never overtakes a released one.
 3. An entry of a younger patch joins the tail of its patch's list.
 4. The release list gives one entry a cycle to the append path, ahead of any
    arriving entry.
@@ -286,8 +288,9 @@ Flush and records
 When ``flush_req`` is high and the reorder stage, the append path, the
 waiting rows and the spill buffer are empty, the slice walks its 256 records,
 spills the open row of each tile that holds one with ``spill_keep`` marking
-its entries, and clears the ``open`` flag. It then holds ``flush_done`` high
-until ``flush_req`` falls. A record request reads the tile's record, answers
+its entries, and clears the ``open`` flag. Once the walk's last chunk has left
+the spill buffer, it holds ``flush_done`` high until ``flush_req`` falls.
+Raising it at the end of the walk would let it overtake that chunk. A record request reads the tile's record, answers
 with its count four cycles later and writes zero back. Record requests come
 only after FLUSH_DONE, when no tile holds a row, and entries and record
 requests come only after ``slice_ready``.
@@ -317,3 +320,303 @@ stay within each slice's 256 rows bins at eight appends a cycle while spill
 catches up. This holds for about 1,900 cycles when each slice has 16 open
 tiles. A pass that keeps every tile open, such as a full-screen one, settles
 at the AXI port's four appends a cycle.
+
+Model checking
+--------------
+
+The ordering rules and the slice's append pipeline were checked in Murphi
+before their RTL was written. The two models are in ``model/murphi``.
+``make model`` runs them with ``model/murphi/run.sh``, outside CI. The script
+needs the ``rumur`` package and a C compiler, and installs nothing. It builds
+each verifier with ``cc -O2 -mcx16`` and runs it on four threads with a limit
+of five minutes. Each model is run once with the rules of this specification,
+which must pass, and once for each earlier rule that the design review
+replaced, which must fail with its own error. A model that stops finding those
+faults therefore fails too.
+
+Ordering model
+~~~~~~~~~~~~~~
+
+``ordering.m`` is a message model at the smallest size at which requests
+collide:
+
+================================== ==========================================
+item                               size
+================================== ==========================================
+lanes, slices                      2, 2
+tiles per slice                    2
+reorder window                     2
+reorder credits per slice          1 reserve, 1 ordinary (2 slots)
+patches                            0 to 2 in the pass, patch 3 of the next
+entries per patch                  0 to 2, then the patch-end mark
+crossbar queue per lane and slice  1 entry
+link to a slice                    2 messages
+================================== ==========================================
+
+Patches are handed out in order to whichever lane is idle, so every
+assignment of patches to lanes is covered, and each entry goes to any tile of
+either slice. The crossbar grants the head of a queue when a credit of the
+right class is free, and a head of the oldest patch wins over the others. The
+sequencer completes a lane's oldest mark once no queue of that lane holds an
+entry of its patch at its head, and moves the pointer one patch a step. The
+pointer is a message on each slice's link, behind the entries granted before
+it. The slice follows the rules of *Reorder stage* above, with the per-patch
+lists indexed by a counter that steps with the pointer and the release list
+giving one entry a step to the tile's bin. A message that the slice does not
+expect (an entry outside its window, or one that finds no free slot) is an
+error.
+
+The model checks:
+
+* order: each bin receives its entries in patch order, and within a patch in
+  the order the lane sent them, with no entry twice
+* data: the patch number of every binned entry is that of its patch
+* ownership: every used slot is on exactly one list and a free slot on none,
+  and every entry on a patch list belongs to that list's patch
+* credits: per slice and class, free credits plus entries in the link and in
+  slots equal the class's size, so all credits are home when the sorter is idle
+* deadlock: the only state without a move is the end of the pass (every patch
+  up to FLUSH_PATCH retired, queues, links and lists empty, every bin
+  complete). Every rule moves something forward, so the model has no cycle and
+  this is the same as every state being able to reach the end.
+
+Covers confirm that the runs that matter occur: the pointer reaching a slice
+twice with no entry between (283,677 states), a release list holding entries
+of two patches (145,806), an entry of the oldest patch passing straight
+(1,586,930) and the end of the pass (1,952).
+
+Append pipeline model
+~~~~~~~~~~~~~~~~~~~~~
+
+``append.m`` models one slice cycle by cycle. One rule firing is one ``clk``
+cycle, and its inputs are chosen freely each cycle: an arriving entry (none,
+or either tile with the oldest or the next patch, while a reorder credit is
+free), a pointer step, an AXI write accepted and a write response.
+
+================================ ==========================================
+item                             size
+================================ ==========================================
+tiles, rows                      2, 2
+reorder slots, window, patches   2, 2, 2
+entries per tile                 up to 5 (chunk 0 and one of chunk 1)
+spill buffer                     2 chunks
+master buffers for the slice     2, with 2 writes waiting at most
+================================ ==========================================
+
+Within a cycle the model works in this order, and the RTL must give the same
+outcome:
+
+1. The record stage reads the register file (old word if written this cycle).
+2. The AXI master takes a write and a response, and the spill link delivers
+   last cycle's chunk or ``flush_done``.
+3. The spill buffer sends a beat if it holds a credit, and the bank data of
+   last cycle's bypass enters the spill buffer.
+4. The pointer step splices the reached patch's list onto the release list.
+5. The update stage takes a row if its tile has none (or stalls if none is
+   free), writes the bank or bypasses entry 3, and writes the record.
+6. A waiting row reads its lowest unread bank that step 5 did not use, and its
+   chunk enters the spill buffer once all four banks are read and a place is
+   left after the bypass.
+7. The record stage moves on, taking the record written in step 5 if the tile
+   is the same.
+8. The release register feeds the record stage, the release list starts the
+   next register-file read, and the arriving entry passes straight or joins a
+   list.
+9. The flush walk and ``flush_done``.
+
+The model checks that every entry reaches memory exactly once in its chunk
+position (bank ``k`` of chunk ``c`` holds entry ``4c + k``), that FLUSH_DONE
+comes only when every entry of every bin is in memory, that an open row
+belongs to exactly one tile record and every row is free after the flush, that
+reorder credits are conserved, that the reorder stage keeps patch order, and
+that the update stage always sees the tile's current count. For deadlock, a
+state in which no choice of inputs changes anything is an error unless FLUSH
+is done. Covers confirm a waiting row spilled, back-to-back appends to one
+tile, an append stalled for a row and a flush spilling an open row.
+
+Results
+~~~~~~~
+
+============================= ========================== ========= ======= =======================================
+model                         rules                      states    time    result
+============================= ========================== ========= ======= =======================================
+ordering                      this specification         5,330,862 99 s    no error
+ordering                      splice when passed         307,882   5 s     bin out of patch order
+ordering                      patch from the pointer     149,619   2 s     wrong patch number in a bin
+ordering                      limit only at FLUSH        1,256,968 16 s    next-pass entry binned in the pass
+ordering                      both, pass of two patches  1,396,141 17 s    deadlock, FLUSH never done
+append                        this specification         1,231,568 80 s    no error
+append                        idle without spill state   308       0 s     FLUSH done with entries outside memory
+append                        done at the walk's end     28,582    1 s     FLUSH done with entries outside memory
+============================= ========================== ========= ======= =======================================
+
+The times are for four threads on the project machine, which was shared with
+other jobs. The state counts of the failing runs vary from run to run, because
+the threads race to the first error. The whole script, with its eight builds,
+takes about nine minutes.
+
+Cases from the design review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ ============================ ===========================
+case                                             earlier rule                 this specification
+================================================ ============================ ===========================
+held entries lose their patch number after the   fails (counterexample 1)     passes: the slot keeps
+splice                                                                        the whole entry
+FLUSH done while full chunks are in a slice      fails (counterexample 5)     passes once ``flush_done``
+(waiting rows, spill buffer, spill link)                                      waits for the spill buffer
+                                                                              (counterexample 6)
+FLUSH hangs when a lane has taken a patch of     fails (counterexamples 3, 4) passes: FLUSH_PATCH is a
+the next pass                                                                 lane limit at all times
+a patch's held entries released one patch late   fails (counterexample 2)     passes: splice when the
+(splice when passed)                                                          pointer reaches the patch
+================================================ ============================ ===========================
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample below is the error trace of a model, written as the events
+that a directed test replays. Lanes, patches and tiles are those of the trace.
+Every one of them is a directed test of the testbench, which checks the bins
+and the register outcome named at the end.
+
+1. Patch number taken from the pointer (earlier rule: a held entry is stored
+   without its patch number, which is restored from the list it sits on).
+
+   a. Patch 0 on lane 1 is a single empty beat, offered late. Patch 1 on lane 0
+      is one triangle on one tile of slice 1, with ``eop``.
+   b. The entry of patch 1 (A) reaches slice 1 while the pointer is 0 and is
+      held on the list of patch 1.
+   c. Patch 0's beat is taken. Patches 0 and 1 are both complete, so the
+      pointer moves to 1 and to 2 on consecutive cycles.
+   d. Slice 1 splices A onto the release list at pointer 1 and sees pointer 2
+      before A leaves. Restored from the pointer, A is binned with patch 2.
+      With the whole entry in the slot it keeps patch 1.
+
+2. Splice when the pointer passes the patch (earlier rule).
+
+   a. Patch 0 on lane 1 is a single empty beat, offered late. Patch 1 on
+      lane 0 has two triangles A and B on the same tile of slice 1.
+   b. A reaches the slice while the pointer is 0 and is held on patch 1's list.
+   c. Patch 0 completes and the pointer moves to 1. B is granted after the
+      pointer, as the oldest patch.
+   d. On pointer 1 the slice splices the list of patch 0, which is empty. B
+      finds the release list empty and passes straight to the bin. A follows
+      only when the pointer passes patch 1, so the bin holds B before A. With
+      the splice on reaching patch 1, A is on the release list and B joins
+      behind it.
+
+3. Pass limit set only by the FLUSH command (earlier rule).
+
+   a. Patches 0 to 2 form the pass, and the tessellator offers patch 3 on a
+      lane as soon as that lane has sent patch 2, before software writes
+      FLUSH.
+   b. With the pointer at 2, patch 3 is inside the window and its beat is
+      taken. Its entry is binned in this pass. With FLUSH_PATCH = 2 written
+      before the pass, the lane holds the beat and the bin holds patches 0 to
+      2 only.
+
+4. FLUSH hang (both earlier rules of 2 and 3 together, in a pass of patches 0
+   and 1; the bin checks are off in this run, so that the hang is not hidden
+   by the order fault).
+
+   a. Lane 1 sends patch 0 as a single empty beat, and the pointer moves to 1.
+      Lane 0 sends patch 1 as a single empty beat.
+   b. Lane 1 takes the first beat of patch 2, the first patch of the next
+      pass, with one triangle on a tile of slice 1 and no ``eop``, while the
+      pointer is 1.
+   c. FLUSH names patch 1, so lane 1 holds the ``eop`` beat of patch 2.
+   d. The pointer moves to 2 behind the entry of patch 2, which slice 1 holds
+      on patch 2's list.
+   e. On pointer 2 the slice splices the list of patch 1. Patch 2's list waits
+      for the pointer to pass 2, which needs the held ``eop`` beat, so slice 1
+      never reports idle and FLUSH_DONE never comes. With FLUSH_PATCH as a lane
+      limit the beat of patch 2 is never taken.
+
+5. Slice idle without its spill state (earlier rule: a slice is idle once its
+   reorder store, release list and append pipeline are empty, and FLUSH is done
+   when every slice has spilled its open rows and no write waits for its
+   response).
+
+   a. AWREADY is held low, so the slice's two master buffers and its spill
+      buffer are full of chunks of other tiles.
+   b. One entry of the last patch goes to each of two tiles of the slice.
+   c. The pointer passes FLUSH_PATCH. The slice counts as idle, walks its
+      records and puts both open rows into the spill buffer.
+   d. With no write waiting, FLUSH_DONE is set while those chunks are still in
+      the slice. With the rules of *Flush and records*, the walk waits for the
+      waiting rows and the spill buffer, and FLUSH_DONE waits for the
+      ``flush_done`` that follows the last chunk down the spill link, an empty
+      master buffer and the last response.
+
+6. ``flush_done`` at the end of the walk (the text of *Flush and records* read
+   literally).
+
+   a. One entry of the last patch goes to a tile of an otherwise idle slice.
+   b. The pointer passes FLUSH_PATCH. The walk puts the tile's open row into
+      the spill buffer and ends.
+   c. The slice raises ``flush_done`` at once. It reaches the top ahead of the
+      chunk, which is still in the spill buffer, so FLUSH_DONE is set with the
+      chunk outside memory.
+
+   The slice must therefore raise ``flush_done`` only once its spill buffer
+   has sent the last chunk of the walk, which is what the interface
+   description's "the slice holds nothing" requires. *Flush and records*
+   needs that sentence.
+
+7. Straight pass with a release read in flight (found while checking the
+   model against a weakened rule, not from an earlier rule).
+
+   a. Entry A of patch 1 for tile 0 arrives while the pointer is 0 and is
+      held.
+   b. The pointer reaches 1 and A's list is spliced onto the release list.
+   c. In the next cycle the release list starts the register-file read of A,
+      and entry B of patch 1 for tile 0 arrives. The list is now empty, but A
+      has not reached the append path. B must join the release list behind A.
+
+   Rule 2 of *Reorder stage* is meant this way: the release list is empty
+   only when no entry is being read out of it, and it is judged after the
+   splice of the same cycle.
+
+Decisions
+~~~~~~~~~
+
+These choices were made for the models, and the RTL follows them.
+
+* An entry being read from the register file for the append path still counts
+  as part of the release list (counterexample 7).
+* ``flush_done`` rises only after the walk's last chunk has left the spill
+  buffer (counterexample 6).
+* A waiting row stays owned, and out of the pool, until its chunk has entered
+  the spill buffer. Its banks are read lowest first, one a cycle, on banks that
+  the append does not write and the bypass does not read. The bypass has the
+  first claim on a spill buffer place.
+* The release list may start the read of a head that was spliced in the same
+  cycle only from the next cycle on.
+* Free slots and free rows are taken lowest first.
+
+Some choices belong to the models only. In the ordering model the credits
+return to the crossbar in the step in which their entry leaves the reorder
+stage, and the pointer waits when a link already holds two messages. In the
+append model the slice starts in mid-pass, with its spill buffer and its two
+master buffers holding chunks of other tiles and no spill credit, so that a row
+waits after a few appends. Writing those chunks gives the state after reset.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ordering model leaves out: the two sources of a lane (one queue per lane
+and slice, of depth 1 instead of 2); beats that give more than one entry, and
+the two-a-cycle walk; the separable allocator's round robin and its one grant
+per slice per cycle; the credit return link; patch numbers that wrap, so the
+window of 96 at the 16-bit wrap is not covered; FLUSH_PATCH raised in steps;
+the append path, which it takes as an immediate bin append; reset and drain.
+
+The append model leaves out: the bin cache's read latency (bank data is taken
+in the cycle of the read); the register-file write of an entry joining a list
+and the link flip-flops' timing; ring overflow and ``drop_pulse``; record
+requests from the drain; other slices and the AXI master's round robin (the
+spill link is one register, and a credit returns in the cycle its buffer is
+written); more than two writes waiting; and more than two patches. A cycle of
+states that makes no progress is not looked for in this model, only a state
+that no input can leave.
