@@ -164,6 +164,19 @@ copy of the raw core reset and of the core's clearing flag, each through a
 synchroniser, lets the ``pclk`` side end an access with PSLVERR while the core
 cannot serve it.
 
+An access is taken in its access phase. The ``clk`` side performs it in the
+cycle it sees the request rise, and answers with PSLVERR while it is clearing.
+Clearing ends once every slice's ``slice_ready`` has come back through its
+return stages. A COMMAND write that breaks a rule, such as FLUSH outside OPEN,
+has no effect at all, DRAIN and PERF_SNAPSHOT included. An event that the
+hardware sets in the cycle software clears it stays set. The pointer has
+passed FLUSH_PATCH when ``(FLUSH_PATCH + 1 - R) mod 65536`` is 0 or at least
+32768; that test is registered, so ``flush_req`` rises one cycle later, and it
+falls on entering FLUSHED. A pass holds data from the cycle a lane moves a
+beat into its walk, and a setting written in that same cycle is still
+accepted. PERF_CYCLES and PERF_APPENDS wrap at 2^32, DROP_COUNT saturates, and
+appends are counted after the return link stages.
+
 The pass states and the rules for each register are in the interface
 description. FLUSH_DONE needs the pointer past FLUSH_PATCH, ``flush_done``
 from every slice (which comes back through the same stages as the spill
@@ -174,7 +187,12 @@ AXI master
 ~~~~~~~~~~
 
 The master has two chunk buffers per slice, matching the slice's two spill
-credits, and returns a credit when a buffer empties. A round robin picks one
+credits, and returns a credit when a buffer empties. A slice's buffers empty
+in the order they filled, and they also serve as the spill link's second
+spine stage. A write counts as outstanding from the cycle its chunk enters the
+AW and W registers until its response is registered. ``axi_bready`` and
+``axi_rready`` are low in reset and while clearing, and read data passes
+through one holding register. A round robin picks one
 full buffer a cycle, and the address is ``BIN_BASE + (tile * TILE_CHUNKS +
 chunk) * 32`` with the global tile ``{local[7:4], slice[2], local[3:0],
 slice[1:0]}``. Writes are single beats with AW and W offered together, and at
@@ -188,8 +206,10 @@ In DRAINING, ``bin_drain`` requests the records of tiles 0 to 2047 from their
 slices, up to eight ahead of the tile being sent, reading and clearing each.
 For a tile with ``n`` entries it issues one read of ``ceil(n / 4)`` chunks and
 splits each 256-bit beat into two drain beats. An empty tile sends one beat
-with ``drain_keep`` 0. When the last beat has been taken the state returns to
-OPEN.
+with ``drain_keep`` 0. Entry positions that ``drain_keep`` does not mark are
+sent as zero. When the last beat has been taken, DRAIN_DONE is set, the state
+returns to OPEN and the pointer is loaded with FLUSH_PATCH + 1 through the
+sequencer's start input.
 
 Slice
 -----
@@ -298,8 +318,10 @@ requests come only after ``slice_ready``.
 Resets
 ------
 
-``rst_n`` passes a ``sync_cell`` in the ``clk`` domain and a reset pipeline to
-each slice and spine region. ``presetn`` passes its own ``sync_cell`` in the
+``rst_n`` passes a ``sync_cell`` in the ``clk`` domain, one root register and
+one register for each region (the spine and each slice's link registers), so
+every region leaves reset in the same cycle; the slice adds its own input
+register. ``presetn`` passes its own ``sync_cell`` in the
 ``pclk`` domain. After a core reset each slice clears its tile table (128
 cycles, both register files at once) and its free lists, and raises
 ``slice_ready``. The top clears its sequencer table, then enters IDLE.
