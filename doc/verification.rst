@@ -29,9 +29,11 @@ with ``$readmemh``:
 ================== ===========================================================================
 file               content
 ================== ===========================================================================
-``settings.hex``   32-bit words: pass count, beats per lane, injected error addresses, and for
-                   each pass its first and last patch, TILE_CHUNKS, BIN_BASE, kept and dropped
-                   entries, chunk writes, filled tiles, beats per lane and the error events
+``settings.hex``   32-bit words: pass count, beats per lane, injected error addresses, the
+                   restart BIN_BASE, marks of the run (in same_tile the first patch and count
+                   of the paired patches), and for each pass its first and last patch,
+                   TILE_CHUNKS, BIN_BASE, kept and dropped entries, chunk writes, filled
+                   tiles, beats per lane and the error events
 ``laneN.hex``      the 172-bit beats of lane N, all passes in order
 ``countsP.hex``    the kept entry count of each of the 2048 tiles in pass P
 ``entriesP.hex``   the kept entries of pass P, tile by tile, each bin in order
@@ -47,12 +49,23 @@ samples outputs on the same edge.
 
 The lane drivers offer each lane's beats in file order and move on only when
 ``tessN_ready`` takes a beat. They know nothing of the window or FLUSH_PATCH.
-Runs may leave random gaps in ``tessN_valid``. On every beat taken, the bench
-checks that its patch lies between the pass's first patch and the FLUSH_PATCH
-value being written or last written, and that it lies less than the window
-(``ID[7:0]``) past the oldest patch whose beats are not all taken. The retire
-pointer can never be ahead of that patch, so this is a safe bound of the
-acceptance rule.
+Runs may leave random gaps in ``tessN_valid``.
+
+A lane may take a beat that fails the intake rule and hold it, up to two
+beats, so taking a beat proves nothing about the rule. What the bench can see
+is whether a beat could have entered a walk. It bounds the rule from outside
+with three facts: the retire pointer is never ahead of the oldest patch whose
+beats are not all taken, nor behind the pass's first patch, and FLUSH_PATCH
+is never above the value being written or last written. A beat that fails the
+rule even against these bounds is surely still in the lane register, and so is
+every later beat of its lane. The bench counts such beats in every cycle. A
+third one is an error, and while there are two, ``tessN_ready`` must be low in
+the next cycle. For example, with FLUSH_PATCH at 23 a lane that offers
+patches 24, 25 and 26 may take 24 and 25, must then drop ready, and neither may
+reach a bin of the pass. That they did not is checked by the drained bins and
+the spilled chunks, which the model computes from the patches up to
+FLUSH_PATCH alone, and by a BIN_BASE write after the drain, which must be
+accepted because the new pass holds no data until a beat enters a walk.
 
 The AXI memory (``tb/axi_memory.sv``) accepts AW and W independently,
 answers writes in order after a random latency and reads in order with
@@ -83,6 +96,10 @@ refill reads                            only in DRAINING, after every write resp
 AXI attributes                          IDs, sizes, bursts, cache and protection codes as listed, single-beat
                                         writes, no burst across a 4 KB page, at most 32 writes waiting
 handshakes                              AW, W, AR and the drain hold payload and valid until taken
+lane intake                             at most two beats per lane that surely fail the intake rule, and
+                                        ``tessN_ready`` low while there are two, as described above. No lane
+                                        is ready from the FLUSH_DONE that the bench reads until the last
+                                        drain beat
 reset                                   from 8 cycles after ``rst_n`` falls until START, no lane is ready, no
                                         drain or AXI valid is high, BREADY and RREADY are low during reset,
                                         BREADY is high outside reset and clearing
@@ -112,11 +129,13 @@ random          two passes of random patches starting at patch 65400, so the sec
                 65535. FLUSH_PATCH is raised as patches arrive, BIN_BASE, TILE_CHUNKS and START writes are
                 refused while the pass holds data, and the second pass uses other ring settings
 same_tile       long runs of one-tile triangles on one tile from several lanes, alternating tiles of one
-                slice, and a 128-chunk ring that overflows (a 4 KB refill burst)
+                slice, and a 128-chunk ring that overflows (a 4 KB refill burst). Then 16 pairs of patches
+                on lanes 0 and 1 for the entry that meets the pointer (see below)
 full_window     a long patch on lane 0 floods slice 0 while AWREADY is held low for 2,000 cycles, so
                 appends stall for want of rows, while the other lanes open the full window of 64 patches
-                (patches 5 and 7 hold entries in slice 0 and 6 has none there). The run checks that the
-                window filled and was never exceeded, and the pointer then retires 63 patches in a row
+                (patches 5 and 7 hold entries in slice 0, one of them on a shared tile, and 6 has none
+                there). The run checks that the window filled, and reads RETIRE_PTR and PERF_APPENDS
+                before AWREADY rises: the pointer must have passed patch 7 while entries still wait
 edges           register access rules first (unmapped offsets, read-only and write-only registers, field
                 widths, address bits 1:0, W1C, ``irq``, FLUSH and DRAIN in IDLE), then empty patches,
                 empty beats within a patch, boxes on tile borders, partly and wholly off screen, and boxes
@@ -130,11 +149,50 @@ apb_reset       a write of IRQ_ENABLE abandoned by PRESETN in its access phase, 
 axi_errors      40% back-pressure on every AXI channel, slow responses, SLVERR on two chunk writes and one
                 refill beat, a 2-chunk ring that overflows. Checks DROP_COUNT, RING_OVERFLOW,
                 AXI_WRITE_ERROR, AXI_READ_ERROR and ``irq``. Entries of a failed chunk write are not compared
-flush_drain     FLUSH while lanes deliver, AWREADY held low so that the flush waits on the AXI port, FLUSH
-                and FLUSH_PATCH refused in FLUSHING, DRAIN refused before FLUSH_DONE. Beats of the next pass
-                must wait until FLUSH_PATCH is raised after the drain. A pass of empty patches only, closed
-                by FLUSH and DRAIN in one write, and a last pass under back-pressure
+flush_drain     AWREADY low from START, and FLUSH written while lanes 0 to 2 deliver and lane 3 already holds
+                two beats of the next pass. FLUSH and FLUSH_PATCH are refused in FLUSHING and DRAIN before
+                FLUSH_DONE. AWREADY rises 600 cycles after the last beat, with slow write responses. After
+                the drain every lane must hold two beats of the next pass, and those enter only when
+                FLUSH_PATCH is raised. Then a pass under back-pressure everywhere, and a pass of empty
+                patches only, closed by FLUSH and DRAIN in one write
 =============== ==============================================================================================
+
+Directed cases
+--------------
+
+Some outcomes depend on timing inside the design. The bench provokes them from
+the ports with lane timing and AXI back-pressure, and the table says how sure
+we are that each is reached.
+
+======================================= ================ ======================================================
+case                                    run              how it is provoked, and confidence
+======================================= ================ ======================================================
+held entries of patches 5 and 7 and     full_window      AWREADY low fills slice 0's rows, so its appends
+none of 6, the pointer passing 5, 6                      stall, while patches 1 to 63 complete. The bench
+and 7 on consecutive cycles, appends                     reads RETIRE_PTR past patch 7 and PERF_APPENDS
+stalled                                                  short of the pass before AWREADY rises. That the
+                                                         pointer took 5, 6 and 7 on consecutive cycles
+                                                         follows from all three being complete first, and is
+                                                         not seen directly. The drain checks each entry's
+                                                         patch number. High
+FLUSH with chunks inside a slice and    flush_drain      AWREADY low from START with more chunks in a slice
+AWREADY low for long                                     than the AXI master and the spill buffer hold, then
+                                                         slow responses so that at least 16 writes wait. The
+                                                         flush completion check runs when ``irq`` rises. High
+a lane holding a patch of the next      flush_drain      lane 3 has two short patches in the first pass and
+pass when FLUSH is written                               FLUSH is written once it holds two beats of the next
+                                                         pass. They must not reach the first pass's bins,
+                                                         and must reach the second pass's. High
+an entry of patch P arriving in the     same_tile        FLUSH_PATCH releases both lanes in one cycle. Lane 0
+cycle in which the pointer reaches P                     sends patch P-1 (12 one-tile beats in other slices),
+                                                         lane 1 sends patch P (three entries of one tile,
+                                                         then empty beats, then a fourth entry of that tile).
+                                                         The gap grows by a cycle in each of 16 pairs, so the
+                                                         late entry sweeps from 2 cycles before to 13 after
+                                                         P-1's last entry. Medium: the sweep spans the
+                                                         pointer's path, but the bench cannot see which pair
+                                                         hit the cycle
+======================================= ================ ======================================================
 
 Figures
 -------

@@ -140,6 +140,7 @@ class Case:
         self.write_errors = []
         self.read_errors = []
         self.restart_base = 0
+        self.marks = []
 
     def add_pass(self, patches, lanes=None, **settings):
         self.passes.append(Pass(patches, lanes or greedy_lanes(patches), **settings))
@@ -200,6 +201,8 @@ class Case:
                 settings[start + 2 * number + 1] = address >> 32
         settings[24] = self.restart_base & 0xFFFFFFFF
         settings[25] = self.restart_base >> 32
+        for number, mark in enumerate(self.marks):
+            settings[26 + number] = mark
         self.write_words(os.path.join(folder, "settings.hex"), header, settings, 8)
         return results
 
@@ -288,7 +291,27 @@ def same_tile():
     patches += [random_patch(rng, 2) for _ in range(6)]
     patches += [Patch(tile_vertices(rng, tile_b) for _ in range(240)) for _ in range(2)]
     patches += [Patch([tile_vertices(rng, tile_a)]) for _ in range(8)]
-    case.add_pass(patches, tile_chunks_log2=7, bin_base=0x0_3000_0000)
+    lanes = greedy_lanes(patches)
+
+    # Lanes 0 and 1 start each pair of patches in one cycle, released by
+    # FLUSH_PATCH. The late entry of the second patch is swept across the
+    # cycle in which the pointer reaches that patch.
+    held_tile = (11 << 6) | 6
+    other = [tile for tile in range(TILES) if slice_of(tile) not in (slice_of(held_tile), slice_of(tile_a))]
+    leading = 12
+    held = 3
+    pairs = 16
+    case.marks = [(case.first_patch + len(patches)) % PATCH_MODULUS, pairs]
+    for pair in range(pairs):
+        patches.append(Patch(tile_vertices(rng, tile) for tile in rng.sample(other, leading)))
+        lanes.append(0)
+        gap = leading - held - 3 + pair
+        patches.append(Patch([tile_vertices(rng, held_tile) for _ in range(held)] + [None] * gap +
+                             [tile_vertices(rng, held_tile)]))
+        lanes.append(1)
+    patches += [random_patch(rng, 3) for _ in range(4)]
+    lanes += [2, 3, 0, 1]
+    case.add_pass(patches, lanes, tile_chunks_log2=7, bin_base=0x0_3000_0000)
     return case
 
 
@@ -437,9 +460,15 @@ def axi_errors():
 def flush_drain():
     case = Case("flush_drain", 10, 0xFFF0)
     rng = case.rng
-    case.add_pass([random_patch(rng, 6) for _ in range(40)], bin_base=0x0_0800_0000)
+
+    # lane 3 runs out early and offers the next pass while FLUSH is written
+    patches = [random_patch(rng, 6, 0) for _ in range(40)]
+    lanes = [3, 3] + [number % 3 for number in range(38)]
+    case.add_pass(patches, lanes, bin_base=0x0_0800_0000)
+    first = [Patch([covering_vertices(rng, 2 * number, 2 * number + 1, number, number + 1)])
+             for number in range(4)]
+    case.add_pass(first + [random_patch(rng, 6) for _ in range(8)], bin_base=0x0_0800_0000)
     case.add_pass([Patch([]) for _ in range(12)], bin_base=0x0_0800_0000)
-    case.add_pass([random_patch(rng, 6) for _ in range(12)], bin_base=0x0_0800_0000)
     return case
 
 

@@ -454,23 +454,53 @@ module tile_sorter_tb;
   longint      beats_taken_in_apb_reset = 0;
   longint      first_take_cycle = -1;
 
+  // Lane intake. A lane may take up to two beats that fail the intake rule and
+  // hold them, so the bench bounds the rule from outside: the retire pointer is
+  // never ahead of oldest_open or behind pass_first, and FLUSH_PATCH is never
+  // above flush_limit, which is set before its write starts.
+  logic [15:0]    lane_recent [LANES][3];
+  int             lane_recent_count [LANES];
+  bit             lanes_shut = 0;
+  bit [LANES-1:0] two_held = '0;
+  int             most_held [LANES];
+
+  function automatic int patch_distance(input logic [15:0] patch, input logic [15:0] base);
+    logic [15:0] distance;
+    distance = patch - base;
+    return distance[15] ? 0 : int'(distance);
+  endfunction
+
+  function automatic bit surely_held(input logic [15:0] patch);
+    if (patch_distance(patch, oldest_open) >= window)
+      return 1;
+    return patch_distance(patch, pass_first) >= patch_distance(16'(flush_limit + 1), pass_first);
+  endfunction
+
+  function automatic int held_beats(input int lane);
+    int held;
+    held = 0;
+    for (int n = 0; n < 3 && n < lane_recent_count[lane]; n++)
+      if (surely_held(lane_recent[lane][n]))
+        held++;
+    return held;
+  endfunction
+
   task automatic take_beat(input int lane, input logic [171:0] beat);
     logic [15:0] patch;
     int distance;
     patch = beat[123:108];
-    if (ports_closed()) begin
-      fail($sformatf("lane %0d took patch %0d while the core is in reset, clearing or idle", lane, patch));
+    if (ports_closed() || lanes_shut) begin
+      fail($sformatf("lane %0d took patch %0d while the core is in reset, clearing, idle, flushed or draining",
+                     lane, patch));
     end else begin
-      if (16'(patch - pass_first) > 16'(flush_limit - pass_first))
-        fail($sformatf("lane %0d took patch %0d beyond FLUSH_PATCH %0d", lane, patch, flush_limit));
-      distance = int'(16'(patch - oldest_open));
-      if (distance >= window)
-        fail($sformatf("lane %0d took patch %0d, %0d past the oldest open patch %0d (lanes offer %0d %0d %0d %0d)",
-                       lane, patch, distance, oldest_open, lane_data[0][123:108], lane_data[1][123:108],
-                       lane_data[2][123:108], lane_data[3][123:108]));
-      else if (distance > max_distance)
+      distance = patch_distance(patch, oldest_open);
+      if (distance < window && distance > max_distance)
         max_distance = distance;
     end
+    lane_recent[lane][2] = lane_recent[lane][1];
+    lane_recent[lane][1] = lane_recent[lane][0];
+    lane_recent[lane][0] = patch;
+    lane_recent_count[lane]++;
     if (beat[170])
       patch_done[patch] = 1;
     while (patch_done[oldest_open]) begin
@@ -487,7 +517,16 @@ module tile_sorter_tb;
   always @(posedge clk) begin
     bit taken;
     bit rewound;
+    int held;
     rewound = 0;
+
+    // a full lane register keeps ready low
+    for (int lane = 0; lane < LANES; lane++)
+      if ((two_held[lane] || lanes_shut) && lane_ready[lane] === 1)
+        fail($sformatf("tess%0d_ready high %s (last patches %0d %0d)", lane,
+                       lanes_shut ? "while flushed or draining" : "while two beats wait for the intake rule",
+                       lane_recent[lane][1], lane_recent[lane][0]));
+
     if (rewind_request != rewind_seen) begin
       rewind_seen = rewind_request;
       for (int distance = 0; distance < 256; distance++)
@@ -495,8 +534,10 @@ module tile_sorter_tb;
       oldest_open = rewind_patch;
       max_distance = 0;
       first_take_cycle = -1;
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < LANES; lane++) begin
         lane_position[lane] = rewind_position[lane];
+        lane_recent_count[lane] = 0;
+      end
       rewound = 1;
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -515,6 +556,18 @@ module tile_sorter_tb;
           lane_data[lane] <= '0;
         end
       end
+    end
+
+    // a beat that surely fails the rule has not entered a walk, nor has any behind it
+    for (int lane = 0; lane < LANES; lane++) begin
+      held = ports_closed() ? 0 : held_beats(lane);
+      if (held > 2)
+        fail($sformatf("lane %0d took patch %0d while patches %0d and %0d wait (oldest open %0d, FLUSH_PATCH %0d)",
+                       lane, lane_recent[lane][0], lane_recent[lane][2], lane_recent[lane][1], oldest_open,
+                       flush_limit));
+      if (held > most_held[lane])
+        most_held[lane] = held;
+      two_held[lane] = held >= 2;
     end
   end
 
@@ -693,8 +746,10 @@ module tile_sorter_tb;
         if (remaining <= 0) begin
           drain_tile_expected++;
           drain_entry = 0;
-          if (drain_tile_expected == TILES)
+          if (drain_tile_expected == TILES) begin
             drain_finished = drain_started;
+            lanes_shut = 0;
+          end
         end
       end
     end
@@ -711,7 +766,11 @@ module tile_sorter_tb;
   logic irq_before = 0;
   int   expected_writes = 0;
 
+  int most_waiting = 0;
+
   always @(posedge clk) begin
+    if (aw_count - b_count > most_waiting)
+      most_waiting = aw_count - b_count;
     if (flush_watch && irq === 1 && irq_before !== 1) begin
       if (writes_in_pass != expected_writes)
         fail($sformatf("FLUSH_DONE after %0d of %0d chunk writes", writes_in_pass, expected_writes));
@@ -893,6 +952,7 @@ module tile_sorter_tb;
     rewind_request++;
     pass_epoch++;
     appends_before_pass = 0;
+    lanes_shut = 0;
     wait_clearing(rise_time, 1);
     check_reset_values();
   endtask
@@ -974,7 +1034,7 @@ module tile_sorter_tb;
     longint started;
     started = cycle;
     while (!pass_traffic_done()) begin
-      wait_cycles(32);
+      wait_cycles(8);
       if (cycle - started > budget) begin
         fail($sformatf("pass %0d: lanes still hold beats after %0d cycles (positions %0d %0d %0d %0d)",
                        pass_index, budget, lane_position[0], lane_position[1], lane_position[2],
@@ -995,9 +1055,51 @@ module tile_sorter_tb;
         fail($sformatf("pass %0d: event %h not set after %0d cycles", pass_index, mask, budget));
         finish_run();
       end
-      wait_cycles(24);
+      wait_cycles(8);
     end
   endtask
+
+  task automatic wait_pointer(input logic [15:0] patch, input longint budget);
+    logic [31:0] data;
+    longint started;
+    started = cycle;
+    forever begin
+      read_register(RETIRE_PTR, data);
+      if (data[15:0] == patch)
+        break;
+      if (cycle - started > budget) begin
+        fail($sformatf("pass %0d: RETIRE_PTR %0d, not %0d after %0d cycles", pass_index, data, patch, budget));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_held(input int lane, input longint budget);
+    longint started;
+    started = cycle;
+    while (!two_held[lane]) begin
+      @(posedge clk);
+      if (cycle - started > budget) begin
+        fail($sformatf("lane %0d holds no two beats after %0d cycles", lane, budget));
+        finish_run();
+      end
+    end
+  endtask
+
+  // chunks of the pass in its fullest slice
+  function automatic int most_slice_chunks();
+    int chunks [8];
+    int most;
+    for (int slice = 0; slice < 8; slice++)
+      chunks[slice] = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      chunks[{tile[6], tile[1:0]}] += (int'(expected_count[tile]) + 3) / 4;
+    most = 0;
+    for (int slice = 0; slice < 8; slice++)
+      if (chunks[slice] > most)
+        most = chunks[slice];
+    return most;
+  endfunction
 
   task automatic check_irq(input logic [31:0] irq_enable);
     logic [31:0] events;
@@ -1015,6 +1117,7 @@ module tile_sorter_tb;
     if (issue_flush)
       write_register(COMMAND, FLUSH);
     wait_event(FLUSH_DONE, budget, events);
+    lanes_shut = 1;
     flush_watch = 0;
     if (writes_in_pass != expected_writes || aw_count != b_count)
       fail($sformatf("pass %0d flushed with %0d of %0d chunks written, %0d responses missing", pass_index,
@@ -1047,7 +1150,7 @@ module tile_sorter_tb;
     write_register(COMMAND, DRAIN);
     started = cycle;
     while (drain_finished != drain_request) begin
-      wait_cycles(64);
+      wait_cycles(16);
       if (cycle - started > budget) begin
         fail($sformatf("pass %0d: drain at tile %0d after %0d cycles", pass_index, drain_tile_expected, budget));
         finish_run();
@@ -1208,17 +1311,43 @@ module tile_sorter_tb;
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
-    drain_pass(30, 40000);
+    drain_pass(10, 40000);
 
     // second pass with other ring settings
     next_pass(1);
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
-    drain_pass(30, 40000);
+    drain_pass(10, 40000);
+  endtask
+
+  task automatic run_same_tile();
+    logic [15:0] segment;
+    int pairs;
+    segment = settings[26][15:0];
+    pairs = settings[27];
+    load_pass(0);
+    write_settings(bin_base);
+    start_pass(16'(segment - 1), FLUSH_DONE | DRAIN_DONE);
+    wait_pointer(segment, 20000);
+
+    // each pair leaves the lane registers in one cycle when FLUSH_PATCH rises
+    for (int pair = 0; pair < pairs; pair++) begin
+      wait_held(0, 400);
+      wait_held(1, 400);
+      raise_limit(16'(segment + 2 * pair + 1));
+      wait_pointer(16'(segment + 2 * pair + 2), 2000);
+    end
+    raise_limit(pass_setting(0, 1));
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(10, 40000);
   endtask
 
   task automatic run_full_window();
+    logic [31:0] appends;
+    logic [31:0] pointer;
     write_latency_max = 8;
     load_pass(0);
     write_settings(bin_base);
@@ -1227,12 +1356,23 @@ module tile_sorter_tb;
     wait_cycles(2000);
     if (max_distance != window - 1)
       fail($sformatf("window not filled: largest distance from the oldest open patch %0d", max_distance));
+
+    // the pointer has passed patches 5, 6 and 7 while slice 0 cannot append
+    write_register(COMMAND, PERF_SNAPSHOT);
+    read_register(PERF_APPENDS, appends);
+    read_register(RETIRE_PTR, pointer);
+    $display("AWREADY low: RETIRE_PTR %0d (pass starts at %0d), %0d of %0d entries appended", pointer,
+             pass_first, appends, pass_setting(0, 5));
+    if (patch_distance(pointer[15:0], pass_first) < 8)
+      fail($sformatf("RETIRE_PTR %0d has not passed patch %0d while AWREADY was low", pointer, pass_first + 7));
+    if (appends >= pass_setting(0, 5))
+      fail("every entry appended while AWREADY was low");
     aw_stall = 0;
     ready_low_percent = 10;
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
-    drain_pass(20, 40000);
+    drain_pass(10, 40000);
   endtask
 
   task automatic check_register_access();
@@ -1326,7 +1466,7 @@ module tile_sorter_tb;
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
-    drain_pass(25, 40000);
+    drain_pass(10, 40000);
   endtask
 
   task automatic run_apb_reset();
@@ -1373,7 +1513,7 @@ module tile_sorter_tb;
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
-    drain_pass(25, 40000);
+    drain_pass(10, 40000);
   endtask
 
   task automatic run_axi_errors();
@@ -1400,7 +1540,7 @@ module tile_sorter_tb;
     drain_request++;
     write_register(COMMAND, DRAIN);
     while (drain_finished != drain_request)
-      wait_cycles(64);
+      wait_cycles(16);
     wait_event(DRAIN_DONE, 2000, events);
     if (events != (FLUSH_DONE | DRAIN_DONE | AXI_READ_ERROR))
       fail($sformatf("EVENTS %h after a drain with a read error", events));
@@ -1419,36 +1559,56 @@ module tile_sorter_tb;
     lane_gap_percent = 15;
     write_latency_max = 10;
 
-    // FLUSH while the lanes deliver, chunks stuck behind AWREADY
+    // FLUSH while lane 3 offers the next pass, chunks stuck behind AWREADY
     load_pass(0);
     write_settings(bin_base);
-    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
-    wait_cycles(60);
-    write_register(COMMAND, FLUSH);
+    if (most_slice_chunks() <= 4)
+      fail("no slice has more chunks than the AXI master and its spill buffer hold");
     aw_stall = 1;
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    wait_held(3, 4000);
+    if (pass_traffic_done())
+      fail("every lane had delivered its pass when FLUSH was written");
+    write_register(COMMAND, FLUSH);
     write_register(COMMAND, FLUSH, 1);
     write_register(FLUSH_PATCH, pass_setting(0, 1) + 5, 1);
     write_register(COMMAND, DRAIN);
     expect_register(EVENTS, DRAIN_REFUSED);
     wait_traffic(40000);
-    wait_cycles(1500);
+    wait_cycles(600);
     expect_register(STATUS, FLUSHING);
     write_register(COMMAND, DRAIN);
     write_register(EVENTS, DRAIN_REFUSED);
+    write_latency_max = 40;
+    response_gap_percent = 30;
     aw_stall = 0;
     flush_pass(0, 30000);
+    if (most_waiting < 16)
+      fail($sformatf("at most %0d writes waited for their response during the flush", most_waiting));
     write_register(FLUSH_PATCH, pass_setting(0, 1) + 5, 1);
-    drain_pass(30, 40000);
+    drain_pass(10, 40000);
 
-    // beats of the next pass wait for FLUSH_PATCH
-    wait_cycles(300);
-    if (lane_position[0] != pass_lane_end[0] || lane_position[1] != pass_lane_end[1] ||
-        lane_position[2] != pass_lane_end[2] || lane_position[3] != pass_lane_end[3])
-      fail("a beat of the next pass was taken before FLUSH_PATCH was raised");
+    // beats of the next pass wait in the lanes until FLUSH_PATCH is raised
+    for (int lane = 0; lane < LANES; lane++)
+      most_held[lane] = 0;
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++)
+      if (most_held[lane] != 2)
+        fail($sformatf("lane %0d holds %0d beats of the next pass after the drain, not 2", lane, most_held[lane]));
     write_register(START, pass_setting(1, 0), 1);
 
-    // empty bins only; FLUSH and DRAIN in one write
+    // a pass under back-pressure everywhere
+    ready_low_percent = 30;
     next_pass(1);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
+    drain_pass(40, 40000);
+
+    // empty bins only; FLUSH and DRAIN in one write
+    ready_low_percent = 0;
+    response_gap_percent = 0;
+    next_pass(2);
     wait_traffic(20000);
     write_register(COMMAND, FLUSH | DRAIN);
     flush_pass(0, 30000);
@@ -1456,15 +1616,6 @@ module tile_sorter_tb;
     if ((events & DRAIN_REFUSED) == 0)
       fail("DRAIN written with FLUSH in OPEN was not refused");
     drain_pass(0, 40000);
-
-    // a last pass with back-pressure everywhere
-    ready_low_percent = 30;
-    response_gap_percent = 30;
-    next_pass(2);
-    write_register(COMMAND, FLUSH);
-    wait_traffic(40000);
-    flush_pass(0, 30000);
-    drain_pass(40, 40000);
   endtask
 
   initial begin : main
@@ -1477,11 +1628,11 @@ module tile_sorter_tb;
       "workload": run_measured("appends_per_cycle", 3, 1000);
       "full_screen": run_measured("full_screen_appends_per_cycle", 3, 1000);
       "random": run_random();
-      "same_tile": simple_pass(40);
+      "same_tile": run_same_tile();
       "full_window": run_full_window();
       "edges": begin
         check_register_access();
-        simple_pass(20);
+        simple_pass(10);
       end
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
