@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/tile_sorter_model.py",
   "macros": [
     "bin_slice",
     "fakeram_256x64",
