@@ -7,7 +7,8 @@ top=$1
 build=$(realpath "$2")
 shift 2
 platform=$FLOW_HOME/platforms/asap7
-work=$build/equiv
+work=$build/${EQUIV_NAME:-equiv}
+netlist=$(realpath "${EQUIV_NETLIST:-$build/synth.v}")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -19,6 +20,9 @@ for vt in R L SL; do
   done
 done
 libs="$libs $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib"
+for lib in ${SYNTH_MACRO_LIBS:-}; do
+  libs="$libs $(realpath "$lib")"
+done
 
 lib_flags=""
 lib_list=""
@@ -27,9 +31,35 @@ for lib in $libs; do
   lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-gatesyn ref --top "$top" $lib_flags -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
-cp "$build/synth.v" "$work/in/synth.v"
+# A netlist from the layout has scan (EQUIV_SCAN=1): the enable is held low, and the
+# chain outputs, which the RTL ties low, are left out of both sides.
+remove=""
+constants=""
+if [ -n "${EQUIV_SCAN:-}" ]; then
+  remove="--remove-port scan_out"
+  constants="constants: {scan_en: 0}"
+fi
+
+gatesyn ref --top "$top" $lib_flags $remove -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
+if [ -n "${EQUIV_SCAN:-}" ]; then
+  python3 - "$netlist" "$work/in/synth.v" <<'EDIT'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+body = re.sub(r"^(\s*)output(\s+\[\d+:0\])?\s+scan_out;", r"\1wire\2 scan_out;", body, count=1, flags=re.M)
+open(sys.argv[2], "w").write(head + ");" + body)
+EDIT
+else
+  cp "$netlist" "$work/in/synth.v"
+fi
 cp -r "$build/stages" "$work/in/stages"
+
+# Clocks of the level. With more than one, the control rule is off and the
+# crossings are left to sign-off.
+clocks=$(python3 -c 'import json, sys; print(", ".join("%r" % c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$top.json)
+control=""
+case "$clocks" in *,*) control="control_rule: off" ;; esac
 
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -41,7 +71,9 @@ liberty_files: [$lib_list]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$clocks]
+$control
+$constants
 hints: ['in/stages']
 threads: 8
 budget_wall_s: 1800

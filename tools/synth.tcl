@@ -14,6 +14,10 @@ foreach vt {R L SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# Hardened blocks of the level, by their own timing views (SYNTH_MACRO_LIBS)
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach lib $::env(SYNTH_MACRO_LIBS) { read_liberty $lib }
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 

@@ -11,3 +11,6 @@ EQUIV_RUN = tools/equiv.sh
 
 # Simulator
 SIM_RUN = poppy sim
+
+# Layout steps with the tool's own options, which flow/common/setup.tcl sources
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
