@@ -11,10 +11,10 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL_bin_slice ?= $(call design_files,bin_slice)
 RTL_tile_sorter ?= $(call design_files,tile_sorter)
 
-FLOW_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/save.tcl flow/%/setup.tcl constraints/%.func.sdc
+FLOW_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/constraints.tcl flow/common/save.tcl flow/common/summary.tcl flow/%/setup.tcl constraints/%.func.sdc $(LAYOUT_HOOKS)
 block_flow = $$(wildcard flow/$$*/*.tcl)
 
-.PHONY: all model $(foreach level,$(LEVELS),$(addprefix $(level)-,synth equiv floorplan scan place placed early check views))
+.PHONY: all model $(foreach level,$(LEVELS),$(addprefix $(level)-,synth equiv floorplan scan place placed cts groute route final gds early check views))
 all: bin_slice-placed bin_slice-early bin_slice-check
 
 model:
@@ -41,6 +41,25 @@ build/%/4_place.odb: build/%/3_scan.odb $(FLOW_COMMON) flow/common/place.tcl flo
 
 build/%/5_placed.odb: build/%/4_place.odb $(FLOW_COMMON) flow/common/detail.tcl flow/common/report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/detail.tcl 2>&1 | tee build/$*/5_placed.log
+
+build/%/6_cts.odb: build/%/5_placed.odb $(FLOW_COMMON) flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report.tcl
+	DESIGN=$* $(PNR_RUN) flow/common/cts.tcl 2>&1 | tee build/$*/6_cts.log
+
+build/%/7_groute.odb: build/%/6_cts.odb $(FLOW_COMMON) flow/common/groute.tcl flow/common/report.tcl
+	DESIGN=$* $(PNR_RUN) flow/common/groute.tcl 2>&1 | tee build/$*/7_groute.log
+
+build/%/8_route.odb: build/%/7_groute.odb $(FLOW_COMMON) flow/common/route.tcl flow/common/report.tcl
+	DESIGN=$* $(PNR_RUN) flow/common/route.tcl 2>&1 | tee build/$*/8_route.log
+
+build/%/final.odb: build/%/8_route.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/report.tcl flow/common/clock_report.tcl
+	DESIGN=$* $(PNR_RUN) flow/common/final.tcl 2>&1 | tee build/$*/final.log
+
+build/%/final.gds: build/%/final.odb flow/common/gds.sh
+	flow/common/gds.sh $* 2>&1 | tee build/$*/gds.log
+
+# Netlist of a saved stage
+build/%/4_place.v: build/%/4_place.odb flow/common/netlist.tcl
+	NETLIST_STAGE=4_place DESIGN=$* $(PNR_RUN) flow/common/netlist.tcl 2>&1 | tee build/$*/4_place.netlist.log
 
 # Checks on the placed level
 build/%/early.ok: build/%/5_placed.odb signoff/%.toml $$(wildcard constraints/$$*.*.sdc)
@@ -69,6 +88,52 @@ $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.
 $(foreach level,$(LEVELS),$(eval $(level)-scan: build/$(level)/3_scan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/4_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-placed: build/$(level)/5_placed.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/6_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-groute: build/$(level)/7_groute.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/8_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-early: build/$(level)/early.ok))
 $(foreach level,$(LEVELS),$(eval $(level)-check: build/$(level)/check.ok))
 $(foreach level,$(LEVELS),$(eval $(level)-views: build/$(level)/views.ok))
+
+# Rules of a level beyond the common ones
+-include $(wildcard flow/*/rules.mk)
+
+# Continuous integration. Each target fails when its check fails or can't run.
+CI := build/ci
+.PHONY: ci-lock ci-bench ci-slice-place ci-slice-equiv ci-slice-early ci-top-early ci-floorplan
+
+ci-lock:
+	mkdir -p $(CI)
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock --out $(CI)/lock-$$level 2>&1 | tee $(CI)/lock-$$level.log || exit 1; \
+	  grep -Eq '^PASS +lock ' $(CI)/lock-$$level.log || exit 1; \
+	done
+
+ci-bench:
+	mkdir -p $(CI)
+	signoff run signoff/tile_sorter.toml --only design,bench --out $(CI)/bench 2>&1 | tee $(CI)/bench.log
+	grep -Eq '^PASS +design ' $(CI)/bench.log
+	grep -Eq '^PASS +bench ' $(CI)/bench.log
+
+# The slice through global placement: constraints, macros and supplies in each mode
+ci-slice-place: build/bin_slice/4_place.odb scripts/check_placed.tcl
+	test -n "$(wildcard constraints/bin_slice.*.sdc)"
+	for sdc in $(wildcard constraints/bin_slice.*.sdc); do \
+	  log=build/bin_slice/check_placed_$$(basename $$sdc .sdc).log; \
+	  DESIGN=bin_slice DEF=build/bin_slice/4_place.def SDC=$$sdc openroad -no_init -exit scripts/check_placed.tcl 2>&1 | tee $$log || exit 1; \
+	  grep -q '^check_placed: all rules passed' $$log || exit 1; \
+	done
+
+ci-slice-equiv: build/bin_slice/4_place.v $(RTL_bin_slice) tools/equiv.sh
+	EQUIV_NETLIST=$< EQUIV_NAME=equiv_place EQUIV_SCAN=1 $(EQUIV_RUN) bin_slice build/bin_slice $(RTL_bin_slice) 2>&1 | tee build/bin_slice/equiv_place.log
+
+ci-slice-early: build/bin_slice/early.ok
+
+ci-top-early: build/tile_sorter/synth.v signoff/tile_sorter.toml $(wildcard constraints/tile_sorter.*.sdc)
+	mkdir -p $(CI)
+	signoff run signoff/tile_sorter.toml --early $< --out $(CI)/top-early 2>&1 | tee $(CI)/top-early.log
+	grep -q '^SIGNOFF PARTIAL' $(CI)/top-early.log
+
+ci-floorplan: build/bin_slice/check.ok

@@ -27,17 +27,8 @@
   "bench": {
     "top": "tile_sorter_tb",
     "files": [
-      "rtl/clock_gate.v",
       "rtl/sync_cell.v",
-      "rtl/sram_1r1w_128x64.v",
-      "rtl/sram_1rw_256x64.v",
       "rtl/reset_sync.v",
-      "rtl/index_pool.v",
-      "rtl/spill_buffer.v",
-      "rtl/reorder_stage.v",
-      "rtl/tile_table.v",
-      "rtl/bin_cache.v",
-      "rtl/bin_slice.v",
       "rtl/tess_bbox.v",
       "rtl/entry_xbar.v",
       "rtl/slice_link.v",

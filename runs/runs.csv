@@ -3,3 +3,29 @@ bin_slice-stand-in-1,bin_slice,stand-in,floorplan (grid failed),,,,,,
 bin_slice-stand-in-2,bin_slice,stand-in,placed (placement check failed),-151.4,-2360.8,-13.1,0.099,,4582.1
 bin_slice-stand-in-3,bin_slice,stand-in,placed,53.7,0.0,-12.8,0.099,,4599.4
 bin_slice-rtl-1,bin_slice,RTL 07:07,placed,27.7,0.0,-12.6,0.098,,6667.1
+tile_sorter-rtl-1,tile_sorter,RTL 07:18 (placed slice views),placed,-327.9,-2987.7,-7.2,0.097,,9236.4
+tile_sorter-rtl-2,tile_sorter,RTL 07:18 (placed slice views),placed,-129.8,-3943.0,-7.4,0.099,,9189.0
+tile_sorter-rtl-3,tile_sorter,RTL 07:18 (placed slice views),placed,-100.7,-4838.9,-7.2,0.099,,9215.0
+tile_sorter-rtl-4,tile_sorter,RTL 07:31 (routed slice views),placed,-79.1,-1565.4,-7.5,0.099,,9092.4
+tile_sorter-rtl-5,tile_sorter,RTL 07:31 (routed slice views),placed,-101.3,-978.7,-7.3,,,9104.0
+tile_sorter-cts-1,tile_sorter,RTL 07:31 (routed slice views),clock tree,-157.2,-17645.8,5.7,,,10260.3
+tile_sorter-cts-2,tile_sorter,RTL 07:31 (routed slice views),clock tree,-110.4,-6180.3,7.7,,,10059.2
+tile_sorter-rtl-6,tile_sorter,RTL 07:52 (routed slice views),placed,-3.8,-3.8,2.8,0.099,,9158.6
+tile_sorter-cts-3,tile_sorter,RTL 07:52 (routed slice views),clock tree,-8.6,-17.7,10.0,,,10106.9
+tile_sorter-groute-1,tile_sorter,RTL 07:31 (routed slice views),global route (stopped at round 23 of 50),,,,185314 tracks,,
+tile_sorter-groute-2,tile_sorter,RTL 07:52 (routed slice views),global route,-488.3,-327455.1,-49.6,10283,,10817.5
+bin_slice-window-32,bin_slice,RTL 07:19 at REORDER_WINDOW 32 (28107 cells and 11215 registers),synthesis,,,,,,9060.3
+bin_slice-window-64,bin_slice,RTL 07:19 at REORDER_WINDOW 64 (29363 cells and 11765 registers),synthesis,,,,,,9315.2
+bin_slice-window-96,bin_slice,RTL 07:19 at REORDER_WINDOW 96 (30768 cells and 12315 registers),synthesis,,,,,,9579.8
+bin_slice-cts-1,bin_slice,RTL 07:07,clock tree (SRAM clocks on the nearest leaf),10.8,0.0,10.0,,,7338.7
+bin_slice-cts-2,bin_slice,RTL 07:07,clock tree,31.5,0.0,10.0,,,7122.7
+bin_slice-grt-1,bin_slice,RTL 07:07,global route (reserve 25%),35.4,0.0,10.0,29,,7205.2
+bin_slice-grt-2,bin_slice,RTL 07:07,global route (reserve 20%),33.4,0.0,-3.9,16,,7208.6
+bin_slice-grt-3,bin_slice,RTL 07:22,global route (10 um pin channels),11.5,0.0,10.0,36,,7114.0
+bin_slice-grt-4,bin_slice,RTL 07:22,global route (density 0.62),18.5,0.0,7.8,10,,7104.7
+bin_slice-route-1,bin_slice,RTL 07:22,routed (sign-off run 1),24.9,0.0,9.7,10,0,7104.7
+bin_slice-grt-5,bin_slice,RTL 07:22,global route (no M4 straps and half-density band),25.6,0.0,10.5,5,,7107.0
+bin_slice-route-2,bin_slice,RTL 07:31,routed (sign-off run 2),19.7,0.0,8.9,2,0,7136.8
+tile_sorter-cts-4,tile_sorter,RTL 07:52 (routed slice views),clock tree (paired root),-58.4,-6890.5,10.0,,,10062.0
+tile_sorter-spine118,tile_sorter,RTL 07:52 (routed slice views),global route (scratch floorplan of 118 rows),-427.9,-239144.0,7.5,217,,10357.9
+tile_sorter-groute-3,tile_sorter,RTL 07:52 (routed slice views),global route (paired root),-575.1,-397791.9,-63.6,11460,,10666.1

@@ -37,3 +37,15 @@ foreach name [concat $banks $files] {
   }
   create_blockage -region $channel -max_density 50
 }
+
+# The register-file pairs send about 300 wires each out of the bottom of their
+# shared pin channel, so the rows below each pair are also filled only half.
+set mouth_depth 8.0
+foreach {first second} $files {
+  set west [[[ord::get_db_block] findInst $first] getBBox]
+  set east [[[ord::get_db_block] findInst $second] getBBox]
+  set x0 [expr {[$west xMin] / double($dbu)}]
+  set x1 [expr {[$east xMax] / double($dbu)}]
+  set y1 [expr {[$west yMin] / double($dbu)}]
+  create_blockage -region [list $x0 [expr {$y1 - $mouth_depth}] $x1 $y1] -max_density 50
+}

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M4 and M5 straps, pins on M5. The eight macros draw
+# Power grid: M1 and M2 rails, M5 straps, pins on M5. The eight macros draw
 # 28 mW over about 11,000 um2 (2.5 W/mm2) and the slice may drop only 0.5% of the
 # supply, so the M5 straps come every 2.16 um, which gives each bank seven pairs
 # across its own M4 supply lines.
@@ -12,15 +12,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The M4 straps run along the rails, so each lies over a rail of its own net. Placed
-# between rails, they block the rails' via stacks to M5 and the generator gives up
-# (PDN-0179).
-add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.15 -pitch 4.32 -offset 1.02
+# No M4 straps over the cells. Laid between the rails they block the rails' via
+# stacks to M5 (PDN-0179), and laid over a rail they cut that rail off the grid,
+# because the generator then drops its vias to M4 and M5.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M4}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M4 M5}
 
 # Macros: their M4 supply lines meet the M5 straps
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \

@@ -8,10 +8,9 @@ if {$stage_input eq "netlist"} {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-read_sdc constraints/$design.func.sdc
-
-# Shift paths need hold repair too, so the flow times them with scan_en free.
-unset_case_analysis [get_ports $scan_enable]
+# Port budgets count from the tree's mean arrival once it stands.
+set ::clock_tree_built [expr {$stage_input ni {netlist 2_floorplan 3_scan 4_place 5_placed}}]
+source flow/common/constraints.tcl
 
 set_dont_use $dont_use
 if {$stage_input ne "netlist"} {

@@ -4,6 +4,9 @@ set stage_input 4_place
 source flow/common/setup.tcl
 source flow/common/design.tcl
 
+# Sign-off wants a buffer between every switching input and the logic behind it.
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

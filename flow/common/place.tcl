@@ -27,6 +27,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-source flow/common/scan_stitch.tcl
+# A level with chains of its own kind (through hardened blocks) stitches them itself
+if {[file exists flow/$design/scan_stitch.tcl]} {
+  source flow/$design/scan_stitch.tcl
+} else {
+  source flow/common/scan_stitch.tcl
+}
 
 source flow/common/save.tcl

@@ -1,8 +1,16 @@
 # Kit, corners and block settings for every stage
 set design $::env(DESIGN)
 set build build/$design
+if {[info exists ::env(LAYOUT_BUILD)]} {
+  set build $::env(LAYOUT_BUILD)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
+# Threads are pinned for repeatable runs, fewer where runs share the machine.
+set threads 8
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set threads $::env(LAYOUT_THREADS)
+}
+set_thread_count $threads
 
 # Technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -35,11 +43,12 @@ dict for {corner tag} $corners {
   }
 }
 
+# Fillers aside
 proc std_cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore]} {
+    if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
   }
@@ -48,3 +57,8 @@ proc std_cell_area {} {
 }
 
 source flow/$design/setup.tcl
+
+# Steps with the layout tool's own options, where the tool layer gives them
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

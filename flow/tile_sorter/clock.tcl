@@ -1,9 +1,4 @@
-# H-tree for clk: a trunk from the pin at the south edge centre up the centre
-# south channel to the root at the spine's centre, branches on M6 along the
-# spine to the two half centres and on to the four column centres, and at
-# each column centre a tap buffer for the column's two slice clk pins and the
-# buffer of that quarter of the spine. The tools build only the trees below
-# the quarter buffers.
+# H-tree of clk from the pin at the south edge to the twelve taps along the spine
 
 set block [ord::get_db_block]
 set tree_buffer BUFx16f_ASAP7_75t_L
@@ -75,7 +70,13 @@ foreach iterm [$clock_net getITerms] {
 }
 
 set pin_buffer [place_tree_buffer clk_tree_pin $trunk_x 0.5]
-set root [place_tree_buffer clk_tree_root $root_x $spine_centre]
+# The root is a pair of buffers, one for each half of the spine, so that each
+# branch is a net of its own and the router can keep the two alike. As one net
+# with two loads, the west branch came out 17 ps later after global routing.
+set roots {}
+foreach offset {-0.756 0.756} index {0 1} {
+  lappend roots [place_tree_buffer clk_tree_root$index [expr {$root_x + $offset}] $spine_centre]
+}
 set halves {}
 foreach x $half_x index {0 1} {
   lappend halves [place_tree_buffer clk_tree_half$index $x $spine_centre]
@@ -105,8 +106,10 @@ proc tree_net {name driver loads} {
 foreach iterm [$clock_net getITerms] { $iterm disconnect }
 [$pin_buffer findITerm A] connect $clock_net
 set tree_nets {}
-lappend tree_nets [tree_net clk_tree_trunk $pin_buffer [list $root]]
-lappend tree_nets [tree_net clk_tree_spine $root $halves]
+lappend tree_nets [tree_net clk_tree_trunk $pin_buffer $roots]
+foreach root $roots half $halves index {0 1} {
+  lappend tree_nets [tree_net clk_tree_spine$index $root [list $half]]
+}
 foreach half $halves index {0 1} {
   lappend tree_nets [tree_net clk_tree_half$index $half [lrange $taps [expr {2 * $index}] [expr {2 * $index + 1}]]]
 }
@@ -140,9 +143,10 @@ create_ndr -name clock_tree_double -width *2 -spacing *2
 foreach net $tree_nets {
   assign_ndr -ndr clock_tree_double -net [$net getName]
 }
-set_net_routing -layers M6-M7 [get_nets clk_tree_*]
-set_net_routing -match_length 2 [get_nets {clk_tree_half0 clk_tree_half1}]
-set_net_routing -match_length 2 [get_nets {clk_tree_tap0 clk_tree_tap1 clk_tree_tap2 clk_tree_tap3}]
+keep_nets_on_layers [get_nets clk_tree_*] M6 M7
+match_net_lengths [get_nets {clk_tree_spine0 clk_tree_spine1}] 2
+match_net_lengths [get_nets {clk_tree_half0 clk_tree_half1}] 2
+match_net_lengths [get_nets {clk_tree_tap0 clk_tree_tap1 clk_tree_tap2 clk_tree_tap3}] 2
 
 # Nets below the taps
 # The tree builder works on the quarter nets and on every net behind a clock
@@ -159,5 +163,4 @@ foreach net $leaf_nets {
     }
   }
 }
-set tree_leaf_nets [lmap net [concat $leaf_nets $gated_nets] { $net getName }]
-puts "clock: [llength $tree_nets] tree nets, [llength $tree_leaf_nets] nets for the tree builder"
+puts "clock: [llength $tree_nets] tree nets, [llength $leaf_nets] quarter nets, [llength $gated_nets] gated nets"

@@ -85,12 +85,22 @@ place_edge $west west $side_slots $spine_centre
 place_edge $east east $side_slots $spine_centre
 
 # North edge
-# AXI stands over slices 1 and 2, centred on the AXI master below, on M7 only
-# because the slices block M5 up to the edge.
-set north [port_names {axi_*}]
+# AXI stands over slices 1 and 2 on M7 only, because the slices block M5 up to
+# the edge. Both units behind it lie east of the centre (the AXI master from
+# 360 um, the drain unit at the east end), so the pins fill the span from its
+# east end, the read channels east-most for the drain and the write channels
+# west of them. They take every fourth track: packed on every second one, they
+# took 40% of M7 over 113 um, and global routing found its tightest spot (221%)
+# at that row.
+set north [concat [port_names {axi_aw* axi_w* axi_b*}] [port_names {axi_ar* axi_r*}]]
 set axi_west [lindex [slice_box [dict get $slices 1]] 0]
 set axi_east [lindex [slice_box [dict get $slices 2]] 2]
-place_edge $north north [edge_slots M7 $axi_west $axi_east] [expr {$die_width / 2.0}]
+set slots [edge_slots M7 $axi_west $axi_east]
+set spread {}
+for {set i [expr {[llength $slots] - 1}]} {$i >= 0 && [llength $spread] < [llength $north]} {incr i -2} {
+  set spread [linsert $spread 0 [lindex $slots $i]]
+}
+place_edge $north north $spread $axi_east
 
 # South edge
 # The clock enters at the mouth of the centre south channel. APB, resets and

@@ -5,11 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 
 # Units by register name
-# Each region takes the registers whose names match and the logic that feeds
-# only them. The APB side, the registers and the reset pipelines stay free.
+# Each region takes the registers whose names match and the unnamed logic that
+# feeds only them. The reset pipelines stay free. The register block and its APB
+# side are fenced too, because left free they went into the centre channel,
+# strung out over 110 um, and their paths into the core missed by 330 ps.
 set units {
   tess_bbox   {u_tess_bbox*}
   crossbar    {u_entry_xbar.* u_patch_sequencer.*}
+  registers   {u_sorter_regs.* u_apb_bridge.*}
   axi_master  {u_axi_master.*}
   bin_drain   {u_bin_drain.*}
   l2_station0 {u_l2_station0.*}
@@ -29,9 +32,12 @@ proc cell_area {inst} {
 }
 
 # Members and their input cones
-# Logic without a name of its own (_123_ in the netlist) joins the first unit
-# whose registers it feeds. Clock nets, named cells and the slices end the
-# search.
+# Logic without a name of its own (_123_ in the netlist) joins a unit when all
+# that it drives lies in that unit. Logic shared between units stays free, so
+# that it can settle between them: fenced into the first unit that it fed, the
+# flush and pointer compares of the register block went to the lanes at the
+# west end, and the register block's own path there and back missed by 130 ps.
+# Clock nets, named cells and the slices end the search.
 set owner [dict create]
 set members [dict create]
 dict for {unit patterns} $units {
@@ -69,6 +75,17 @@ dict for {unit found} $members {
         set name [$source getName]
         if {[[$source getMaster] isBlock] || [dict exists $owner $name]} { continue }
         if {![regexp {^_\d+_$} $name]} { continue }
+        set inside 1
+        foreach output [$source getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+          if {[llength [[$output getNet] getBTerms]] > 0} { set inside 0 }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isOutputSignal]} { continue }
+            set load_name [[$load getInst] getName]
+            if {![dict exists $owner $load_name] || [dict get $owner $load_name] ne $unit} { set inside 0 }
+          }
+        }
+        if {!$inside} { continue }
         dict set owner $name $unit
         dict lappend members $unit $source
         lappend queue $source
@@ -183,6 +200,7 @@ dict for {key unit} $taken {
   }
 }
 claim crossbar {middle south north} $crossbar_start east
+claim registers {middle south north} [expr {$die_width / 2.0}] both
 claim bin_drain {middle south north} $die_width west
 claim axi_master {middle north south} [expr {$die_width / 2.0}] both
 

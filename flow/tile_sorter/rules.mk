@@ -11,8 +11,14 @@ ifeq ($(SLICE_VIEWS),build/bin_slice/views)
 $(SLICE_VIEW_FILES): build/bin_slice/views.ok ;
 endif
 
+# Synthesis takes the slices as cells of their slow timing view, so the slice's
+# own files stay out of the top's list (clock_gate.v is shared).
+RTL_tile_sorter := $(filter-out $(filter-out rtl/clock_gate.v,$(RTL_bin_slice)),$(call design_files,tile_sorter))
+build/tile_sorter/synth.v: $(SLICE_VIEWS)/bin_slice_slow.lib
+build/tile_sorter/synth.v build/tile_sorter/equiv.ok: export SYNTH_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib
+
 build/tile_sorter/2_floorplan.odb: $(SLICE_VIEW_FILES)
-build/tile_sorter/4_place.odb: flow/tile_sorter/regions.tcl
+build/tile_sorter/4_place.odb: flow/tile_sorter/regions.tcl flow/tile_sorter/scan_stitch.tcl
 
 # Pictures are drawn by OpenROAD, offscreen.
 build/tile_sorter/%.png: build/tile_sorter/%.odb flow/tile_sorter/image.tcl
@@ -27,3 +33,15 @@ flow/tile_sorter/power_sources.toml: build/tile_sorter/2_floorplan.odb flow/tile
 .PHONY: tile_sorter-picture tile_sorter-sources
 tile_sorter-picture: build/tile_sorter/4_place.png build/tile_sorter/5_placed.png
 tile_sorter-sources: flow/tile_sorter/power_sources.toml
+
+# The top's clock stage draws the H-tree and builds only the trees below it.
+build/tile_sorter/6_cts.odb: build/tile_sorter/5_placed.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/cts.tcl flow/tile_sorter/clock.tcl \
+    flow/tile_sorter/clock_sinks.tcl flow/tile_sorter/clock_report.tcl flow/common/report.tcl
+	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/cts.tcl 2>&1 | tee build/tile_sorter/6_cts.log
+build/tile_sorter/7_groute.odb: build/tile_sorter/6_cts.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/groute.tcl \
+    flow/tile_sorter/clock_report.tcl flow/common/report.tcl
+	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/groute.tcl 2>&1 | tee build/tile_sorter/7_groute.log
+
+# The top's GDS takes in the slice's own layout, which the slice's flow makes.
+build/tile_sorter/final.gds: build/tile_sorter/final.odb flow/tile_sorter/gds.sh
+	flow/tile_sorter/gds.sh 2>&1 | tee build/tile_sorter/gds.log

@@ -26,9 +26,26 @@ set synchroniser_first_stage {*sync*stage1*}
 
 # Placement
 # The channels count as free area for the spine's height but take little
-# logic, so the spine runs at about two thirds full and the placer's target
-# density sits above that.
+# logic, so the spine runs at about 60% full and the placer's target density
+# sits above that.
 set placement_density 0.75
+
+# Clock tree
+# The H-tree's buffers and nets are set by script (clock.tcl). The tool builds
+# the trees below its quarter taps and on pclk with these buffers.
+set clock_port clk
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Timing repair (ps)
+set setup_margin 5
+set hold_margin 10
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
+# Routing
+# Global routing takes every track. With 20% of M2 to M5 and 10% of M6 and M7
+# kept back for the detailed router, it overflowed six times as much.
+set routing_adjustments {}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Pins and supply
 set pin_layers {M4 M5 M6 M7}

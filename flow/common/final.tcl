@@ -1,0 +1,21 @@
+# Filler cells in every gap of the rows, then the final database, DEF and netlist
+set stage final
+set stage_input 8_route
+source flow/common/setup.tcl
+source flow/common/design.tcl
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_db $build/$stage.odb
+write_def $build/$stage.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build/$stage.v
+
+# Timing on extracted wires at both corners, after the database is saved
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
+source flow/common/report.tcl
+source flow/common/clock_report.tcl
+source flow/common/summary.tcl

@@ -1,0 +1,78 @@
+# H-tree, the trees below its taps, port budgets against them, setup and hold repair
+set stage 6_cts
+set stage_input 5_placed
+source flow/common/setup.tcl
+source flow/common/design.tcl
+
+source flow/tile_sorter/clock.tcl
+detailed_placement
+
+# Trees below the quarter taps and on pclk
+set pclk_nets [list pclk]
+foreach iterm [[[ord::get_db_block] findNet pclk] getITerms] {
+  set gate [$iterm getInst]
+  if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm GCLK] getNet] ne "NULL"} {
+    lappend pclk_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+
+# The trees behind the clock gates come first. Built in one call with the
+# quarters, they were not balanced against them, and the quarters' registers
+# spread over 200 ps (239 ps over the domain). Built after them, each quarter's
+# tree counts the delay behind every gate and balances its registers to it.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat [lmap net $gated_nets { $net getName }] $pclk_nets] -buf_list $clock_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] -buf_list $clock_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Quarter delay lines
+# The slices' registers sit one insertion delay behind their clk pins, so each
+# quarter's registers are brought as far behind the quarter's tap by buffers
+# between the quarter buffer and the tree that the tool built. They are of the
+# tree's own size, because a smaller one on the quarter's wide net stepped by
+# 60 ps.
+source flow/tile_sorter/clock_sinks.tcl
+set_case_analysis 0 [get_ports $scan_enable]
+set slew [get_property [get_pins u_slice0/clk] slew_max]
+lassign [slice_insertion $slice_views/bin_slice_slow.lib $slew] insertion insertion_source
+puts [format "clock: slice insertion %.1f ps (%s)" $insertion $insertion_source]
+set delay_cell $tree_buffer
+for {set q 0} {$q < 4} {incr q} {
+  set quarter [[ord::get_db_block] findInst clk_tree_quarter$q]
+  lassign [$quarter getLocation] x y
+  set location [list [expr {$x / 1000.0 + 2.0}] [expr {$y / 1000.0}]]
+  set below [quarter_below $q]
+  set step 0.0
+  set added 0
+  while {$below + $step / 2 < $insertion && $added < 20} {
+    insert_buffer -buffer_cell $delay_cell -net [[[$quarter findITerm Y] getNet] getName] \
+      -location $location -buffer_name clk_delay$q -net_name clk_delay$q
+    estimate_parasitics -placement
+    set next [quarter_below $q]
+    set step [expr {$next - $below}]
+    set below $next
+    incr added
+  }
+  puts [format "clock: quarter %d, %d delay buffers, registers %.1f ps below the tap" $q $added $below]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets count from the mean arrival at the registers, now that there is one.
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+source flow/tile_sorter/clock_report.tcl
+
+# Setup, then hold at both corners with the kit's delay cells
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
+source flow/common/report.tcl
+source flow/common/save.tcl
