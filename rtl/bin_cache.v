@@ -31,6 +31,18 @@ module bin_cache (
   output wire         idle
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   localparam KIND_WRITE    = 2'd0;
   localparam KIND_COMPLETE = 2'd1;
   localparam KIND_FLUSH    = 2'd2;
@@ -327,7 +339,7 @@ module bin_cache (
                 ~reader_active & waiting_empty & spill_empty;
 
   // a flush command always finds a slot, because A2 waited for flush_room
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     a3_flush |-> append_granted);
 
 endmodule

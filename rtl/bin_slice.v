@@ -238,8 +238,20 @@ module bin_slice #(
     rec_rsp_count <= response_count;
   end
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   // No entry or record request arrives before the tables are clear.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     entry_valid_in || rec_req_valid_in |-> table_ready);
 
 endmodule

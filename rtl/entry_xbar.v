@@ -43,6 +43,18 @@ module entry_xbar #(
   input  wire         quiescent
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   localparam [4:0] RESERVE_CREDITS = 5'd16;
   localparam [7:0] ORDINARY_CREDITS = 8'd240;
 
@@ -155,11 +167,11 @@ module entry_xbar #(
       assign distance0 = entry0[61:46] - retire_ptr;
       assign distance1 = entry1[61:46] - retire_ptr;
 
-      head_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      head_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         valid0[q] |-> distance0 < REORDER_WINDOW)
         else $error("queue %0d head holds a patch the pointer %0d has passed", q, retire_ptr);
 
-      second_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      second_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         valid1[q] |-> distance1 < REORDER_WINDOW)
         else $error("queue %0d holds a patch the pointer %0d has passed", q, retire_ptr);
     end
@@ -321,23 +333,23 @@ module entry_xbar #(
       assign entry_tile[8 * k +: 8] = link_word[69:62];
       assign entry_class[k] = link_class;
 
-      credits_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      credits_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         reserve_count <= RESERVE_CREDITS && ordinary_count <= ORDINARY_CREDITS)
         else $error("slice %0d credits out of range: reserve %0d ordinary %0d", k, reserve_count, ordinary_count);
 
-      left_flags: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      left_flags: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         reserve_left == (reserve_count != 5'd0) && ordinary_left == (ordinary_count != 8'd0))
         else $error("slice %0d credit flags disagree with the counts", k);
 
-      charge_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      charge_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         granted |-> (reserve_charge ? reserve_left : ordinary_left))
         else $error("slice %0d charged a class with no credit left", k);
 
-      credits_home: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      credits_home: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         quiescent |-> reserve_count == RESERVE_CREDITS && ordinary_count == ORDINARY_CREDITS)
         else $error("slice %0d idle with credits away: reserve %0d ordinary %0d", k, reserve_count, ordinary_count);
 
-      one_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      one_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         (oldest & (oldest - 4'd1)) == 4'd0)
         else $error("slice %0d has heads of the oldest patch from two lanes", k);
     end
@@ -361,7 +373,7 @@ module entry_xbar #(
     for (s = 0; s < 8; s = s + 1) begin : g_source_check
       localparam [31:0] PARITY = s % 2;
 
-      source_parity: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      source_parity: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         source_valid[s] |-> source_slice[3 * s] == PARITY[0] && source_entry[64 * s + 63 -: 2] == 2'b00)
         else $error("source %0d offers a word for the wrong half", s);
     end

@@ -17,6 +17,18 @@ module index_pool #(
   output wire       empty
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   reg  [255:0] members;
   wire [255:0] added;
   wire [255:0] removed;
@@ -106,13 +118,13 @@ module index_pool #(
 
   // An index is never added while it is in the pool, so no slot or row is
   // freed twice.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     add0_valid |-> !members[add0_index] && !(staged_valid && staged_index == add0_index));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     add1_valid |-> !members[add1_index] && !(staged_valid && staged_index == add1_index));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     add0_valid && add1_valid |-> add0_index != add1_index);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     take |-> staged_valid);
 
 endmodule

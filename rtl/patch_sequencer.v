@@ -28,6 +28,18 @@ module patch_sequencer #(
   output wire [15:0]  retire_ptr      // register, oldest patch not yet retired
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   genvar l;
   genvar e;
 
@@ -117,7 +129,7 @@ module patch_sequencer #(
 
       assign mark_distance = mark_patch[16 * l +: 16] - pointer;
 
-      mark_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      mark_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         push |-> mark_distance < REORDER_WINDOW)
         else $error("lane %0d marks patch %0d outside the window at pointer %0d", l, mark_patch[16 * l +: 16], pointer);
     end
@@ -163,11 +175,11 @@ module patch_sequencer #(
                    | (lane_set[1] & (lane_set[2] | lane_set[3]))
                    | (lane_set[2] & lane_set[3]);
 
-  set_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  set_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (set & done) == 128'd0 && set_twice == 128'd0)
     else $error("a patch completed twice");
 
-  start_when_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  start_when_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     start_valid |-> done == 128'd0 && set == 128'd0)
     else $error("START with patches still completing");
 

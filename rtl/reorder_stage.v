@@ -24,6 +24,18 @@ module reorder_stage #(
   output wire        idle
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   localparam LIST_BITS = $clog2(REORDER_WINDOW);
   localparam integer LAST_LIST = REORDER_WINDOW - 1;
   localparam integer WINDOW_VALUE = REORDER_WINDOW;
@@ -491,22 +503,22 @@ module reorder_stage #(
   assign idle = ~entry_valid & ~s1_valid & ~s2_valid & ~s3_valid & ~s5_valid & ~out_valid & (held_count == 9'd0);
 
   // The store never overflows: the credits cover every slot.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     store |-> slot_available);
   // A credit goes back once per entry, so a slot leaves only while held.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     pop |-> held_count != 9'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     held_count <= 9'd256);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     entry_valid |-> distance < {8'd0, WINDOW});
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     s1_jump |-> list_nonempty == {REORDER_WINDOW{1'b0}});
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     splice_link_write && entry_link_write |-> release_tail != entry_link_slot);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     out_take |-> out_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     young_cleared && s2_valid && !s2_oldest |-> !young_appended);
 
 endmodule

@@ -37,6 +37,18 @@ module spill_buffer (
   output wire         empty
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   genvar s;
   genvar k;
 
@@ -155,11 +167,11 @@ module spill_buffer (
 
   assign empty = (claimed == 2'b00) & ~sending;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     credits <= 2'd2);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (complete & ~claimed) == 2'b00);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     reader_meta_write |-> claimed[reader_meta_slot]);
 
 endmodule

@@ -48,6 +48,18 @@ module tess_bbox #(
   output wire [15:0]  mark_patch
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   localparam [6:0] LAST_DISTANCE = REORDER_WINDOW - 1;
 
   // Beats are kept compact: the tile coordinate of each vertex (the top nine
@@ -373,11 +385,11 @@ module tess_bbox #(
 
   assign walk_distance = walk_entry[61:46] - retire_ptr;
 
-  walk_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  walk_inside_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     walk_valid |-> walk_distance < REORDER_WINDOW)
     else $error("walk holds patch %0d outside the window at pointer %0d", walk_entry[61:46], retire_ptr);
 
-  taken_inside_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  taken_inside_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     head_go |-> $past(lanes_open))
     else $error("beat taken while the lanes are closed");
 

@@ -1265,15 +1265,27 @@ module tile_sorter #(
   // Credits are all home once a flush has completed
   assign quiescent = (pass_state == 3'd3) | (pass_state == 3'd4);
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   // Checks
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_check
       // The slice's own input register is the third stage
-      retire_ptr_three_stages: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      retire_ptr_three_stages: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         slice_retire_ptr[s*16 +: 16] == $past(retire_ptr, 2));
 
-      spill_chunk_in_ring: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      spill_chunk_in_ring: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         spill_valid[s] |-> ({1'b0, spill_chunk[s*7 +: 7]} >> tile_chunks_log2) == 8'd0);
     end
   endgenerate
@@ -1281,10 +1293,10 @@ module tile_sorter #(
   wire [14:0] write_burst_end = {3'b000, axi_awaddr[11:0]} + {1'b0, {1'b0, axi_awlen} + 9'd1, 5'd0};
   wire [14:0] read_burst_end = {3'b000, axi_araddr[11:0]} + {1'b0, {1'b0, axi_arlen} + 9'd1, 5'd0};
 
-  write_burst_in_page: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  write_burst_in_page: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     axi_awvalid |-> write_burst_end <= 15'd4096);
 
-  read_burst_in_page: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_burst_in_page: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     axi_arvalid |-> read_burst_end <= 15'd4096);
 
 endmodule

@@ -39,6 +39,18 @@ module tile_table (
   output reg         ready
 );
 
+  // Checks wait until the reset has been high for four cycles, because
+  // gate-level runs start from random states and the synchronised reset
+  // takes a few cycles to arrive.
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
   localparam OP_APPEND = 2'd0;
   localparam OP_RECORD = 2'd1;
   localparam OP_FLUSH  = 2'd2;
@@ -313,16 +325,16 @@ module tile_table (
 
   // Back-to-back appends to one tile: the second one sees the count and row
   // that the first one wrote in the cycle before.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     write_back && a1_valid && (a1_tile == a2_tile) |=> a2_record == $past(new_record));
   // Record requests arrive only while the pipeline can take them.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     record_valid |-> ready && advance);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     append_ok && !open |-> count[1:0] == 2'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     record_op |-> !open);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     append_valid |-> ready);
 
 endmodule
