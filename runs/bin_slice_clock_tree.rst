@@ -47,15 +47,21 @@ cells                            37,731           35,635
 Insertion delay
 ---------------
 
-Mean arrival at the registers on the routed slice, extracted wires, as
-``final.clock.rpt`` gives it:
+Mean arrival at the registers on the routed slice, extracted wires. The flow's
+figures are those of ``final.clock.rpt``, and sign-off gives its own for the
+second routed slice (``clock_arrival_clk_func_*``):
 
-================================ ============ ============
-run                              SS (ps)      FF (ps)
-================================ ============ ============
-first routed slice               226.0        132.4
-with the slew aim of 35 ps       242.3        142.3
-================================ ============ ============
+================================ ========== ========== ==========
+run                              SS (ps)    TT (ps)    FF (ps)
+================================ ========== ========== ==========
+first routed slice, flow         226.0      --         132.4
+with the slew aim of 35 ps, flow 242.3      --         142.3
+the same, sign-off               241.4      177.9      142.1
+================================ ========== ========== ==========
+
+Sign-off puts the port registers within 8.3 ps of the mean (its bar is 47 ps),
+the spread of all register arrivals at 29.4 ps, and the largest clock slew at
+a register at 43.1 ps at the typical corner (limit 60 ps).
 
 The tree builder reported 12.8 ps of skew at placement (latency 251.5 to
 264.3 ps at the slow corner). The clock gates sit about 110 ps ahead of the
@@ -64,6 +70,6 @@ registers they feed, which the timer counts as skew between them.
 Not checked
 -----------
 
-The insertion delay at the typical corner, and how far it moves with the
-placement from run to run (226 and 242 ps at SS on two placements of the same
-netlist).
+How far the insertion delay moves with the placement from run to run (226 and
+242 ps at SS on two placements of the same netlist), which the top's spine
+quarters have to follow.

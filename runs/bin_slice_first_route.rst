@@ -50,6 +50,33 @@ builder had estimated (43.4 ps was its largest at placement)::
 The tree now aims at 35 ps at the register pins, and its largest slew at
 placement fell to 37.1 ps.
 
+Run 2
+-----
+
+With the three fixes, grid, lvs, ir, electrical and clocks passed, along with
+placement, routing, DRC, equivalence, timing and the rest of the layout checks.
+The static drop is 0.21% on VDD and 0.30% on VSS against the slice's 0.5%. What
+still fails lies outside the layout:
+
+- design: the slice's bench listed the slice's own RTL among its files, so the
+  check read ``module bin_slice #(`` as a parameter override. The bench's list
+  in ``designs/bin_slice.json`` now holds the rest of the RTL and the bench, and
+  the design check passes alone (``--only design``).
+- structure: ``entry_data[62]`` and ``entry_data[63]`` are read by nothing. These
+  are the reserved bits of a bin entry.
+- gatesim: every run fails from two of the three random starts, in both
+  netlists, at 1000 ps, in the top's assertion ``retire_ptr_three_stages``,
+  which is live before the core reset has acted. The RTL bench passes.
+- record: ``runs/signoff.csv`` has no row for the slice yet, and only a whole
+  run with ``--record`` writes one.
+
+The run closed with::
+
+  SIGNOFF FAIL bin_slice (not signed off): 24 passed; failed: design, gatesim, structure, record; ...
+
+Mutants passed (96.7% caught, 90% in control logic), and so did coverage and
+the bench, with 8 appends a cycle in the workload run.
+
 Figures
 -------
 
@@ -59,6 +86,7 @@ Flow figures are the flow's own timing of the same database.
 ===================================== ============== ==============
 figure                                run 1          run 2
 ===================================== ============== ==============
+sign-off checks failed (layout)       5              0
 setup WNS at SS (ps)                  37.6           45.1
 hold WNS at FF (ps)                   9.1            8.3
 flow setup WNS at SS (ps)             24.9           19.7
@@ -72,6 +100,7 @@ router violations                     0              0
 wire (um)                             273,505        271,184
 mean insertion delay, SS / FF (ps)    226.0 / 132.4  242.3 / 142.3
 scan_en buffer tree                   --             382 buffers, 15 deep
+static drop, VDD / VSS                not one piece  0.21% / 0.30%
 ===================================== ============== ==============
 
 Not checked

@@ -48,3 +48,9 @@ output_pct = [0.0, 50.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# Reserved bits of the bin entry
+[[allow]]
+what = "unread_input"
+names = ["entry_data[62]", "entry_data[63]"]
+reason = "bits 63:62 of a bin entry are reserved and zero; the slice stores the entry without them and returns them as zero"
