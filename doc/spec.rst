@@ -315,6 +315,89 @@ with its count four cycles later and writes zero back. Record requests come
 only after FLUSH_DONE, when no tile holds a row, and entries and record
 requests come only after ``slice_ready``.
 
+Sizes and floorplan
+-------------------
+
+The first synthesis with scan flip-flops gave the slice about 6,300 um2 of
+standard cells (29,363 cells, 11,765 registers at a window of 64) and the top
+about 7,700 um2 (37,500 cells with the slices as black boxes). Both are above
+the plan's estimates. Most of the slice is per-slot state of the reorder
+stage and the bin cache (tile, link and waiting-row records for 256 slots and
+256 rows), which the reorder window does not size. A window of 32 gave 28,107
+cells and one of 96 gave 30,768, so the window stays at 64: halving it saves
+4% of the slice and halves the patches the tessellators can keep open at full
+rate.
+
+Slice
+~~~~~
+
+At 54% the slice's cells need 11,670 um2, and its eight SRAMs take 3,933 um2
+(four 16.72 x 42.0 um and four 8.36 x 33.6 um), so the outline is 15,660 um2:
+161.1 x 97.2 um (360 rows). The slice stands with its spine-facing edge at the
+bottom in R0. Its logic sits along that edge, where all signal pins stand on
+M3 and M5 in the same x order in every slice. The four bin-cache banks stand
+in two columns at the west and east edges with their pins facing inwards, and
+the four register files stand along the far edge as two pairs 40 um apart, one
+bump pitch, so that no bump feeds both pairs. Each macro keeps a pin channel
+wide enough for five hold buffers an input. The slice routes on M1 to M5; its
+supply reaches M5, where the top connects to it.
+
+Top
+~~~
+
+The slices stand in four columns, 0 to 3 north of the spine in R0 and 4 to 7
+south of it in MX, slice ``s`` in column ``s mod 4`` from the west. Columns
+step by the slice width plus a channel, rounded to the 0.144 um pin track
+pitch, which gives 4.03 um channels (at most 12 um allowed) and an outline
+656.6 um wide. The spine is sized for the top's placed cell area (18% above
+the synthesised area with scan flops) at 54% over the spine and the three
+pairs of channels: 84 rows, 22.68 um, and an outline 217.1 um high. The lanes
+stand at the west end beside their pins, the crossbar and sequencer next to
+them, the register block and the AXI master near the centre below their pins,
+the drain unit at the east end, and each slice's link registers in the spine
+beside it. The L2 stations stand at one third and two thirds of the spine.
+The top routes on M2 to M7 and only on M6 and M7 over the slices; M8 and M9
+carry power.
+
+Pins of the top stand on M4 and M6 on the west and east edges and on M5 and
+M7 on the north and south edges. The lanes and ``l2_in`` enter on the west,
+``l2_out`` and the drain leave on the east, the AXI port stands on the north
+edge over slice 2, and the APB port, scan, resets and ``pclk`` on the south.
+``clk`` enters at the mouth of the centre south channel.
+
+Clock tree
+~~~~~~~~~~
+
+Each slice builds its own tree from its ``clk`` pin. Its insertion delay is
+241 ps at SS, 178 ps at TT and 142 ps at FF, and its port registers sit within
+9 ps of the mean arrival. At the top a script places twelve BUFx16f buffers
+and routes the H-tree on M6 and M7 with twice the width and spacing: from the
+``clk`` pin up the centre south channel to a root of two buffers at the spine's
+centre, along the spine to the four column centres, and down to 12 taps, the
+eight slice ``clk`` pins and one buffer for each spine quarter. The tool
+builds only the trees below the quarter taps, gated branches first, and a
+short line of buffers after each quarter tap brings the quarter's registers to
+the slices' insertion delay. The targets are 20 ps between taps, 100 ps over
+the whole domain and 595 ps of insertion.
+
+Budgets
+~~~~~~~
+
+A slice's ports are registered on both sides. The slice is given 40% of the
+period and the top 60%, so every slice input and output has 566 ps outside
+the slice, and one set of budgets holds at all eight placements because the
+links have the same stages everywhere. The slice's minimum output delay is
+-50 ps, so that hold repair on the wide slice-to-top links lands inside the
+slice: 20 ps of tap-to-tap skew, 10 ps between a link register and its tap,
+and 20 ps of 5% OCV on about 200 ps of unshared tree on each side.
+
+The static IR-drop limit of 3% a rail is shared as 2.5% for the top and 0.5%
+inside a slice, because the drops add. The SRAMs alone draw 28 mW in a slice
+(4.0 mW per 256x64 and 3.0 mW per 128x64), about 2.5 W/mm2. The slice has M1
+and M2 rails and M5 straps; the top adds M8 and M9 meshes over the whole
+outline, M9 straps in pairs under each 16 um bump on a 40 um grid for each
+rail, and via stacks from M8 to the slices' M5 straps.
+
 Resets
 ------
 
