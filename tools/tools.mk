@@ -14,3 +14,6 @@ SIM_RUN = poppy sim
 
 # Layout steps with the tool's own options, which flow/common/setup.tcl sources
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# Simulator option that names the top module
+SIM_TOP = --top
