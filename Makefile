@@ -14,7 +14,8 @@ RTL_tile_sorter ?= $(call design_files,tile_sorter)
 FLOW_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/constraints.tcl flow/common/save.tcl flow/common/summary.tcl flow/%/setup.tcl constraints/%.func.sdc $(LAYOUT_HOOKS)
 block_flow = $$(wildcard flow/$$*/*.tcl)
 
-.PHONY: all model $(foreach level,$(LEVELS),$(addprefix $(level)-,synth equiv floorplan scan place placed cts groute route final gds early check views))
+PHONY_TARGETS := all model ci signoff handoff
+.PHONY: $(PHONY_TARGETS) $(foreach level,$(LEVELS),$(addprefix $(level)-,synth equiv floorplan scan place placed cts groute route final gds early check views))
 all: bin_slice-placed bin_slice-early bin_slice-check
 
 model:
@@ -72,7 +73,7 @@ build/%/check.ok: build/%/5_placed.odb scripts/check_floorplan.tcl flow/%/setup.
 	touch $@
 
 # Abstract and timing views for the level above, one corner a session
-VIEW_SOURCE ?= 5_placed
+VIEW_SOURCE ?= final
 VIEW_CORNERS := slow typical fast
 
 build/%/views.ok: build/%/$(VIEW_SOURCE).odb $(FLOW_COMMON) flow/common/views.tcl
@@ -111,11 +112,12 @@ ci-lock:
 	  grep -Eq '^PASS +lock ' $(CI)/lock-$$level.log || exit 1; \
 	done
 
+# Function of the RTL: design description, bench and mutants. Misses on the
+# pending list leave the verdict PARTIAL; anything else fails.
 ci-bench:
 	mkdir -p $(CI)
-	signoff run signoff/tile_sorter.toml --only design,bench --out $(CI)/bench 2>&1 | tee $(CI)/bench.log
-	grep -Eq '^PASS +design ' $(CI)/bench.log
-	grep -Eq '^PASS +bench ' $(CI)/bench.log
+	signoff run signoff/tile_sorter.toml --only design,bench,mutants -j 8 --out $(CI)/function 2>&1 | tee $(CI)/function.log
+	grep -Eq '^SIGNOFF PARTIAL' $(CI)/function.log
 
 # The slice through global placement: constraints, macros and supplies in each mode
 ci-slice-place: build/bin_slice/4_place.odb scripts/check_placed.tcl
@@ -131,9 +133,36 @@ ci-slice-equiv: build/bin_slice/4_place.v $(RTL_bin_slice) tools/equiv.sh
 
 ci-slice-early: build/bin_slice/early.ok
 
-ci-top-early: build/tile_sorter/synth.v signoff/tile_sorter.toml $(wildcard constraints/tile_sorter.*.sdc)
+# The top's early check needs only the slice's timing view, so CI writes it
+# from the placed slice rather than routing the slice first.
+ci-top-early: signoff/tile_sorter.toml $(wildcard constraints/tile_sorter.*.sdc)
 	mkdir -p $(CI)
-	signoff run signoff/tile_sorter.toml --early $< --out $(CI)/top-early 2>&1 | tee $(CI)/top-early.log
+	$(MAKE) VIEW_SOURCE=5_placed build/tile_sorter/synth.v
+	signoff run signoff/tile_sorter.toml --early build/tile_sorter/synth.v --out $(CI)/top-early 2>&1 | tee $(CI)/top-early.log
 	grep -q '^SIGNOFF PARTIAL' $(CI)/top-early.log
 
 ci-floorplan: build/bin_slice/check.ok
+
+ci: ci-lock ci-bench ci-slice-place ci-slice-equiv ci-slice-early ci-top-early ci-floorplan
+
+# Every level to GDS, the sign-off runs, then the project's own checks on the
+# routed levels. A level's run starts only after the one below has finished.
+signoff: bin_slice-gds
+	signoff run signoff/bin_slice.toml -j 4 2>&1 | tee build/signoff-bin_slice.log
+	$(MAKE) tile_sorter-gds
+	signoff run signoff/tile_sorter.toml -j 4 2>&1 | tee build/signoff-tile_sorter.log
+	$(MAKE) CHECK_SOURCE=final checks flat-timing clock-figures
+
+# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views.ok)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/final.gds build/$$level/final.def $(HANDOFF)/$$level/ && \
+	  cp build/$$level/views/* $(HANDOFF)/$$level/ && \
+	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ && \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+
+include scripts/checks.mk
