@@ -136,7 +136,7 @@ var
   st: state_t;
   finished: boolean;
 
--- Small helpers
+-- Small procedures
 
 function tile_total(s: state_t; t: tile_t): count_t;
 var total: 0..TILE_ENTRIES * PATCHES;
