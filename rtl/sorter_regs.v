@@ -450,19 +450,17 @@ module sorter_regs #(
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (perform | rst),
+    .enable      (perform),
     .test_enable (scan_en),
     .gated_clk   (response_clock)
   );
 
+  // The response has no reset. A core reset that lands after an access was
+  // performed must not clear its answer while the acknowledge is still on its
+  // way to the APB side, or the read would end without PSLVERR and with 0.
   always @(posedge response_clock) begin
-    if (rst) begin
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
-    end else begin
-      response_rdata <= (request_write | refuse) ? 32'd0 : read_value;
-      response_error <= refuse;
-    end
+    response_rdata <= (request_write | refuse) ? 32'd0 : read_value;
+    response_error <= refuse;
   end
 
 endmodule
