@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=axi_errors",
-      "+test=flush_drain"
+      "+test=flush_drain",
+      "+test=credits"
     ]
   },
   "spec": "doc/spec.rst",

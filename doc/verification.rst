@@ -49,7 +49,8 @@ samples outputs on the same edge.
 
 The lane drivers offer each lane's beats in file order and move on only when
 ``tessN_ready`` takes a beat. They know nothing of the window or FLUSH_PATCH.
-Runs may leave random gaps in ``tessN_valid``.
+Runs may leave random gaps in ``tessN_valid``, and may stop a lane before a
+given beat until the run releases it.
 
 A lane may take a beat that fails the intake rule and hold it, up to two
 beats, so taking a beat proves nothing about the rule. What the bench can see
@@ -71,8 +72,11 @@ The AXI memory (``tb/axi_memory.sv``) accepts AW and W independently,
 answers writes in order after a random latency and reads in order with
 random gaps, and holds each ready low at random for a set share of cycles.
 It stores writes under WSTRB, returns SLVERR on the write and read addresses
-that a case lists (a failed write is not stored), and drops its queues and
-contents while ``rst_n`` is low, as the interconnect is reset with the core.
+that a case lists (a failed write is not stored), and drops its queues,
+contents and waiting responses while ``rst_n`` is low, as the interconnect is
+reset with the core. Its reset lasts at least 8 cycles from the fall of
+``rst_n``, because the design may still drive a valid for that long and then
+drop it in its own reset.
 
 The APB master runs every access as setup and access phases on ``pclk`` and
 waits up to 400 cycles for PREADY. An access whose PRESETN falls is
@@ -111,6 +115,9 @@ registers                               reset values, RETIRE_PTR = FLUSH_PATCH +
                                         model's once flushed, DROP_COUNT 0 after the drain, EVENTS as
                                         expected at flush and drain end, PERF_APPENDS equal to the entries
                                         appended since reset
+performance counters                    each snapshot lies inside its COMMAND write, so it bounds the bench
+                                        cycle at which PERF_CYCLES was 0, and these bounds overlap for every
+                                        snapshot since the last core reset. PERF_APPENDS never falls
 ======================================= ======================================================================
 
 Runs
@@ -141,14 +148,28 @@ edges           register access rules first (unmapped offsets, read-only and wri
                 empty beats within a patch, boxes on tile borders, partly and wholly off screen, and boxes
                 from the extreme coordinates clamped into the screen's corners
 core_reset      a reset of 150 cycles in mid-traffic with accesses inside it, then a restart with other
-                settings, then a reset of 4 cycles in mid-traffic and a final restart that completes.
-                The lanes offer the first beat before START, and it must be taken within 40 cycles
+                settings, then resets of 4 cycles at five points of an APB read of ID (the first in
+                mid-traffic), then a reset of 4 cycles in mid-traffic and a final restart that completes.
+                The lanes offer the first beat before START, and it must be taken within 40 cycles. In
+                each of the four passes only one lane (1, 2, 3, then 0) offers beats until a BIN_BASE_LO
+                and a TILE_CHUNKS write have been refused after its first beat. A read of ID whose setup
+                phase follows the fall of ``rst_n`` must end with PSLVERR, and a read that ends without
+                it must return the ID value
 apb_reset       a write of IRQ_ENABLE abandoned by PRESETN in its access phase, with traffic running. The
                 first access after PRESETN rises (raising FLUSH_PATCH) must succeed, settings must be
-                unchanged and the pass must complete
+                unchanged and the pass must complete. Then PRESETN falls for 4 ``pclk`` cycles at eight
+                points of a write, from its setup phase to after its end, and each time a write of
+                IRQ_ENABLE in the first cycle after the rise must succeed and read back
 axi_errors      40% back-pressure on every AXI channel, slow responses, SLVERR on two chunk writes and one
                 refill beat, a 2-chunk ring that overflows. Checks DROP_COUNT, RING_OVERFLOW,
                 AXI_WRITE_ERROR, AXI_READ_ERROR and ``irq``. Entries of a failed chunk write are not compared
+credits         every tile opens a row while AWREADY is low, then eight tiles per slice need a second row,
+                so appends stall in every slice. In each of two rounds two lanes stop before four
+                consecutive patches (each lane holds an even and an odd one) while the other two lanes
+                fill every slice's ordinary credits with the 60 younger patches the window allows. The
+                held lanes are released once the others have taken nothing for 64 cycles. In the first
+                round AWREADY stays low for 200 more cycles, and PERF_APPENDS must not have reached the
+                pass's entries. The run ends at FLUSH_DONE, whose chunk writes check every entry
 flush_drain     AWREADY low from START, and FLUSH written while lanes 0 to 2 deliver and lane 3 already holds
                 two beats of the next pass. FLUSH and FLUSH_PATCH are refused in FLUSHING and DRAIN before
                 FLUSH_DONE. AWREADY rises 600 cycles after the last beat, with slow write responses. After
@@ -183,6 +204,19 @@ a lane holding a patch of the next      flush_drain      lane 3 has two short pa
 pass when FLUSH is written                               FLUSH is written once it holds two beats of the next
                                                          pass. They must not reach the first pass's bins,
                                                          and must reach the second pass's. High
+the oldest patch progressing only on    credits          all 32 crossbar queues (four lanes by eight slices)
+reserve credits                                          carry an oldest patch of each parity while younger
+                                                         patches hold the ordinary credits of every slice. A
+                                                         queue that fails to see its head as oldest can take
+                                                         no credit, and the pass deadlocks. The bench sees
+                                                         the other lanes stall, not the credit counts. High
+every slice's reorder store full (256   credits          in the first round appends stall for want of rows
+slots)                                                   while younger patches charge the ordinary credits and
+                                                         the oldest patch the reserve ones, and no entry can
+                                                         leave. The bench sees appends stop for 200 cycles
+                                                         while the held lanes deliver. Medium: that both
+                                                         classes were spent follows from the counts, and is
+                                                         not seen
 an entry of patch P arriving in the     same_tile        FLUSH_PATCH releases both lanes in one cycle. Lane 0
 cycle in which the pointer reaches P                     sends patch P-1 (12 one-tile beats in other slices),
                                                          lane 1 sends patch P (three entries of one tile,
@@ -198,7 +232,10 @@ Figures
 -------
 
 During the workload and full-screen passes the bench repeats PERF_SNAPSHOT
-followed by reads of PERF_CYCLES and PERF_APPENDS. A snapshot counts when all
+followed by reads of PERF_CYCLES and PERF_APPENDS. Every bit of PERF_CYCLES
+below the top bit of its largest value must be seen both at 0 and at 1, and
+likewise for PERF_APPENDS, from bit 3 in the workload run, whose slices append
+in step eight entries a cycle. A snapshot counts when all
 four lanes still had beats of the pass to offer, and had taken at least 3% of
 them, both before and after its COMMAND write. The lanes offer a beat in every
 cycle, so the load is full between such snapshots. The figure is the
@@ -225,4 +262,6 @@ hand, from the project root::
     build/bench/obj/tile_sorter_tb +test=workload
 
 The bench also runs in the four-state simulator, which the tools
-description names.
+description names. The core_reset run takes ``+first_lead``, ``+last_lead``
+and ``+lead_step``, the cycles from PSEL to the fall of ``rst_n`` for its
+resets across an APB read (-2, 11 and 3 by default).

@@ -472,9 +472,48 @@ def flush_drain():
     return case
 
 
+def credits():
+    case = Case("credits", 11, 0x3000)
+    rng = case.rng
+    boxes = [(4 * a, 2 * b) for a in range(16) for b in range(16)]
+
+    def box_triangles(count):
+        return [covering_vertices(rng, tx, tx + 3, ty, ty + 1)
+                for tx, ty in (rng.choice(boxes) for _ in range(count))]
+
+    # every tile opens a row, then eight tiles per slice need a second one
+    order = list(boxes)
+    rng.shuffle(order)
+    patches = [Patch(covering_vertices(rng, tx, tx + 3, ty, ty + 1) for tx, ty in order[64 * lane:64 * lane + 64])
+               for lane in range(LANES)]
+    lanes = list(range(LANES))
+    hot = rng.sample(boxes, 8)
+    patches.append(Patch(covering_vertices(rng, tx, tx + 3, ty, ty + 1) for tx, ty in hot for _ in range(4)))
+    lanes.append(2)
+
+    # Two rounds. In each, two lanes hold four consecutive patches, an even and
+    # an odd one each, while the other two lanes fill every slice's ordinary
+    # credits with the 60 younger patches that the window allows.
+    marks = []
+    for held, filling in (((0, 1), (2, 3)), ((2, 3), (0, 1))):
+        marks.append((case.first_patch + len(patches)) % PATCH_MODULUS)
+        for lane, beats in ((held[0], 24), (held[1], 8), (held[1], 24), (held[0], 8)):
+            patches.append(Patch(box_triangles(beats)))
+            lanes.append(lane)
+        for number in range(60):
+            if held[0] == 2 and number < 8:
+                patches.append(Patch([tile_vertices(rng, rng.randrange(TILES))]))
+            else:
+                patches.append(Patch(box_triangles(6)))
+            lanes.append(filling[number & 1])
+    case.marks = marks
+    case.add_pass(patches, lanes, tile_chunks_log2=1, bin_base=0x0_0900_0000)
+    return case
+
+
 def main():
     for build in (workload, full_screen, random_traffic, same_tile, full_window, edges,
-                  core_reset, apb_reset, axi_errors, flush_drain):
+                  core_reset, apb_reset, axi_errors, flush_drain, credits):
         case = build()
         results = case.write()
         summary = ", ".join("%d entries, %d dropped" % (result.kept, result.dropped)

@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 
 module axi_memory #(
-  parameter int MAX_OUTSTANDING_WRITES = 32
+  parameter int MAX_OUTSTANDING_WRITES = 32,
+  parameter int RESET_GRACE = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -80,6 +81,7 @@ module axi_memory #(
   longint       cycle;
   int           read_beat;
   bit           was_live;
+  int           since_fall;
 
   logic         awvalid_before;
   logic         awready_before;
@@ -139,6 +141,7 @@ module axi_memory #(
     cycle = 0;
     read_beat = 0;
     was_live = 0;
+    since_fall = RESET_GRACE;
   end
 
   always @(posedge clk) begin
@@ -151,8 +154,14 @@ module axi_memory #(
     write_seen <= 0;
     read_seen <= 0;
 
-    // interconnect reset with the core
-    if (!rst_n) begin
+    // Interconnect reset with the core. It lasts at least as long as the
+    // design takes to see a short rst_n pulse, so a valid that the design
+    // drops in its own reset is never taken for a dropped transfer.
+    if (!rst_n)
+      since_fall = 0;
+    else if (since_fall < RESET_GRACE)
+      since_fall++;
+    if (!rst_n || since_fall < RESET_GRACE) begin
       aw_queue.delete();
       w_queue.delete();
       ar_queue.delete();
@@ -160,6 +169,7 @@ module axi_memory #(
       b_queue.delete();
       b_due_queue.delete();
       memory.delete();
+      b_count = aw_count;
       read_beat = 0;
       awready <= 0;
       wready <= 0;

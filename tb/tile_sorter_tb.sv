@@ -445,6 +445,8 @@ module tile_sorter_tb;
 
   int          lane_position [LANES];
   int          lane_total [LANES];
+  int          lane_stop [LANES] = '{default: MAX_BEATS};
+  longint      lane_last_take [LANES] = '{default: 0};
   bit          lanes_enabled = 0;
   int          rewind_seen = 0;
   bit          patch_done [0:65535];
@@ -545,9 +547,10 @@ module tile_sorter_tb;
       if (taken) begin
         take_beat(lane, lane_data[lane]);
         lane_position[lane]++;
+        lane_last_take[lane] = cycle;
       end
       if (!lane_valid[lane] || taken || rewound) begin
-        if (lanes_enabled && lane_position[lane] < lane_total[lane] &&
+        if (lanes_enabled && lane_position[lane] < lane_total[lane] && lane_position[lane] < lane_stop[lane] &&
             $urandom_range(99) >= lane_gap_percent) begin
           lane_valid[lane] <= 1;
           lane_data[lane] <= lane_beat(lane, lane_position[lane]);
@@ -868,6 +871,74 @@ module tile_sorter_tb;
     bench_checks::check_value(address, data, expected);
   endtask
 
+  // Performance counters. A snapshot falls somewhere inside its COMMAND
+  // write, so each one bounds the cycle at which PERF_CYCLES was 0, and all
+  // bounds since the last core reset must overlap.
+  int          perf_epoch = -1;
+  longint      perf_zero_earliest;
+  longint      perf_zero_latest;
+  logic [31:0] perf_last_appends;
+  logic [31:0] cycles_ones;
+  logic [31:0] cycles_zeros;
+  logic [31:0] cycles_most;
+  logic [31:0] appends_ones;
+  logic [31:0] appends_zeros;
+  logic [31:0] appends_most;
+
+  task automatic snapshot(output logic [31:0] cycles_now, output logic [31:0] appends_now);
+    longint write_start;
+    longint write_end;
+    write_start = cycle;
+    write_register(COMMAND, PERF_SNAPSHOT);
+    write_end = cycle;
+    read_register(PERF_CYCLES, cycles_now);
+    read_register(PERF_APPENDS, appends_now);
+    if (perf_epoch != reset_epoch) begin
+      perf_epoch = reset_epoch;
+      perf_zero_earliest = write_start - longint'(cycles_now);
+      perf_zero_latest = write_end - longint'(cycles_now);
+      perf_last_appends = 0;
+      cycles_ones = 0;
+      cycles_zeros = 0;
+      cycles_most = 0;
+      appends_ones = 0;
+      appends_zeros = 0;
+      appends_most = 0;
+    end
+    if (write_start - longint'(cycles_now) > perf_zero_earliest)
+      perf_zero_earliest = write_start - longint'(cycles_now);
+    if (write_end - longint'(cycles_now) < perf_zero_latest)
+      perf_zero_latest = write_end - longint'(cycles_now);
+    if (perf_zero_earliest > perf_zero_latest) begin
+      fail($sformatf("PERF_CYCLES %0d in a snapshot between bench cycles %0d and %0d disagrees with earlier ones",
+                     cycles_now, write_start, write_end));
+      perf_zero_earliest = write_start - longint'(cycles_now);
+      perf_zero_latest = write_end - longint'(cycles_now);
+    end
+    if (appends_now < perf_last_appends)
+      fail($sformatf("PERF_APPENDS fell from %0d to %0d", perf_last_appends, appends_now));
+    perf_last_appends = appends_now;
+    cycles_ones |= cycles_now;
+    cycles_zeros |= ~cycles_now;
+    appends_ones |= appends_now;
+    appends_zeros |= ~appends_now;
+    if (cycles_now > cycles_most)
+      cycles_most = cycles_now;
+    if (appends_now > appends_most)
+      appends_most = appends_now;
+  endtask
+
+  // every bit below the top one of the largest value has been seen at 0 and at 1
+  task automatic check_perf_bits(input int lowest_append_bit);
+    for (int bit_index = 0; bit_index < 31; bit_index++) begin
+      if (cycles_most >> (bit_index + 1) != 0 && !(cycles_ones[bit_index] && cycles_zeros[bit_index]))
+        fail($sformatf("PERF_CYCLES bit %0d never changed in snapshots up to %0d", bit_index, cycles_most));
+      if (bit_index >= lowest_append_bit && appends_most >> (bit_index + 1) != 0 &&
+          !(appends_ones[bit_index] && appends_zeros[bit_index]))
+        fail($sformatf("PERF_APPENDS bit %0d never changed in snapshots up to %0d", bit_index, appends_most));
+    end
+  endtask
+
   // Core reset and clearing
 
   task automatic wait_clearing(input realtime rise_time, input bit first_must_fail);
@@ -929,7 +1000,6 @@ module tile_sorter_tb;
 
   task automatic core_reset(input int low_cycles, input bit access_in_reset);
     logic [31:0] data;
-    realtime rise_time;
     @(posedge clk);
     rst_n <= 0;
     if (access_in_reset) begin
@@ -937,6 +1007,11 @@ module tile_sorter_tb;
       read_register(STATUS, data, 1);
       write_register(BIN_BASE_LO, 32'h0001_0000, 1);
     end
+    release_core_reset(low_cycles, 1);
+  endtask
+
+  task automatic release_core_reset(input int low_cycles, input bit check_values);
+    realtime rise_time;
     while (reset_low_cycles < low_cycles)
       @(posedge clk);
     rst_n <= 1;
@@ -954,7 +1029,52 @@ module tile_sorter_tb;
     appends_before_pass = 0;
     lanes_shut = 0;
     wait_clearing(rise_time, 1);
-    check_reset_values();
+    if (check_values)
+      check_reset_values();
+  endtask
+
+  // Core reset at a set point of an APB read of ID: lead cycles after PSEL
+  // rises, or before the access when negative. A read that starts after
+  // rst_n fell must end with PSLVERR.
+  task automatic reset_in_access(input int lead, input int low_cycles);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    realtime fall_time;
+    realtime select_time;
+    realtime end_time;
+    fall_time = 0;
+    fork
+      begin
+        if (lead < 0) begin
+          @(posedge clk);
+          rst_n <= 0;
+          fall_time = $realtime;
+          repeat (-lead) @(posedge clk);
+        end
+        apb_access(0, ID, 0, data, error, aborted);
+        end_time = $realtime;
+      end
+      begin
+        @(posedge apb_psel);
+        select_time = $realtime;
+        if (lead >= 0) begin
+          repeat (lead) @(posedge clk);
+          rst_n <= 0;
+          fall_time = $realtime;
+        end
+      end
+    join
+    if (error && data !== 0)
+      fail($sformatf("read of ID with PSLVERR returned %h, not 0", data));
+    if (!error && data !== {16'h5442, 8'h01, 8'd64})
+      fail($sformatf("read of ID without PSLVERR returned %h", data));
+    if (!error && select_time > fall_time)
+      fail($sformatf("read of ID that started %0.2f ns after rst_n fell ended without PSLVERR",
+                     select_time - fall_time));
+    $display("rst_n fell %0d cycles after PSEL: PSLVERR %0d, read data %h, access ended %0.2f ns after the fall",
+             lead, error, data, end_time - fall_time);
+    release_core_reset(low_cycles, 0);
   endtask
 
   // Passes
@@ -1112,6 +1232,7 @@ module tile_sorter_tb;
   task automatic flush_pass(input bit issue_flush, input longint budget);
     logic [31:0] events;
     logic [31:0] data;
+    logic [31:0] cycles;
     logic [31:0] expected_events;
     flush_watch = 1;
     if (issue_flush)
@@ -1125,8 +1246,7 @@ module tile_sorter_tb;
     expect_register(STATUS, FLUSHED);
     expect_register(RETIRE_PTR, 16'(flush_limit + 1));
     expect_register(DROP_COUNT, pass_setting(pass_index, 6));
-    write_register(COMMAND, PERF_SNAPSHOT);
-    read_register(PERF_APPENDS, data);
+    snapshot(cycles, data);
     if (data != appends_before_pass + pass_setting(pass_index, 5))
       fail($sformatf("PERF_APPENDS %0d, expected %0d entries appended since reset", data,
                      appends_before_pass + pass_setting(pass_index, 5)));
@@ -1177,7 +1297,8 @@ module tile_sorter_tb;
 
   // Throughput from PERF_SNAPSHOT pairs taken under full offered load
 
-  task automatic measure_rate(input string figure, input int min_window, input longint budget);
+  task automatic measure_rate(input string figure, input int min_window, input int lowest_append_bit,
+                              input longint budget);
     logic [31:0] cycles_now;
     logic [31:0] appends_now;
     logic [31:0] cycles_first;
@@ -1197,11 +1318,9 @@ module tile_sorter_tb;
     started = cycle;
     while (!pass_traffic_done()) begin
       loaded = full_load();
-      write_register(COMMAND, PERF_SNAPSHOT);
       bench_now = cycle;
+      snapshot(cycles_now, appends_now);
       loaded &= full_load();
-      read_register(PERF_CYCLES, cycles_now);
-      read_register(PERF_APPENDS, appends_now);
       if (loaded) begin
         if (samples == 0) begin
           cycles_first = cycles_now;
@@ -1220,6 +1339,7 @@ module tile_sorter_tb;
         finish_run();
       end
     end
+    check_perf_bits(lowest_append_bit);
     if (samples < 2) begin
       fail("no two snapshots under full load");
       return;
@@ -1274,12 +1394,13 @@ module tile_sorter_tb;
     drain_pass(stall_percent, 40000);
   endtask
 
-  task automatic run_measured(input string figure, input int ramp, input int min_window);
+  task automatic run_measured(input string figure, input int ramp, input int min_window,
+                              input int lowest_append_bit);
     ramp_percent = ramp;
     load_pass(0);
     write_settings(bin_base);
     start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
-    measure_rate(figure, min_window, 40000);
+    measure_rate(figure, min_window, lowest_append_bit, 40000);
     flush_pass(1, 30000);
     drain_pass(0, 40000);
   endtask
@@ -1346,6 +1467,7 @@ module tile_sorter_tb;
   endtask
 
   task automatic run_full_window();
+    logic [31:0] cycles;
     logic [31:0] appends;
     logic [31:0] pointer;
     write_latency_max = 8;
@@ -1358,8 +1480,7 @@ module tile_sorter_tb;
       fail($sformatf("window not filled: largest distance from the oldest open patch %0d", max_distance));
 
     // the pointer has passed patches 5, 6 and 7 while slice 0 cannot append
-    write_register(COMMAND, PERF_SNAPSHOT);
-    read_register(PERF_APPENDS, appends);
+    snapshot(cycles, appends);
     read_register(RETIRE_PTR, pointer);
     $display("AWREADY low: RETIRE_PTR %0d (pass starts at %0d), %0d of %0d entries appended", pointer,
              pass_first, appends, pass_setting(0, 5));
@@ -1377,6 +1498,7 @@ module tile_sorter_tb;
 
   task automatic check_register_access();
     logic [31:0] data;
+    logic [31:0] appends;
 
     // unmapped, read-only and write-only
     read_register(12'h004, data, 1);
@@ -1430,39 +1552,79 @@ module tile_sorter_tb;
     if (irq !== 0)
       fail("irq high after its event was cleared");
     write_register(IRQ_ENABLE, 0);
-    write_register(COMMAND, PERF_SNAPSHOT);
-    read_register(PERF_CYCLES, data);
+    snapshot(data, appends);
     if (data == 0)
       fail("PERF_CYCLES still 0 after a snapshot");
-    expect_register(PERF_APPENDS, 0);
+    if (appends != 0)
+      fail($sformatf("PERF_APPENDS %0d before any pass", appends));
     write_register(BIN_BASE_LO, 0);
     write_register(BIN_BASE_HI, 0);
     write_register(TILE_CHUNKS, 3);
   endtask
 
+  // only one lane offers beats until the pass holds data
+  task automatic first_lane_only(input int lane);
+    for (int other = 0; other < LANES; other++)
+      lane_stop[other] = other == lane ? MAX_BEATS : pass_lane_start[other];
+  endtask
+
+  task automatic check_settings_locked();
+    wait (first_take_cycle >= 0);
+    wait_cycles(12);
+    write_register(BIN_BASE_LO, 32'h0400_0000, 1);
+    write_register(TILE_CHUNKS, 1, 1);
+    expect_register(BIN_BASE_LO, bin_base[31:0]);
+    expect_register(TILE_CHUNKS, tile_chunks_log2);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_stop[lane] = MAX_BEATS;
+  endtask
+
+  task automatic restart_pass(input int lane);
+    load_pass(0);
+    write_settings({settings[25][7:0], settings[24]});
+    first_lane_only(lane);
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+  endtask
+
   task automatic run_core_reset();
+    int first_lead;
+    int last_lead;
+    int lead_step;
     lane_gap_percent = 10;
     ready_low_percent = 10;
     load_pass(0);
     write_settings(bin_base);
+    first_lane_only(1);
     start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    check_settings_locked();
     wait_cycles(700);
 
     // long reset with accesses inside it
     core_reset(150, 1);
-    load_pass(0);
-    write_settings({settings[25][7:0], settings[24]});
-    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    restart_pass(2);
     wait (first_take_cycle >= 0);
     if (first_take_cycle > start_done_cycle + 40)
       fail($sformatf("first beat taken %0d cycles after START ended", first_take_cycle - start_done_cycle));
+    check_settings_locked();
     wait_cycles(500);
+
+    // resets across the phases of an APB access
+    if (!$value$plusargs("first_lead=%d", first_lead))
+      first_lead = -2;
+    if (!$value$plusargs("last_lead=%d", last_lead))
+      last_lead = 25;
+    if (!$value$plusargs("lead_step=%d", lead_step))
+      lead_step = 3;
+    for (int lead = first_lead; lead <= last_lead; lead += lead_step)
+      reset_in_access(lead, 4);
+    restart_pass(3);
+    check_settings_locked();
+    wait_cycles(300);
 
     // shortest reset
     core_reset(4, 0);
-    load_pass(0);
-    write_settings({settings[25][7:0], settings[24]});
-    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    restart_pass(0);
+    check_settings_locked();
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
@@ -1502,6 +1664,22 @@ module tile_sorter_tb;
     if (data !== old_enable && data !== new_enable)
       fail($sformatf("IRQ_ENABLE reads %h after the abandoned write, expected %h or %h", data, old_enable,
                      new_enable));
+
+    // presetn across each phase of an access, then an access at once
+    for (int phase = 0; phase < 8; phase++) begin
+      fork
+        apb_access(1, IRQ_ENABLE, new_enable, data, error, aborted);
+        begin
+          @(posedge apb_psel);
+          repeat (phase) @(posedge pclk);
+          presetn <= 0;
+          repeat (4) @(posedge pclk);
+          presetn <= 1;
+        end
+      join
+      write_register(IRQ_ENABLE, old_enable | 32'(phase) << 2);
+      expect_register(IRQ_ENABLE, old_enable | 32'(phase) << 2);
+    end
     write_register(IRQ_ENABLE, old_enable);
     expect_register(BIN_BASE_LO, bin_base[31:0]);
     expect_register(BIN_BASE_HI, {24'b0, bin_base[39:32]});
@@ -1618,6 +1796,105 @@ module tile_sorter_tb;
     drain_pass(0, 40000);
   endtask
 
+  // Reserve credits and full reorder stores
+
+  function automatic int lane_of(input logic [15:0] patch);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = pass_lane_start[lane]; n < pass_lane_end[lane]; n++)
+        if (lane_beat(lane, n)[123:108] == patch)
+          return lane;
+    return -1;
+  endfunction
+
+  function automatic int first_beat(input int lane, input logic [15:0] patch);
+    for (int n = pass_lane_start[lane]; n < pass_lane_end[lane]; n++)
+      if (lane_beat(lane, n)[123:108] == patch)
+        return n;
+    return -1;
+  endfunction
+
+  // until the given lanes have taken nothing for a while
+  task automatic wait_quiet(input logic [LANES-1:0] lanes, input int quiet, input longint budget);
+    longint started;
+    bit still;
+    started = cycle;
+    forever begin
+      still = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && cycle - lane_last_take[lane] < quiet)
+          still = 0;
+      if (still)
+        break;
+      if (cycle - started > budget) begin
+        fail($sformatf("lanes %b still take beats after %0d cycles", lanes, budget));
+        finish_run();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  int lane_stops [LANES][$];
+
+  task automatic stop_before(input logic [15:0] patch);
+    lane_stops[lane_of(patch)].push_back(first_beat(lane_of(patch), patch));
+  endtask
+
+  task automatic release_lane(input int lane);
+    void'(lane_stops[lane].pop_front());
+    lane_stop[lane] = lane_stops[lane].size() != 0 ? lane_stops[lane][0] : MAX_BEATS;
+  endtask
+
+  task automatic run_credits();
+    logic [15:0] oldest [2];
+    logic [31:0] cycles;
+    logic [31:0] appends;
+    write_latency_max = 8;
+    load_pass(0);
+    write_settings(bin_base);
+
+    // Lanes stop before each round's first two patches, and in the first
+    // round also before the younger patches, so that those find the rows
+    // already taken.
+    oldest[0] = settings[26][15:0];
+    oldest[1] = settings[27][15:0];
+    stop_before(oldest[0]);
+    stop_before(16'(oldest[0] + 1));
+    stop_before(16'(oldest[0] + 4));
+    stop_before(16'(oldest[0] + 5));
+    stop_before(oldest[1]);
+    stop_before(16'(oldest[1] + 1));
+    for (int lane = 0; lane < LANES; lane++)
+      lane_stop[lane] = lane_stops[lane][0];
+
+    // first round with AWREADY low, so that every slice's store fills
+    aw_stall = 1;
+    start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
+    wait_pointer(oldest[0], 4000);
+    release_lane(lane_of(16'(oldest[0] + 4)));
+    release_lane(lane_of(16'(oldest[0] + 5)));
+    wait_quiet(4'b1 << lane_of(16'(oldest[0] + 4)) | 4'b1 << lane_of(16'(oldest[0] + 5)), 64, 4000);
+    snapshot(cycles, appends);
+    if (appends >= pass_setting(0, 5))
+      fail("every entry appended while AWREADY was low");
+    release_lane(lane_of(oldest[0]));
+    release_lane(lane_of(16'(oldest[0] + 1)));
+    $display("round 0: held lanes released at cycle %0d with %0d entries appended", cycle, appends);
+    wait_cycles(200);
+    snapshot(cycles, appends);
+    $display("round 0: %0d entries appended at cycle %0d, as AWREADY rises", appends, cycle);
+    aw_stall = 0;
+
+    // second round with the other lanes held
+    wait_pointer(oldest[1], 6000);
+    wait_quiet(~(4'b1 << lane_of(oldest[1]) | 4'b1 << lane_of(16'(oldest[1] + 1))), 64, 4000);
+    release_lane(lane_of(oldest[1]));
+    release_lane(lane_of(16'(oldest[1] + 1)));
+    $display("round 1: held lanes released at cycle %0d", cycle);
+    wait_traffic(6000);
+    write_register(COMMAND, FLUSH);
+    flush_pass(0, 30000);
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1625,8 +1902,8 @@ module tile_sorter_tb;
     power_up();
 
     case (test)
-      "workload": run_measured("appends_per_cycle", 3, 1000);
-      "full_screen": run_measured("full_screen_appends_per_cycle", 3, 1000);
+      "workload": run_measured("appends_per_cycle", 3, 1000, 3);
+      "full_screen": run_measured("full_screen_appends_per_cycle", 3, 1000, 0);
       "random": run_random();
       "same_tile": run_same_tile();
       "full_window": run_full_window();
@@ -1638,6 +1915,7 @@ module tile_sorter_tb;
       "apb_reset": run_apb_reset();
       "axi_errors": run_axi_errors();
       "flush_drain": run_flush_drain();
+      "credits": run_credits();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
 
