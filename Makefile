@@ -112,11 +112,11 @@ ci-lock:
 	  grep -Eq '^PASS +lock ' $(CI)/lock-$$level.log || exit 1; \
 	done
 
-# Function of the RTL: design description, bench and mutants. Misses on the
+# Function of the RTL: design description, bench, coverage and mutants. Misses on the
 # pending list leave the verdict PARTIAL; anything else fails.
 ci-bench:
 	mkdir -p $(CI)
-	signoff run signoff/tile_sorter.toml --only design,bench,mutants -j 8 --out $(CI)/function 2>&1 | tee $(CI)/function.log
+	signoff run signoff/tile_sorter.toml --only design,bench,coverage,mutants -j 8 --out $(CI)/function 2>&1 | tee $(CI)/function.log
 	grep -Eq '^SIGNOFF PARTIAL' $(CI)/function.log
 
 # The slice through global placement: constraints, macros and supplies in each mode
