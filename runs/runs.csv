@@ -29,3 +29,14 @@ bin_slice-route-2,bin_slice,RTL 07:31,routed (sign-off run 2),19.7,0.0,8.9,2,0,7
 tile_sorter-cts-4,tile_sorter,RTL 07:52 (routed slice views),clock tree (paired root),-58.4,-6890.5,10.0,,,10062.0
 tile_sorter-spine118,tile_sorter,RTL 07:52 (routed slice views),global route (scratch floorplan of 118 rows),-427.9,-239144.0,7.5,217,,10357.9
 tile_sorter-groute-3,tile_sorter,RTL 07:52 (routed slice views),global route (paired root),-575.1,-397791.9,-63.6,11460,,10666.1
+tile_sorter-groute-4a,tile_sorter,RTL 07:52 (routed slice views),global route (M5 to M8 stacks of two cut rows; 84 rows),-490.7,-323459.3,-53.4,3354,,10717.4
+tile_sorter-groute-4b,tile_sorter,RTL 07:52 (routed slice views),global route (channel rows only within 10 um of the spine; stopped in repair; setup before repair),-662.9,-577206.1,,59670,,
+tile_sorter-groute-4c,tile_sorter,RTL 07:52 (routed slice views),global route (short stacks; spine of 100 rows),-465.7,-173514.3,-13.5,564,,10715.4
+tile_sorter-groute-4d,tile_sorter,RTL 07:52 (routed slice views),global route (short stacks; spine of 110 rows),-368.1,-182560.6,-39.9,159,,10684.1
+tile_sorter-groute-4f,tile_sorter,RTL 07:52 (routed slice views),global route (run 4d with signal wires priced 1.3 times in the clock stage),-262.0,-107805.2,5.6,151,,10800.4
+tile_sorter-groute-4h,tile_sorter,RTL 07:52 (routed slice views),global route (run 4f with setup and hold repaired in one call),-195.6,-21104.1,-29.7,151,,11875.8
+tile_sorter-groute-4,tile_sorter,RTL 07:52 (routed slice views),global route (make flow: short stacks; 110 rows; wires priced 1.3 times in the clock stage),-262.0,-107805.2,5.6,151,,10800.4
+tile_sorter-groute-4i,tile_sorter,RTL 07:52 (routed slice views),global route (run 4h with a second round of repair),-209.4,-41784.9,-39.2,,,12091.0
+tile_sorter-groute-4j,tile_sorter,RTL 07:52 (routed slice views),global route (run 4f with timing- and routability-driven global placement),-795.8,-368844.0,0.4,52243,,11421.7
+tile_sorter-groute-4k,tile_sorter,RTL 07:52 (routed slice views),global route (run 4f placed again with the sequencer's own region and slice pins in the link regions),-258.9,-86817.3,-6.8,17,,10681.3
+tile_sorter-groute-5,tile_sorter,RTL 07:52 (routed slice views),global route (make flow: short stacks; 110 rows; wires priced 1.3 times in the clock stage; sequencer and slice-pin logic in regions),-258.9,-86817.3,-6.8,17,,10681.3

@@ -4,6 +4,12 @@ set stage_input 5_placed
 source flow/common/setup.tcl
 source flow/common/design.tcl
 
+# Signal wires are priced 30% above the platform's values in this stage, so
+# that setup repair sizes and buffers the long links for the routes to come.
+# The global routes run 1.32 times the nets' half perimeter, and priced as
+# placed, setup fell from -31 ps here to -374 ps on the global routes.
+set_wire_rc -signal -resistance [expr {3.23151e-02 * 1.3}] -capacitance [expr {1.73323e-01 * 1.3}]
+
 source flow/tile_sorter/clock.tcl
 detailed_placement
 
@@ -20,11 +26,14 @@ foreach iterm [[[ord::get_db_block] findNet pclk] getITerms] {
 # quarters, they were not balanced against them, and the quarters' registers
 # spread over 200 ps (239 ps over the domain). Built after them, each quarter's
 # tree counts the delay behind every gate and balances its registers to it.
+# Only the root net of each tree gets the double spacing. By default every
+# level got it (968 nets), which took tracks in the crowded spine.
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat [lmap net $gated_nets { $net getName }] $pclk_nets] -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets [concat [lmap net $gated_nets { $net getName }] $pclk_nets] -buf_list $clock_buffers \
+  -apply_ndr root_only
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] -buf_list $clock_buffers -apply_ndr root_only
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

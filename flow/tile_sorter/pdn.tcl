@@ -51,14 +51,19 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch 10.0 \
 # Vias
 # Stacked vias from M5 to M8 keep 0.1 um between cuts, above the 0.078 um
 # that V6 needs, and M8 to M9 keep 0.114 um.
+# The M5 to M8 stacks have two rows of cuts, far fewer than an M8 strap holds.
+# With cuts over the whole 1.6 um strap, their M6 pads cut every M6 track
+# under it every 2.16 um over the slices. That took 31% of M6 there, and all of
+# it under the strap just inside each slice's spine-facing edge, where global
+# routing overflowed most.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.1
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.1 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
 # The mesh reaches each slice's M5 straps by stacks where M8 crosses them.
 define_pdn_grid -name slices -macro -cells bin_slice -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.1
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.1 -max_rows 2
 

@@ -11,7 +11,8 @@ set row_height 0.27
 # strung out over 110 um, and their paths into the core missed by 330 ps.
 set units {
   tess_bbox   {u_tess_bbox*}
-  crossbar    {u_entry_xbar.* u_patch_sequencer.*}
+  sequencer   {u_patch_sequencer.*}
+  crossbar    {u_entry_xbar.*}
   registers   {u_sorter_regs.* u_apb_bridge.*}
   axi_master  {u_axi_master.*}
   bin_drain   {u_bin_drain.*}
@@ -37,7 +38,10 @@ proc cell_area {inst} {
 # that it can settle between them: fenced into the first unit that it fed, the
 # flush and pointer compares of the register block went to the lanes at the
 # west end, and the register block's own path there and back missed by 130 ps.
-# Clock nets, named cells and the slices end the search.
+# A slice's pins count as its link unit's, so that logic feeding only them
+# stands with the link registers. Left free, an inverter between a link
+# register and its slice's pin was placed 95 um from the register and 156 um
+# from the pin. Clock nets and named cells end the search.
 set owner [dict create]
 set members [dict create]
 dict for {unit patterns} $units {
@@ -61,6 +65,10 @@ dict for {unit patterns} $units {
 }
 dict for {unit found} $members {
   set queue $found
+  # A link region also takes the logic that feeds only its slice's pins.
+  if {[regexp {^link(\d)$} $unit -> slice_index]} {
+    lappend queue [$block findInst u_slice$slice_index]
+  }
   while {[llength $queue] > 0} {
     set inst [lindex $queue end]
     set queue [lrange $queue 0 end-1]
@@ -82,6 +90,10 @@ dict for {unit found} $members {
           foreach load [[$output getNet] getITerms] {
             if {[$load isOutputSignal]} { continue }
             set load_name [[$load getInst] getName]
+            if {[regexp {^u_slice(\d)$} $load_name -> slice_index]} {
+              if {$unit ne "link$slice_index"} { set inside 0 }
+              continue
+            }
             if {![dict exists $owner $load_name] || [dict get $owner $load_name] ne $unit} { set inside 0 }
           }
         }
@@ -193,13 +205,20 @@ for {set s 0} {$s < 8} {incr s} {
 claim l2_station0 {middle} [expr {$die_width / 3.0}] both
 claim l2_station1 {middle} [expr {2.0 * $die_width / 3.0}] both
 claim tess_bbox {middle south north} 0.0 east
-set crossbar_start 0.0
-dict for {key unit} $taken {
-  if {$unit eq "tess_bbox"} {
-    set crossbar_start [expr {max($crossbar_start, ([lindex [split $key ,] 0] + 1) * $slot_width)}]
+proc east_end {unit} {
+  global taken slot_width
+  set end 0.0
+  dict for {key owner} $taken {
+    if {$owner eq $unit} {
+      set end [expr {max($end, ([lindex [split $key ,] 0] + 1) * $slot_width)}]
+    }
   }
+  return $end
 }
-claim crossbar {middle south north} $crossbar_start east
+# The sequencer's retire pointer feeds the lanes' intake limit through a carry
+# chain, so the sequencer stands between the lanes and the crossbar.
+claim sequencer {middle south north} [east_end tess_bbox] east
+claim crossbar {middle south north} [east_end sequencer] east
 claim registers {middle south north} [expr {$die_width / 2.0}] both
 claim bin_drain {middle south north} $die_width west
 claim axi_master {middle north south} [expr {$die_width / 2.0}] both

@@ -8,6 +8,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 # then end short of the slices' M5 pins, and a 4 um channel keeps 3.6 um of
 # rows.
 set utilisation 0.54
+# The spine is sized for less than the target. At 54% (84 rows) global routing
+# overflowed by 3,354 tracks and at 46% (100 rows) by 564, mostly where the
+# nets cross the edges of the middle slices. At 42% (110 rows) 159 were left.
+set spine_utilisation 0.42
 set channel 4.0
 set macro_halo 0.27
 set bump_pitch 40.0
