@@ -112,5 +112,18 @@ the test or run that covers it. Runs are the testbench's plusargs runs
      - A patch's list is spliced when the pointer reaches it, and an entry arriving in that cycle follows the spliced list.
      - ordering model; ``test=full_window``; ``test=same_tile``
 
-Figures from runs that cover a finding (IR drop, hold-buffer share, congestion
-at the centre) are added as those runs are made.
+Figures from the runs that cover a finding so far:
+
+- 13, IR drop: the routed slice drops 0.21% on VDD and 0.30% on VSS in its
+  sign-off (limit 0.5%). The top has no sign-off run yet; an estimate on
+  placeholder slice views read 1.79% and 2.06% against 2.5%.
+- 14, hold buffers: 2.9% of cell area in the routed slice, 7.3% at the top
+  after global-route repair (limit 10%).
+- 15, congestion at the centre: the first global route of the top overflowed
+  by 11,460 tracks, 78% of it where the spill links meet the AXI master. The
+  main cause was the supply stacks from M8 to the slices' M5 straps, which cut
+  every M6 track along the slices' spine-facing edges. With two cut rows per
+  stack and a spine of 110 rows the overflow is 17 tracks, at the cost of the
+  54% utilisation target (see the run records of the top's global route).
+- R2 to R4 and 3: the Murphi models fail with the plan's rules and pass with
+  the specification's (model checking section of the specification).

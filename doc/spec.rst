@@ -349,9 +349,15 @@ The slices stand in four columns, 0 to 3 north of the spine in R0 and 4 to 7
 south of it in MX, slice ``s`` in column ``s mod 4`` from the west. Columns
 step by the slice width plus a channel, rounded to the 0.144 um pin track
 pitch, which gives 4.03 um channels (at most 12 um allowed) and an outline
-656.6 um wide. The spine is sized for the top's placed cell area (18% above
-the synthesised area with scan flops) at 54% over the spine and the three
-pairs of channels: 84 rows, 22.68 um, and an outline 217.1 um high. The lanes
+656.6 um wide. Sized for the top's placed cell area (18% above the
+synthesised area with scan flops) at 54% over the spine and the three pairs of
+channels, the spine would have 84 rows (22.68 um). That spine did not route:
+the buses that cross its middle (the L2 bus, the crossbar's links to the far
+slices, the spill links into the AXI master and its read data to the drain)
+come to about 1,600 wires, and even with short supply stacks 84, 100 and 110
+rows overflowed by 3,354, 564 and 159 tracks. The spine is therefore sized
+for 42%: 110 rows, 29.7 um, and an outline 224.1 um high. That misses the
+54% utilisation target, which stays listed as open. The lanes
 stand at the west end beside their pins, the crossbar and sequencer next to
 them, the register block and the AXI master near the centre below their pins,
 the drain unit at the east end, and each slice's link registers in the spine

@@ -14,7 +14,8 @@ is built in ASAP7 at 1.06 GHz (943 ps) with the eight slices hardened.
 ![Top level after placement: eight slices in two rows, the spine between them](doc/images/tile_sorter_placed.png)
 
 The top after placement (the 5_placed stage of the flow): slices 0 to 3 north
-of the spine in R0, 4 to 7 south in MX, 656.6 x 217.1 um.
+of the spine in R0, 4 to 7 south in MX, 656.6 x 217.1 um with the first
+84-row spine; the spine now has 110 rows (656.6 x 224.1 um).
 
 ## Targets and results
 
@@ -25,18 +26,18 @@ of setup uncertainty.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 943 ps | slice: setup +45.1 ps, hold +8.3 ps (sign-off); top: placed WNS -3.8 ps, global route -575 ps | slice sign-off run 2; `tile_sorter-groute-3` |
+| core clock | 943 ps | slice: setup +45.1 ps, hold +8.3 ps (sign-off); top: placed WNS -3.8 ps, after global-route repair -258.9 ps setup, -6.8 ps hold | slice sign-off run 2; `tile_sorter-groute-5` |
 | appends per cycle, workload | 8 (goal 7.92) | 8.000 | bench `test=workload`, sign-off bench check |
 | appends per cycle, full screen | recorded | 3.598 (average over a short pass) | bench `test=full_screen` |
 | cells, slice / top | 24,000 / 16,000 planned | 35,884 / 37,506 | slice sign-off run 2; top synthesis |
-| utilisation | 54% | slice 57.0% placed; top 53.1% placed | `bin_slice-rtl-1`; top placement run 6 |
+| utilisation | 54% | slice 57.0% placed; top 42% placed, 49% after global route (spine widened to route) | `bin_slice-rtl-1`; `tile_sorter-groute-5` |
 | channels | at most 12 um | 4.03 um | top floorplan |
 | IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.21% VDD, 0.30% VSS; top not run | slice sign-off run 2 |
 | SLVT share | at most 32% | slice 0.5%, top 5.9% (placed) | `bin_slice-targets`; top placement run 6 |
 | hold buffers | under 10% of cell area | slice 2.9% | slice sign-off run 2 |
-| tap-to-tap skew | 20 ps | 1.4 ps SS, 1.3 ps FF (placement estimate) | `tile_sorter_h_tree` run 3 |
-| skew in the domain | 100 ps | 33.8 ps SS (placement estimate) | `tile_sorter_h_tree` run 3 |
-| insertion | at most 595 ps | 448 ps SS (placement estimate) | `tile_sorter_h_tree` run 3 |
+| tap-to-tap skew | 20 ps | 1.4 ps SS on placement estimates; 16.3 ps on global routes | `tile_sorter_h_tree` run 3; `tile_sorter-groute-5` |
+| skew in the domain | 100 ps | 33.8 ps SS on placement estimates; 115.5 ps on global routes | `tile_sorter_h_tree` run 3; `tile_sorter-groute-5` |
+| insertion | at most 595 ps | 448 ps SS on placement estimates; 572 ps on global routes | `tile_sorter_h_tree` run 3; `tile_sorter-groute-5` |
 | retire pointer to slices | at most 3 cycles | 3 (RTL assertion, every bench run) | bench |
 | back-to-back appends | tail in one cycle | RTL assertion holds in every bench run | bench |
 | protocol model check | no error | ordering 5.3 M states, append 1.2 M states, no error | `make model` |
