@@ -24,9 +24,12 @@ The response register has no reset: an answer that is on its way keeps its
 data, and an access that starts while the core is down still ends with
 PSLVERR. The sweep now covers leads of -2 to 25 cycles by default.
 
-=========================== ==================== ===================
-run                         before               after
-=========================== ==================== ===================
-``test=core_reset``, leads  fails at 13 to 22    passes, -2 to 25
-sign-off bench check        13 of 13 on -2 to 11 15 of 15 on -2 to 25
-=========================== ==================== ===================
+================================= ======================== =====================
+run                               before the fix           after the fix
+================================= ======================== =====================
+``test=core_reset``, leads 12-24  fails at 13 to 22        not run separately
+sign-off bench check              not run with the sweep   15 of 15 items pass
+================================= ======================== =====================
+
+The sign-off bench check after the fix is the function run of the top at
+``build/so-final/function``, with the default sweep of -2 to 25.
