@@ -68,26 +68,33 @@ module tess_bbox #(
 
   // Intake limit
   // A beat may enter while its distance from the pointer is at most
-  // min(window - 1, FLUSH_PATCH - pointer). The limit is registered and uses
-  // last cycle's pointer (kept as the base) and a registered copy of
-  // FLUSH_PATCH. That can only hold a beat back a cycle or two longer, never
-  // admit one early, because the pointer only moves forward and software
-  // only raises FLUSH_PATCH.
+  // min(window - 1, FLUSH_PATCH - pointer). The pointer is registered at the
+  // lane, because the sequencer stands up to 300 um away, and the limit is
+  // registered again behind it. The rule therefore uses the pointer of two
+  // cycles ago and a registered copy of FLUSH_PATCH. That can only hold a
+  // beat back a few cycles longer, never admit one early, because the
+  // pointer only moves forward and software only raises FLUSH_PATCH. The
+  // lanes' open state takes the same extra stage, so that it never meets a
+  // base from before a START.
   wire [15:0] flush_span;
   wire        flush_behind;
   wire        flush_far;
+  reg  [15:0] pointer_seen;
+  reg         open_seen;
   reg  [15:0] flush_last;
   reg  [15:0] intake_base;
   reg  [6:0]  intake_limit;
   reg         intake_closed;
 
-  assign flush_span = flush_last - retire_ptr;
+  assign flush_span = flush_last - pointer_seen;
   assign flush_behind = flush_span[15] || flush_span[14:0] == 15'h7fff;
   assign flush_far = flush_span[14:7] != 8'd0 || flush_span[6:0] >= LAST_DISTANCE;
 
   always @(posedge clk) begin
+    pointer_seen <= retire_ptr;
+    open_seen <= lanes_open;
     flush_last <= flush_patch;
-    intake_base <= retire_ptr;
+    intake_base <= pointer_seen;
     intake_limit <= flush_far ? LAST_DISTANCE : flush_span[6:0];
   end
 
@@ -95,7 +102,7 @@ module tess_bbox #(
     if (rst)
       intake_closed <= 1'b1;
     else
-      intake_closed <= !lanes_open || flush_behind;
+      intake_closed <= !open_seen || flush_behind;
   end
 
   // Lane register
@@ -390,7 +397,7 @@ module tess_bbox #(
     else $error("walk holds patch %0d outside the window at pointer %0d", walk_entry[61:46], retire_ptr);
 
   taken_inside_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    head_go |-> $past(lanes_open))
+    head_go |-> $past(lanes_open, 2))
     else $error("beat taken while the lanes are closed");
 
 endmodule
