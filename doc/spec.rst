@@ -93,10 +93,11 @@ flip-flop, as the 425 ps input and output budgets require, and a beat can
 still be taken every cycle. Only bits 17:9 of each coordinate are kept, since
 those give the tile. The head beat enters the walk when the intake rule holds
 and the walk is on its last pair. A beat that fails the rule waits in the lane
-register. The rule is evaluated against the pointer of the previous cycle and
-a registered copy of FLUSH_PATCH. That can hold a beat back a cycle or two but
-never lets one in early, because the pointer only moves forward and software
-only raises FLUSH_PATCH. An ``empty`` or off-screen beat without ``eop``
+register. The pointer is registered again at each lane, because the sequencer
+can stand 300 um away, so the rule is evaluated against the pointer of two
+cycles before and a registered copy of FLUSH_PATCH. That can hold a beat back a
+few cycles but never lets one in early, because the pointer only moves forward
+and software only raises FLUSH_PATCH. An ``empty`` or off-screen beat without ``eop``
 occupies the walk for one cycle.
 
 Crossbar and credits
