@@ -39,10 +39,11 @@ RESET_tile_sorter := --clock clk=943 --clock pclk=5000 --reset rst_n=0 --reset p
   --apb-read "32'h008" --control 'tess*_ready' --control irq --control apb_pready --control apb_pslverr \
   --control 'axi_*valid' --control axi_bready --control axi_rready --control drain_valid
 
-reset_check = python3 scripts/reset_check.py --top $(1) $(RESET_$(1)) --rtl $(RTL_$(1)) --model $(SIM_MODELS) \
+# The whole RTL of the level, slices included at the top
+reset_check = python3 scripts/reset_check.py --top $(1) $(RESET_$(1)) --rtl $(call design_files,$(1)) --model $(SIM_MODELS) \
   --simulator "$(simulator)"
 
-$(CHECKS)/%/reset_check.ok: $$(RTL_$$*) $(SIM_MODELS) scripts/reset_check.py
+$(CHECKS)/%/reset_check.ok: $$(call design_files,$$*) $(SIM_MODELS) scripts/reset_check.py
 	mkdir -p $(@D)
 	$(call reset_check,$*) --work $(CHECKS)/$*/reset_check 2>&1 | tee $(CHECKS)/$*/reset_check.log
 	touch $@
