@@ -40,3 +40,6 @@ tile_sorter-groute-4i,tile_sorter,RTL 07:52 (routed slice views),global route (r
 tile_sorter-groute-4j,tile_sorter,RTL 07:52 (routed slice views),global route (run 4f with timing- and routability-driven global placement),-795.8,-368844.0,0.4,52243,,11421.7
 tile_sorter-groute-4k,tile_sorter,RTL 07:52 (routed slice views),global route (run 4f placed again with the sequencer's own region and slice pins in the link regions),-258.9,-86817.3,-6.8,17,,10681.3
 tile_sorter-groute-5,tile_sorter,RTL 07:52 (routed slice views),global route (make flow: short stacks; 110 rows; wires priced 1.3 times in the clock stage; sequencer and slice-pin logic in regions),-258.9,-86817.3,-6.8,17,,10681.3
+bin_slice-signoff-4,bin_slice,RTL 727afee (rebuilt),sign-off PASS,45.1,0.0,8.3,0,0,7066.5
+tile_sorter-groute-6,tile_sorter,RTL 727afee (routed slice views),global route (trees below the quarter taps on M2 to M7),-414.7,-97068.8,1.0,141,,10750.1
+tile_sorter-groute-7,tile_sorter,RTL 727afee (routed slice views),global route (settings of groute-5),-286.1,-109671.0,8.0,14,,10830.0

@@ -1,6 +1,7 @@
 name,figure,value
-bin_slice,bench_cycles,16861
-bin_slice,bench_full_screen_appends_per_cycle,3.708
+bin_slice,bench_appends_per_cycle,8
+bin_slice,bench_cycles,14531
+bin_slice,bench_full_screen_appends_per_cycle,3.718
 bin_slice,cell_area_um2,7066.46
 bin_slice,core_area_um2,15662.4
 bin_slice,die_area_um2,15662.4

@@ -1,0 +1,36 @@
+Slice sign-off run 4
+====================
+
+The whole sign-off of ``bin_slice`` (``signoff run signoff/bin_slice.toml -j 6
+--record``) on the slice rebuilt from a clean build folder at the commit that
+registers the retire pointer at the lanes. The slice's own RTL is unchanged
+from run 3; the bench, coverage, mutant and gate-level checks run the whole
+``tile_sorter`` with each slice in its place. The run took 44 minutes.
+
+Verdict::
+
+  SIGNOFF PASS bin_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
+  levels, goals, faults, record
+
+Excerpts of the report:
+
+=============================== ============================================
+check                           figure
+=============================== ============================================
+setup, func, SS                 +45.1 ps (scan_in[5] to reset/SI)
+hold, func, FF                  +8.3 ps (u_bin_cache.row[170].meta[1] to row[214].meta[6]/SI)
+output setup, func, SS          +60.5 ps (spill_data[39])
+IR drop, VDD / VSS              0.206% / 0.296% (limit 0.5%)
+power, workload at TT           69.1 mW
+slew, worst                     262 ps at SS (limit 320)
+routing                         0 opens, 0 shorts, 0 violations, no net above M5
+DRC                             258 rules run, no class beyond a stock block's
+mutants                         29 of 30 caught (control 18 of 20)
+coverage                        344 of 344 lines, 157 of 157 branches
+bench                           appends_per_cycle 8.000, full screen 3.718
+=============================== ============================================
+
+The run wrote the slice's figures to ``runs/signoff.csv``. The DRC deck ran on
+36 of the die's 170 windows, which the command chooses. The SRAMs are black
+boxes taken as their LEF pins in DRC and LVS, and their timing and power are
+estimates from typical-only views.
