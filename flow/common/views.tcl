@@ -6,7 +6,13 @@ source flow/common/setup.tcl
 source flow/common/design.tcl
 
 set_case_analysis 0 [get_ports $scan_enable]
-estimate_parasitics -placement
+
+# Routed wires where the stage has them, else the placement estimate
+if {[file exists $build/$stage_input.spef]} {
+  read_spef $build/$stage_input.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set corner [dict keys $corners]
 file mkdir $build/views
