@@ -1,5 +1,6 @@
 # Tile-bin sorter, top level: files, modes, blocks and crossings of the implementation
-include = "signoff/tile_sorter.limits.toml"
+# The feed points under the bumps come from the floorplan (make tile_sorter-sources).
+include = ["signoff/tile_sorter.limits.toml", "flow/tile_sorter/power_sources.toml"]
 design = "designs/tile_sorter.json"
 
 [files]
