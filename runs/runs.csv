@@ -43,3 +43,5 @@ tile_sorter-groute-5,tile_sorter,RTL 07:52 (routed slice views),global route (ma
 bin_slice-signoff-4,bin_slice,RTL 727afee (rebuilt),sign-off PASS,45.1,0.0,8.3,0,0,7066.5
 tile_sorter-groute-6,tile_sorter,RTL 727afee (routed slice views),global route (trees below the quarter taps on M2 to M7),-414.7,-97068.8,1.0,141,,10750.1
 tile_sorter-groute-7,tile_sorter,RTL 727afee (routed slice views),global route (settings of groute-5),-286.1,-109671.0,8.0,14,,10830.0
+tile_sorter-route-7,tile_sorter,RTL 727afee (routed slice views),detailed route stopped (9887 violations; no database),,,,14,9887,
+tile_sorter-groute-8,tile_sorter,RTL 727afee (extracted slice views),global route (regions at fill 0.45; placement density 0.5),-163.3,-30312.2,-13.9,268,,11774.3

@@ -130,15 +130,19 @@ dict for {unit found} $members {
 }
 
 # Fill
-# Every region is filled alike, to the share of the spine's rows that all of
-# the top's cells take, so that the units spread over the whole spine and
-# what the free logic needs stays over in gaps between them.
+# Every region is filled alike, to a little over the share of the spine's rows
+# that all of the top's cells take, so that the units spread over the whole
+# spine and what the free logic needs stays over in gaps between them. Repair
+# and hold buffers later grow the cells in place by up to 1.8 times, so a
+# region filled to 0.5 ended near 0.9 and the detailed router could not reach
+# the pins there (9,887 violations left), while the spine's east third stayed
+# empty.
 set cell_total 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isCore]} { set cell_total [expr {$cell_total + [cell_area $inst]}] }
 }
 set spine_area [expr {($spine_top - $spine_bottom) * $die_width}]
-set fill [expr {max(0.5, $cell_total / $spine_area)}]
+set fill [expr {1.08 * $cell_total / $spine_area}]
 puts [format "regions: %.0f um2 of cells in %.0f um2 of spine rows, fill %.2f" $cell_total $spine_area $fill]
 
 set link_area 0.0

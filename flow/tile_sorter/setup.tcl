@@ -29,10 +29,10 @@ set scan_enable scan_en
 set synchroniser_first_stage {*sync*stage1*}
 
 # Placement
-# The channels count as free area for the spine's height but take little
-# logic, so the spine runs at about 60% full and the placer's target density
-# sits above that.
-set placement_density 0.75
+# The placer spreads each unit over its whole region. At a target density of
+# 0.75 the units packed into part of their regions and grew to about 0.9 there
+# with the later buffers.
+set placement_density 0.5
 
 # Clock tree
 # The H-tree's buffers and nets are set by script (clock.tcl). The tool builds

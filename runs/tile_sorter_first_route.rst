@@ -1,0 +1,61 @@
+Top: first detailed route and the density of the spine
+======================================================
+
+The first detailed route of the top (run ``tile_sorter-groute-7`` taken on to
+detailed routing) stopped after seven rounds with 9,887 violations. The router
+gave up on its own::
+
+  [WARNING DRT-9910] 9887 violations are left after 6 rounds; this call does not close the route.
+  [INFO DRT-9984] Why: the count falls too slowly to reach 0 (8736 to 8577 in 16 passes).
+  Violations left: 2072 Lef58EolKeepOut on M2, 1853 Lef58EolKeepOut on M4, 1249 Short on M3, ...
+
+Extraction then refused the shorts (``RCX-0577``), so the stage saved no
+database. The global routes had overflowed by only 14 tracks.
+
+Cause
+-----
+
+The markers are not spread over the die. Counted in 20 um columns, 9,500 of
+them lie in the spine between x = 80 and 160 um (the crossbar) and between 320
+and 440 um (the AXI master). Cell area over the spine's rows in the same
+columns, on the global-routed database:
+
+========== ======= ======= ======= ======= ======= ======= =======
+x (um)     80      100     180     340     380     520     600
+========== ======= ======= ======= ======= ======= ======= =======
+run 7      0.84    0.91    0.91    0.86    0.88    0.11    0.08
+run 8      0.61    0.73    0.61    0.64    0.70    0.68    0.15
+========== ======= ======= ======= ======= ======= ======= =======
+
+The placement regions were sized to fill each unit's share of the spine to
+0.5, and the global placer, at a target density of 0.75, packed each unit into
+part of its region. Repair, the trees and the hold buffers then grew the cells
+in place (7,952 um2 in the regions, 10,830 um2 at global route), so the
+crossbar and the AXI master ended near 0.9, where the router cannot reach the
+pins on M2 to M4. The east third of the spine held almost nothing.
+
+Fix
+---
+
+The regions are now sized to 1.08 times the share of the spine that all of the
+top's cells take (a fill of 0.45), so that the units reach the east end, and
+the placer's target density is 0.5, so that each unit spreads over its region
+(run ``tile_sorter-groute-8``).
+
+=================================== ========= =========
+figure on the global routes         run 7     run 8
+=================================== ========= =========
+setup WNS (ps)                      -286.1    -163.3
+setup TNS (ps)                      -109,671  -30,312
+hold WNS (ps)                       8.0       -13.9
+hold buffers, share of cell area    8.6%      4.7%
+cell area (um2)                     10,830    11,774
+overflow (tracks)                   14        268
+tap skew, slow (ps)                 41.4      7.7
+domain skew, slow / fast (ps)       134.1 / 127.1   119.5 / 96.7
+insertion, slow (ps)                595.1     592.3
+=================================== ========= =========
+
+Setup also came from -286 to -163 ps and the hold buffers nearly halved. That
+gain has not been split into its causes. The overflow rose to 268 tracks,
+mostly on vertical edges near x = 120 and 360 um.
