@@ -111,7 +111,11 @@ round robin, starting from the lane after the one granted last, decides among
 the rest. The walk stalls only when a queue for one of its current pair is
 full, so a blocked slice stalls only the lanes that have an entry for it at
 that moment. A full queue takes no entry, even in a cycle in which it sends
-one, so the walk's ready does not depend on the allocator.
+one, so the walk's ready does not depend on the allocator. Each lane keeps the
+fill of its own eight queues, counting its pushes at once and the crossbar's
+grants a cycle late through a register at the lane, so its ready comes from
+lane registers and equals the crossbar's "queue not full" in every cycle; the
+walk does not wait on a round trip over the spine.
 
 Each queue keeps a registered flag saying that its head belongs to the patch
 at the pointer. It compares the head with the previous cycle's pointer, which
@@ -147,9 +151,12 @@ one lane leave every queue in patch order, so that means all of them have
 entered a link. Completion sets a bit in a 128-entry table indexed by the
 patch's low seven bits, one cycle after the mark leaves its queue. The pointer
 moves past the patch at its position when that bit is set, one patch a cycle,
-and clears the bit. The pointer therefore passes a patch no sooner than four
-cycles after the patch's last grant, and a slice sees the patch's last entry
-at least four cycles before that pointer value.
+and clears the bit. The sequencer registers the queue heads on their way from
+the crossbar and tests a mark against them only from the second cycle after
+the mark was written, so the heads it reads were taken with all of the patch's
+entries in the queues. The pointer therefore passes a patch no sooner than
+five cycles after the patch's last grant, and a slice sees the patch's last
+entry at least five cycles before that pointer value.
 
 Registers and passes
 ~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,8 @@ module entry_xbar #(
 
   // sources, index lane * 2 + parity (even tx 0, odd tx 1)
   input  wire [7:0]   source_valid,
-  output wire [7:0]   source_ready,   // the addressed queue has room
+  output wire [7:0]   source_ready,   // the addressed queue has room (checks only)
+  output wire [31:0]  queue_pop,      // the allocator's grants, index as the queues
   input  wire [511:0] source_entry,   // 64 bits each
   input  wire [23:0]  source_slice,   // 3 bits each
   input  wire [63:0]  source_tile,    // 8 bits each
@@ -76,6 +77,12 @@ module entry_xbar #(
   reg  [31:0]            valid1;
   wire [WORD_BITS-1:0]   word0 [0:31];
   wire [31:0]            head_oldest;
+
+  // Each lane keeps the fill of its own eight queues from its pushes and
+  // these pops, so that its ready is a lane register and not a round trip
+  // over the spine (tess_bbox). source_ready stays for the checks that the
+  // two agree.
+  assign queue_pop = pop;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_source

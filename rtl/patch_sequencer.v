@@ -5,6 +5,15 @@
 // its patch, because a lane's entries leave every queue in patch order. A
 // complete mark sets its patch's bit in a table indexed by the patch's low
 // seven bits, and the pointer steps over a set bit each cycle and clears it.
+//
+// The heads are registered here on their way from the crossbar, which
+// stands up to 250 um away, so the test reads the heads of the cycle before.
+// A mark reaches its queue on the edge on which its patch's last entries
+// reach the crossbar's queues, so the heads registered on that same edge do
+// not show those entries yet: a mark is not tested in the cycle after it
+// was written. From the next cycle on, the registered heads were taken with
+// every entry of its patch in the queues, and a head that has moved on from
+// the patch stays past it, so the test can only be a cycle late, never early.
 module patch_sequencer #(
   parameter REORDER_WINDOW = 64
 ) (
@@ -43,6 +52,8 @@ module patch_sequencer #(
   genvar l;
   genvar e;
 
+  reg  [31:0]  heads_valid;
+  reg  [223:0] heads_patch;
   reg  [15:0]  pointer;
   reg  [127:0] done;
   wire [127:0] lane_set [0:3];
@@ -51,6 +62,12 @@ module patch_sequencer #(
   wire         advance;
   wire         pointer_load;
   wire         pointer_clk;
+
+  // Heads a cycle late, registered beside the mark queues
+  always @(posedge clk) begin
+    heads_valid <= head_valid;
+    heads_patch <= head_patch;
+  end
 
   // Mark queues
   generate
@@ -92,10 +109,22 @@ module patch_sequencer #(
 
       // Completion
       for (e = 0; e < 8; e = e + 1) begin : g_head
-        assign match[e] = head_valid[8 * l + e] && head_patch[7 * (8 * l + e) +: 7] == oldest;
+        assign match[e] = heads_valid[8 * l + e] && heads_patch[7 * (8 * l + e) +: 7] == oldest;
       end
 
-      assign complete = count != 3'd0 && match == 8'd0;
+      // The mark written on the last edge is not tested yet (see above).
+      reg       fresh;
+      reg [1:0] fresh_slot;
+
+      always @(posedge clk) begin
+        fresh_slot <= write_index;
+        if (rst)
+          fresh <= 1'b0;
+        else
+          fresh <= push;
+      end
+
+      assign complete = count != 3'd0 && match == 8'd0 && !(fresh && read_index == fresh_slot);
       assign pop = complete;
 
       // The table bit is set a cycle after the mark leaves its queue, which

@@ -30,17 +30,20 @@ module tess_bbox #(
 
   // source 0, even tx
   output wire         even_valid,
-  input  wire         even_ready,     // its crossbar queue has room
+  output wire         even_room,      // its crossbar queue has room (checks only)
   output wire [63:0]  even_entry,     // bin entry
   output wire [2:0]   even_slice,     // destination slice, bit 0 always 0
   output wire [7:0]   even_tile,      // local tile in that slice
 
   // source 1, odd tx
   output wire         odd_valid,
-  input  wire         odd_ready,
+  output wire         odd_room,
   output wire [63:0]  odd_entry,
   output wire [2:0]   odd_slice,      // bit 0 always 1
   output wire [7:0]   odd_tile,
+
+  // pops of this lane's crossbar queues, index parity * 4 + slice[2:1]
+  input  wire [7:0]   queue_pop,
 
   // patch-end mark, given in the cycle the patch's last entries enter the queues
   output wire         mark_valid,
@@ -274,6 +277,62 @@ module tess_bbox #(
 
   assign even_valid = walk_valid && walk_has_tile && even_on && !even_sent;
   assign odd_valid = walk_valid && walk_has_tile && odd_on && !odd_sent;
+
+  // Queue room
+  // The lane keeps the fill of its eight crossbar queues itself, so that the
+  // walk's ready comes from registers here and not from a round trip to the
+  // crossbar, which stands up to 250 um away. It counts its own pushes at
+  // once and the crossbar's pops a cycle late, through pop_seen:
+  // fill_seen = fill + (pop of the cycle before), which is at most 2 because
+  // a queue that pops had room for at most one push before it. The queue is
+  // full (the crossbar's valid1) exactly when fill_seen == 2 && !pop_seen, so
+  // room is the crossbar's own ready, cycle for cycle, and the lane never
+  // offers a push that the crossbar refuses or pushes into a full queue.
+  wire [2:0]  even_queue;
+  wire [2:0]  odd_queue;
+  wire [7:0]  queue_room;
+  reg  [7:0]  pop_seen;
+  wire        even_ready;
+  wire        odd_ready;
+
+  assign even_queue = {1'b0, row[0], pair[0]};
+  assign odd_queue = {1'b1, row[0], pair[0]};
+
+  genvar g;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_fill
+      reg  [1:0] fill_seen;       // 0 to 2
+      wire       push;
+
+      assign queue_room[g] = !(fill_seen[1] && !pop_seen[g]);
+      assign push = (even_valid && even_ready && even_queue == g)
+                 || (odd_valid && odd_ready && odd_queue == g);
+
+      always @(posedge clk) begin
+        if (rst)
+          fill_seen <= 2'd0;
+        else
+          fill_seen <= fill_seen - {1'b0, pop_seen[g]} + {1'b0, push};
+      end
+
+      fill_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+        fill_seen != 2'd3)
+        else $error("the lane's count of queue %0d is out of range", g);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst)
+      pop_seen <= 8'd0;
+    else
+      pop_seen <= queue_pop;
+  end
+
+  assign even_ready = queue_room[even_queue];
+  assign odd_ready = queue_room[odd_queue];
+  assign even_room = even_ready;
+  assign odd_room = odd_ready;
+
   assign even_done = !even_valid || even_ready;
   assign odd_done = !odd_valid || odd_ready;
 

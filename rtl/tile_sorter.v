@@ -250,7 +250,9 @@ module tile_sorter #(
 
   // Lanes
   wire [7:0]   source_valid;
-  wire [7:0]   source_ready;
+  wire [7:0]   source_ready;     // checks only
+  wire [7:0]   lane_room;        // checks only
+  wire [31:0]  queue_pop;
   wire [511:0] source_entry;
   wire [23:0]  source_slice;
   wire [63:0]  source_tile;
@@ -272,15 +274,16 @@ module tile_sorter #(
     .lanes_open  (lanes_open),
     .beat_taken  (lane_beat_taken[0]),
     .even_valid  (source_valid[0]),
-    .even_ready  (source_ready[0]),
+    .even_room   (lane_room[0]),
     .even_entry  (source_entry[63:0]),
     .even_slice  (source_slice[2:0]),
     .even_tile   (source_tile[7:0]),
     .odd_valid   (source_valid[1]),
-    .odd_ready   (source_ready[1]),
+    .odd_room    (lane_room[1]),
     .odd_entry   (source_entry[127:64]),
     .odd_slice   (source_slice[5:3]),
     .odd_tile    (source_tile[15:8]),
+    .queue_pop   (queue_pop[7:0]),
     .mark_valid  (mark_valid[0]),
     .mark_ready  (mark_ready[0]),
     .mark_patch  (mark_patch[15:0])
@@ -300,15 +303,16 @@ module tile_sorter #(
     .lanes_open  (lanes_open),
     .beat_taken  (lane_beat_taken[1]),
     .even_valid  (source_valid[2]),
-    .even_ready  (source_ready[2]),
+    .even_room   (lane_room[2]),
     .even_entry  (source_entry[191:128]),
     .even_slice  (source_slice[8:6]),
     .even_tile   (source_tile[23:16]),
     .odd_valid   (source_valid[3]),
-    .odd_ready   (source_ready[3]),
+    .odd_room    (lane_room[3]),
     .odd_entry   (source_entry[255:192]),
     .odd_slice   (source_slice[11:9]),
     .odd_tile    (source_tile[31:24]),
+    .queue_pop   (queue_pop[15:8]),
     .mark_valid  (mark_valid[1]),
     .mark_ready  (mark_ready[1]),
     .mark_patch  (mark_patch[31:16])
@@ -328,15 +332,16 @@ module tile_sorter #(
     .lanes_open  (lanes_open),
     .beat_taken  (lane_beat_taken[2]),
     .even_valid  (source_valid[4]),
-    .even_ready  (source_ready[4]),
+    .even_room   (lane_room[4]),
     .even_entry  (source_entry[319:256]),
     .even_slice  (source_slice[14:12]),
     .even_tile   (source_tile[39:32]),
     .odd_valid   (source_valid[5]),
-    .odd_ready   (source_ready[5]),
+    .odd_room    (lane_room[5]),
     .odd_entry   (source_entry[383:320]),
     .odd_slice   (source_slice[17:15]),
     .odd_tile    (source_tile[47:40]),
+    .queue_pop   (queue_pop[23:16]),
     .mark_valid  (mark_valid[2]),
     .mark_ready  (mark_ready[2]),
     .mark_patch  (mark_patch[47:32])
@@ -356,15 +361,16 @@ module tile_sorter #(
     .lanes_open  (lanes_open),
     .beat_taken  (lane_beat_taken[3]),
     .even_valid  (source_valid[6]),
-    .even_ready  (source_ready[6]),
+    .even_room   (lane_room[6]),
     .even_entry  (source_entry[447:384]),
     .even_slice  (source_slice[20:18]),
     .even_tile   (source_tile[55:48]),
     .odd_valid   (source_valid[7]),
-    .odd_ready   (source_ready[7]),
+    .odd_room    (lane_room[7]),
     .odd_entry   (source_entry[511:448]),
     .odd_slice   (source_slice[23:21]),
     .odd_tile    (source_tile[63:56]),
+    .queue_pop   (queue_pop[31:24]),
     .mark_valid  (mark_valid[3]),
     .mark_ready  (mark_ready[3]),
     .mark_patch  (mark_patch[63:48])
@@ -388,6 +394,7 @@ module tile_sorter #(
     .scan_en         (scan_en),
     .source_valid    (source_valid),
     .source_ready    (source_ready),
+    .queue_pop       (queue_pop),
     .source_entry    (source_entry),
     .source_slice    (source_slice),
     .source_tile     (source_tile),
@@ -1287,6 +1294,11 @@ module tile_sorter #(
 
       spill_chunk_in_ring: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         spill_valid[s] |-> ({1'b0, spill_chunk[s*7 +: 7]} >> tile_chunks_log2) == 8'd0);
+
+      // A lane's own count of its queues gives the crossbar's ready
+      lane_room_is_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+        lane_room[s] == source_ready[s])
+        else $error("source %0d: the lane sees room %0d, the crossbar %0d", s, lane_room[s], source_ready[s]);
     end
   endgenerate
 

@@ -75,7 +75,12 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/tile_sorter/clock_report.tcl
 
-# Setup, then hold at both corners with the kit's delay cells
+# Slew and load at the stage's wire values, then setup, then hold at both
+# corners with the kit's delay cells. The drivers of long nets were last sized
+# before this stage, at the placement's wire values, and several hundred pins
+# came out of global routing over the 320 ps slew limit, among them those of
+# the worst paths (a BUFx2 driving 61 fF at 508 ps).
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

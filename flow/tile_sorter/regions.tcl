@@ -23,6 +23,43 @@ for {set s 0} {$s < 8} {incr s} {
   lappend units link$s [list u_slice_link$s.*]
 }
 
+# Registers of another unit that only take a unit's signal across the spine,
+# counted as the unit's own loads in the search, so that the cone before them
+# stays with the unit that forms it. The lanes register the crossbar's grants
+# (pop_seen); counted as the lanes' loads, the allocators' grant logic was
+# left free and went with repair to the south centre channel, 200 um from its
+# queues (-225 ps from a queue's head flag to a link register).
+set boundary_loads {
+  crossbar    {u_tess_bbox*.pop_seen*}
+}
+
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern [string map {\\ {}} $name]]} { return 1 }
+  }
+  return 0
+}
+
+# A boundary register, or unnamed logic (its reset gate) that feeds only such
+proc boundary_load {unit inst} {
+  global boundary_loads
+  if {![dict exists $boundary_loads $unit]} { return 0 }
+  set patterns [dict get $boundary_loads $unit]
+  if {[matches_any $patterns [$inst getName]]} { return 1 }
+  if {![regexp {^_\d+_$} [$inst getName]]} { return 0 }
+  set loads 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+    if {[llength [[$output getNet] getBTerms]] > 0} { return 0 }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isOutputSignal]} { continue }
+      if {![matches_any $patterns [[$load getInst] getName]]} { return 0 }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 proc micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -94,6 +131,7 @@ dict for {unit found} $members {
               if {$unit ne "link$slice_index"} { set inside 0 }
               continue
             }
+            if {[boundary_load $unit [$load getInst]]} { continue }
             if {![dict exists $owner $load_name] || [dict get $owner $load_name] ne $unit} { set inside 0 }
           }
         }
