@@ -45,3 +45,6 @@ tile_sorter-groute-6,tile_sorter,RTL 727afee (routed slice views),global route (
 tile_sorter-groute-7,tile_sorter,RTL 727afee (routed slice views),global route (settings of groute-5),-286.1,-109671.0,8.0,14,,10830.0
 tile_sorter-route-7,tile_sorter,RTL 727afee (routed slice views),detailed route stopped (9887 violations; no database),,,,14,9887,
 tile_sorter-groute-8,tile_sorter,RTL 727afee (extracted slice views),global route (regions at fill 0.45; placement density 0.5),-163.3,-30312.2,-13.9,268,,11774.3
+tile_sorter-route-8,tile_sorter,RTL 727afee (extracted slice views),detailed route stopped (16770 faults at extraction; no database),,,,268,16770,
+tile_sorter-groute-9,tile_sorter,RTL 34f1531 (extracted slice views),global route (lanes count queue room; registered heads; slew repair in the clock stage; regions at fill 0.45; density 0.5),-92.0,-7485.2,1.8,71,,12218.7
+tile_sorter-groute-10,tile_sorter,RTL 34f1531 (extracted slice views),global route (run 9 with regions at fill 0.5 and density 0.62),-87.5,-4349.5,2.6,111,,11872.6
