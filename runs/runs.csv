@@ -48,3 +48,5 @@ tile_sorter-groute-8,tile_sorter,RTL 727afee (extracted slice views),global rout
 tile_sorter-route-8,tile_sorter,RTL 727afee (extracted slice views),detailed route stopped (16770 faults at extraction; no database),,,,268,16770,
 tile_sorter-groute-9,tile_sorter,RTL 34f1531 (extracted slice views),global route (lanes count queue room; registered heads; slew repair in the clock stage; regions at fill 0.45; density 0.5),-92.0,-7485.2,1.8,71,,12218.7
 tile_sorter-groute-10,tile_sorter,RTL 34f1531 (extracted slice views),global route (run 9 with regions at fill 0.5 and density 0.62),-87.5,-4349.5,2.6,111,,11872.6
+tile_sorter-groute-11,tile_sorter,RTL 34f1531 (extracted slice views),global route (spine of 144 rows; regions at fill 0.4; density 0.55),-50.0,-110.5,10.1,47,,11555.6
+tile_sorter-route-9,tile_sorter,RTL 34f1531 (extracted slice views),detailed route stopped by hand (66989 violations after four rounds),,,,71,66989,

@@ -59,3 +59,45 @@ insertion, slow (ps)                595.1     592.3
 Setup also came from -286 to -163 ps and the hold buffers nearly halved. That
 gain has not been split into its causes. The overflow rose to 268 tracks,
 mostly on vertical edges near x = 120 and 360 um.
+
+Taller spine
+------------
+
+Run 8 went to detailed routing and fared worse than run 7: the router began
+at 409,567 violations (111,000 for run 7), spread along the whole spine from
+x = 80 to 480 um, mostly shorts on M2, M4 and M6, and stopped with 16,770
+faults. With the units spread out, the spine's horizontal tracks ran short
+everywhere, where before they had run short only at the dense units. The
+global router takes every track (no reserve, see the supply-stack record), so
+an overflow of 14 to 268 tracks at global route still leaves the detailed
+router no room.
+
+Runs 9 and 10 carry the spine RTL changes (lanes count their own queue room,
+the sequencer registers the queue heads) and began their detailed routes at
+202,000 and 148,000 violations; both were stopped, run 9 at 67,000 after
+four rounds and run 10 after two rounds that went up. Run 11 then gives the
+spine more rows: sized for 34% (144 rows, 38.9 um) instead of 42% (110 rows),
+with regions filled to at least 0.4 and a placer density of 0.55. That adds
+31% to the spine's horizontal tracks and 9.2 um to the outline's height
+(656.6 x 233.3 um).
+
+=================================== ========= ========= ========= =========
+figure on the global routes         run 8     run 9     run 10    run 11
+=================================== ========= ========= ========= =========
+spine rows                          110       110       110       144
+placer density / region fill        0.5/0.45  0.5/0.45  0.62/0.5  0.55/0.4
+setup WNS (ps)                      -163.3    -92.0     -87.5     -50.0
+setup TNS (ps)                      -30,312   -7,485    -4,350    -111
+hold WNS (ps)                       -13.9     1.8       2.6       10.1
+hold buffers, share of cell area    4.7%      7.9%      7.9%      8.1%
+overflow (tracks)                   268       71        111       47
+densest 20 um of spine              0.81      0.86      0.92      0.75
+tap skew, slow (ps, limit 20)       7.7       11.7      15.4      14.0
+domain skew, slow (ps, limit 100)   119.5     177.6     92.5      60.1
+insertion, slow (ps, limit 595)     592.3     653.3     554.0     523.7
+=================================== ========= ========= ========= =========
+
+The 54% utilisation target is missed further by this, and stays listed as
+open. Run 9 and run 10 differ only in the placement settings, yet their clock
+figures lie 85 ps apart: the trees below the quarter taps follow the global
+routes, which the H-tree's wires do not yet fix (H-tree record).

@@ -180,7 +180,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isCore]} { set cell_total [expr {$cell_total + [cell_area $inst]}] }
 }
 set spine_area [expr {($spine_top - $spine_bottom) * $die_width}]
-set fill [expr {1.08 * $cell_total / $spine_area}]
+set fill [expr {max(0.4, 1.08 * $cell_total / $spine_area)}]
 puts [format "regions: %.0f um2 of cells in %.0f um2 of spine rows, fill %.2f" $cell_total $spine_area $fill]
 
 set link_area 0.0

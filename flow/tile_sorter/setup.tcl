@@ -11,7 +11,7 @@ set utilisation 0.54
 # The spine is sized for less than the target. At 54% (84 rows) global routing
 # overflowed by 3,354 tracks and at 46% (100 rows) by 564, mostly where the
 # nets cross the edges of the middle slices. At 42% (110 rows) 159 were left.
-set spine_utilisation 0.42
+set spine_utilisation 0.34
 set channel 4.0
 set macro_halo 0.27
 set bump_pitch 40.0
@@ -32,7 +32,7 @@ set synchroniser_first_stage {*sync*stage1*}
 # The placer spreads each unit over its whole region. At a target density of
 # 0.75 the units packed into part of their regions and grew to about 0.9 there
 # with the later buffers.
-set placement_density 0.5
+set placement_density 0.55
 
 # Clock tree
 # The H-tree's buffers and nets are set by script (clock.tcl). The tool builds
