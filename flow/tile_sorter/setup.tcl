@@ -10,7 +10,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 set utilisation 0.54
 # The spine is sized for less than the target. At 54% (84 rows) global routing
 # overflowed by 3,354 tracks and at 46% (100 rows) by 564, mostly where the
-# nets cross the edges of the middle slices. At 42% (110 rows) 159 were left.
+# nets cross the edges of the middle slices. At 42% (110 rows) the global
+# routes fitted, but the detailed router stopped with 10,000 to 17,000
+# violations in the spine, so it has 144 rows (34%).
 set spine_utilisation 0.34
 set channel 4.0
 set macro_halo 0.27
