@@ -363,8 +363,11 @@ channels, the spine would have 84 rows (22.68 um). That spine did not route:
 the buses that cross its middle (the L2 bus, the crossbar's links to the far
 slices, the spill links into the AXI master and its read data to the drain)
 come to about 1,600 wires, and even with short supply stacks 84, 100 and 110
-rows overflowed by 3,354, 564 and 159 tracks. The spine is therefore sized
-for 42%: 110 rows, 29.7 um, and an outline 224.1 um high. That misses the
+rows overflowed by 3,354, 564 and 159 tracks. At 110 rows the global routes
+fitted once the units were spread along the spine, but the detailed router
+then stopped with 10,000 to 17,000 violations in the spine, because the global
+router takes every track. The spine is therefore sized for 34%: 144 rows,
+38.9 um, and an outline 233.3 um high. That misses the
 54% utilisation target, which stays listed as open. The lanes
 stand at the west end beside their pins, the crossbar and sequencer next to
 them, the register block and the AXI master near the centre below their pins,
