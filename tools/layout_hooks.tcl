@@ -17,3 +17,8 @@ proc keep_nets_on_layers {nets bottom top} {
 proc match_net_lengths {nets tolerance} {
   set_net_routing -match_length $tolerance $nets
 }
+
+# Mend the markers that detailed routing leaves; returns the count left
+proc mend_route_markers {} {
+  finish_route
+}
