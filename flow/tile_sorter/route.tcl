@@ -1,0 +1,22 @@
+# Detailed route of the top on the saved global routes, the markers mended,
+# antenna check, extracted timing
+set stage 8_route
+set stage_input 7_groute
+source flow/common/setup.tcl
+source flow/common/design.tcl
+
+detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router stops early where its markers sit at pins, obstructions and
+# supply wires (5,053 at the first top with 144 rows).
+set markers [mend_route_markers]
+puts "route: $markers markers left after mending"
+check_antennas -report_file $build/$stage.antenna.rpt
+
+write_db $build/$stage.odb
+write_def $build/$stage.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
+source flow/common/report.tcl
+source flow/common/summary.tcl
