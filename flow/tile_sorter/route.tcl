@@ -5,10 +5,12 @@ set stage_input 7_groute
 source flow/common/setup.tcl
 source flow/common/design.tcl
 
-detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter 10 -verbose 1
 
-# The router stops early where its markers sit at pins, obstructions and
-# supply wires (5,053 at the first top with 144 rows).
+# After ten rounds the count falls by a few markers a round (529 to 421 from
+# the sixth to the eleventh), so the rest is mended in place. The router also
+# stops early where its markers sit at pins, obstructions and supply wires
+# (5,053 at the first top with 144 rows).
 set markers [mend_route_markers]
 puts "route: $markers markers left after mending"
 check_antennas -report_file $build/$stage.antenna.rpt
