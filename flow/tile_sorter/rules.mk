@@ -7,8 +7,11 @@ SLICE_VIEWS ?= build/bin_slice/views
 export SLICE_VIEWS
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/bin_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/bin_slice_$(corner).lib)
 
+# The views take the date of their stamp, so that one written earlier in the
+# same run does not count as new on every later call.
 ifeq ($(SLICE_VIEWS),build/bin_slice/views)
-$(SLICE_VIEW_FILES): build/bin_slice/views.ok ;
+$(SLICE_VIEW_FILES): build/bin_slice/views.ok
+	touch $@
 endif
 
 # Synthesis takes the slices as cells of their slow timing view, so the slice's
