@@ -2,6 +2,9 @@
 # The feed points under the bumps come from the floorplan (make tile_sorter-sources).
 include = ["signoff/tile_sorter.limits.toml", "flow/tile_sorter/power_sources.toml"]
 design = "designs/tile_sorter.json"
+# The top reads eight slices' layouts beside its own, so every tool gets three
+# times its time-out.
+patience = 3
 
 [files]
 synth = "build/tile_sorter/synth.v"
