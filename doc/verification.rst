@@ -148,13 +148,14 @@ edges           register access rules first (unmapped offsets, read-only and wri
                 empty beats within a patch, boxes on tile borders, partly and wholly off screen, and boxes
                 from the extreme coordinates clamped into the screen's corners
 core_reset      a reset of 150 cycles in mid-traffic with accesses inside it, then a restart with other
-                settings, then resets of 4 cycles at five points of an APB read of ID (the first in
-                mid-traffic), then a reset of 4 cycles in mid-traffic and a final restart that completes.
-                The lanes offer the first beat before START, and it must be taken within 40 cycles. In
-                each of the four passes only one lane (1, 2, 3, then 0) offers beats until a BIN_BASE_LO
-                and a TILE_CHUNKS write have been refused after its first beat. A read of ID whose setup
-                phase follows the fall of ``rst_n`` must end with PSLVERR, and a read that ends without
-                it must return the ID value
+                settings, then resets of 4 cycles at ten points of an APB read of ID (the first in
+                mid-traffic, about 2 ns ahead of the read's setup phase), then a reset of 4 cycles in
+                mid-traffic and a final restart that completes. The lanes offer the first beat before
+                START, and it must be taken within 40 cycles. In each of the four passes only one lane (1,
+                2, 3, then 0) offers beats until a BIN_BASE_LO and a TILE_CHUNKS write have been refused
+                after its first beat. A read of ID whose setup phase follows the fall of ``rst_n`` must
+                end with PSLVERR after as many wait states as the read of STATUS inside the long reset,
+                and a read that ends without it must return the ID value
 apb_reset       a write of IRQ_ENABLE abandoned by PRESETN in its access phase, with traffic running. The
                 first access after PRESETN rises (raising FLUSH_PATCH) must succeed, settings must be
                 unchanged and the pass must complete. Then PRESETN falls for 4 ``pclk`` cycles at eight
@@ -228,6 +229,39 @@ cycle in which the pointer reaches P                     sends patch P-1 (12 one
                                                          hit the cycle
 ======================================= ================ ======================================================
 
+Equivalent changes
+------------------
+
+Two single-signal changes of the RTL leave every port as it is, so no
+testbench can catch them.
+
+The APB bridge abandons a waiting access only while no acknowledge has
+arrived (``abandon = request & ~acknowledge_sync & core_down``). Without the
+``~acknowledge_sync`` term the outcome changes only when an acknowledge and
+the core being down reach the bridge on the same ``pclk`` edge while
+``response_error`` is low, and that cannot happen. The bridge sees a fall of
+``rst_n`` two ``pclk`` edges (at least 10 ns) after it. The core's reset
+arrives four ``clk`` cycles after the fall and clears the acknowledge, and as
+the request is still high the core performs the access again with
+``clearing`` set, which sets ``response_error`` within six cycles (5.7 ns).
+An acknowledge that meets the clearing flag alone comes from an access
+performed during clearing, which sets ``response_error`` as well. The access
+ends with PSLVERR and read data 0 in both designs. Only an ``rst_n`` pulse
+shorter than a ``clk`` period, which the interface rules out, tells them
+apart.
+
+In a slice's reorder stage, ``young_cleared`` passes the clear of the list
+that stage 4 splices to a young entry in stage 2 that joins the same list. An
+entry travels with the pointer of the cycle in which the crossbar granted it,
+so it joins the list being spliced only if its patch is that pointer plus 63
+and the pointer stepped in that very cycle. The lane admits such a patch only
+once its copy of the pointer, two cycles old, has made that step, and the
+beat then passes the walk register and a crossbar queue, so its grant comes
+at least four cycles after the step. The term is therefore always 0 in the
+sorter. In the random, same_tile, full_window, credits and core_reset runs
+about 2,500 young entries stood in stage 2 during a splice, none of them on
+the spliced list.
+
 Figures
 -------
 
@@ -264,4 +298,6 @@ hand, from the project root::
 The bench also runs in the four-state simulator, which the tools
 description names. The core_reset run takes ``+first_lead``, ``+last_lead``
 and ``+lead_step``, the cycles from PSEL to the fall of ``rst_n`` for its
-resets across an APB read (-2, 11 and 3 by default).
+resets across an APB read (-4, 25 and 3 by default). A negative value makes
+``rst_n`` fall that many cycles after the ``pclk`` edge ahead of the setup
+phase.

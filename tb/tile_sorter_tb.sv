@@ -793,6 +793,7 @@ module tile_sorter_tb;
   logic [31:0] apb_result = '0;
   bit          apb_result_error = 0;
   bit          apb_result_aborted = 0;
+  int          apb_result_waits = 0;
 
   // Every access goes through this one process, which keeps each caller small.
   initial begin : apb_master
@@ -820,6 +821,7 @@ module tile_sorter_tb;
         if (apb_pready === 1) begin
           apb_result = apb_prdata;
           apb_result_error = apb_pslverr === 1;
+          apb_result_waits = waits;
           if (apb_pslverr !== 0 && apb_pslverr !== 1)
             fail($sformatf("PSLVERR unknown at offset %h", apb_request_address));
           break;
@@ -998,6 +1000,9 @@ module tile_sorter_tb;
     check_reset_values();
   endtask
 
+  // wait states of an access refused in reset, for reads that start just after the fall
+  int refused_waits = -1;
+
   task automatic core_reset(input int low_cycles, input bit access_in_reset);
     logic [31:0] data;
     @(posedge clk);
@@ -1005,6 +1010,7 @@ module tile_sorter_tb;
     if (access_in_reset) begin
       repeat (RESET_GRACE + 4) @(posedge clk);
       read_register(STATUS, data, 1);
+      refused_waits = apb_result_waits;
       write_register(BIN_BASE_LO, 32'h0001_0000, 1);
     end
     release_core_reset(low_cycles, 1);
@@ -1034,12 +1040,16 @@ module tile_sorter_tb;
   endtask
 
   // Core reset at a set point of an APB read of ID: lead cycles after PSEL
-  // rises, or before the access when negative. A read that starts after
-  // rst_n fell must end with PSLVERR.
+  // rises, or -lead cycles after the pclk edge before the setup phase when
+  // negative. A read that starts after rst_n fell must end with PSLVERR, and
+  // as promptly as a read in reset. A fall just before the setup phase
+  // reaches the bridge only through its own synchroniser of rst_n, because
+  // the core's clearing flag rises several cycles later.
   task automatic reset_in_access(input int lead, input int low_cycles);
     logic [31:0] data;
     bit error;
     bit aborted;
+    int waits;
     realtime fall_time;
     realtime select_time;
     realtime end_time;
@@ -1047,12 +1057,13 @@ module tile_sorter_tb;
     fork
       begin
         if (lead < 0) begin
-          @(posedge clk);
+          @(posedge pclk);
+          repeat (-lead) @(posedge clk);
           rst_n <= 0;
           fall_time = $realtime;
-          repeat (-lead) @(posedge clk);
         end
         apb_access(0, ID, 0, data, error, aborted);
+        waits = apb_result_waits;
         end_time = $realtime;
       end
       begin
@@ -1072,8 +1083,11 @@ module tile_sorter_tb;
     if (!error && select_time > fall_time)
       fail($sformatf("read of ID that started %0.2f ns after rst_n fell ended without PSLVERR",
                      select_time - fall_time));
-    $display("rst_n fell %0d cycles after PSEL: PSLVERR %0d, read data %h, access ended %0.2f ns after the fall",
-             lead, error, data, end_time - fall_time);
+    if (select_time > fall_time && waits != refused_waits)
+      fail($sformatf("read of ID that started %0.2f ns after rst_n fell took %0d wait states, %0d in reset",
+                     select_time - fall_time, waits, refused_waits));
+    $display("rst_n fell %0d cycles after PSEL: PSLVERR %0d, read data %h, %0d wait states, access ended %0.2f ns after the fall",
+             lead, error, data, waits, end_time - fall_time);
     release_core_reset(low_cycles, 0);
   endtask
 
@@ -1610,7 +1624,7 @@ module tile_sorter_tb;
 
     // resets across the phases of an APB access
     if (!$value$plusargs("first_lead=%d", first_lead))
-      first_lead = -2;
+      first_lead = -4;
     if (!$value$plusargs("last_lead=%d", last_lead))
       last_lead = 25;
     if (!$value$plusargs("lead_step=%d", lead_step))
