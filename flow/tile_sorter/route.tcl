@@ -13,6 +13,15 @@ detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter 10 -verbose 1
 # (5,053 at the first top with 144 rows).
 set markers [mend_route_markers]
 puts "route: $markers markers left after mending"
+
+# A second call goes on from these wires. The first top with 144 rows kept 405
+# markers after mending, nearly all where the AXI port's wires come down to
+# the north edge beside the channel between slices 2 and 3.
+if {$markers > 0} {
+  detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter 20 -verbose 1
+  set markers [mend_route_markers]
+  puts "route: $markers markers left after the second call"
+}
 check_antennas -report_file $build/$stage.antenna.rpt
 
 write_db $build/$stage.odb
