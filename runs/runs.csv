@@ -50,3 +50,5 @@ tile_sorter-groute-9,tile_sorter,RTL 34f1531 (extracted slice views),global rout
 tile_sorter-groute-10,tile_sorter,RTL 34f1531 (extracted slice views),global route (run 9 with regions at fill 0.5 and density 0.62),-87.5,-4349.5,2.6,111,,11872.6
 tile_sorter-groute-11,tile_sorter,RTL 34f1531 (extracted slice views),global route (spine of 144 rows; regions at fill 0.4; density 0.55),-50.0,-110.5,10.1,47,,11555.6
 tile_sorter-route-9,tile_sorter,RTL 34f1531 (extracted slice views),detailed route stopped by hand (66989 violations after four rounds),,,,71,66989,
+tile_sorter-route-11,tile_sorter,RTL 34f1531 (extracted slice views),detailed route stopped after two rounds (5053 violations; 1245 M3 shorts at slice pins),,,,47,5053,
+tile_sorter-route-12,tile_sorter,RTL 34f1531 (clipped slice abstract),routed with 173 markers (152 shorts; extraction refused),,,,47,173,11537.0

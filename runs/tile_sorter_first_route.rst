@@ -101,3 +101,39 @@ The 54% utilisation target is missed further by this, and stays listed as
 open. Run 9 and run 10 differ only in the placement settings, yet their clock
 figures lie 85 ps apart: the trees below the quarter taps follow the global
 routes, which the H-tree's wires do not yet fix (H-tree record).
+
+Routes of the 144-row top
+-------------------------
+
+The first detailed route of run 11 began at 37,681 violations and the router
+stopped after two rounds with 5,053, which it said it could not move (markers
+at pins, obstructions and supply wires). 1,245 were M3 shorts, 153 at each
+slice: the slice's abstract blocked every layer 23 nm past its outline, over
+the way into each M3 pin on its edge. The abstract's obstructions are now cut
+back to the outline (views of the slice).
+
+Run 12 (the same placement settings, the clipped abstract) then routed down
+to a few hundred markers::
+
+  rounds   0       1       2      3      4      5    6    7    8    9
+  markers  45,785  33,670  8,601  3,547  1,136  529  512  503  501  421
+
+From the sixth round on the count fell by a few markers a round, so the stage
+stops the router after ten rounds, mends what it can in place (432 to 405
+markers) and calls the router once more from those wires (168 left after 20
+rounds, 173 after mending). Extraction refused the 152 shorts among them, so
+the route and final stages now report on placement estimates when that
+happens and the layout goes on to GDS and sign-off. This run's second call was
+made in a session of its own from the first call's DEF, because the first
+session had ended on the extraction before the stage had the second call.
+
+Nearly all of the last markers (159 of 168) lie where the AXI port's wires
+reach the north edge, at x = 480 to 520 um and y above 220 um, mostly shorts
+and spacing on M5 to M7 of ``axi_rdata`` nets. The pin script packs all 706
+north pins between x = 311 and 491.5 um, over slice 2 alone and up to the
+channel between slices 2 and 3, at 0.26 um; repair buffers stand in that
+channel (global-route timing record). An ECO that tore up the 188 nets named in
+the last report and routed them again left 380 markers, so it was not kept.
+
+Next steps, not run: spread the AXI pins over slices 1 and 2 as the plan has
+them, away from the channel, and keep the channels' tops free of buffers.
