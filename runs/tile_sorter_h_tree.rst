@@ -74,3 +74,35 @@ Not checked
 
 The tree's wires are estimated from placement. Routed figures follow from the
 global route, and the tap report is part of every later stage.
+
+Wires drawn by script
+---------------------
+
+A trial in a copy of the flow drew the nine tree nets' wires at the end of the
+clock stage (one M6 track each along the spine, M7 up from the buffers and out
+to the slices, via stacks to the pins, all as routed wiring of the nets). It
+started from the 110-row top of the global-route record at 4 threads.
+
+================================= ============= =============
+figure at global route, slow      router-drawn  script-drawn
+================================= ============= =============
+tap skew (ps, limit 20)           13.1          1.8
+domain skew (ps, limit 100)       133.4         131.9
+insertion (ps, limit 595)         595.7         559.4
+================================= ============= =============
+
+The global router kept the drawn wires exactly. The detailed router did not: it
+routed all nine nets again on M6 and M7 along much the same course, but at the
+least width, and said why::
+
+  [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and are written as taper,
+  without the rule's spacing, since the cuts under them have to be as wide as the metal, or the layer's table
+  of widths lacks theirs.
+
+The kit's width table for M6 and M7 allows 0.032, 0.16, 0.288, 0.416 and 0.544
+um, so a double-width wire (0.064 um) is not legal there, and the one wire that
+kept it, the trunk on M7, is flagged ``Width Table``. The drawing script was
+therefore not taken into the flow. Drawing the tree at 0.16 um, the nearest
+legal width above the minimum, with cuts to match, has not been tried. Whether
+the routed trees of the earlier runs lost their width for the same reason was
+not checked.
