@@ -51,3 +51,7 @@ build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sor
 # The top's GDS takes in the slice's own layout, which the slice's flow makes.
 build/tile_sorter/final.gds: build/tile_sorter/final.odb flow/tile_sorter/gds.sh
 	flow/tile_sorter/gds.sh 2>&1 | tee build/tile_sorter/gds.log
+
+# The README's picture, scaled down from the routed top's
+doc/images/tile_sorter_routed.png: build/tile_sorter/final.png
+	convert $< -resize 900x -colors 64 $@
