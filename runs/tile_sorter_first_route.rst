@@ -137,3 +137,9 @@ the last report and routed them again left 380 markers, so it was not kept.
 
 Next steps, not run: spread the AXI pins over slices 1 and 2 as the plan has
 them, away from the channel, and keep the channels' tops free of buffers.
+
+The session of the second call read the layout from DEF, which does not carry
+the database's supply connection rules, so the fill cells of the final stage
+first stood on no supply (the sign-off's grid check found 1,093,930 such pins).
+The rules were given again to that database before the final stage. The make
+flow routes in one session and does not meet this.
