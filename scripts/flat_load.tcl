@@ -19,9 +19,9 @@ proc input_file {variable default} {
   return $path
 }
 set top_netlist [input_file TOP_NETLIST build/signoff/tile_sorter/layout/final.v]
-set top_spef [input_file TOP_SPEF build/signoff/tile_sorter/parasitics/$corner.spef]
+set top_spef [input_file TOP_SPEF build/signoff/tile_sorter/parasitics/$corner_tag.spef]
 set slice_netlist [input_file SLICE_NETLIST build/signoff/bin_slice/layout/final.v]
-set slice_spef [input_file SLICE_SPEF build/signoff/bin_slice/parasitics/$corner.spef]
+set slice_spef [input_file SLICE_SPEF build/signoff/bin_slice/parasitics/$corner_tag.spef]
 
 # Kit and macro timing
 define_corners $corner
@@ -55,6 +55,8 @@ foreach slice $slices {
 
 # Functional constraints of the top. Inside the slices the SRAMs have a typical
 # view only and carry 10% either way, as in the slice's own constraints.
+# The port budgets count from the mean clock arrival of the built trees.
+set ::clock_tree_built 1
 read_sdc constraints/tile_sorter.func.sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
