@@ -717,7 +717,9 @@ module tile_sorter_tb;
         (drain_valid !== 1 || {drain_data, drain_keep, drain_tile, drain_last} !== drain_payload_before))
       fail("drain beat dropped or changed before drain_ready");
 
-    if (drain_valid === 1 && drain_ready === 1) begin
+    // Beats before the reset has acted come from the netlists' random start;
+    // drain_valid in reset or clearing is checked with the other ports.
+    if (drain_valid === 1 && drain_ready === 1 && core_live()) begin
       if (drain_started == drain_finished) begin
         fail($sformatf("drain beat for tile %0d outside DRAINING", drain_tile));
       end else begin
