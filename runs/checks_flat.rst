@@ -38,7 +38,37 @@ without a tree                      SS, slice pins about 4,350 ps, since the sli
 missing netlist                     fails before reading anything
 =================================== ===================================================
 
-Open: the figures on routed levels with extracted SPEF, a check that the
-slices' parasitics join the top's at the pins without unannotated drivers, and
-whether the slice pin's arrival, taken at its root buffer, matches the
+Routed levels
+-------------
+
+On the routed top (``tile_sorter-route-12``, with its 173 router markers) and
+the routed slice, from the sign-off runs' exports (top sign-off run 1, slice
+sign-off run 4). The first try read the top's constraints before any clock
+tree was known to them, so every port budget counted from an ideal clock and
+each input missed hold by the trees' 500 ps (-396.2 ps). The script now reads
+them as for a built tree, and takes the sign-off runs' SPEF names (SS, FF).
+
+=========================== ============ ============
+figure (ps)                 SS           FF
+=========================== ============ ============
+setup WNS / TNS             -42.0 / -194 +146.1 / 0
+hold WNS / TNS              +25.3 / 0    -3.5 / -4.3
+setup into / out of slices  +145.4       +511.8
+hold into / out of slices   +168.2 / +89.3  +62.8 / +36.7
+tap skew (limit 20)         21.8         16.8
+domain skew (limit 100)     66.2         55.4
+insertion (limit 595)       541.5        362.0
+=========================== ============ ============
+
+The worst setup paths end at ports: ``scan_out[2]`` from a link register of
+slice 4 (timed in the functional mode, -42.0 ps) and the AXI write data
+outputs (-23.7 ps). The paths across the slice edges meet with room at both
+corners. The taps of columns 0 and 1 arrive 16 to 20 ps after those of
+columns 2 and 3 at SS. All drivers were annotated; only the SRAM macros'
+outputs, which have no parasitics of their own, are listed as unannotated.
+Six H-tree nets of the top have no parasitics in the sign-off's SPEF (a name
+clash, see the top's sign-off record), so the tap figures rest on their
+estimated wires.
+
+Open: whether the slice pin's arrival, taken at its root buffer, matches the
 clock tree report of the top's own flow.
