@@ -65,10 +65,11 @@ slice 4 (timed in the functional mode, -42.0 ps) and the AXI write data
 outputs (-23.7 ps). The paths across the slice edges meet with room at both
 corners. The taps of columns 0 and 1 arrive 16 to 20 ps after those of
 columns 2 and 3 at SS. All drivers were annotated; only the SRAM macros'
-outputs, which have no parasitics of their own, are listed as unannotated.
-Six H-tree nets of the top have no parasitics in the sign-off's SPEF (a name
-clash, see the top's sign-off record), so the tap figures rest on their
-estimated wires.
+outputs and unread input ports are listed as unannotated (1,157 drivers).
+The sign-off's SPEF names six H-tree nets of the top twice, once for the net
+and once for the buffer of the same name (see the top's sign-off record).
+Whether the flat run gave those nets their own parasitics was not checked, so
+the tap figures are estimates until the clock script names them apart.
 
 Open: whether the slice pin's arrival, taken at its root buffer, matches the
 clock tree report of the top's own flow.
