@@ -89,6 +89,8 @@ foreach x $column_x index {0 1 2 3} {
 }
 
 # Nets
+# Net names end in _net, because netlist readers refuse a net and a cell of
+# one name.
 proc tree_net {name driver loads} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -106,16 +108,16 @@ proc tree_net {name driver loads} {
 foreach iterm [$clock_net getITerms] { $iterm disconnect }
 [$pin_buffer findITerm A] connect $clock_net
 set tree_nets {}
-lappend tree_nets [tree_net clk_tree_trunk $pin_buffer $roots]
+lappend tree_nets [tree_net clk_tree_trunk_net $pin_buffer $roots]
 foreach root $roots half $halves index {0 1} {
-  lappend tree_nets [tree_net clk_tree_spine$index $root [list $half]]
+  lappend tree_nets [tree_net clk_tree_spine${index}_net $root [list $half]]
 }
 foreach half $halves index {0 1} {
-  lappend tree_nets [tree_net clk_tree_half$index $half [lrange $taps [expr {2 * $index}] [expr {2 * $index + 1}]]]
+  lappend tree_nets [tree_net clk_tree_half${index}_net $half [lrange $taps [expr {2 * $index}] [expr {2 * $index + 1}]]]
 }
 foreach tap $taps quarter $quarters column {0 1 2 3} {
   set loads [list [[dict get $slices $column] findITerm clk] [[dict get $slices [expr {$column + 4}]] findITerm clk] $quarter]
-  lappend tree_nets [tree_net clk_tree_tap$column $tap $loads]
+  lappend tree_nets [tree_net clk_tree_tap${column}_net $tap $loads]
 }
 
 # Spine quarters
@@ -144,9 +146,9 @@ foreach net $tree_nets {
   assign_ndr -ndr clock_tree_double -net [$net getName]
 }
 keep_nets_on_layers [get_nets clk_tree_*] M6 M7
-match_net_lengths [get_nets {clk_tree_spine0 clk_tree_spine1}] 2
-match_net_lengths [get_nets {clk_tree_half0 clk_tree_half1}] 2
-match_net_lengths [get_nets {clk_tree_tap0 clk_tree_tap1 clk_tree_tap2 clk_tree_tap3}] 2
+match_net_lengths [get_nets {clk_tree_spine0_net clk_tree_spine1_net}] 2
+match_net_lengths [get_nets {clk_tree_half0_net clk_tree_half1_net}] 2
+match_net_lengths [get_nets {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}] 2
 
 # Nets below the taps
 # The tree builder works on the quarter nets and on every net behind a clock
