@@ -16,9 +16,11 @@ endif
 
 # Synthesis takes the slices as cells of their slow timing view, so the slice's
 # own files stay out of the top's list (clock_gate.v is shared).
+# The setting is private, so that the slice's own synthesis, when make runs it
+# as a prerequisite here, does not take it.
 RTL_tile_sorter := $(filter-out $(filter-out rtl/clock_gate.v,$(RTL_bin_slice)),$(call design_files,tile_sorter))
 build/tile_sorter/synth.v: $(SLICE_VIEWS)/bin_slice_slow.lib
-build/tile_sorter/synth.v build/tile_sorter/equiv.ok: export SYNTH_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib
+build/tile_sorter/synth.v build/tile_sorter/equiv.ok: private export SYNTH_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib
 
 build/tile_sorter/2_floorplan.odb: $(SLICE_VIEW_FILES)
 build/tile_sorter/4_place.odb: flow/tile_sorter/regions.tcl flow/tile_sorter/scan_stitch.tcl
