@@ -52,7 +52,7 @@ build/%/7_groute.odb: build/%/6_cts.odb $(FLOW_COMMON) flow/common/groute.tcl fl
 build/%/8_route.odb: build/%/7_groute.odb $(FLOW_COMMON) flow/common/route.tcl flow/common/report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/route.tcl 2>&1 | tee build/$*/8_route.log
 
-build/%/final.odb: build/%/8_route.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/report.tcl flow/common/clock_report.tcl
+build/%/final.odb: build/%/8_route.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/extract.tcl flow/common/report.tcl flow/common/clock_report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/final.tcl 2>&1 | tee build/$*/final.log
 
 build/%/final.gds: build/%/final.odb flow/common/gds.sh

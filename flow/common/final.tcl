@@ -13,15 +13,7 @@ write_def $build/$stage.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $build/$stage.v
 
 # Timing on extracted wires at both corners, after the database is saved
-# Extraction refuses a layout with shorts. The stage then reports on
-# placement estimates, says so, and leaves the verdict to sign-off.
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "final: FAIL, extraction refused the layout ($message); timing below is on placement estimates"
-  estimate_parasitics -placement
-} else {
-  write_spef $build/$stage.spef
-  read_spef $build/$stage.spef
-}
+source flow/common/extract.tcl
 source flow/common/report.tcl
 source flow/common/clock_report.tcl
 source flow/common/summary.tcl

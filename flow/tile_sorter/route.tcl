@@ -26,14 +26,6 @@ check_antennas -report_file $build/$stage.antenna.rpt
 
 write_db $build/$stage.odb
 write_def $build/$stage.def
-# Extraction refuses a layout with shorts. The stage then reports on
-# placement estimates, says so, and leaves the verdict to sign-off.
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "route: FAIL, extraction refused the layout ($message); timing below is on placement estimates"
-  estimate_parasitics -placement
-} else {
-  write_spef $build/$stage.spef
-  read_spef $build/$stage.spef
-}
+source flow/common/extract.tcl
 source flow/common/report.tcl
 source flow/common/summary.tcl
