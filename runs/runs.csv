@@ -52,3 +52,5 @@ tile_sorter-groute-11,tile_sorter,RTL 34f1531 (extracted slice views),global rou
 tile_sorter-route-9,tile_sorter,RTL 34f1531 (extracted slice views),detailed route stopped by hand (66989 violations after four rounds),,,,71,66989,
 tile_sorter-route-11,tile_sorter,RTL 34f1531 (extracted slice views),detailed route stopped after two rounds (5053 violations; 1245 M3 shorts at slice pins),,,,47,5053,
 tile_sorter-route-12,tile_sorter,RTL 34f1531 (clipped slice abstract),routed with 173 markers (152 shorts; extraction refused),,,,47,173,11537.0
+tile_sorter-signoff-1,tile_sorter,RTL 34f1531 (route-12),whole sign-off stopped in DRC (7 checks failed; 6 stopped by a name clash),-11.5,-15.5,,47,173,11537.0
+tile_sorter-signoff-2,tile_sorter,RTL 34f1531 (route-12; tree nets renamed),sign-off of the checks run 1 could not judge,-15.7,-41.9,-3.5,47,173,11537.0
