@@ -7,7 +7,7 @@ CHECK_SOURCE ?= 5_placed
 
 simulator = $(if $(SIM_TOP),$(SIM_RUN) $(SIM_TOP),$(error tools/tools.mk names no SIM_TOP))
 
-.PHONY: checks checks-faults flat-timing clock-figures \
+.PHONY: checks checks-faults flat-timing clock-figures ir-stand-in \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,scan-shift reset-check targets))
 
 # Netlist of a stage, as the layout tool writes it
@@ -77,6 +77,17 @@ clock-figures:
 	  CORNER=$$corner $(PNR_RUN) scripts/clock_figures.tcl 2>&1 | tee $(CHECKS)/flat/clock_$$corner.log || exit 1; \
 	done
 
+# The top's static drop with each slice's current spread over its supply pins,
+# the own check that stands in for the sign-off's at the top (pending list).
+# It reads the whole sign-off run's instance powers and the slice's recorded
+# power.
+IR_RUN = $(PNR_RUN) scripts/ir_stand_in.tcl
+
+ir-stand-in:
+	mkdir -p $(CHECKS)/ir
+	IR_OUT=$(CHECKS)/ir $(IR_RUN) > $(CHECKS)/ir/ir.log 2>&1; status=$$?; \
+	  grep -E '^(ir:|IR )' $(CHECKS)/ir/ir.log; exit $$status
+
 # Each check on a planted fault, in a copy. The target passes only when every
 # check fails as it should.
 FAULTS := $(CHECKS)/faults
@@ -91,3 +102,4 @@ checks-faults: $(CHECKS)/bin_slice/$(CHECK_SOURCE).v build/bin_slice/$(CHECK_SOU
 	sed -E 's/(^ +- \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/bin_slice/$(CHECK_SOURCE).def > $(FAULTS)/all_slvt.def
 	$(call expect_failure,DESIGN=bin_slice DEF=$(FAULTS)/all_slvt.def openroad -no_init -exit scripts/check_targets.tcl,targets_slvt)
 	$(call expect_failure,CORNER=slow TOP_NETLIST=$(FAULTS)/missing.v $(PNR_RUN) scripts/flat_timing.tcl,flat_missing)
+	$(call expect_failure,IR_KEEP=8 IR_OUT=$(FAULTS)/ir_few_bumps $(IR_RUN),ir_few_bumps)
