@@ -7,6 +7,11 @@ source flow/common/design.tcl
 # Sign-off wants a buffer between every switching input and the logic behind it.
 buffer_ports -inputs
 
+# A level may place some port buffers itself
+if {[file exists flow/$design/port_buffers.tcl]} {
+  source flow/$design/port_buffers.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

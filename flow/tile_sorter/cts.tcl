@@ -79,8 +79,10 @@ source flow/tile_sorter/clock_report.tcl
 # corners with the kit's delay cells. The drivers of long nets were last sized
 # before this stage, at the placement's wire values, and several hundred pins
 # came out of global routing over the 320 ps slew limit, among them those of
-# the worst paths (a BUFx2 driving 61 fF at 508 ps).
-repair_design
+# the worst paths (a BUFx2 driving 61 fF at 508 ps). The routed slews came out
+# up to 63 ps over the limit at 33 pins (mostly scan inputs of the crossbar's
+# queue registers), so the repairs keep 15% of the limit in hand.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -91,7 +91,9 @@ place_edge $east east $side_slots $spine_centre
 # east end, the read channels east-most for the drain and the write channels
 # west of them. They take every fourth track: packed on every second one, they
 # took 40% of M7 over 113 um, and global routing found its tightest spot (221%)
-# at that row.
+# at that row. Their buffers stand in the spine below them (port_buffers.tcl).
+# Spread evenly over both slices, the write data pins lay up to 200 um west
+# of the AXI master, and its outputs missed setup by 90 ps at global route.
 set north [concat [port_names {axi_aw* axi_w* axi_b*}] [port_names {axi_ar* axi_r*}]]
 set axi_west [lindex [slice_box [dict get $slices 1]] 0]
 set axi_east [lindex [slice_box [dict get $slices 2]] 2]

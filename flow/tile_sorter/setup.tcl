@@ -42,9 +42,16 @@ set placement_density 0.55
 set clock_port clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Timing repair (ps)
-set setup_margin 5
-set hold_margin 10
+# Timing repair (ps, and percent of the slew and load limits)
+# The routed top missed setup by 15.7 ps at four scan input paths and hold by
+# 3.5 ps at two spill links into the AXI master, with 5 and 10 ps in hand.
+set setup_margin 15
+set hold_margin 15
+# Slew and load repair at the clock stage keeps this share of the limits in
+# hand. Run again after global routing, it buffered 22,342 nets, and the
+# legalisation that followed cost 100 ps of setup and 60 ps of hold.
+set slew_margin 15
+set cap_margin 10
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Routing

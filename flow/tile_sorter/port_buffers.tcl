@@ -1,0 +1,75 @@
+# North-edge port buffers in the spine, under their pins
+#
+# The AXI pins stand on the north edge over slices 1 and 2, where the slices
+# leave no rows. Port buffers placed at their pins were legalised into the
+# 4 um channels beside them: 622 cells crowded the top 33 um of the channel
+# between slices 2 and 3, and the router's last 168 markers sat at its mouth.
+# Each north port's buffer now stands in the spine's top rows straight below
+# its pin, the wire between them runs on M7 over the slice, and that wire is
+# kept from later buffering so that no cell is drawn back to the edge.
+#
+# Inputs keep the buffer that buffer_ports gave them; outputs get one here.
+# Ports driven by a tie cell, and inputs that nothing reads, are left alone.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The spine's top is the lowest edge of the north row of slices.
+set spine_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bin_slice"} continue
+  set low [[$inst getBBox] yMin]
+  if {$low > 0 && ($spine_top eq "" || $low < $spine_top)} {
+    set spine_top $low
+  }
+}
+if {$spine_top eq ""} {
+  error "port buffers: no slice north of the spine"
+}
+# Two rows below the spine's top, clear of the row kept free beside the slices
+set buffer_y [expr {$spine_top / double($dbu) - 3 * 0.27}]
+set output_buffer BUFx4f_ASAP7_75t_R
+
+set moved 0
+set inserted 0
+set skipped 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![string match axi_* $name]} continue
+  set net [$port getNet]
+  set pin_box [$port getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  if {[$port getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      incr skipped
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "port buffers: input $name is not read through one buffer"
+    }
+    place_inst -name [$buffer getName] -location [list $x $buffer_y] -status PLACED
+    incr moved
+  } else {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      error "port buffers: output $name has no driver"
+    }
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      incr skipped
+      continue
+    }
+    # The buffer drives the port alone; logic inside that reads the same
+    # signal (three handshake outputs) stays on the driver.
+    insert_buffer -buffer_cell $output_buffer -load_pins [get_ports $name] \
+      -location [list $x $buffer_y] -buffer_name port_buffer
+    set net [$port getNet]
+    incr inserted
+  }
+  set_dont_touch [$net getName]
+}
+puts "port buffers: $moved input buffers moved, $inserted output buffers added, $skipped ports left (tied or unread)"
