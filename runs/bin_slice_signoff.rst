@@ -1,5 +1,37 @@
-Slice sign-off run 4
-====================
+Slice sign-off runs 4 and 5
+===========================
+
+Run 5 is the whole sign-off of ``bin_slice`` (``signoff run
+signoff/bin_slice.toml -j 6 --record``) at commit e87c5a5, on the same slice
+layout as run 4, after the spine RTL changes that the bench, coverage, mutant
+and gate-level checks run through (the top's ``levels`` check needs a slice
+run on the current RTL). It took 42 minutes. Its verdict and figures::
+
+  SIGNOFF PASS bin_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
+  levels, goals, faults, record
+
+=============================== ============================================
+check                           figure, run 5
+=============================== ============================================
+setup, func, SS                 +45.1 ps (scan_in[5] to reset/SI)
+hold, func, FF                  +8.3 ps (u_bin_cache.row[170].meta[1] to row[214].meta[6]/SI)
+output setup, func, SS          +60.5 ps (spill_data[39])
+IR drop, VDD / VSS              0.206% / 0.296% (limit 0.5%)
+power, workload at TT           69.1 mW
+slew, worst                     262 ps at SS (limit 320)
+routing                         0 opens, 0 shorts, 0 violations, no net above M5
+mutants                         29 of 30 caught (control 19 of 20)
+coverage                        344 of 344 lines, 157 of 157 branches
+bench                           appends_per_cycle 8.000, full screen 3.721
+=============================== ============================================
+
+The RTL changes drew another set of mutants. Its two survivors, the tile
+table's ``pipeline_idle`` and the bin cache's ``idle`` stuck at 1 (both feed
+the flush walk's start and its wait), have no test that catches them yet and
+are listed as a weakness in the README and the pending list.
+
+Run 4
+-----
 
 The whole sign-off of ``bin_slice`` (``signoff run signoff/bin_slice.toml -j 6
 --record``) on the slice rebuilt from a clean build folder at the commit that
