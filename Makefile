@@ -12,7 +12,8 @@ RTL_bin_slice ?= $(call design_files,bin_slice)
 RTL_tile_sorter ?= $(call design_files,tile_sorter)
 
 FLOW_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/constraints.tcl flow/common/save.tcl flow/common/summary.tcl flow/%/setup.tcl constraints/%.func.sdc $(LAYOUT_HOOKS)
-block_flow = $$(wildcard flow/$$*/*.tcl)
+# A level's own scripts, each with the stage that sources it
+level_scripts = $$(wildcard $$(addprefix flow/$$*/,$(1)))
 
 PHONY_TARGETS := all model ci signoff handoff
 .PHONY: $(PHONY_TARGETS) $(foreach level,$(LEVELS),$(addprefix $(level)-,synth equiv floorplan scan place placed cts groute route final gds early check views))
@@ -31,16 +32,16 @@ build/%/equiv.ok: build/%/synth.v tools/equiv.sh
 	touch $@
 
 # Layout stages, each from the last one's database
-build/%/2_floorplan.odb: build/%/synth.v $(FLOW_COMMON) flow/common/floorplan.tcl $(block_flow)
+build/%/2_floorplan.odb: build/%/synth.v $(FLOW_COMMON) flow/common/floorplan.tcl $(call level_scripts,floorplan.tcl macros.tcl pdn.tcl pins.tcl)
 	DESIGN=$* $(PNR_RUN) flow/common/floorplan.tcl 2>&1 | tee build/$*/2_floorplan.log
 
 build/%/3_scan.odb: build/%/2_floorplan.odb $(FLOW_COMMON) flow/common/scan_swap.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/scan_swap.tcl 2>&1 | tee build/$*/3_scan.log
 
-build/%/4_place.odb: build/%/3_scan.odb $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl
+build/%/4_place.odb: build/%/3_scan.odb $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(call level_scripts,regions.tcl scan_stitch.tcl)
 	DESIGN=$* $(PNR_RUN) flow/common/place.tcl 2>&1 | tee build/$*/4_place.log
 
-build/%/5_placed.odb: build/%/4_place.odb $(FLOW_COMMON) flow/common/detail.tcl flow/common/report.tcl
+build/%/5_placed.odb: build/%/4_place.odb $(FLOW_COMMON) flow/common/detail.tcl flow/common/report.tcl $(call level_scripts,port_buffers.tcl)
 	DESIGN=$* $(PNR_RUN) flow/common/detail.tcl 2>&1 | tee build/$*/5_placed.log
 
 build/%/6_cts.odb: build/%/5_placed.odb $(FLOW_COMMON) flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report.tcl

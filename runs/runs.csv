@@ -56,3 +56,5 @@ tile_sorter-signoff-1,tile_sorter,RTL 34f1531 (route-12),whole sign-off stopped 
 tile_sorter-signoff-2,tile_sorter,RTL 34f1531 (route-12; tree nets renamed),sign-off of the checks run 1 could not judge,-15.7,-41.9,-3.5,47,173,11537.0
 tile_sorter-groute-13,tile_sorter,RTL 34f1531 (clipped slice abstract),global route (AXI pins spread over slices 1 and 2 with their buffers in the spine; slew repair with 15% in hand at the clock stage and again after global routing where it buffered 22342 nets; setup and hold margins 15 ps),-149.0,-6269.2,-46.9,0,,13177.7
 tile_sorter-groute-14,tile_sorter,RTL 34f1531 (clipped slice abstract),global route (AXI pins as in route-12 with their buffers in the spine below them; slew repair with 15% in hand at the clock stage; setup and hold margins 15 ps),-16.2,-49.3,15.0,0,,11738.6
+tile_sorter-route-14,tile_sorter,RTL 34f1531 (clipped slice abstract),routed with 0 markers (AXI port buffers in the spine),9.2,0.0,-0.0,0,0,11738.6
+tile_sorter-signoff-3,tile_sorter,RTL 34f1531 (route-14),whole sign-off to its end (open: slack hold; slew; ir; drc; equiv and rtl by configuration),23.7,0.0,-3.1,0,0,11549.8

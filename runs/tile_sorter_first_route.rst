@@ -143,3 +143,40 @@ the database's supply connection rules, so the fill cells of the final stage
 first stood on no supply (the sign-off's grid check found 1,093,930 such pins).
 The rules were given again to that database before the final stage. The make
 flow routes in one session and does not meet this.
+
+Port buffers in the spine (route 14)
+------------------------------------
+
+The channel held the AXI port's buffers. Counted on the route-12 database, 622
+cells stood in the top 33 um of the 4 um channel between slices 2 and 3, most
+of them the buffers that ``buffer_ports`` and the repairs had put at the pins
+and that legalisation could place nowhere nearer. Each of the 697 switching
+AXI ports now has its buffer in the spine's top rows straight below its pin
+(the 265 input buffers moved there, 432 output buffers added), and the wire
+from buffer to pin, about 100 um on M7 over the slice, is kept from later
+buffering. Cells north of the spine's top fell from 3,782 to 2,632 at the
+placed stage, and the rest are the channels' own logic and taps.
+
+A first run also spread the pins evenly over slices 1 and 2 and repaired
+slews again after global routing. The spread put the write data pins up to
+200 um west of the AXI master, whose outputs then missed setup by 90 ps at
+global route, and the second slew repair buffered 22,342 nets, whose
+legalisation cost about 100 ps of setup and 60 ps of hold (run
+``tile_sorter-groute-13``). Both were undone. With the pins as before:
+
+====================================== ============ ============
+figure                                 route 12     route 14
+====================================== ============ ============
+global route overflow (tracks)         47           0
+setup at global route, SS (ps)         -50.0        -16.2
+hold at global route, FF (ps)          +10.1        +15.0
+router markers after the first call    405          0
+router markers at the end              173          0
+setup / hold, extracted (ps)           refused      +9.2 / -0.0
+cell area, routed (um2)                11,537       11,739
+hold buffers, share of cell area       7.75%        8.5%
+====================================== ============ ============
+
+The route-14 top came from ``make tile_sorter-gds`` in one session, 26 minutes
+from floorplan to GDS at 8 threads. Its extraction put 45 pins over the 320
+ps slew limit at SS.

@@ -1,5 +1,54 @@
-Top sign-off runs 1 and 2
-=========================
+Top sign-off runs 1 to 3
+========================
+
+Run 3 is the first whole sign-off of ``tile_sorter`` that ran to its end
+(``signoff run signoff/tile_sorter.toml -j 14 --record``, 92 minutes, at
+commit 2d7b196 with the slice's run-5 figures already in ``runs/signoff.csv``).
+It judged the route-14 top (AXI port buffers in the spine,
+0 router markers; route record), with the slice's views from its signed-off
+layout and the slice's whole run 5 on record. Its verdict::
+
+  SIGNOFF FAIL tile_sorter (not signed off): 18 passed; failed: structure,
+  crossings, routing, lvs, levels, record; open: equiv, rtl, ir, drc, slack,
+  electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The six that "failed" passed every item but one: each still had its row on
+the pending list, which the command asks to remove. The rows are gone now.
+
+=============== ======== ==============================================================
+check           verdict  figure or cause
+=============== ======== ==============================================================
+slack           open     setup +23.7 ps at SS; hold -3.1 ps at FF at 11 of 33,733
+                         endpoints, all AXI read data inputs
+                         (``axi_rdata[215]`` to ``u_axi_master.refill_data[215]/D``)
+electrical      open     slew over 320 ps at 25 pins at SS (worst 372 ps), 5 at TT,
+                         2 at FF
+routing, lvs    pass     0 violations, 0 opens, 0 shorts
+drc             open     3 markers of M3.S.6 (corner-to-corner spacing of M3) where
+                         the top's M3 meets the slices' spine-facing edges, on 317 of
+                         the die's 1,584 windows; 277,994 markers in 14 rules that
+                         stock blocks break too are not judged
+ir              open     3.30% VDD at u_slice4, 3.87% VSS at u_slice0 (limit 2.5%);
+                         see the record of the top's static drop
+equiv, rtl      open     the configuration named the slices' scan inputs as ports;
+                         with them held at 0 instead, both pass (run 3b)
+structure,      pass
+crossings
+power           pass     572.9 mW at TT on the workload run
+mutants         pass     30 drawn, survivors 14 and 93 (argued equivalent in the
+                         verification plan) and 109 (``s3_class`` of slice 2's
+                         reorder stage stuck at 1, no test yet)
+bench,          pass     appends per cycle 8.000, full screen 3.721
+coverage,
+gatesim
+levels          pass     the slice's whole run 5 is on record for this GDS and RTL
+=============== ======== ==============================================================
+
+Run 3b is ``--only equiv,rtl`` with its own folder after the ``[[inserted]]``
+entry was changed: both checks pass all their items but the stale pending row.
+
+Runs 1 and 2
+------------
 
 Run 1 is the whole sign-off of ``tile_sorter`` (``signoff run
 signoff/tile_sorter.toml -j 6 --record``) on the first routed top
@@ -10,7 +59,7 @@ checks that run 1 could not judge, with ``--only`` and its own folder, after
 the H-tree nets were renamed (below).
 
 Run 1
------
+~~~~~
 
 ======================= ======== ==========================================================
 check                   verdict  figure or cause
@@ -49,7 +98,7 @@ database of run 1 had its nine tree nets renamed so, which changes no wire, and
 its DEF and netlist were written again, before run 2.
 
 Run 2
------
+~~~~~
 
 ``signoff run signoff/tile_sorter.toml --only
 rtl,structure,crossings,equiv,parasitics,slack,electrical,gatesim,power,ir,levels

@@ -59,10 +59,10 @@ from = ["u_apb_bridge.request_write", "u_apb_bridge.request_addr", "u_apb_bridge
 reason = "held while the request or acknowledge that qualifies them passes its synchroniser"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps in scan flops after the floorplan and stitches the chains after the first placement"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains after the first placement, through the slices' scan inputs, which the RTL ties low and which shift mode alone reads"
 
 # AXI attributes that this master never varies
 [[allow]]
