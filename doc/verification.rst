@@ -175,8 +175,9 @@ flush_drain     AWREADY low from START, and FLUSH written while lanes 0 to 2 del
                 two beats of the next pass. FLUSH and FLUSH_PATCH are refused in FLUSHING and DRAIN before
                 FLUSH_DONE. AWREADY rises 600 cycles after the last beat, with slow write responses. After
                 the drain every lane must hold two beats of the next pass, and those enter only when
-                FLUSH_PATCH is raised. Then a pass under back-pressure everywhere, and a pass of empty
-                patches only, closed by FLUSH and DRAIN in one write
+                FLUSH_PATCH is raised. Then a pass under back-pressure everywhere, a pass of empty
+                patches only, closed by FLUSH and DRAIN in one write, and a pass whose one entry lies on
+                the last tile of slice 0's flush walk (see below). That pass ends at FLUSH_DONE
 =============== ==============================================================================================
 
 Directed cases
@@ -205,6 +206,14 @@ a lane holding a patch of the next      flush_drain      lane 3 has two short pa
 pass when FLUSH is written                               FLUSH is written once it holds two beats of the next
                                                          pass. They must not reach the first pass's bins,
                                                          and must reach the second pass's. High
+a chunk spilled in the last cycles of   flush_drain      the last pass has a single entry, on tile 1980
+the flush walk                                           (local tile 255 of slice 0, the last one its walk
+                                                         reaches). The slices walk in step and no other slice
+                                                         spills, so FLUSH_DONE waits for this chunk alone, and
+                                                         the flush completion check runs when ``irq`` rises.
+                                                         A slice that raised ``flush_done`` without waiting
+                                                         for its append pipeline or its bin cache would set
+                                                         FLUSH_DONE three cycles ahead of the write. High
 the oldest patch progressing only on    credits          all 32 crossbar queues (four lanes by eight slices)
 reserve credits                                          carry an oldest patch of each parity while younger
                                                          patches hold the ordinary credits of every slice. A

@@ -469,6 +469,14 @@ def flush_drain():
              for number in range(4)]
     case.add_pass(first + [random_patch(rng, 6) for _ in range(8)], bin_base=0x0_0800_0000)
     case.add_pass([Patch([]) for _ in range(12)], bin_base=0x0_0800_0000)
+
+    # One entry on the last tile of slice 0's flush walk. The vertices are
+    # fixed so that the passes above keep their random draws.
+    last = max(tile for tile in range(TILES) if slice_of(tile) == 0)
+    x = (last & 63) * 512
+    y = (last >> 6) * 512
+    case.add_pass([Patch([[(x + 40, y + 60), (x + 470, y + 200), (x + 230, y + 450)]])],
+                  bin_base=0x0_0800_0000)
     return case
 
 

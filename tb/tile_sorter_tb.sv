@@ -1810,6 +1810,14 @@ module tile_sorter_tb;
     if ((events & DRAIN_REFUSED) == 0)
       fail("DRAIN written with FLUSH in OPEN was not refused");
     drain_pass(0, 40000);
+
+    // One entry on the last tile of slice 0's walk. Every slice walks in
+    // step and the others spill nothing, so FLUSH_DONE waits for this chunk
+    // alone, which leaves the slice a few cycles after the walk ends.
+    next_pass(3);
+    write_register(COMMAND, FLUSH);
+    wait_traffic(40000);
+    flush_pass(0, 30000);
   endtask
 
   // Reserve credits and full reorder stores
