@@ -1,6 +1,9 @@
 # Filler cells in every gap of the rows, then the final database, DEF and netlist
 set stage final
 set stage_input 8_route
+if {[file exists flow/$::env(DESIGN)/eco.tcl]} {
+  set stage_input 8_eco
+}
 source flow/common/setup.tcl
 source flow/common/design.tcl
 

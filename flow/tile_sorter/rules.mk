@@ -23,7 +23,6 @@ build/tile_sorter/synth.v: $(SLICE_VIEWS)/bin_slice_slow.lib
 build/tile_sorter/synth.v build/tile_sorter/equiv.ok: private export SYNTH_MACRO_LIBS = $(SLICE_VIEWS)/bin_slice_slow.lib
 
 build/tile_sorter/2_floorplan.odb: $(SLICE_VIEW_FILES)
-build/tile_sorter/4_place.odb: flow/tile_sorter/regions.tcl flow/tile_sorter/scan_stitch.tcl
 
 # Pictures are drawn by OpenROAD, offscreen.
 build/tile_sorter/%.png: build/tile_sorter/%.odb flow/tile_sorter/image.tcl
@@ -49,6 +48,11 @@ build/tile_sorter/7_groute.odb: build/tile_sorter/6_cts.odb $(subst %,tile_sorte
 
 build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/route.tcl flow/common/extract.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/route.tcl 2>&1 | tee build/tile_sorter/8_route.log
+
+# Last repairs on the routed top, before the fill
+build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/eco.tcl flow/common/extract.tcl flow/common/report.tcl
+	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/eco.tcl 2>&1 | tee build/tile_sorter/8_eco.log
+build/tile_sorter/final.odb: build/tile_sorter/8_eco.odb
 
 # The top's GDS takes in the slice's own layout, which the slice's flow makes.
 build/tile_sorter/final.gds: build/tile_sorter/final.odb flow/tile_sorter/gds.sh
