@@ -168,9 +168,12 @@ credits         every tile opens a row while AWREADY is low, then eight tiles pe
                 so appends stall in every slice. In each of two rounds two lanes stop before four
                 consecutive patches (each lane holds an even and an odd one) while the other two lanes
                 fill every slice's ordinary credits with the 60 younger patches the window allows. The
-                held lanes are released once the others have taken nothing for 64 cycles. In the first
-                round AWREADY stays low for 200 more cycles, and PERF_APPENDS must not have reached the
-                pass's entries. The run ends at FLUSH_DONE, whose chunk writes check every entry
+                held lanes are released once the others have taken nothing for 64 cycles. By then the
+                beats that the others took must give at least 240 entries of the younger patches to
+                some slice, because nothing older is left in the slices and only a slice without an
+                ordinary credit stops them. In the first round AWREADY stays low for 200 more cycles,
+                and PERF_APPENDS must not have reached the pass's entries. The run ends at FLUSH_DONE,
+                whose chunk writes check every entry
 flush_drain     AWREADY low from START, and FLUSH written while lanes 0 to 2 deliver and lane 3 already holds
                 two beats of the next pass. FLUSH and FLUSH_PATCH are refused in FLUSHING and DRAIN before
                 FLUSH_DONE. AWREADY rises 600 cycles after the last beat, with slow write responses. After
@@ -224,9 +227,16 @@ every slice's reorder store full (256   credits          in the first round appe
 slots)                                                   while younger patches charge the ordinary credits and
                                                          the oldest patch the reserve ones, and no entry can
                                                          leave. The bench sees appends stop for 200 cycles
-                                                         while the held lanes deliver. Medium: that both
-                                                         classes were spent follows from the counts, and is
-                                                         not seen
+                                                         while the held lanes deliver, and enough younger
+                                                         entries taken to spend one slice's ordinary credits.
+                                                         Medium: that every slice spent both classes follows
+                                                         from the counts, and is not seen
+credits returned to the class that      credits          every slice charges about 200 ordinary credits
+each entry charged                                       before the first round and 240 in it. A slice that
+                                                         returned ordinary credits to the reserve would run
+                                                         out early in the first round, and the filling lanes
+                                                         would stop with far fewer younger entries than that
+                                                         for every slice. High
 an entry of patch P arriving in the     same_tile        FLUSH_PATCH releases both lanes in one cycle. Lane 0
 cycle in which the pointer reaches P                     sends patch P-1 (12 one-tile beats in other slices),
                                                          lane 1 sends patch P (three entries of one tile,

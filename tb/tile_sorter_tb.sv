@@ -13,6 +13,7 @@ module tile_sorter_tb;
   localparam int RESET_GRACE = 8;
   localparam int CLEARING_CYCLES = 300;
   localparam longint RUN_CYCLES = 60000;
+  localparam int ORDINARY_CREDITS = 240;
 
   // register map
   localparam logic [11:0] ID           = 12'h000;
@@ -1868,6 +1869,67 @@ module tile_sorter_tb;
     lane_stop[lane] = lane_stops[lane].size() != 0 ? lane_stops[lane][0] : MAX_BEATS;
   endtask
 
+  // entries that one beat gives each slice, by the tile box rule
+  function automatic void add_slice_entries(input logic [171:0] beat, inout int entries [8]);
+    logic signed [17:0] x;
+    logic signed [17:0] y;
+    int tx, ty;
+    int tx_min, tx_max, ty_min, ty_max;
+    if (beat[171])
+      return;
+    for (int v = 0; v < 3; v++) begin
+      x = beat[36 * v +: 18];
+      y = beat[36 * v + 18 +: 18];
+      tx = int'(x) >>> 9;
+      ty = int'(y) >>> 9;
+      tx_min = v == 0 || tx < tx_min ? tx : tx_min;
+      tx_max = v == 0 || tx > tx_max ? tx : tx_max;
+      ty_min = v == 0 || ty < ty_min ? ty : ty_min;
+      ty_max = v == 0 || ty > ty_max ? ty : ty_max;
+    end
+    if (tx_max < 0 || tx_min >= 64 || ty_max < 0 || ty_min >= 32)
+      return;
+
+    tx_min = tx_min < 0 ? 0 : tx_min;
+    tx_max = tx_max > 63 ? 63 : tx_max;
+    ty_min = ty_min < 0 ? 0 : ty_min;
+    ty_max = ty_max > 31 ? 31 : ty_max;
+    for (ty = ty_min; ty <= ty_max; ty++)
+      for (tx = tx_min; tx <= tx_max; tx++)
+        entries[(ty % 2) * 4 + tx % 4]++;
+  endfunction
+
+  // The filling lanes stop only once a slice has charged all its ordinary
+  // credits to their younger patches, since nothing older is left in the
+  // slices by then. The beats they took must carry that many entries for at
+  // least one slice.
+  task automatic check_ordinary_spent(input int round, input logic [15:0] oldest, input logic [LANES-1:0] lanes);
+    int entries [8];
+    int least;
+    int most;
+    logic [15:0] distance;
+    for (int slice = 0; slice < 8; slice++)
+      entries[slice] = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        for (int n = pass_lane_start[lane]; n < lane_position[lane]; n++) begin
+          distance = lane_beat(lane, n)[123:108] - oldest;
+          if (distance >= 4 && distance < 16'(window))
+            add_slice_entries(lane_beat(lane, n), entries);
+        end
+
+    least = entries[0];
+    most = entries[0];
+    for (int slice = 1; slice < 8; slice++) begin
+      least = entries[slice] < least ? entries[slice] : least;
+      most = entries[slice] > most ? entries[slice] : most;
+    end
+    $display("round %0d: lanes %b stopped with %0d to %0d younger entries a slice", round, lanes, least, most);
+    if (most < ORDINARY_CREDITS)
+      fail($sformatf("round %0d: lanes %b stopped with at most %0d younger entries for a slice, not %0d",
+                     round, lanes, most, ORDINARY_CREDITS));
+  endtask
+
   task automatic run_credits();
     logic [15:0] oldest [2];
     logic [31:0] cycles;
@@ -1897,6 +1959,7 @@ module tile_sorter_tb;
     release_lane(lane_of(16'(oldest[0] + 4)));
     release_lane(lane_of(16'(oldest[0] + 5)));
     wait_quiet(4'b1 << lane_of(16'(oldest[0] + 4)) | 4'b1 << lane_of(16'(oldest[0] + 5)), 64, 4000);
+    check_ordinary_spent(0, oldest[0], 4'b1 << lane_of(16'(oldest[0] + 4)) | 4'b1 << lane_of(16'(oldest[0] + 5)));
     snapshot(cycles, appends);
     if (appends >= pass_setting(0, 5))
       fail("every entry appended while AWREADY was low");
@@ -1911,6 +1974,7 @@ module tile_sorter_tb;
     // second round with the other lanes held
     wait_pointer(oldest[1], 6000);
     wait_quiet(~(4'b1 << lane_of(oldest[1]) | 4'b1 << lane_of(16'(oldest[1] + 1))), 64, 4000);
+    check_ordinary_spent(1, oldest[1], ~(4'b1 << lane_of(oldest[1]) | 4'b1 << lane_of(16'(oldest[1] + 1))));
     release_lane(lane_of(oldest[1]));
     release_lane(lane_of(16'(oldest[1] + 1)));
     $display("round 1: held lanes released at cycle %0d", cycle);
