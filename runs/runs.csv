@@ -58,3 +58,5 @@ tile_sorter-groute-13,tile_sorter,RTL 34f1531 (clipped slice abstract),global ro
 tile_sorter-groute-14,tile_sorter,RTL 34f1531 (clipped slice abstract),global route (AXI pins as in route-12 with their buffers in the spine below them; slew repair with 15% in hand at the clock stage; setup and hold margins 15 ps),-16.2,-49.3,15.0,0,,11738.6
 tile_sorter-route-14,tile_sorter,RTL 34f1531 (clipped slice abstract),routed with 0 markers (AXI port buffers in the spine),9.2,0.0,-0.0,0,0,11738.6
 tile_sorter-signoff-3,tile_sorter,RTL 34f1531 (route-14),whole sign-off to its end (open: slack hold; slew; ir; drc; equiv and rtl by configuration),23.7,0.0,-3.1,0,0,11549.8
+tile_sorter-groute-15,tile_sorter,RTL 34f1531 (clipped slice abstract),global route (groute-14 with the H-tree drawn at 0.16 um and fixed in the clock stage; 2 threads),-36.2,-326.2,15.0,0,,11638.1
+tile_sorter-route-15,tile_sorter,RTL 34f1531 (clipped slice abstract),routed from groute-15 (no markers; the H-tree kept as drawn),-1.3,-1.3,11.3,0,0,11638.1
