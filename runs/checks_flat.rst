@@ -73,3 +73,31 @@ the tap figures are estimates until the clock script names them apart.
 
 Open: whether the slice pin's arrival, taken at its root buffer, matches the
 clock tree report of the top's own flow.
+
+Route 14 with the ECO stage
+---------------------------
+
+From the exports of top sign-off run 4 (route-14 top with the ECO stage) and
+slice sign-off run 5, with ``make flat-timing clock-figures``:
+
+=========================== ============== ==============
+figure (ps)                 SS             FF
+=========================== ============== ==============
+setup WNS / TNS             +1.1 / 0       +152.5 / 0
+hold WNS / TNS              +0.3 / 0       -12.2 / -871.2
+setup into / out of slices  +140.0         +494.9
+hold into / out of slices   +168.9 / +79.7 +63.2 / +33.5
+tap skew (limit 20)         13.3           10.4
+domain skew (limit 100)     71.1           57.7
+insertion (limit 595)       557.2          369.6
+=========================== ============== ==============
+
+The clock figures pass at both corners. The hold misses at FF are the AXI
+read data inputs into the AXI master (``axi_rdata[196]`` to
+``u_axi_master.refill_data[196]``, -12.2 ps), which the top's own sign-off
+passes after the ECO, by 0.6 ps at the least. Flat timing counts the port budgets
+from the mean clock arrival of every register, the slices' included, which
+sits later than the top's own, so the same paths read about 15 ps worse. The
+same exports of top sign-off run 3, before the ECO, gave setup +6.8 and hold
+-2.2 ps at SS and hold -15.7 ps at FF, with the same clock figures within
+0.5 ps.

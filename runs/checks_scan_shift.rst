@@ -43,3 +43,15 @@ each slice and out of its ``scan_out[N]``. That path was tried only on a small
 hand-made top of two slices and two ``pclk`` flops, where all 17 chains
 passed (1,470 to 1,472 flops, one inverter between the slices). The top has no
 stitched netlist yet, so ``make tile_sorter-scan-shift`` is still to run.
+
+Routed levels
+-------------
+
+``make tile_sorter-scan-shift CHECK_SOURCE=final`` on the final netlist of the
+top (route 14 with the ECO stage) flattened with the routed slice's::
+
+  scan flops 110437, on chains 110437, off chains 0, on two chains 0
+  scan_shift: PASS, 17 chains of 87 to 6903 flops, 7031 shift cycles
+
+Chains 0 to 15 hold 6,894 to 6,903 flops each, the top's own and those of
+chain N in all eight slices; chain 16 holds the 87 flops on ``pclk``.

@@ -49,3 +49,18 @@ The same trial placement, unchanged, gives channels of 4.13 um and a top
 utilisation of 67.6% (7,703 um2 of cells over 11,403 um2 of spine and
 channels), which fails the 54% target. The hold-buffer share has not been seen
 above its limit, and it has no figure after hold repair yet.
+
+Routed levels
+-------------
+
+``make tile_sorter-targets CHECK_SOURCE=final`` on the final top (route 14
+with the ECO stage)::
+
+  PASS  slvt_share         9.2% (6348 of 68904 cells, at most 32%)
+  PASS  hold_buffer_area   8.64% (15513 cells, 998.3 of 11552.6 um2, under 10%)
+  FAIL  utilisation        42.1% (11741.4 um2 of cells over 27881.6 um2, 54% +/- 4)
+  PASS  channel_width      4.03 to 4.03 um over 6 channels, widest u_slice1-u_slice2 (at most 12 um)
+
+The top misses the 54% target because its spine has 144 rows, which it needs
+to route (route records). The routed slice gave 1.6% SLVT, 3.0% hold buffers
+and 60.8% utilisation on its final DEF.

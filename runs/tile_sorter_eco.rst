@@ -1,0 +1,80 @@
+Top ECO stage: the last slew and hold misses
+============================================
+
+Top sign-off run 3 judged the route-14 top and left two timing misses, both
+small and both where the estimates of the earlier stages had put wires
+shorter than the extraction found them::
+
+  slew/func/SS: 25 pins over; worst load_slew5583/A 0.3715 ns (at most 0.32)
+  hold/func/FF: -0.003065 ns, axi_rdata[215] to u_axi_master.refill_data[215]/D;
+                11 of 33733 endpoints miss
+
+The route stage's own extraction saw the same: 44 pins over the slew limit at
+SS (up to 397 ps, on a spill link into the AXI master and on scan inputs of
+the crossbar's queue registers) and hold at 0.0 ps at FF on the AXI read data
+inputs. The ECO stage (``flow/tile_sorter/eco.tcl``, between the route and the
+final stage) works on the routed database with the route stage's SPEF read
+for both corners.
+
+Tries
+-----
+
+Each try ran on a copy of the routed top at 3 threads, or in the flow at 8.
+
+================================== ==============================================
+try                                outcome
+================================== ==============================================
+the layout tool's slew repair on   found 354 slew violations but buffered 10,695
+the routed top, 15% in hand        nets, most of them for sharper edges on nets
+                                   that run over or into the slices (tool notes);
+                                   stopped
+the layout tool's own repair of    the same buffering in its first round; later
+routed timing                      rounds ran on for 40 minutes with setup +15.6
+                                   and hold +0.3 ps, still working on 18,000
+                                   pins at its own sharper limits; stopped
+hold repair, 15 ps in hand         7,303 hold buffers for 219 endpoints; stopped
+hold repair, 5 ps in hand          1,808 hold buffers for 23 endpoints; stopped
+one delay cell per endpoint within inserted 5,816 cells, and the detailed
+25 ps, setup over 80 ps            router did not converge; stopped
+one delay cell per endpoint within 323 cells; the router stayed at 75 markers
+16 ps                              for eight rounds; stopped
+================================== ==============================================
+
+The flow's stage does the smallest of these. Each driver of a net over the
+limit takes the next drive strength of its kind (scan flops included, whose
+stronger twins the dont-use list otherwise keeps from repair), and a net still
+over the limit once its driver has grown is split by a buffer halfway between
+the driver and its far pins, in up to four rounds. A first version put that
+buffer at the far pins, which left the wire before it over the limit. Then
+each endpoint within 5 ps of hold at FF gets one delay cell (HB1) in front of
+its pin. Only new and resized cells move in legalisation, and only their nets
+are routed again.
+
+Result
+------
+
+In the flow (``make tile_sorter-gds``, 11 minutes for the stage, the final
+stage and the GDS):
+
+====================================== ============ ============
+figure                                 route 14     with the ECO
+====================================== ============ ============
+cells resized or added for slew        .            26
+delay cells added for hold             .            23
+router markers at the end              0            0
+setup WNS at SS, stage extraction (ps) +9.2         +9.2
+hold WNS at FF, stage extraction (ps)  -0.0         +5.4
+pins over the slew limit, stage        44           5 (up to 325 ps)
+sign-off slack                         hold -3.1    met
+sign-off slew, pins over at SS         25           1 (322.4 ps)
+sign-off LVS                           pass         pass
+====================================== ============ ============
+
+The sign-off figures of the second column come from an ``--only
+slack,electrical,routing,lvs`` run in a folder of its own, stopped in its
+routing check once the others had reported. The last pin over the slew limit
+(``load_slew3203/A``) was not over it on the route stage's extraction and
+first shows on the ECO stage's own, so the ECO's changes around it moved it
+there; the stage does not extract and repair a second time. Flat timing across both levels read the AXI inputs 15.7 ps worse
+than the top does (flat timing record), and the 5 ps window does not reach
+those; the wider windows that would have did not route.
