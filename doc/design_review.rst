@@ -115,19 +115,22 @@ the test or run that covers it. Runs are the testbench's plusargs runs
 Figures from the runs that cover a finding so far:
 
 - 13, IR drop: the routed slice drops 0.21% on VDD and 0.30% on VSS in its
-  sign-off (limit 0.5%). The routed top drops 3.30% on VDD and 3.87% on VSS in its
-  sign-off (run 2, limit 2.5%), worst at the slices' supply pins, since the
-  stacks from M8 to the slices' M5 were cut to two rows to route.
-- 14, hold buffers: 3.0% of cell area in the routed slice and 7.75% in the
-  routed top (limit 10%), by the project's target check.
+  sign-off (run 5, limit 0.5%). The routed top reads 3.30% on VDD and 3.87% on
+  VSS in its sign-off (run 4, limit 2.5%), at the slices themselves, because
+  the sign-off feeds each slice's whole current in at the middle of its M5
+  supply straps. The layout tool's analysis of the same top spreads that
+  current over the slice's pins and reads 2.47% and 2.42% (record of the top's
+  static drop).
+- 14, hold buffers: 3.0% of cell area in the routed slice and 8.64% in the
+  routed top after its ECO stage (limit 10%), by the project's target check.
 - 15, congestion at the centre: the first global route of the top overflowed
   by 11,460 tracks, 78% of it where the spill links meet the AXI master. The
   main cause was the supply stacks from M8 to the slices' M5 straps, which cut
   every M6 track along the slices' spine-facing edges. With two cut rows per
-  stack and a spine of 110 rows the global routes fitted (14 to 268 tracks
-  over), but the detailed router then stopped with 9,887 to 16,770 violations
-  in the spine. A spine of 144 rows routes down to 173 markers, nearly all at
-  the AXI pins on the north edge, at the cost of the 54% utilisation target
-  (see the run records of the top's routes).
+  stack and a spine of 144 rows the global routes fit, and the last router
+  markers sat where the AXI port's buffers crowded the channel between slices
+  2 and 3. With those buffers in the spine below their pins the top routes
+  with no marker and no overflow (route 14), at the cost of the 54%
+  utilisation target (see the run records of the top's routes).
 - R2 to R4 and 3: the Murphi models fail with the plan's rules and pass with
   the specification's (model checking section of the specification).

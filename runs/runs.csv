@@ -60,3 +60,4 @@ tile_sorter-route-14,tile_sorter,RTL 34f1531 (clipped slice abstract),routed wit
 tile_sorter-signoff-3,tile_sorter,RTL 34f1531 (route-14),whole sign-off to its end (open: slack hold; slew; ir; drc; equiv and rtl by configuration),23.7,0.0,-3.1,0,0,11549.8
 tile_sorter-groute-15,tile_sorter,RTL 34f1531 (clipped slice abstract),global route (groute-14 with the H-tree drawn at 0.16 um and fixed in the clock stage; 2 threads),-36.2,-326.2,15.0,0,,11638.1
 tile_sorter-route-15,tile_sorter,RTL 34f1531 (clipped slice abstract),routed from groute-15 (no markers; the H-tree kept as drawn),-1.3,-1.3,11.3,0,0,11638.1
+tile_sorter-signoff-4,tile_sorter,RTL 34f1531 (route-14 with the ECO stage),whole sign-off: SIGNOFF OPEN (open: electrical 1 pin; drc 3 markers; ir tool row),23.7,0.0,0.6,0,0,11553.0

@@ -17,16 +17,16 @@ bin_slice,wire_length_um,271184
 tile_sorter,bench_appends_per_cycle,8
 tile_sorter,bench_cycles,14573
 tile_sorter,bench_full_screen_appends_per_cycle,3.721
-tile_sorter,cell_area_um2,11549.8
+tile_sorter,cell_area_um2,11552.6
 tile_sorter,core_area_um2,152826
 tile_sorter,die_area_um2,153181
 tile_sorter,excepted_endpoints,640
 tile_sorter,exceptions,14
-tile_sorter,hold_slack_ns,-0.003065
+tile_sorter,hold_slack_ns,0.000568
 tile_sorter,max_delays_ns,10.943
 tile_sorter,period_ns,0.943
-tile_sorter,power_mw,572.857
-tile_sorter,setup_slack_ns,0.023723
+tile_sorter,power_mw,572.863
+tile_sorter,setup_slack_ns,0.023727
 tile_sorter,synth_cells,38269
 tile_sorter,timed_endpoints,69214
-tile_sorter,wire_length_um,1.40259e+06
+tile_sorter,wire_length_um,1.40265e+06

@@ -67,3 +67,13 @@ check that stands in (limit 2.5% per rail); ``make checks-faults`` runs it
 with eight feed points only, where it fails (over 400%). The stand-in is
 no sign-off: its model of a slice is as coarse in the other direction, since
 it spreads the current evenly over the pins whatever the slice's own layout.
+
+On the top of sign-off run 4 (route 14 with the ECO stage), with that run's
+instance powers (572.9 mW), ``make ir-stand-in`` gives::
+
+  ir: VDD pass 2.47% (17.3 mV) at most 2.50%, worst input314 at 0.4, 98.5 um
+  ir: VSS pass 2.42% (17.0 mV) at most 2.50%, worst u_slice4 at 80.5, 48.6 um
+
+The VDD figure rose from 2.20% on the route-12 top with the new port buffers
+at the spine's west end, where the spine's M5 straps carry most of the drop.
+Both rails now pass by under 0.1 point.

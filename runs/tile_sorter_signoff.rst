@@ -1,5 +1,29 @@
-Top sign-off runs 1 to 3
+Top sign-off runs 1 to 4
 ========================
+
+Run 4 is the second whole run (``signoff run signoff/tile_sorter.toml -j 12
+--record``, 85 minutes), on the route-14 top with the ECO stage (flow of commit
+c0439cb), started at commit 05b1440 with the pending list as the commit that
+records it has it. Its verdict::
+
+  SIGNOFF OPEN tile_sorter (not signed off): 26 passed; open: ir, drc,
+  electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============== ======== ==============================================================
+check           verdict  figure or cause
+=============== ======== ==============================================================
+slack           pass     setup +23.7 ps at SS, hold +0.6 ps at FF
+electrical      open     slew 322.4 ps at one pin at SS (``load_slew3203/A``, limit 320)
+drc             open     the same 3 markers of M3.S.6 as run 3, on 317 of 1,584 windows
+ir              open     3.30% VDD, 3.87% VSS at the slices (tool row; 2.47% and 2.42%
+                         in the layout tool's analysis)
+equiv, rtl      pass     with the slices' scan inputs held at 0
+routing, lvs    pass     0 violations, 0 opens, 0 shorts
+mutants         pass     survivors 14 and 93 only (argued equivalent); 109 is caught
+                         by the credits run's new check
+bench, gatesim  pass     the credits run's new check and the flush_drain pass included
+levels          pass
+=============== ======== ==============================================================
 
 Run 3 is the first whole sign-off of ``tile_sorter`` that ran to its end
 (``signoff run signoff/tile_sorter.toml -j 14 --record``, 92 minutes, at
