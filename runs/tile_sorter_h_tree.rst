@@ -110,8 +110,8 @@ Wires at 0.16 um
 
 The tree's rule is now 0.16 um wide with 0.072 um spacing on M6 and M7, the
 next width in the kit's table, and the clock stage draws the nine nets itself
-once the last legalisation is done (``clock_wires.tcl`` on the branch
-``clock-wires``). Every path is FIXED,
+once the last legalisation is done (``clock_wires.tcl``, run by ``make
+tile_sorter-gds CLOCK_WIRES=1`` from an empty build folder). Every path is FIXED,
 and the nets and the 13 buffers are marked don't-touch. Each level gets one M6
 track beside the buffers' row. The tap nets and the trunk share the track at
 y = 116.560 um, the half nets use 116.944 um and the spine nets 117.200 um, so
@@ -224,9 +224,11 @@ Each run was made once. The sign-off's own rule and timing checks were not run
 on the routed top, and the GDS was not written. Wires of 0.288 um or wider
 were not tried.
 
-The drawn tree is not in the main flow yet. The top signed off in run 3 has
-the router's tree at the least width, and the drawn tree costs 10.5 ps of
-setup after routing, which has not been traced. It goes in once a top built
-with it has had its own sign-off run. The runs are ``tile_sorter-groute-15``
+The drawn tree is not yet the flow's default. The tops of sign-off runs 3 and
+4 have the router's tree at the least width, and the drawn tree costs 10.5 ps
+of setup after routing, which has not been traced. It becomes the default once
+a top built with it has had its own sign-off run. Without ``CLOCK_WIRES=1``
+the clock stage gives the same database bit for bit as before the option, and
+with it the same as the trial's, at 8 threads as at 2. The runs are ``tile_sorter-groute-15``
 and ``tile_sorter-route-15`` in the table, and the main flow's own route of the
 same placement is ``tile_sorter-route-14``.

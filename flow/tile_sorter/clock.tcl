@@ -140,15 +140,26 @@ foreach quarter $quarters index {0 1 2 3} {
 
 # Wires of the tree
 # Double width and spacing on M6 and M7, and equal lengths among the nets of
-# each level.
-create_ndr -name clock_tree_double -width *2 -spacing *2
-foreach net $tree_nets {
-  assign_ndr -ndr clock_tree_double -net [$net getName]
+# each level. With clock_wires set, the stage draws the wires itself at
+# 0.16 um with 0.072 um spacing (clock_wires.tcl), because the kit's width
+# table for M6 and M7 has 0.032, 0.16, 0.288, 0.416 and 0.544 um and the router
+# draws a double width of 0.064 um at the least width.
+if {$clock_wires} {
+  create_ndr -name clock_tree_wide -width {M1:M5 *1 M6:M7 0.16 M8:Pad *1} -spacing {M1:M5 *1 M6:M7 0.072 M8:Pad *1}
+  foreach net $tree_nets {
+    assign_ndr -ndr clock_tree_wide -net [$net getName]
+  }
+  keep_nets_on_layers [get_nets clk_tree_*] M6 M7
+} else {
+  create_ndr -name clock_tree_double -width *2 -spacing *2
+  foreach net $tree_nets {
+    assign_ndr -ndr clock_tree_double -net [$net getName]
+  }
+  keep_nets_on_layers [get_nets clk_tree_*] M6 M7
+  match_net_lengths [get_nets {clk_tree_spine0_net clk_tree_spine1_net}] 2
+  match_net_lengths [get_nets {clk_tree_half0_net clk_tree_half1_net}] 2
+  match_net_lengths [get_nets {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}] 2
 }
-keep_nets_on_layers [get_nets clk_tree_*] M6 M7
-match_net_lengths [get_nets {clk_tree_spine0_net clk_tree_spine1_net}] 2
-match_net_lengths [get_nets {clk_tree_half0_net clk_tree_half1_net}] 2
-match_net_lengths [get_nets {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}] 2
 
 # Nets below the taps
 # The tree builder works on the quarter nets and on every net behind a clock

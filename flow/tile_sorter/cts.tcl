@@ -90,5 +90,10 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 
+# H-tree wires, once no cell moves any more
+if {$clock_wires} {
+  source flow/tile_sorter/clock_wires.tcl
+}
+
 source flow/common/report.tcl
 source flow/common/save.tcl

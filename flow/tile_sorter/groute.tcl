@@ -8,9 +8,11 @@ source flow/common/design.tcl
 # database holds for them, and each level's nets to one length. These settings
 # are given again in every session that routes.
 keep_nets_on_layers [get_nets clk_tree_*] M6 M7
-match_net_lengths [get_nets {clk_tree_spine0_net clk_tree_spine1_net}] 2
-match_net_lengths [get_nets {clk_tree_half0_net clk_tree_half1_net}] 2
-match_net_lengths [get_nets {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}] 2
+if {!$clock_wires} {
+  match_net_lengths [get_nets {clk_tree_spine0_net clk_tree_spine1_net}] 2
+  match_net_lengths [get_nets {clk_tree_half0_net clk_tree_half1_net}] 2
+  match_net_lengths [get_nets {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}] 2
+}
 
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment

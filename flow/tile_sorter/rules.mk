@@ -39,8 +39,10 @@ tile_sorter-picture: build/tile_sorter/4_place.png build/tile_sorter/5_placed.pn
 tile_sorter-sources: flow/tile_sorter/power_sources.toml
 
 # The top's clock stage draws the H-tree and builds only the trees below it.
+# CLOCK_WIRES=1 has it draw the tree's wires as well (H-tree record).
+export CLOCK_WIRES
 build/tile_sorter/6_cts.odb: build/tile_sorter/5_placed.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/cts.tcl flow/tile_sorter/clock.tcl \
-    flow/tile_sorter/clock_sinks.tcl flow/tile_sorter/clock_report.tcl flow/common/report.tcl
+    flow/tile_sorter/clock_wires.tcl flow/tile_sorter/clock_sinks.tcl flow/tile_sorter/clock_report.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/cts.tcl 2>&1 | tee build/tile_sorter/6_cts.log
 build/tile_sorter/7_groute.odb: build/tile_sorter/6_cts.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/groute.tcl \
     flow/tile_sorter/clock_report.tcl flow/common/report.tcl

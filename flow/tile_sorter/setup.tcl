@@ -40,6 +40,9 @@ set placement_density 0.55
 # The H-tree's buffers and nets are set by script (clock.tcl). The tool builds
 # the trees below its quarter taps and on pclk with these buffers.
 set clock_port clk
+# The H-tree's wires drawn by the clock stage itself (CLOCK_WIRES=1), a trial
+# not yet signed off
+set clock_wires [expr {[info exists ::env(CLOCK_WIRES)] && $::env(CLOCK_WIRES) eq "1"}]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Timing repair (ps, and percent of the slew and load limits)

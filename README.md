@@ -89,8 +89,9 @@ Not signed off. The state at the commit that carries this README:
   (0.064 um) is not legal on ASAP7's M6 and M7. A trial that draws the tree by
   script at 0.16 um, the next legal width, kept every wire through both
   routers and gave 4.0 ps between taps, but cost 10.5 ps of setup, not yet
-  traced. It stands on the branch `clock-wires` until a top built with it has
-  its own sign-off run (H-tree record).
+  traced. It is built by `make tile_sorter-gds CLOCK_WIRES=1` from an empty build
+  folder and becomes the
+  default once a top built with it has its own sign-off run (H-tree record).
 - The 54% utilisation target is missed at both levels: the top's spine needs
   144 rows to route (42.1%), and the slice grows from 53.9% at the floorplan
   to 60.8% with its tree and hold buffers.
