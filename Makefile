@@ -50,7 +50,7 @@ build/%/6_cts.odb: build/%/5_placed.odb $(FLOW_COMMON) flow/common/cts.tcl flow/
 build/%/7_groute.odb: build/%/6_cts.odb $(FLOW_COMMON) flow/common/groute.tcl flow/common/report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/groute.tcl 2>&1 | tee build/$*/7_groute.log
 
-build/%/8_route.odb: build/%/7_groute.odb $(FLOW_COMMON) flow/common/route.tcl flow/common/report.tcl
+build/%/8_route.odb: build/%/7_groute.odb $(FLOW_COMMON) flow/common/route.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/route.tcl 2>&1 | tee build/$*/8_route.log
 
 build/%/final.odb: build/%/8_route.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/extract.tcl flow/common/report.tcl flow/common/clock_report.tcl

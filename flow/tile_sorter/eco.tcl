@@ -173,10 +173,4 @@ detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter 20 -verbose 1
 
 set markers [mend_route_markers]
 puts "eco: $markers markers left"
-check_antennas -report_file $build/$stage.antenna.rpt
-
-write_db $build/$stage.odb
-write_def $build/$stage.def
-source flow/common/extract.tcl
-source flow/common/report.tcl
-source flow/common/summary.tcl
+source flow/common/routed_save.tcl

@@ -22,10 +22,5 @@ if {$markers > 0} {
   set markers [mend_route_markers]
   puts "route: $markers markers left after the second call"
 }
-check_antennas -report_file $build/$stage.antenna.rpt
 
-write_db $build/$stage.odb
-write_def $build/$stage.def
-source flow/common/extract.tcl
-source flow/common/report.tcl
-source flow/common/summary.tcl
+source flow/common/routed_save.tcl

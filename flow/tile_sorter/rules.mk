@@ -48,11 +48,11 @@ build/tile_sorter/7_groute.odb: build/tile_sorter/6_cts.odb $(subst %,tile_sorte
     flow/tile_sorter/clock_report.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/groute.tcl 2>&1 | tee build/tile_sorter/7_groute.log
 
-build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/route.tcl flow/common/extract.tcl flow/common/report.tcl
+build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/route.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/route.tcl 2>&1 | tee build/tile_sorter/8_route.log
 
 # Last repairs on the routed top, before the fill
-build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/eco.tcl flow/common/extract.tcl flow/common/report.tcl
+build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/eco.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/eco.tcl 2>&1 | tee build/tile_sorter/8_eco.log
 build/tile_sorter/final.odb: build/tile_sorter/8_eco.odb
 
