@@ -27,8 +27,10 @@ bench                           appends_per_cycle 8.000, full screen 3.721
 
 The RTL changes drew another set of mutants. Its two survivors, the tile
 table's ``pipeline_idle`` and the bin cache's ``idle`` stuck at 1 (both feed
-the flush walk's start and its wait), have no test that catches them yet and
-are listed as a weakness in the README and the pending list.
+the flush walk's start and its wait), now fail the flush_drain run, whose new
+last pass puts one entry on the last tile of slice 0's walk. That was shown by
+injecting each into slice 0 by hand and running the bench in the simulator
+(verification plan); the slice's sign-off has not run again since.
 
 Run 4
 -----

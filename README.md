@@ -26,8 +26,8 @@ Figures come from the runs named in the last column, recorded in `runs/`
 from its sign-off run 5 at commit e87c5a5 on the same slice layout as run 4.
 The top's come from the layout that the flow of commit c0439cb makes (route 14
 with the ECO stage, on the frozen RTL) and from the top's sign-off run 4 on
-it, started at commit 05b1440 with the pending list that the commit recording it carries. Timing is at SS 0.63 V 100 C for setup and FF
-for hold, with 5% OCV, 10% on the SRAMs' typical-only views and 28 ps of setup
+it, started at commit 05b1440 with the pending list that the commit
+recording it carries. Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV, 10% on the SRAMs' typical-only views and 28 ps of setup
 uncertainty. Figures that rest on the SRAMs' typical-only or abstract models
 are estimates.
 
@@ -89,9 +89,9 @@ Not signed off. The state at the commit that carries this README:
   (0.064 um) is not legal on ASAP7's M6 and M7. A trial that draws the tree by
   script at 0.16 um, the next legal width, kept every wire through both
   routers and gave 4.0 ps between taps, but cost 10.5 ps of setup, not yet
-  traced. It is built by `make tile_sorter-gds CLOCK_WIRES=1` from an empty build
-  folder and becomes the
-  default once a top built with it has its own sign-off run (H-tree record).
+  traced. It is built by `make tile_sorter-gds CLOCK_WIRES=1` from an empty
+  build folder and becomes the default once a top built with it has its own
+  sign-off run (H-tree record).
 - The 54% utilisation target is missed at both levels: the top's spine needs
   144 rows to route (42.1%), and the slice grows from 53.9% at the floorplan
   to 60.8% with its tree and hold buffers.
@@ -104,7 +104,9 @@ Not signed off. The state at the commit that carries this README:
   RTL assertion `lane_room_is_ready` (the sign-off's Verilator runs do not),
   so benches run under it must be judged by their BENCH PASS line; and several
   run records still quote the layout tool's messages, which belong with the
-  tool notes.
+  tool notes. The slice's two mutant survivors of its run 5 (the flush walk's
+  idle terms) fail the flush_drain run's new last pass when injected by hand
+  into slice 0, but the slice's sign-off has not run again since.
 - Each miss stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
