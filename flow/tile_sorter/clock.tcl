@@ -146,19 +146,19 @@ foreach quarter $quarters index {0 1 2 3} {
 # draws a double width of 0.064 um at the least width.
 if {$clock_wires} {
   create_ndr -name clock_tree_wide -width {M1:M5 *1 M6:M7 0.16 M8:Pad *1} -spacing {M1:M5 *1 M6:M7 0.072 M8:Pad *1}
-  foreach net $tree_nets {
-    assign_ndr -ndr clock_tree_wide -net [$net getName]
-  }
-  keep_nets_on_layers [get_nets clk_tree_*] M6 M7
+  set tree_rule clock_tree_wide
 } else {
   create_ndr -name clock_tree_double -width *2 -spacing *2
-  foreach net $tree_nets {
-    assign_ndr -ndr clock_tree_double -net [$net getName]
+  set tree_rule clock_tree_double
+}
+foreach net $tree_nets {
+  assign_ndr -ndr $tree_rule -net [$net getName]
+}
+keep_nets_on_layers [get_nets clk_tree_*] M6 M7
+if {!$clock_wires} {
+  foreach group $tree_length_groups {
+    match_net_lengths [get_nets $group] 2
   }
-  keep_nets_on_layers [get_nets clk_tree_*] M6 M7
-  match_net_lengths [get_nets {clk_tree_spine0_net clk_tree_spine1_net}] 2
-  match_net_lengths [get_nets {clk_tree_half0_net clk_tree_half1_net}] 2
-  match_net_lengths [get_nets {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}] 2
 }
 
 # Nets below the taps

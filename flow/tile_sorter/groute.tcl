@@ -4,14 +4,14 @@ set stage_input 6_cts
 source flow/common/setup.tcl
 source flow/common/design.tcl
 
-# The tree's own nets keep to M6 and M7, under the double-width rule that the
-# database holds for them, and each level's nets to one length. These settings
-# are given again in every session that routes.
+# The tree's own nets keep to M6 and M7, under the rule that the database
+# holds for them, and each level's nets to one length unless the clock stage
+# drew them. These settings are given again in every session that routes.
 keep_nets_on_layers [get_nets clk_tree_*] M6 M7
 if {!$clock_wires} {
-  match_net_lengths [get_nets {clk_tree_spine0_net clk_tree_spine1_net}] 2
-  match_net_lengths [get_nets {clk_tree_half0_net clk_tree_half1_net}] 2
-  match_net_lengths [get_nets {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}] 2
+  foreach group $tree_length_groups {
+    match_net_lengths [get_nets $group] 2
+  }
 }
 
 foreach {layers adjustment} $routing_adjustments {

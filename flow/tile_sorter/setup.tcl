@@ -43,6 +43,12 @@ set clock_port clk
 # The H-tree's wires drawn by the clock stage itself (CLOCK_WIRES=1), a trial
 # not yet signed off
 set clock_wires [expr {[info exists ::env(CLOCK_WIRES)] && $::env(CLOCK_WIRES) eq "1"}]
+# Nets of each H-tree level, routed to one length when the router draws them
+set tree_length_groups {
+  {clk_tree_spine0_net clk_tree_spine1_net}
+  {clk_tree_half0_net clk_tree_half1_net}
+  {clk_tree_tap0_net clk_tree_tap1_net clk_tree_tap2_net clk_tree_tap3_net}
+}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Timing repair (ps, and percent of the slew and load limits)
