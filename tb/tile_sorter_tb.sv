@@ -1907,14 +1907,14 @@ module tile_sorter_tb;
     int entries [8];
     int least;
     int most;
-    logic [15:0] distance;
+    int distance;
     for (int slice = 0; slice < 8; slice++)
       entries[slice] = 0;
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane])
         for (int n = pass_lane_start[lane]; n < lane_position[lane]; n++) begin
-          distance = lane_beat(lane, n)[123:108] - oldest;
-          if (distance >= 4 && distance < 16'(window))
+          distance = patch_distance(lane_beat(lane, n)[123:108], oldest);
+          if (distance >= 4 && distance < window)
             add_slice_entries(lane_beat(lane, n), entries);
         end
 
