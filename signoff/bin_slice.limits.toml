@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at 54% utilisation: standard cells of the scan netlist at the
+# floorplan over the area left beside the SRAMs (RTL freeze, window 64)
+[[goal]]
+figure = "die_area_um2"
+max = 15663

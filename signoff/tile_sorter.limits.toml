@@ -85,3 +85,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_appends_per_cycle"
 min = 7.92
+
+# Outline at 54% utilisation, on the slice's basis: standard cells of the scan
+# netlist at the floorplan (7,947 um2) over the spine and six channels, with
+# the frozen slice outline (RTL freeze, window 64): 656.64 x 213.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 140062
