@@ -23,7 +23,7 @@ model:
 	model/murphi/run.sh
 
 # Synthesis
-build/%/synth.v: $$(RTL_$$*) constraints/%.func.sdc tools/synth.tcl
+build/%/synth.v: $$(RTL_$$*) rtl/sorter_config.vh constraints/%.func.sdc tools/synth.tcl
 	mkdir -p build/$*
 	$(SYNTH_RUN) $* build/$* constraints/$*.func.sdc $(RTL_$*) 2>&1 | tee build/$*/synth.log
 

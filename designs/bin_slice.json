@@ -11,7 +11,7 @@
     "rtl/bin_cache.v",
     "rtl/bin_slice.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "clk",
@@ -43,7 +43,7 @@
       "tb/axi_memory.sv",
       "tb/tile_sorter_tb.sv"
     ],
-    "inc": [],
+    "inc": ["rtl"],
     "data": [
       "tests/cases"
     ],
@@ -59,7 +59,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=axi_errors",
-      "+test=flush_drain"
+      "+test=flush_drain",
+      "+test=credits"
     ]
   },
   "spec": "doc/spec.rst",

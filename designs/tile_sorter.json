@@ -23,7 +23,7 @@
     "rtl/sorter_regs.v",
     "rtl/tile_sorter.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "clk",
@@ -55,7 +55,7 @@
       "tb/axi_memory.sv",
       "tb/tile_sorter_tb.sv"
     ],
-    "inc": [],
+    "inc": ["rtl"],
     "data": [
       "tests/cases"
     ],

@@ -1,8 +1,10 @@
 // Bin slice partition: 256 tiles' bins with their reorder stage, tile records
 // and chunk cache. Every port is registered here, on the slice's own side of
 // the top's link registers.
+`include "sorter_config.vh"
+
 module bin_slice #(
-  parameter REORDER_WINDOW = 64
+  parameter REORDER_WINDOW = `SORTER_REORDER_WINDOW
 ) (
   input  wire         clk,
   input  wire         rst,

@@ -7,8 +7,10 @@
 // rest. The granted entry charges a reserve credit when it is of that patch
 // and one is left, and an ordinary credit otherwise, and carries the class to
 // the slice, which returns it by class.
+`include "sorter_config.vh"
+
 module entry_xbar #(
-  parameter REORDER_WINDOW = 64
+  parameter REORDER_WINDOW = `SORTER_REORDER_WINDOW
 ) (
   input  wire         clk,
   input  wire         rst,

@@ -14,8 +14,10 @@
 // was written. From the next cycle on, the registered heads were taken with
 // every entry of its patch in the queues, and a head that has moved on from
 // the patch stays past it, so the test can only be a cycle late, never early.
+`include "sorter_config.vh"
+
 module patch_sequencer #(
-  parameter REORDER_WINDOW = 64
+  parameter REORDER_WINDOW = `SORTER_REORDER_WINDOW
 ) (
   input  wire         clk,
   input  wire         rst,

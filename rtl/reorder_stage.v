@@ -4,8 +4,10 @@
 // the retire pointer reaches a patch, its list is spliced onto the release
 // list, which feeds the append path ahead of new arrivals, and each entry
 // returns its credit as it leaves.
+`include "sorter_config.vh"
+
 module reorder_stage #(
-  parameter REORDER_WINDOW = 64
+  parameter REORDER_WINDOW = `SORTER_REORDER_WINDOW
 ) (
   input  wire        clk,
   input  wire        rst,

@@ -2,8 +2,10 @@
 // APB accesses arrive over a request and acknowledge handshake from the pclk
 // side: a rising request performs one access in one cycle, and the
 // acknowledge follows the request level. Every setting exists only here.
+`include "sorter_config.vh"
+
 module sorter_regs #(
-  parameter REORDER_WINDOW = 64
+  parameter REORDER_WINDOW = `SORTER_REORDER_WINDOW
 ) (
   input  wire        clk,
   input  wire        rst,

@@ -7,8 +7,10 @@
 // over column pairs row by row, the even tile on the even source and the odd
 // one on the odd source, and gives the patch-end mark with the last pair of
 // an eop beat, or alone for an eop beat with no tile.
+`include "sorter_config.vh"
+
 module tess_bbox #(
-  parameter REORDER_WINDOW = 64
+  parameter REORDER_WINDOW = `SORTER_REORDER_WINDOW
 ) (
   input  wire         clk,
   input  wire         rst,            // synchronous, high active

@@ -4,8 +4,10 @@
 // {ty[0], tx[1:0]} == s. Every link to a slice has the crossbar's or the
 // unit's output register, a spine register beside the slice and the slice's
 // own input register. Links back have two spine registers.
+`include "sorter_config.vh"
+
 module tile_sorter #(
-  parameter REORDER_WINDOW = 64
+  parameter REORDER_WINDOW = `SORTER_REORDER_WINDOW
 ) (
   // Clocks, resets and test
   input  wire         clk,
