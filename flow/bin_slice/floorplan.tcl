@@ -52,7 +52,10 @@ set file_pair [expr {2 * $file_width + $macro_pin_channel}]
 set width_for_macros [expr {2 * $bank_column + $bump_pitch + $file_pair + 2 * $macro_halo}]
 set width [expr {ceil(max($width_for_area, $width_for_macros) / 0.432) * 0.432}]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# The rows start one row above the spine-facing edge. A rail on the edge itself
+# would carry via stacks whose M3 pads stand 17 nm outside the outline, where
+# the top's M3 wires, which cannot see them, come within the corner spacing.
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $row_height $width $height] -site $site
 puts [format "outline %.3f x %.3f um, cells %.0f um2 with scan, macros %.0f um2, utilisation %.1f%%" \
   $width $height $cell_area $macro_area [expr {100 * $cell_area / ($width * $height - $macro_area)}]]
 
