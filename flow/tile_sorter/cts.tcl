@@ -68,6 +68,7 @@ for {set q 0} {$q < 4} {incr q} {
   puts [format "clock: quarter %d, %d delay buffers, registers %.1f ps below the tap" $q $added $below]
 }
 detailed_placement
+source flow/tile_sorter/scan_order.tcl
 estimate_parasitics -placement
 
 # Port budgets count from the mean arrival at the registers, now that there is one.
