@@ -16,7 +16,7 @@ FLOW_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/constrai
 level_scripts = $$(wildcard $$(addprefix flow/$$*/,$(1)))
 
 PHONY_TARGETS := all model ci signoff handoff
-.PHONY: $(PHONY_TARGETS) $(foreach level,$(LEVELS),$(addprefix $(level)-,synth equiv floorplan scan place placed cts groute route final gds early check views))
+.PHONY: $(PHONY_TARGETS) $(foreach level,$(LEVELS),$(addprefix $(level)-,synth equiv floorplan scan place placed cts groute route final gds early check views handoff))
 all: bin_slice-placed bin_slice-early bin_slice-check
 
 model:
@@ -98,6 +98,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-early: build/$(level)/early.ok))
 $(foreach level,$(LEVELS),$(eval $(level)-check: build/$(level)/check.ok))
 $(foreach level,$(LEVELS),$(eval $(level)-views: build/$(level)/views.ok))
+$(foreach level,$(LEVELS),$(eval $(level)-handoff: build/$(level)/handoff.ok))
 
 # Rules of a level beyond the common ones
 -include $(wildcard flow/*/rules.mk)
@@ -154,16 +155,31 @@ signoff: bin_slice-gds
 	signoff run signoff/tile_sorter.toml -j 4 2>&1 | tee build/signoff-tile_sorter.log
 	$(MAKE) CHECK_SOURCE=final checks flat-timing clock-figures
 
-# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Hand-off views of each level, a folder each: GDS, LEF, Liberty per corner,
+# netlist, SPEF per corner and SDC per mode, all from the flow's own databases
+# and views. The kit's extraction rules hold one process corner, so the flow
+# times its slow and fast corners on the one final.spef, and the typical SPEF
+# is extracted from the same database by the same rules. The SDC is written
+# after the constraints are applied, so that no line needs the sign-off's helper.
 HANDOFF := build/handoff
-handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views.ok)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/final.gds build/$$level/final.def $(HANDOFF)/$$level/ && \
-	  cp build/$$level/views/* $(HANDOFF)/$$level/ && \
-	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
+HANDOFF_MODES := func shift
+
+build/%/handoff.ok: build/%/final.odb build/%/final.gds build/%/views.ok flow/common/handoff_sdc.tcl flow/common/handoff_spef.tcl \
+    scripts/plain_sdc.tcl $$(wildcard constraints/$$*.*.sdc)
+	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
+	cp build/$*/final.gds $(HANDOFF)/$*/$*.gds
+	cp build/$*/views/$*.lef $(foreach corner,$(VIEW_CORNERS),build/$*/views/$*_$(corner).lib) $(HANDOFF)/$*/
+	cp build/$*/final.v $(HANDOFF)/$*/$*.v
+	cp build/$*/final.spef $(HANDOFF)/$*/$*_slow.spef
+	cp build/$*/final.spef $(HANDOFF)/$*/$*_fast.spef
+	HANDOFF_SPEF=$(HANDOFF)/$*/$*_typical.spef DESIGN=$* $(PNR_RUN) flow/common/handoff_spef.tcl 2>&1 | tee build/$*/handoff_spef.log
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$$mode.sdc DESIGN=$* \
+	    $(PNR_RUN) flow/common/handoff_sdc.tcl 2>&1 | tee build/$*/handoff_$$mode.log || exit 1; \
 	done
+	tclsh scripts/plain_sdc.tcl $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$*/$*_$(mode).sdc) 2>&1 | tee build/$*/handoff_sdc_check.log
+	touch $@
+
+handoff: $(foreach level,$(LEVELS),build/$(level)/handoff.ok)
 
 include scripts/checks.mk
