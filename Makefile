@@ -182,4 +182,8 @@ build/%/handoff.ok: build/%/final.odb build/%/final.gds build/%/views.ok flow/co
 
 handoff: $(foreach level,$(LEVELS),build/$(level)/handoff.ok)
 
+# Pin map of the integration notes, by query of the routed top
+doc/pin_map.inc: build/tile_sorter/final.odb scripts/pin_map.tcl
+	PIN_DB=$< PIN_MAP=$@ $(PNR_RUN) scripts/pin_map.tcl
+
 include scripts/checks.mk
