@@ -1,37 +1,188 @@
 Integration notes
 =================
 
-These notes are for the team that places the sorter in the GPU. Ports,
-registers and behaviour are in the interface description; the floorplan and
-clocking are in the specification.
+The sorter (``tile_sorter``) is handed to the GPU as one hard macro of
+656.64 x 233.28 um in ASAP7, with its core clock at 943 ps. Inside it, eight
+hardened slices (``bin_slice``, 161.136 x 97.2 um) stand in two rows either
+side of a spine that holds the top's own logic. The macro routes signals on
+M2 to M7, and its supplies are M9 straps over the whole outline. These notes
+are for the team that places it. Ports, registers and behaviour are in the
+interface description, and the floorplan and clocking are derived in the
+specification.
+
+Figures below come from the window-64 databases, that is the slice of slice
+sign-off run 5 and the top of top sign-off run 4 (route 14 with the ECO
+stage). The design is being rebuilt at a reorder window of 32, and the hand-off
+will be made again from those databases.
 
 Hand-off views
 --------------
 
-``make handoff`` builds, for each level, the GDS, the LEF abstract, one
-Liberty view per corner (SS, TT, FF, each written in its own session from
-constraints without driving cells), the final Verilog netlist, the SPEF of
-each corner and the SDC of each mode. The top's GDS contains the eight slice
-instances. The slice's views are needed only by a team that re-places the
-top.
+``make handoff`` fills one folder for each level, ``build/handoff/tile_sorter``
+and ``build/handoff/bin_slice``. Every file comes from the layout flow's own
+final database and views, so none is taken from a sign-off run. The slice's
+folder is needed only by a team that places the slices again.
 
-Clocks and resets
------------------
+=========================== ==================================================================
+file                        contents
+=========================== ==================================================================
+``LEVEL.gds``               layout; the top's takes in the layout of its eight slices
+``LEVEL.lef``               abstract with outline, pins and obstructions, cut back to the outline
+``LEVEL_slow.lib``          timing model at SS, 0.63 V, 100 C
+``LEVEL_typical.lib``       timing model at TT, 0.7 V, 25 C
+``LEVEL_fast.lib``          timing model at FF, 0.77 V, 0 C
+``LEVEL.v``                 final netlist without fillers and taps; the top's instantiates
+                            ``bin_slice`` as a cell
+``LEVEL_CORNER.spef``       extracted wires of the final database, for slow, typical and fast
+``LEVEL_func.sdc``          constraints of the functional mode, ``scan_en`` held at 0
+``LEVEL_shift.sdc``         constraints of scan shift, ``scan_en`` held at 1, clocks at 10 ns
+=========================== ==================================================================
 
-``clk`` (943 ps) enters at the centre of the south edge and feeds the
-scripted H-tree. ``pclk`` (5.0 ns) is asynchronous to it. In scan shift both
-run at 10 ns with ``scan_en`` high. Both resets are low active and
-asynchronous, and are synchronised inside. ``rst_n`` must stay low for at
-least four ``clk`` cycles and ``presetn`` for four ``pclk`` cycles, with the
-clocks running, because the flip-flops have synchronous resets only. The AXI
-port belongs to the core reset domain: reset the interconnect port with it.
+Each timing model is written in a session that loads its own corner alone,
+because with several corners loaded every model takes the slow clock-to-output.
+It is written from the functional constraints without their input drivers,
+which the model would otherwise count into every arc. The kit's extraction
+rules hold one process corner, so the three SPEF files of a level are the same
+extraction.
+
+The SDC files are plain SDC in ps and fF, which any timing session reads. The
+project's own constraints take their port budgets from the layout's mean clock
+arrival through a helper of the sign-off, so the hand-off SDC is written by the
+timing tool after those constraints have been applied, and a check rejects any
+command that is not SDC. Each port budget then counts from one register clock
+pin near the mean arrival at both the slow and the fast corner:
+
+=========== ======================================================= ================
+clock       reference pin of the port budgets                       ports
+=========== ======================================================= ================
+``clk``     ``u_entry_xbar.valid0[16]$_DFF_P_/CLK``                 every core port
+``pclk``    ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``     APB, chain 16
+=========== ======================================================= ================
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` of the library loaded for the
+corner, and outputs carry 10 fF.
+
+Timing the top from these files alone, with OpenSTA and no project script,
+gave the slacks below (run record *Hand-off views read back, window-64
+databases*). Setup at SS reads 13 ps worse than the sign-off, because the
+flow's extraction gives 8% more wire capacitance than the sign-off's and a
+faster clock tree. Hold at FF reads 1.4 ps better, of which 1.1 ps come from
+the one reference pin, where the sign-off picks a pin for each corner. Keep
+that 1.4 ps in mind at the AXI read data inputs, where the sign-off leaves
+only 0.6 ps.
+
+==================== ================== ==================
+slack (ps), func     top sign-off run 4 hand-off read-back
+==================== ================== ==================
+setup at SS          +23.7              +10.7
+hold at SS           +15.5              +18.1
+hold at FF           +0.6               +2.0
+==================== ================== ==================
+
+Pins
+----
+
+Every signal pin stands on the outline, on M4 and M6 at the west and east
+edges and on M7 at the north and south edges. Pins of one interface are
+placed in name order along the edge, a bus from bit 0 upwards and then the
+single signals in alphabetical order, on every second track of the layers
+shown (every fourth for the AXI port). The table is written by query of the routed top, and the
+exact shapes are in the LEF.
+
+.. include:: pin_map.inc
+
+The L2 return bus enters on the west edge, 79.4 to 105.5 um from the south
+corner, just south of the lanes, and leaves on the east edge, 112.7 to
+128.4 um from the south corner, just north of the drain port. The bits do not
+stand opposite each other, because each edge is filled from the spine's
+centre line outwards. The AXI port stands on the north edge over slices 1 and
+2, its write channels west of its read channels. The APB port, the resets,
+``pclk``, ``irq`` and the scan ports stand on the south edge over slice 5, and
+``clk`` at the mouth of the centre south channel.
+
+Clocks
+------
+
+``clk`` (943 ps) enters on M7 at 328.336 um on the south edge and feeds an
+H-tree of 13 ``BUFx16f_ASAP7_75t_L`` buffers, which ends at twelve taps: the
+eight slices' ``clk`` pins and one buffer for each quarter of the spine. Each slice
+builds its own tree from its pin, and the spine quarters are built to the
+slices' insertion. ``pclk`` (5.0 ns) is asynchronous to ``clk`` and enters on
+the south edge beside the APB port.
+
+The arrival at each tap comes from ``scripts/clock_figures.tcl`` on the
+exports of top sign-off run 4 and slice sign-off run 5. A slice's pin takes
+the latest arrival at the cells it drives inside the slice.
+
+================================= ========== ==========
+tap                               SS (ps)    FF (ps)
+================================= ========== ==========
+``u_slice0/clk``                  253.5      179.3
+``u_slice1/clk``                  251.4      177.5
+``u_slice2/clk``                  246.7      175.0
+``u_slice3/clk``                  241.8      170.6
+``u_slice4/clk``                  253.5      179.4
+``u_slice5/clk``                  251.4      177.5
+``u_slice6/clk``                  246.7      175.0
+``u_slice7/clk``                  241.7      170.6
+``clk_tree_quarter0/A``           251.9      177.7
+``clk_tree_quarter1/A``           249.7      175.7
+``clk_tree_quarter2/A``           245.1      173.3
+``clk_tree_quarter3/A``           240.2      169.0
+================================= ========== ==========
+
+============================== ======================== ======================== ========
+figure                         SS                       FF                       limit
+============================== ======================== ======================== ========
+skew between taps              13.3 ps                  10.4 ps                  20 ps
+skew over every ``clk`` sink   71.1 ps                  57.7 ps                  100 ps
+latest insertion               557.2 ps                 369.6 ps                 595 ps
+============================== ======================== ======================== ========
+
+The latest insertion is at a crossbar queue register in the spine
+(``u_entry_xbar.g_queue[3].entry1[52]``).
+
+Insertion below each tap
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This place is kept for the insertion from each tap to the registers it feeds,
+which the clock figures will report for every tap.
+
+Resets and start-up
+-------------------
+
+Both resets are low active and asynchronous, and each passes its own
+synchroniser inside. The flip-flops have synchronous resets only, so each
+reset must be held with its clock running.
+
+===== ===================================================================================
+step  action
+===== ===================================================================================
+1     Start ``clk`` and ``pclk``, hold ``scan_en`` low.
+2     Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` for at least 4
+      ``pclk`` cycles. The AXI port belongs to the core reset, so reset the interconnect's
+      port with ``rst_n``.
+3     Release both. The core clears its tables for at most 300 ``clk`` cycles, and APB
+      accesses end with PSLVERR meanwhile. ``tessN_ready``, ``drain_valid``, the AXI valid
+      signals, ``axi_bready`` and ``axi_rready`` stay low.
+4     Write BIN_BASE_LO, BIN_BASE_HI and TILE_CHUNKS, and IRQ_ENABLE if the interrupt is used.
+5     Set FLUSH_PATCH to the last patch submitted, then write START with the first patch
+      number. The lanes open.
+6     Raise FLUSH_PATCH as more patches are submitted. It must only be raised.
+7     At the end of a pass write COMMAND.FLUSH and wait for FLUSH_DONE, then write
+      COMMAND.DRAIN and wait for DRAIN_DONE. The next pass begins at once with the patch
+      after FLUSH_PATCH, and its beats enter as soon as FLUSH_PATCH is raised again.
+===== ===================================================================================
+
+A core reset in mid-pass loses the pass, and the tessellators resend from the
+patch that START names afterwards. An APB reset changes no setting or state
+of the core.
 
 Port timing
 -----------
 
-The sorter meets these budgets, taken from the mean clock arrival at its
-registers, with a minimum input and output delay of 0 ps. Inputs are assumed
-driven by a ``BUFx2_ASAP7_75t_R`` and outputs to carry 10 fF.
+The sorter meets these budgets, counted from the reference pins above, with a
+minimum input and output delay of 0 ps.
 
 ========================= ================== ================
 ports                     outside, in        outside, out
@@ -44,27 +195,78 @@ ports                     outside, in        outside, out
 others                    50% of the period  50% of the period
 ========================= ================== ================
 
-The L2 return bus crosses the outline from west to east in exactly two
-``clk`` cycles through registers without reset, so the cores' credit loop
-sees the same latency in every state of the sorter.
+The resets are bounded to one core period and have no hold check, and so are
+the crossings between ``pclk`` and ``clk``, whose data is held while the
+handshake passes its synchronisers.
+
+L2 return bus
+~~~~~~~~~~~~~
+
+``l2_in`` reaches ``l2_out`` exactly two ``clk`` cycles later through two
+register stages at one third and two thirds of the spine. The registers have
+no reset, so the shader cores' credit loop sees the same latency in every
+state of the sorter and through both resets.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+A team that places the slices again needs the slice's own port budgets. They
+are given in the specification (*Tile-bin sorter specification*, Budgets).
 
 Power
 -----
 
-The sorter has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at the slow corner. Its supply
-pins are the M9 straps, which run under the GPU's bumps: 16 um pads on a
-40 um grid for each rail. The IR-drop analysis feeds each rail at points on
-the M9 straps under each pad, so a different bump map needs a new analysis.
-Each slice's SRAMs draw 28 mW (4.0 mW per 256x64 and 3.0 mW per 128x64).
+The sorter has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
+the slow corner. Its supply pins are the M9 straps, which run north to south
+over the whole outline in pairs 10 um apart under the GPU's bump columns. The
+bumps are 16 um pads on a 40 um grid for each rail, VDD centred at
+(20 + 40i, 20 + 40j) um and VSS at (40i, 40j) um from the south-west corner.
+The IR-drop analysis models each pad by four feed points 4 um apart along each
+M9 strap of its rail under it (792 points on VDD and 704 on VSS, made from the
+floorplan by ``flow/tile_sorter/power_sources.tcl``). A different bump map
+needs a new analysis.
 
-Software sequence
------------------
+Power on the bench's workload at TT, from the sign-off's power reports, is
+below. The top's figure counts each slice at the slice's own 69.1 mW.
 
-After reset the sorter clears its tables (at most 300 ``clk`` cycles), during
-which APB accesses end with PSLVERR. Software then writes BIN_BASE_LO,
-BIN_BASE_HI and TILE_CHUNKS, sets FLUSH_PATCH to the last patch it has
-submitted, and writes START with the first patch number. It raises
-FLUSH_PATCH as it submits more patches. At the end of a pass it writes
-COMMAND.FLUSH and waits for FLUSH_DONE, then COMMAND.DRAIN and waits for
-DRAIN_DONE. The next pass begins at once with the patch after FLUSH_PATCH,
-and its beats enter as soon as FLUSH_PATCH is raised again.
+=============== ============= ========== ============ ============== =============
+level           total         clock      sequential   combinational  macros
+=============== ============= ========== ============ ============== =============
+``bin_slice``   69.1 mW       3.7 mW     1.9 mW       0.3 mW         63.2 mW (SRAMs)
+``tile_sorter`` 572.9 mW      4.4 mW     4.7 mW       11.0 mW        552.8 mW (slices)
+=============== ============= ========== ============ ============== =============
+
+The slice's figure is from slice sign-off run 5 and the top's from top
+sign-off run 4. Leakage is 1.06 mW a slice and 0.30 mW for the top's own cells.
+The workload runs 13,757 ns and takes 7,881 nJ at the top.
+
+The static drop is 0.21% on VDD and 0.30% on VSS inside a slice (slice
+sign-off run 5). At the top the sign-off reads 3.30% and 3.87%, against a
+limit of 3%, because it feeds each slice's whole current in at the middle of
+the slice's M5 straps. The layout tool's analysis of the same database, which
+spreads that current over the slice's supply pins, reads 2.47% and 2.42%
+(``make ir-stand-in``).
+
+Open misses
+-----------
+
+Each of these stands in the pending list with its cause, and none of them
+has been signed off.
+
+====================== ===================================================================================
+miss                   figure
+====================== ===================================================================================
+slew                   one pin at 322.4 ps against 320 ps at SS (``load_slew3203/A``), left by the ECO
+                       stage's rerouting (top sign-off run 4)
+DRC                    3 markers of M3.S.6 (M3 corner spacing, 20 nm) where the top's M3 meets the
+                       slices' spine-facing edges, at (130.25, 97.22), (141.05, 136.06) and
+                       (230.61, 136.06) um; the deck sampled 317 of the die's 1,584 windows
+IR drop                3.30% VDD and 3.87% VSS at the top in the sign-off's model, 2.47% and 2.42% in the
+                       layout tool's (listed as a fault of the sign-off's model of a hardened block)
+utilisation            54% target missed: slice 60.8% routed, top 42.1% routed over a spine of 144 rows
+flat hold              -12.2 ps at FF on the AXI read data inputs when both levels are timed flat, which
+                       the top's own sign-off passes by 0.6 ps
+H-tree wires           drawn at the least width; the 0.16 um trial kept 4.0 ps between taps but cost
+                       10.5 ps of setup, and is not yet the default
+bench run time         the eleven bench runs take about 125 s against an aim of 40 s
+====================== ===================================================================================
