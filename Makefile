@@ -157,9 +157,11 @@ signoff: bin_slice-gds
 
 # Hand-off views of each level, a folder each: GDS, LEF, Liberty per corner,
 # netlist, SPEF per corner and SDC per mode, all from the flow's own databases
-# and views. The kit's extraction rules hold one process corner, so the flow
-# times its slow and fast corners on the one final.spef, and the typical SPEF
-# is extracted from the same database by the same rules. The SDC is written
+# and views, none from a sign-off run. The kit's extraction rules hold one
+# process corner, so the flow times its slow and fast corners on the one
+# final.spef. The typical SPEF is extracted again from the final database by
+# the same rules and must equal final.spef, which catches a final.spef left
+# over from an earlier run whose extraction was refused. The SDC is written
 # after the constraints are applied, so that no line needs the sign-off's helper.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
@@ -173,6 +175,8 @@ build/%/handoff.ok: build/%/final.odb build/%/final.gds build/%/views.ok flow/co
 	cp build/$*/final.spef $(HANDOFF)/$*/$*_slow.spef
 	cp build/$*/final.spef $(HANDOFF)/$*/$*_fast.spef
 	HANDOFF_SPEF=$(HANDOFF)/$*/$*_typical.spef DESIGN=$* $(PNR_RUN) flow/common/handoff_spef.tcl 2>&1 | tee build/$*/handoff_spef.log
+	cmp -s build/$*/final.spef $(HANDOFF)/$*/$*_typical.spef || \
+	  { echo "handoff: build/$*/final.spef is not the extraction of build/$*/final.odb"; exit 1; }
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$$mode.sdc DESIGN=$* \
 	    $(PNR_RUN) flow/common/handoff_sdc.tcl 2>&1 | tee build/$*/handoff_$$mode.log || exit 1; \
