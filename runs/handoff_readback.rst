@@ -8,8 +8,12 @@ and SPEF into a build folder and ran ``make handoff`` with the layout stages
 held old (``make -o``), so only the views, the typical SPEF and the SDC were
 made. Both levels took 2 minutes on 4 threads. The slice's views came out
 byte for byte equal to those in the window-64 build folder. The typical
-SPEF came out equal to ``final.spef`` at both levels, because the kit's
-extraction rules hold one process corner.
+SPEF, extracted again from each final database, came out equal to
+``final.spef`` at both levels, because the kit's extraction rules hold one
+process corner. The rule now requires that, and with one name changed in the
+slice's ``final.spef`` it stopped as it should::
+
+  handoff: build/bin_slice/final.spef is not the extraction of build/bin_slice/final.odb
 
 The SDC check passes on the handed-off SDC of both modes (930 commands at the
 slice, 6,740 at the top). On the project's own top constraints it fails, as
