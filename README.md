@@ -136,7 +136,7 @@ the 54% target stays open.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts: common stages and each level's setup, floorplan, clock, routing and ECO files |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools, with their versions |
-| `scripts/` | the project's own checks: floorplan and scan, scan shift, four-state reset, target figures, flat timing, clock figures and the top's grid-drop stand-in |
+| `scripts/` | the project's own checks: floorplan and scan, scan shift, four-state reset, target figures, flat timing, clock figures, the top's grid-drop stand-in, the hand-off SDC check and read-back, and the pin map of the integration notes |
 | `signoff/` | sign-off configuration per level, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
@@ -153,7 +153,7 @@ off.
 ```
 make bin_slice-gds          # slice from RTL to GDS
 make tile_sorter-gds        # top with eight slice abstracts, to GDS
-make handoff                # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+make handoff                # GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode, in build/handoff/LEVEL
 make model                  # Murphi models (outside CI; needs rumur)
 make ci                     # the checks that CI runs
 make signoff                # every level to GDS, the sign-off runs and the project's own checks
