@@ -14,7 +14,8 @@ write_sdc $written
 # The writer names the slow library in every set_driving_cell, which a session
 # at another corner would then time with slow drivers or not find at all. The
 # library is taken out, so that each corner takes the buffer from its own.
-# The units line makes a session whose libraries are in ns say so.
+# The writer's own header lines go, and the units line makes a session whose
+# libraries are in ns say so.
 set file [open $written]
 set lines [split [read $file] "\n"]
 close $file
@@ -22,8 +23,10 @@ set output [open $::env(HANDOFF_SDC) w]
 puts $output "# $design, $mode mode (ps, fF), written from the routed layout by make handoff"
 puts $output "set_units -time ps -capacitance fF"
 set drivers 0
+set header 1
 foreach line $lines {
-  if {[regexp {^# (generated-by|libraries):} $line]} continue
+  if {$header && [regexp {^#(?!#)} $line]} continue
+  set header 0
   if {[regsub {^(set_driving_cell) -library \S+ } $line {\1 } line]} {
     incr drivers
   }
