@@ -90,7 +90,7 @@ foreach {interface patterns} $interfaces {
     lassign [lindex $ranked end] high last
     if {[llength $ranked] == 1} {
       set span [format "%.3f %s" $low $along]
-      set order "--"
+      set order "one pin"
     } else {
       set span [format "%.3f to %.3f %s" $low $high $along]
       set order [expr {[lmap entry $ranked { lindex $entry 1 }] eq [lsort -dictionary $members] ? "name order" : "mixed"}]
