@@ -32,11 +32,12 @@ fast). The session takes the kit's Liberty of one corner, the SRAM views, the
 slice's handed-off Liberty of that corner and the top's handed-off netlist,
 SPEF and functional SDC. It never loads the sign-off's helper, and the SDC
 reads without a warning. 64 drivers have no parasitics, all of them unloaded
-full-adder ``CON`` outputs. In the same session we then swapped the
-sign-off's SPEF of the same layout in for the handed-off one.
+full-adder ``CON`` outputs. We then ran the same sessions with the
+sign-off's SPEF of the same layout in place of the handed-off one
+(``TOP_SPEF``).
 
 ==================== ================== ================= ===================
-slack (ps), func     top sign-off run 4 read-back          read-back with the
+slack (ps), func     top sign-off run 4 read-back         read-back with the
                                         (hand-off SPEF)   sign-off's SPEF
 ==================== ================== ================= ===================
 setup at SS          +23.7              +10.7             +23.7
