@@ -1297,10 +1297,13 @@ module tile_sorter #(
       spill_chunk_in_ring: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         spill_valid[s] |-> ({1'b0, spill_chunk[s*7 +: 7]} >> tile_chunks_log2) == 8'd0);
 
-      // A lane's own count of its queues gives the crossbar's ready
+      // A lane's own count of its queues gives the crossbar's ready. Both
+      // sides read the queue that the walk position addresses, and that
+      // position has no reset and loads with the lane's first beat, so until
+      // then four-state runs give x on both sides and we check nothing.
       lane_room_is_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-        lane_room[s] == source_ready[s])
-        else $error("source %0d: the lane sees room %0d, the crossbar %0d", s, lane_room[s], source_ready[s]);
+        !$isunknown(source_slice[3*s+2 -: 2]) |-> lane_room[s] == source_ready[s])
+        else $error("source %0d: the lane sees room %0d, the crossbar %0d", s, $sampled(lane_room[s]), $sampled(source_ready[s]));
     end
   endgenerate
 
