@@ -99,12 +99,9 @@ Not signed off. The state at the commit that carries this README:
   and CI takes about 33 minutes against an aim of 20, most of it the mutant
   check.
 - Known weaknesses: the slice's design description lists ten bench runs and
-  leaves out `test=credits`, so the slice's own mutant check does not run it;
-  the simulator used by the project's own checks reports false errors on the
-  RTL assertion `lane_room_is_ready` (the sign-off's Verilator runs do not),
-  so benches run under it must be judged by their BENCH PASS line; and several
-  run records still quote the layout tool's messages, which belong with the
-  tool notes. The slice's two mutant survivors of its run 5 (the flush walk's
+  leaves out `test=credits`, so the slice's own mutant check does not run it,
+  and several run records still quote the layout tool's messages, which belong
+  with the tool notes. The slice's two mutant survivors of its run 5 (the flush walk's
   idle terms) fail the flush_drain run's new last pass when injected by hand
   into slice 0, but the slice's sign-off has not run again since.
 - Each miss stands in `signoff/pending` with its figure and cause.
