@@ -29,8 +29,9 @@ port belongs to the core reset domain: reset the interconnect port with it.
 Port timing
 -----------
 
-The sorter meets these budgets, taken from the mean clock arrival at its
-registers, with a minimum input and output delay of 0 ps. Inputs are assumed
+The sorter meets these budgets, taken from the clock arrival at its
+reference register (*Interface of the tile-bin sorter*, *Port timing*), with a
+minimum input and output delay of 0 ps. Inputs are assumed
 driven by a ``BUFx2_ASAP7_75t_R`` and outputs to carry 10 fF.
 
 ========================= ================== ================

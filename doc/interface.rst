@@ -170,6 +170,33 @@ apb_pslverr   out   1         access failed and had no effect
 An access takes several ``pclk`` cycles, because every register lives in the
 ``clk`` domain and is reached by a request and acknowledge handshake.
 
+Port timing
+~~~~~~~~~~~
+
+Each port has one budget, the share of its clock period that the logic
+outside the sorter may use. The figures are in the integration notes
+(*Integration notes*, *Port timing*). A budget does not count from the clock
+pin but from the clock arrival at one register of the sorter, the reference
+register, which is chosen at each corner as follows:
+
+1. Every rising-edge register of the clock in the top level counts. Clock
+   gates and dividers do not, and neither do the slices, which the top is timed
+   with as hardened blocks, so no register inside a slice counts.
+2. The arrival of each register is taken midway between its early and its
+   late clock arrival at that corner.
+3. The reference register is the one whose arrival is nearest the mean of
+   those arrivals.
+
+An input with a budget of 425 ps must therefore settle no later than 425 ps
+after the late clock arrival at the reference register, and must hold until
+its early arrival, since the minimum delay is 0 on every port. On the
+window-64 exports of top sign-off run 4 the mean over 16,230 registers was
+479.9 ps at SS and 316.3 ps at FF, and the reference registers were
+``u_entry_xbar.g_queue[4].entry0[16]`` at SS and
+``u_entry_xbar.g_queue[16].entry1[61]`` at FF. A flat timing run of the top
+with its slices uses the same rule, and so counts from a register of the top
+and never from one inside a slice.
+
 Registers
 ---------
 

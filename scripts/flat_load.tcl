@@ -53,11 +53,53 @@ foreach slice $slices {
   read_spef -corner $corner -path [get_full_name $slice] $slice_spef
 }
 
-# Functional constraints of the top. Inside the slices the SRAMs have a typical
-# view only and carry 10% either way, as in the slice's own constraints.
-# The port budgets count from the mean clock arrival of the built trees.
+# Port reference
+# The top's own sign-off sees the slices as macros, so its port budgets count
+# from the top's register nearest the mean clock arrival of the top's registers
+# alone. Taken over every register of the flat design, the mean sits 12 ps
+# earlier at FF, and the AXI read data then missed hold by that much. The
+# constraints' call for the reference of clk is pointed here instead.
+proc top_reference {clock} {
+  global slices
+  set_propagated_clock [get_clocks $clock]
+  set slice_names [lmap slice $slices { get_full_name $slice }]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $slice_names} continue
+    set register($name) $pin
+    dict set arrivals $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  if {![dict size $arrivals]} {
+    puts "flat: FAIL, no register of the top on $clock"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked [lmap name [lsort [dict keys $arrivals]] { list [expr {abs([dict get $arrivals $name] - $mean)}] $name }]
+  set nearest [lindex [lsort -real -index 0 $ranked] 0 1]
+  puts [format "flat: %s budgets count from %s at %.1f ps, the mean of %d top registers being %.1f ps" \
+    $clock $nearest [dict get $arrivals $nearest] [dict size $arrivals] $mean]
+  list -clock $clock -reference_pin $register($nearest)
+}
+
+set channel [open constraints/tile_sorter.func.sdc]
+set sdc_text [read $channel]
+close $channel
+if {[regsub -all {\[at_mean_arrival clk\]} $sdc_text {[top_reference clk]} sdc_text] != 1} {
+  puts "flat: FAIL, constraints/tile_sorter.func.sdc takes the reference of clk other than once by at_mean_arrival"
+  exit 1
+}
+file mkdir build/checks/flat
+set flat_sdc build/checks/flat/tile_sorter.func.[pid].sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $sdc_text
+close $channel
+
+# Functional constraints of the top, for built trees. Inside the slices the SRAMs
+# have a typical view only and carry 10% either way, as in the slice's own constraints.
 set ::clock_tree_built 1
-read_sdc constraints/tile_sorter.func.sdc
+read_sdc $flat_sdc
+file delete $flat_sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
 set_propagated_clock [all_clocks]
