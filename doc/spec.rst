@@ -415,6 +415,54 @@ and M2 rails and M5 straps; the top adds M8 and M9 meshes over the whole
 outline, M9 straps in pairs under each 16 um bump on a 40 um grid for each
 rail, and via stacks from M8 to the slices' M5 straps.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's own sign-off times its ports against the delays below. They count
+from the slice's reference register, chosen as the top's is (*Interface of
+the tile-bin sorter*, *Port timing*) but among the slice's registers, with the
+SRAMs left out. Every port of the slice has a register of its own inside and a
+link register of the top beside it (``slice_link``), so every group gets the
+same numbers. The top's 60% of the 943 ps period is 565.8 ps, which we round
+to a maximum delay of 566 ps, and that leaves the slice 377 ps from a pin to
+its first register and from its last register to a pin.
+
+============== ========================================== ====== ====== ====== ========================================
+group          ports                                      dir    max    min    register on the top's side
+============== ========================================== ====== ====== ====== ========================================
+entries        ``entry_valid``, ``entry_data``,           in     566    0      second entry link stage
+               ``entry_tile``, ``entry_class``
+retire pointer ``retire_ptr``                             in     566    0      the same stage as the entries
+credits        ``credit_valid``, ``credit_class``         out    566    -50    first of two return stages
+spill link     ``spill_valid``, ``spill_data``,           out    566    -50    the one spill return stage, ahead of
+               ``spill_tile``, ``spill_chunk``,                                the AXI master's chunk buffers
+               ``spill_keep``, ``spill_last``
+spill credit   ``spill_credit``                           in     566    0      forward stage, from the AXI master
+records        ``rec_req_valid``, ``rec_req_tile``        in     566    0      forward stage, from the drain unit
+records        ``rec_rsp_valid``, ``rec_rsp_count``       out    566    -50    first of two return stages
+control        ``rst``, ``tile_chunks_log2``,             in     566    0      slice reset stage, forward stage
+               ``flush_req``
+status         ``append_pulse``, ``drop_pulse``,          out    566    -50    first of two return stages
+               ``flush_done``, ``slice_ready``
+scan           ``scan_in``                                in     566    0      last flop of the chain ahead
+scan           ``scan_out``                               out    566    -50    first flop of the chain behind
+============== ========================================== ====== ====== ====== ========================================
+
+Delays are in ps. The scan ports carry the functional delays because the
+functional constraints give every data port the same ones. In scan shift
+every port has 5,000 ps, half the shift period, either way with a minimum of 0,
+and ``scan_en`` is held by case analysis in both modes, so it has no delay.
+
+The minimum input delay of 0 lets the slice take an input as changing no
+earlier than its own reference arrival. A link register clocked earlier than
+that is the top's to mend, because the top times the slice's inputs through
+the hold checks of the slice's timing view. The minimum output delay of -50 ps
+makes the slice hold every output until 50 ps after its reference arrival,
+which is the derivation in *Budgets* above. The budgets hold at every
+placement when every path through a slice's ports meets setup at SS and hold
+at SS and FF in a flat run of the top with its eight slices, since that run
+replaces the assumed 566 ps by the real spine paths.
+
 Resets
 ------
 
