@@ -152,7 +152,7 @@ signoff: bin_slice-gds
 	signoff run signoff/bin_slice.toml -j 4 2>&1 | tee build/signoff-bin_slice.log
 	$(MAKE) tile_sorter-gds
 	signoff run signoff/tile_sorter.toml -j 4 2>&1 | tee build/signoff-tile_sorter.log
-	$(MAKE) CHECK_SOURCE=final checks flat-timing clock-figures
+	$(MAKE) CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets
 
 # Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 HANDOFF := build/handoff

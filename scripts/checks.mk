@@ -7,7 +7,7 @@ CHECK_SOURCE ?= 5_placed
 
 simulator = $(if $(SIM_TOP),$(SIM_RUN) $(SIM_TOP),$(error tools/tools.mk names no SIM_TOP))
 
-.PHONY: checks checks-faults flat-timing clock-figures ir-stand-in \
+.PHONY: checks checks-faults flat-timing clock-figures slice-budgets ir-stand-in \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,scan-shift reset-check targets))
 
 # Netlist of a stage, as the layout tool writes it
@@ -77,6 +77,16 @@ clock-figures:
 	  CORNER=$$corner $(PNR_RUN) scripts/clock_figures.tcl 2>&1 | tee $(CHECKS)/flat/clock_$$corner.log || exit 1; \
 	done
 
+# Worst slack through each slice's port groups at all eight placements, beside
+# the slice's own budgets: setup at SS, hold at SS and FF
+slice-budgets:
+	mkdir -p $(CHECKS)/flat
+	for corner in $(FLAT_CORNERS); do \
+	  CORNER=$$corner $(PNR_RUN) scripts/slice_budgets.tcl 2>&1 | tee $(CHECKS)/flat/slice_budgets_$$corner.log || exit 1; \
+	done
+	python3 scripts/slice_budget_table.py $(foreach corner,$(FLAT_CORNERS),--slacks $(CHECKS)/flat/slice_budgets_$(corner).tsv) \
+	  --out $(CHECKS)/flat/slice_budgets.rst
+
 # The top's static drop with each slice's current spread over its supply pins,
 # the own check that stands in for the sign-off's at the top (pending list).
 # It reads the whole sign-off run's instance powers and the slice's recorded
@@ -102,4 +112,6 @@ checks-faults: $(CHECKS)/bin_slice/$(CHECK_SOURCE).v build/bin_slice/$(CHECK_SOU
 	sed -E 's/(^ +- \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/bin_slice/$(CHECK_SOURCE).def > $(FAULTS)/all_slvt.def
 	$(call expect_failure,DESIGN=bin_slice DEF=$(FAULTS)/all_slvt.def openroad -no_init -exit scripts/check_targets.tcl,targets_slvt)
 	$(call expect_failure,CORNER=slow TOP_NETLIST=$(FAULTS)/missing.v $(PNR_RUN) scripts/flat_timing.tcl,flat_missing)
+	$(call expect_failure,CORNER=fast SLICE_INSTANCES=u_slice8 $(PNR_RUN) scripts/slice_budgets.tcl,budgets_no_instance)
+	$(call expect_failure,python3 scripts/slice_budget_table.py --slacks $(CHECKS)/flat/slice_budgets_slow.tsv --out $(FAULTS)/budgets.rst,budgets_one_corner)
 	$(call expect_failure,IR_KEEP=8 IR_OUT=$(FAULTS)/ir_few_bumps $(IR_RUN),ir_few_bumps)
