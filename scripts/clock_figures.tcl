@@ -5,46 +5,71 @@ set tap_skew_limit 20.0
 set domain_skew_limit 100.0
 set insertion_limit 595.0
 
-# Taps: every slice's clk pin, and the buffers that hang on the same tree nets,
-# one for each quarter of the spine
-set taps {}
+# Taps: on each of the four tap nets of the H-tree, the clk pins of a north and
+# a south slice and the buffer of that spine quarter
 set tap_nets {}
 foreach slice $slices {
-  set pin [get_pins [get_full_name $slice]/clk]
-  lappend taps $pin
-  lappend tap_nets [get_full_name [get_nets -of_objects $pin]]
-}
-foreach net [lsort -unique $tap_nets] {
-  foreach pin [get_pins -of_objects [get_nets $net]] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
-      lappend taps $pin
-    }
+  set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $slice]/clk]]]
+  if {$net ni $tap_nets} {
+    lappend tap_nets $net
   }
 }
-
-if {[llength $taps] != 12} {
-  puts "clock_figures: FAIL at $corner, [llength $taps] taps on [llength [lsort -unique $tap_nets]] nets, 12 expected"
+set taps {}
+foreach net [lsort $tap_nets] {
+  set slice_pins {}
+  set buffer_pins {}
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin is_hierarchical]} {
+      lappend slice_pins $pin
+    } else {
+      lappend buffer_pins $pin
+    }
+  }
+  foreach pin [concat $slice_pins $buffer_pins] {
+    lappend taps [list $pin $net]
+  }
+  if {[llength $slice_pins] != 2 || [llength $buffer_pins] != 1} {
+    puts "clock_figures: FAIL at $corner, tap net $net holds [llength $slice_pins] slice pins and [llength $buffer_pins] buffers, 2 and 1 expected"
+    exit 1
+  }
+}
+if {[llength $tap_nets] != 4 || [llength $taps] != 12} {
+  puts "clock_figures: FAIL at $corner, [llength $taps] taps on [llength $tap_nets] nets, 12 on 4 expected"
   exit 1
 }
 
-# A slice pin has no arrival of its own in the flat design. It takes the latest
-# arrival at the cells that the pin drives inside the slice, normally the root
-# buffer of the slice's own tree.
-set arrivals {}
-puts [format "%-28s %10s" tap arrival_ps]
-foreach pin $taps {
-  set arrival 0.0
-  if {[get_property $pin is_hierarchical]} {
-    foreach inner [get_pins -of_objects [get_nets [get_full_name $pin]]] {
-      if {![get_property $inner is_hierarchical] && [get_property $inner direction] eq "input"} {
-        set arrival [expr {max($arrival, [get_property $inner arrival_max_rise])}]
-      }
-    }
-  } else {
-    set arrival [get_property $pin arrival_max_rise]
+# A slice pin has no arrival of its own in the flat design. It takes the
+# arrivals at the cells that the pin drives inside the slice, normally the
+# root buffer of the slice's own tree.
+proc tap_arrival {pin side} {
+  set property arrival_${side}_rise
+  if {![get_property $pin is_hierarchical]} {
+    return [get_property $pin $property]
   }
-  lappend arrivals $arrival
-  puts [format "%-28s %10.1f" [get_full_name $pin] $arrival]
+  set arrival ""
+  foreach inner [get_pins -of_objects [get_nets [get_full_name $pin]]] {
+    if {[get_property $inner is_hierarchical] || [get_property $inner direction] ne "input"} continue
+    set time [get_property $inner $property]
+    if {$arrival eq "" || ($side eq "max" ? $time > $arrival : $time < $arrival)} {
+      set arrival $time
+    }
+  }
+  return $arrival
+}
+
+set arrivals {}
+puts [format "%-22s %-18s %10s %10s" tap net early_ps late_ps]
+foreach tap $taps {
+  lassign $tap pin net
+  set early [tap_arrival $pin min]
+  set late [tap_arrival $pin max]
+  if {$early eq "" || $late eq ""} {
+    puts "clock_figures: FAIL at $corner, no arrival at tap [get_full_name $pin]"
+    exit 1
+  }
+  lappend arrivals $late
+  puts [format "%-22s %-18s %10.1f %10.1f" [get_full_name $pin] $net $early $late]
 }
 set tap_skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 
