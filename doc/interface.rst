@@ -189,7 +189,9 @@ register, which is chosen at each corner as follows:
 
 An input with a budget of 425 ps must therefore settle no later than 425 ps
 after the late clock arrival at the reference register, and must hold until
-its early arrival, since the minimum delay is 0 on every port. On the
+its early arrival, since the minimum delay is 0 on every port. An output with
+a budget of 470 ps is valid 470 ps before the late arrival at the reference
+register of the next edge. On the
 window-64 exports of top sign-off run 4 the mean over 16,230 registers was
 479.9 ps at SS and 316.3 ps at FF, and the reference registers were
 ``u_entry_xbar.g_queue[4].entry0[16]`` at SS and
