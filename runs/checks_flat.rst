@@ -48,17 +48,17 @@ tree was known to them, so every port budget counted from an ideal clock and
 each input missed hold by the trees' 500 ps (-396.2 ps). The script now reads
 them as for a built tree, and takes the sign-off runs' SPEF names (SS, FF).
 
-=========================== ============ ============
-figure (ps)                 SS           FF
-=========================== ============ ============
-setup WNS / TNS             -42.0 / -194 +146.1 / 0
-hold WNS / TNS              +25.3 / 0    -3.5 / -4.3
-setup into / out of slices  +145.4       +511.8
+=========================== =============== =============
+figure (ps)                 SS              FF
+=========================== =============== =============
+setup WNS / TNS             -42.0 / -194    +146.1 / 0
+hold WNS / TNS              +25.3 / 0       -3.5 / -4.3
+setup into / out of slices  +145.4          +511.8
 hold into / out of slices   +168.2 / +89.3  +62.8 / +36.7
-tap skew (limit 20)         21.8         16.8
-domain skew (limit 100)     66.2         55.4
-insertion (limit 595)       541.5        362.0
-=========================== ============ ============
+tap skew (limit 20)         21.8            16.8
+domain skew (limit 100)     66.2            55.4
+insertion (limit 595)       541.5           362.0
+=========================== =============== =============
 
 The worst setup paths end at ports: ``scan_out[2]`` from a link register of
 slice 4 (timed in the functional mode, -42.0 ps) and the AXI write data
@@ -97,7 +97,16 @@ read data inputs into the AXI master (``axi_rdata[196]`` to
 ``u_axi_master.refill_data[196]``, -12.2 ps), which the top's own sign-off
 passes after the ECO, by 0.6 ps at the least. Flat timing counts the port budgets
 from the mean clock arrival of every register, the slices' included, which
-sits later than the top's own, so the same paths read about 15 ps worse. The
+sits 12 ps earlier than the top's own at FF, so the same paths read 12 ps worse. The
 same exports of top sign-off run 3, before the ECO, gave setup +6.8 and hold
 -2.2 ps at SS and hold -15.7 ps at FF, with the same clock figures within
 0.5 ps.
+
+Port reference
+--------------
+
+The flat run now counts the top's port budgets from the top's own reference
+register, as the top's sign-off does, and the AXI read data hold at FF reads
++0.6 ps. The figures of that run, the slice budgets at all eight placements
+and the tap table are in the record *Flat timing across both levels,
+window-64 run-4 exports*.

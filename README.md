@@ -35,7 +35,8 @@ are estimates.
 |---|---|---|---|
 | core clock, slice | 943 ps | setup +45.1 ps at SS, hold +8.3 ps at FF | slice sign-off run 5 |
 | core clock, top | 943 ps | setup and hold met (hold +0.6 ps at FF) | top sign-off run 4 |
-| core clock, flat | 943 ps | setup +1.1 ps at SS; hold +0.3 ps at SS and -12.2 ps at FF (AXI read data inputs); across the slice edges setup +140.0 ps, hold +33.5 ps | `scripts/flat_timing.tcl` on the run-4 exports |
+| core clock, flat | 943 ps | setup +21.1 ps at SS; hold +14.4 ps at SS and -0.3 ps at FF (`tess3_valid`, a timer difference); across the slice edges setup +140.0 ps, hold +33.5 ps | `scripts/flat_timing.tcl` on the run-4 exports |
+| slice port budgets | met at all eight placements | 264 of 264 entries met; least setup +140.0 ps at SS, least hold +33.5 ps at FF | `make slice-budgets` on the run-4 exports |
 | slew | 320 ps | one pin at 322.4 ps at SS | top sign-off run 4 |
 | appends per cycle, workload | 8 (goal 7.92) | 8.000 | bench `test=workload` |
 | appends per cycle, full screen | recorded | 3.721 | bench `test=full_screen` |
@@ -82,9 +83,12 @@ Not signed off. The state at the commit that carries this README:
   2.47% on VDD and 2.42% on VSS (`make ir-stand-in`, which stands in until the
   command models a hardened block's current). That row is listed as a tool
   fault.
-- Flat timing across both levels misses hold at FF by 12.2 ps on the AXI read
-  data inputs, which the top's own sign-off passes: flat timing counts the
-  port budgets from the mean arrival over every register, the slices' included.
+- Flat timing across both levels now counts the top's port budgets from the
+  same reference register as the top's sign-off, and the AXI read data hold at
+  FF reads +0.6 ps in both. It still misses hold at FF by 0.3 ps on
+  `tess3_valid`, where the layout tool's timer gives one OA331x1 10 ps less
+  delay than the sign-off's timer, which passes the path by 9.7 ps (flat
+  timing record).
 - The H-tree is drawn by the router at the least width: a double-width wire
   (0.064 um) is not legal on ASAP7's M6 and M7. A trial that draws the tree by
   script at 0.16 um, the next legal width, kept every wire through both
@@ -136,7 +140,7 @@ the 54% target stays open.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts: common stages and each level's setup, floorplan, clock, routing and ECO files |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools, with their versions |
-| `scripts/` | the project's own checks: floorplan and scan, scan shift, four-state reset, target figures, flat timing, clock figures and the top's grid-drop stand-in |
+| `scripts/` | the project's own checks: floorplan and scan, scan shift, four-state reset, target figures, flat timing, clock figures, slice budgets at the eight placements and the top's grid-drop stand-in |
 | `signoff/` | sign-off configuration per level, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
