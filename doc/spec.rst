@@ -421,11 +421,11 @@ Slice port budgets
 The slice's own sign-off times its ports against the delays below. They count
 from the slice's reference register, chosen as the top's is (*Interface of
 the tile-bin sorter*, *Port timing*) but among the slice's registers, with the
-SRAMs left out. Every port of the slice has a register of its own inside and a
-link register of the top beside it (``slice_link``), so every group gets the
-same numbers. The top's 60% of the 943 ps period is 565.8 ps, which we round
-to a maximum delay of 566 ps, and that leaves the slice 377 ps from a pin to
-its first register and from its last register to a pin.
+SRAMs left out. Every functional port of the slice has a register of its own
+inside and a link register of the top beside it (``slice_link``), so every
+group gets the same numbers. The top's 60% of the 943 ps period is 565.8 ps,
+which we round to a maximum delay of 566 ps, and that leaves the slice 377 ps
+from a pin to its first register and from its last register to a pin.
 
 ============== ========================================== ====== ====== ====== ========================================
 group          ports                                      dir    max    min    register on the top's side
@@ -444,8 +444,10 @@ control        ``rst``, ``tile_chunks_log2``,             in     566    0      s
                ``flush_req``
 status         ``append_pulse``, ``drop_pulse``,          out    566    -50    first of two return stages
                ``flush_done``, ``slice_ready``
-scan           ``scan_in``                                in     566    0      last flop of the chain ahead
-scan           ``scan_out``                               out    566    -50    first flop of the chain behind
+scan           ``scan_in``                                in     566    0      a flop of the chain ahead, in the top
+                                                                               or another slice
+scan           ``scan_out``                               out    566    -50    a flop of the chain behind, in the top
+                                                                               or another slice
 ============== ========================================== ====== ====== ====== ========================================
 
 Delays are in ps. The scan ports carry the functional delays because the
@@ -461,7 +463,9 @@ makes the slice hold every output until 50 ps after its reference arrival,
 which is the derivation in *Budgets* above. The budgets hold at every
 placement when every path through a slice's ports meets setup at SS and hold
 at SS and FF in a flat run of the top with its eight slices, since that run
-replaces the assumed 566 ps by the real spine paths.
+replaces the assumed 566 ps by the real spine paths. On the window-64 exports
+every one of them was met, with at least 140.0 ps of setup and 33.5 ps of hold
+(*Flat timing across both levels, window-64 run-4 exports*).
 
 Resets
 ------

@@ -56,9 +56,9 @@ foreach slice $slices {
 # Port reference
 # The top's own sign-off sees the slices as macros, so its port budgets count
 # from the top's register nearest the mean clock arrival of the top's registers
-# alone. Taken over every register of the flat design, the mean sits 12 ps
-# earlier at FF, and the AXI read data then missed hold by that much. The
-# constraints' call for the reference of clk is pointed here instead.
+# alone. Over every register of the flat design the slices pull the mean
+# earlier, and every input of the top would read less hold than in that
+# sign-off. The constraints' one call for the reference of clk is pointed here.
 proc top_reference {clock} {
   global slices
   set_propagated_clock [get_clocks $clock]
