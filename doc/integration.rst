@@ -181,8 +181,10 @@ of the core.
 Port timing
 -----------
 
-The sorter meets these budgets, counted from the reference pins above, with a
-minimum input and output delay of 0 ps.
+The sorter meets these budgets, taken from the clock arrival at its
+reference register (*Interface of the tile-bin sorter*, *Port timing*), with a
+minimum input and output delay of 0 ps. Inputs are assumed
+driven by a ``BUFx2_ASAP7_75t_R`` and outputs to carry 10 fF.
 
 ========================= ================== ================
 ports                     outside, in        outside, out
