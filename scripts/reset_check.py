@@ -55,6 +55,10 @@ def drop_reset(files, fault, work):
         copy = folder / Path(path).name
         copy.write_text(text)
         copies.append(str(copy))
+    # Headers that the RTL includes stand beside the copies, as beside the sources.
+    for source_folder in {Path(path).parent for path in files}:
+        for header in source_folder.glob("*.vh"):
+            shutil.copy(header, folder / header.name)
     if removed is None:
         raise SystemExit(f"reset_check: no assignment to {register} in {file_name}")
     print(f"reset_check: planted fault, removed {removed}")
