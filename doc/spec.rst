@@ -67,7 +67,7 @@ Patch numbers are 16 bits and wrap. All comparisons are taken relative to the
 retire pointer ``R``: the distance of patch ``p`` is ``(p - R) mod 65536``.
 At most ``REORDER_WINDOW`` patches are open, so every patch that a slice or
 the crossbar sees has a distance below the window. The window is the block's
-size parameter: 64 by default, 32 to 96 accepted.
+size parameter, 32 to 96 accepted, and is 32 (see *Sizes and floorplan*).
 
 Top level
 ---------
@@ -326,24 +326,62 @@ requests come only after ``slice_ready``.
 Sizes and floorplan
 -------------------
 
-The first synthesis with scan flip-flops gave the slice about 6,300 um2 of
-standard cells (29,363 cells, 11,765 registers at a window of 64) and the top
-about 7,700 um2 (37,500 cells with the slices as black boxes). Both are above
-the plan's estimates. Most of the slice is per-slot state of the reorder
-stage and the bin cache (tile, link and waiting-row records for 256 slots and
-256 rows), which the reorder window does not size. A window of 32 gave 28,107
-cells and one of 96 gave 30,768, so the window stays at 64: halving it saves
-4% of the slice and halves the patches the tessellators can keep open at full
-rate.
+The reorder window is set to the value in its range that brings a slice
+nearest its planned 24,000 cells. Synthesis gave 28,107 cells at 32, 29,363 at
+64 and 30,768 at 96 (slice reorder-window record), because most of the slice
+is per-slot state that the window does not size: the reorder stage's tile,
+link and class records for 256 slots, and the bin cache's rows and records
+for 256 rows. The window is therefore 32, set once in ``rtl/sorter_config.vh``,
+which both levels read. Tessellators that keep more than 32 patches open are
+held at the lanes (see *Throughput*).
+
+The table gives each unit's cells and standard-cell area at window 32, from
+synthesising the unit alone with the level's script and clock (macros
+excluded from the area). The whole slice synthesises to 28,107 cells (11,215
+registers, 5,127 um2), and the top to 38,182 cells (16,317 registers, 6,748
+um2) with the slices as cells, against the planned 24,000 and 16,000.
+
+=================== ====== ======== ========= ==========
+unit                copies cells    registers area (um2)
+=================== ====== ======== ========= ==========
+``reorder_stage``   1      15,910   5,596     2,827
+``bin_cache``       1      11,473   5,125     2,163
+``tile_table``      1      698      225       91
+slice, whole        1      28,107   11,215    5,127
+``entry_xbar``      1      13,908   5,304     2,333
+``axi_master``      1      9,270    5,152     1,953
+``slice_link``      8      590      288       98
+``tess_bbox``       4      1,358    420       203
+``patch_sequencer`` 1      2,038    584       335
+``bin_drain``       1      1,296    335       188
+``sorter_regs``     1      1,160    291       166
+``l2_station``      2      576      288       97
+``apb_bridge``      1      211      84        32
+top, whole          1      38,182   16,317    6,748
+=================== ====== ======== ========= ==========
+
+The top's excess over its plan sits in three places. The crossbar keeps a
+two-entry queue of 73-bit link words for each of its 32 source and slice
+pairs, the AXI master a two-deep buffer of 128-bit spill beats for each
+slice, and each slice's link has its spine register stage. Together they hold
+27,900 of the top's cells. None of them can shrink without losing a
+requirement: the queues keep one blocked slice from stalling a lane, the
+spill buffers let all eight slices spill while the port writes one beat a
+cycle, and the link stages carry the retire pointer and entries to every
+slice in the same three cycles.
 
 Slice
 ~~~~~
 
-At 54% the slice's cells need 11,670 um2, and its eight SRAMs take 3,933 um2
-(four 16.72 x 42.0 um and four 8.36 x 33.6 um), so the outline is 15,660 um2:
-161.1 x 97.2 um (360 rows). The slice stands with its spine-facing edge at the
-bottom in R0. Its logic sits along that edge, where all signal pins stand on
-M3 and M5 in the same x order in every slice. The four bin-cache banks stand
+The outline counts the scan netlist's standard cells at the floorplan (6,025
+um2 at window 32) over the area beside the macros. At 54% they need 11,157
+um2, and the eight SRAMs take 3,933 um2 (four 16.72 x 42.0 um and four 8.36 x
+33.6 um), so the outline is 155.5 x 97.2 um (360 rows), 15,116 um2 at 53.9%.
+The slice stands with its spine-facing edge at the bottom in R0. Its logic
+sits along that edge, where all signal pins stand on M3 and M5 in the same x
+order in every slice. Its rows start one row above that edge, so that no
+supply rail or via stack lies on it, where the top's M3 wires come to the
+pins. The four bin-cache banks stand
 in two columns at the west and east edges with their pins facing inwards, and
 the four register files stand along the far edge as two pairs 40 um apart, one
 bump pitch, so that no bump feeds both pairs. Each macro keeps a pin channel
