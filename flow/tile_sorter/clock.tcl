@@ -55,6 +55,22 @@ proc place_tree_buffer {name x y} {
   set site [micron [[$row_found getSite] getWidth]]
   set row_box [$row_found getBBox]
   set left [expr {[micron [$row_box xMin]] + round(($x - $width / 2 - [micron [$row_box xMin]]) / $site) * $site}]
+
+  # A tap cell on the point moves the buffer to the nearer side of it.
+  foreach inst [$block getInsts] {
+    if {![string match TAP* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[micron [$box yMin]] != [micron [$row_box yMin]]} continue
+    set tap_left [micron [$box xMin]]
+    set tap_right [micron [$box xMax]]
+    if {$left < $tap_right && $left + $width > $tap_left} {
+      if {$x < ($tap_left + $tap_right) / 2} {
+        set left [expr {$tap_left - ceil($width / $site - 1e-9) * $site}]
+      } else {
+        set left $tap_right
+      }
+    }
+  }
   make_instance $name $tree_buffer
   place_inst -name $name -location [list $left [micron [$row_box yMin]]] \
     -orientation [$row_found getOrient] -status FIRM
