@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tile_sorter_model import (PATCH_MODULUS, SCREEN_COLUMNS, SCREEN_ROWS, TILES, Beat,
-                               bin_pass, chunk_address, slice_of, tile_box)
+from tile_sorter_model import (PATCH_MODULUS, REORDER_WINDOW, SCREEN_COLUMNS, SCREEN_ROWS, TILES,
+                               Beat, bin_pass, chunk_address, slice_of, tile_box)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -201,8 +201,10 @@ class Case:
                 settings[start + 2 * number + 1] = address >> 32
         settings[24] = self.restart_base & 0xFFFFFFFF
         settings[25] = self.restart_base >> 32
+        assert len(self.marks) <= 2
         for number, mark in enumerate(self.marks):
             settings[26 + number] = mark
+        settings[28] = REORDER_WINDOW
         self.write_words(os.path.join(folder, "settings.hex"), header, settings, 8)
         return results
 
@@ -318,12 +320,13 @@ def same_tile():
 def full_window():
     case = Case("full_window", 5, 0x7FC0)
     rng = case.rng
+    window = REORDER_WINDOW
     slice0 = [tile for tile in range(TILES) if slice_of(tile) == 0]
     slice1 = [tile for tile in range(TILES) if slice_of(tile) == 1]
     patches = []
     lanes = []
 
-    # round 0: a long patch floods slice 0 while 63 short ones are held
+    # round 0: a long patch floods slice 0 while the rest of the window is held
     flood = []
     for _ in range(4):
         order = list(slice0)
@@ -335,7 +338,7 @@ def full_window():
     # the short patches keep out of slice 0, so its stall does not hold their lanes
     others = [tile for tile in range(TILES) if slice_of(tile) != 0]
     shared_tile = rng.choice(slice0)
-    for number in range(1, 64):
+    for number in range(1, window):
         if number in (5, 7):
             tiles = [shared_tile] + rng.sample(slice0, 2)
             patches.append(Patch(tile_vertices(rng, tile) for tile in tiles))
@@ -350,14 +353,14 @@ def full_window():
     # round 1: long patch on lane 1, a hole of entries in slice 0 at the middle
     patches.append(Patch(random_vertices(rng) for _ in range(100)))
     lanes.append(1)
-    for number in range(65, 128):
-        if number in (69, 71):
+    for number in range(window + 1, 2 * window):
+        if number in (window + 5, window + 7):
             patches.append(Patch(tile_vertices(rng, tile) for tile in rng.sample(slice0, 3)))
-        elif number == 70:
+        elif number == window + 6:
             patches.append(Patch([]))
         else:
             patches.append(random_patch(rng, 4, 0.1))
-        lanes.append((0, 2, 3)[(number - 65) % 3])
+        lanes.append((0, 2, 3)[(number - window - 1) % 3])
 
     # tail
     tail = [random_patch(rng, 6) for _ in range(20)]
@@ -501,27 +504,54 @@ def credits():
 
     # Two rounds. In each, two lanes hold four consecutive patches, an even and
     # an odd one each, while the other two lanes fill every slice's ordinary
-    # credits with the 60 younger patches that the window allows.
+    # credits with the younger patches that the window allows. Those give each
+    # slice well over its 240 ordinary credits, so that the credits stop the
+    # filling lanes before the window does.
     marks = []
     for held, filling in (((0, 1), (2, 3)), ((2, 3), (0, 1))):
         marks.append((case.first_patch + len(patches)) % PATCH_MODULUS)
         for lane, beats in ((held[0], 24), (held[1], 8), (held[1], 24), (held[0], 8)):
             patches.append(Patch(box_triangles(beats)))
             lanes.append(lane)
-        for number in range(60):
-            if held[0] == 2 and number < 8:
+        for number in range(REORDER_WINDOW - 4):
+            if held[0] == 2 and number < 4:
                 patches.append(Patch([tile_vertices(rng, rng.randrange(TILES))]))
             else:
-                patches.append(Patch(box_triangles(6)))
+                patches.append(Patch(box_triangles(13)))
             lanes.append(filling[number & 1])
     case.marks = marks
     case.add_pass(patches, lanes, tile_chunks_log2=1, bin_base=0x0_0900_0000)
     return case
 
 
+def open_patches():
+    case = Case("open_patches", 12, 0x5000)
+    rng = case.rng
+
+    def lane_triangle(lane):
+        tx = 4 * rng.randrange(4) + 2 * (lane & 1)
+        ty = 2 * rng.randrange(4) + (lane >> 1)
+        return covering_vertices(rng, tx, tx + 1, ty, ty)
+
+    # Each lane on its own pair of slices, as in the workload. Lane 0 takes a
+    # patch of 128 beats while lanes 1 to 3 share 96 patches of 4 beats, so
+    # the lanes would keep about 97 patches open without the window.
+    patches = []
+    lanes = []
+    for _ in range(8):
+        patches.append(Patch(lane_triangle(0) for _ in range(128)))
+        lanes.append(0)
+        for number in range(96):
+            lane = 1 + number % 3
+            patches.append(Patch(lane_triangle(lane) for _ in range(4)))
+            lanes.append(lane)
+    case.add_pass(patches, lanes, tile_chunks_log2=5, bin_base=0x0_0A00_0000)
+    return case
+
+
 def main():
     for build in (workload, full_screen, random_traffic, same_tile, full_window, edges,
-                  core_reset, apb_reset, axi_errors, flush_drain, credits):
+                  core_reset, apb_reset, axi_errors, flush_drain, credits, open_patches):
         case = build()
         results = case.write()
         summary = ", ".join("%d entries, %d dropped" % (result.kept, result.dropped)

@@ -5,6 +5,8 @@ SCREEN_ROWS = 32
 TILES = SCREEN_COLUMNS * SCREEN_ROWS
 PATCH_MODULUS = 1 << 16
 COORD_BITS = 18
+# open patches a slice tracks, as the ID register reports it
+REORDER_WINDOW = 32
 
 
 class Beat:
