@@ -60,7 +60,8 @@
       "+test=apb_reset",
       "+test=axi_errors",
       "+test=flush_drain",
-      "+test=credits"
+      "+test=credits",
+      "+test=open_patches"
     ]
   },
   "spec": "doc/spec.rst",

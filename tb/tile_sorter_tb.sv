@@ -356,6 +356,11 @@ module tile_sorter_tb;
     return settings[PASS_SETTINGS + PASS_STRIDE * pass + field];
   endfunction
 
+  // ID with the reorder window that the cases were built for
+  function automatic logic [31:0] expected_id();
+    return {16'h5442, 8'h01, settings[28][7:0]};
+  endfunction
+
   // Pass state, written by the main sequence
 
   int           pass_index = 0;
@@ -365,7 +370,7 @@ module tile_sorter_tb;
   logic [39:0]  bin_base = 0;
   int           pass_lane_start [LANES];
   int           pass_lane_end [LANES];
-  int           window = 64;
+  int           window = 0;
   int           pass_epoch = 0;
   int           start_epoch = 0;
   int           live_epoch = -1;
@@ -453,6 +458,7 @@ module tile_sorter_tb;
   bit          patch_done [0:65535];
   logic [15:0] oldest_open = 0;
   int          max_distance = 0;
+  int          most_retired = 0;
   longint      beats_taken = 0;
   longint      beats_taken_in_apb_reset = 0;
   longint      first_take_cycle = -1;
@@ -466,6 +472,7 @@ module tile_sorter_tb;
   bit             lanes_shut = 0;
   bit [LANES-1:0] two_held = '0;
   int             most_held [LANES];
+  longint         window_held_cycles = 0;
 
   function automatic int patch_distance(input logic [15:0] patch, input logic [15:0] base);
     logic [15:0] distance;
@@ -491,6 +498,7 @@ module tile_sorter_tb;
   task automatic take_beat(input int lane, input logic [171:0] beat);
     logic [15:0] patch;
     int distance;
+    int retired;
     patch = beat[123:108];
     if (ports_closed() || lanes_shut) begin
       fail($sformatf("lane %0d took patch %0d while the core is in reset, clearing, idle, flushed or draining",
@@ -506,10 +514,14 @@ module tile_sorter_tb;
     lane_recent_count[lane]++;
     if (beat[170])
       patch_done[patch] = 1;
+    retired = 0;
     while (patch_done[oldest_open]) begin
       patch_done[oldest_open] = 0;
       oldest_open++;
+      retired++;
     end
+    if (retired > most_retired)
+      most_retired = retired;
     beats_taken++;
     if (!presetn)
       beats_taken_in_apb_reset++;
@@ -536,6 +548,7 @@ module tile_sorter_tb;
         patch_done[16'(oldest_open + distance)] = 0;
       oldest_open = rewind_patch;
       max_distance = 0;
+      most_retired = 0;
       first_take_cycle = -1;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_position[lane] = rewind_position[lane];
@@ -572,6 +585,8 @@ module tile_sorter_tb;
       if (held > most_held[lane])
         most_held[lane] = held;
       two_held[lane] = held >= 2;
+      if (two_held[lane] && patch_distance(lane_recent[lane][1], oldest_open) >= window)
+        window_held_cycles++;
     end
   end
 
@@ -970,8 +985,9 @@ module tile_sorter_tb;
       fail("first served APB access came later than 300 cycles of clearing allow");
     live_epoch = reset_epoch;
     window = data[7:0];
-    if (data !== {16'h5442, 8'h01, 8'd64})
-      fail($sformatf("ID reads %h, expected 54420140", data));
+    if (data !== expected_id())
+      fail($sformatf("ID reads %h, expected %h for cases built at a window of %0d", data, expected_id(),
+                     settings[28]));
   endtask
 
   task automatic check_reset_values();
@@ -1081,7 +1097,7 @@ module tile_sorter_tb;
     join
     if (error && data !== 0)
       fail($sformatf("read of ID with PSLVERR returned %h, not 0", data));
-    if (!error && data !== {16'h5442, 8'h01, 8'd64})
+    if (!error && data !== expected_id())
       fail($sformatf("read of ID without PSLVERR returned %h", data));
     if (!error && select_time > fall_time)
       fail($sformatf("read of ID that started %0.2f ns after rst_n fell ended without PSLVERR",
@@ -1412,14 +1428,15 @@ module tile_sorter_tb;
   endtask
 
   task automatic run_measured(input string figure, input int ramp, input int min_window,
-                              input int lowest_append_bit);
+                              input int lowest_append_bit, input bit drain = 1);
     ramp_percent = ramp;
     load_pass(0);
     write_settings(bin_base);
     start_pass(pass_setting(0, 1), FLUSH_DONE | DRAIN_DONE);
     measure_rate(figure, min_window, lowest_append_bit, 40000);
     flush_pass(1, 30000);
-    drain_pass(0, 40000);
+    if (drain)
+      drain_pass(0, 40000);
   endtask
 
   task automatic run_random();
@@ -1496,6 +1513,12 @@ module tile_sorter_tb;
     if (max_distance != window - 1)
       fail($sformatf("window not filled: largest distance from the oldest open patch %0d", max_distance));
 
+    // every patch of the window was complete when the oldest one ended, so the
+    // pointer then passed them one a cycle
+    $display("AWREADY low: at most %0d patches completed by one beat", most_retired);
+    if (most_retired < window)
+      fail($sformatf("at most %0d patches completed by one beat, not the window of %0d", most_retired, window));
+
     // the pointer has passed patches 5, 6 and 7 while slice 0 cannot append
     snapshot(cycles, appends);
     read_register(RETIRE_PTR, pointer);
@@ -1511,6 +1534,19 @@ module tile_sorter_tb;
     wait_traffic(40000);
     flush_pass(0, 30000);
     drain_pass(10, 40000);
+  endtask
+
+  // The lanes would keep about 97 patches open, so they wait at the window.
+  // The bins are those of the workload's tiles, whose drain that run checks,
+  // so this run ends at FLUSH_DONE.
+  task automatic run_open_patches();
+    run_measured("open_patches_appends_per_cycle", 3, 1000, 1, 0);
+    $display("largest distance from the oldest open patch %0d, two beats held beyond the window in %0d lane cycles",
+             max_distance, window_held_cycles);
+    if (max_distance != window - 1)
+      fail($sformatf("window not filled: largest distance from the oldest open patch %0d", max_distance));
+    if (window_held_cycles == 0)
+      fail("no lane held two beats beyond the window");
   endtask
 
   task automatic check_register_access();
@@ -2004,6 +2040,7 @@ module tile_sorter_tb;
       "axi_errors": run_axi_errors();
       "flush_drain": run_flush_drain();
       "credits": run_credits();
+      "open_patches": run_open_patches();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
 
