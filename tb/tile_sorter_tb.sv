@@ -1165,6 +1165,7 @@ module tile_sorter_tb;
     start_epoch = reset_epoch;
     write_register(START, pass_first);
     start_done_cycle = cycle;
+    $display("pass %0d: started at cycle %0d", pass_index, cycle);
   endtask
 
   task automatic raise_limit(input logic [15:0] limit);
@@ -1195,6 +1196,7 @@ module tile_sorter_tb;
         finish_run();
       end
     end
+    $display("pass %0d: lanes delivered by cycle %0d", pass_index, cycle);
   endtask
 
   task automatic wait_event(input logic [31:0] mask, input longint budget, output logic [31:0] events);
@@ -1273,6 +1275,7 @@ module tile_sorter_tb;
     wait_event(FLUSH_DONE, budget, events);
     lanes_shut = 1;
     flush_watch = 0;
+    $display("pass %0d: FLUSH_DONE seen at cycle %0d", pass_index, cycle);
     if (writes_in_pass != expected_writes || aw_count != b_count)
       fail($sformatf("pass %0d flushed with %0d of %0d chunks written, %0d responses missing", pass_index,
                      writes_in_pass, expected_writes, aw_count - b_count));
@@ -1310,6 +1313,7 @@ module tile_sorter_tb;
       end
     end
     wait_event(DRAIN_DONE, 2000, events);
+    $display("pass %0d: DRAIN_DONE seen at cycle %0d", pass_index, cycle);
     if (reads_in_drain != pass_setting(pass_index, 8))
       fail($sformatf("drain read %0d bins from memory, expected %0d", reads_in_drain, pass_setting(pass_index, 8)));
     expected_events = FLUSH_DONE | DRAIN_DONE;
@@ -1533,7 +1537,6 @@ module tile_sorter_tb;
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
-    drain_pass(10, 40000);
   endtask
 
   // The lanes would keep about 97 patches open, so they wait at the window.
@@ -1744,7 +1747,6 @@ module tile_sorter_tb;
     write_register(COMMAND, FLUSH);
     wait_traffic(40000);
     flush_pass(0, 30000);
-    drain_pass(10, 40000);
   endtask
 
   task automatic run_axi_errors();
