@@ -18,7 +18,9 @@ interface description (arithmetic shift right by 9, the off-screen test
 before clamping, clamping to 64 x 32 tiles), drops ``empty`` beats, orders
 entries by patch distance from the pass's first patch and then by lane order,
 and keeps the first ``4 * TILE_CHUNKS`` entries of a bin, counting the rest
-as dropped.
+as dropped. The bins do not depend on the reorder window, but the directed
+cases do, so the model also holds the window (32) that the cases are built
+for.
 
 ``model/make_cases.py`` builds every case from a fixed seed and writes it to
 ``tests/cases/NAME/``. Running ``python3 model/make_cases.py`` from the
@@ -31,7 +33,8 @@ file               content
 ================== ===========================================================================
 ``settings.hex``   32-bit words: pass count, beats per lane, injected error addresses, the
                    restart BIN_BASE, marks of the run (in same_tile the first patch and count
-                   of the paired patches), and for each pass its first and last patch,
+                   of the paired patches), the reorder window of the cases (word 28), and
+                   for each pass its first and last patch,
                    TILE_CHUNKS, BIN_BASE, kept and dropped entries, chunk writes, filled
                    tiles, beats per lane and the error events
 ``laneN.hex``      the 172-bit beats of lane N, all passes in order
@@ -111,10 +114,11 @@ clearing                                APB accesses during reset and clearing e
                                         0, and one is served within 300 cycles after ``rst_n`` rises
 L2 bus                                  ``l2_out`` equals ``l2_in`` of two cycles before in every cycle,
                                         through every reset
-registers                               reset values, RETIRE_PTR = FLUSH_PATCH + 1 and DROP_COUNT as the
-                                        model's once flushed, DROP_COUNT 0 after the drain, EVENTS as
-                                        expected at flush and drain end, PERF_APPENDS equal to the entries
-                                        appended since reset
+registers                               reset values, ID with the window that the cases were built for (the
+                                        bench takes its window from ID), RETIRE_PTR = FLUSH_PATCH + 1 and
+                                        DROP_COUNT as the model's once flushed, DROP_COUNT 0 after the drain,
+                                        EVENTS as expected at flush and drain end, PERF_APPENDS equal to the
+                                        entries appended since reset
 performance counters                    each snapshot lies inside its COMMAND write, so it bounds the bench
                                         cycle at which PERF_CYCLES was 0, and these bounds overlap for every
                                         snapshot since the last core reset. PERF_APPENDS never falls
@@ -124,6 +128,10 @@ Runs
 ----
 
 Each run is one plusargs entry, ``+test=NAME``, and reads ``tests/cases/NAME``.
+A pass normally ends with its drain. The credits, full_window, apb_reset and
+open_patches runs end at FLUSH_DONE instead, because their chunk writes check
+every entry and the drain of such bins is checked in other runs, while a drain
+of all 2048 tiles costs at least 3,200 cycles.
 
 =============== ==============================================================================================
 run             stimulus and what it adds to the common checks
@@ -139,10 +147,12 @@ same_tile       long runs of one-tile triangles on one tile from several lanes, 
                 slice, and a 128-chunk ring that overflows (a 4 KB refill burst). Then 16 pairs of patches
                 on lanes 0 and 1 for the entry that meets the pointer (see below)
 full_window     a long patch on lane 0 floods slice 0 while AWREADY is held low for 2,000 cycles, so
-                appends stall for want of rows, while the other lanes open the full window of 64 patches
+                appends stall for want of rows, while the other lanes open the full window of 32 patches
                 (patches 5 and 7 hold entries in slice 0, one of them on a shared tile, and 6 has none
-                there). The run checks that the window filled, and reads RETIRE_PTR and PERF_APPENDS
-                before AWREADY rises: the pointer must have passed patch 7 while entries still wait
+                there). The run checks that the window filled and that the beat ending patch 0 left
+                all 32 patches of the window complete, so that the pointer then passes them on
+                consecutive cycles. It reads RETIRE_PTR and PERF_APPENDS before AWREADY rises: the pointer
+                must have passed patch 7 while entries still wait. The run ends at FLUSH_DONE
 edges           register access rules first (unmapped offsets, read-only and write-only registers, field
                 widths, address bits 1:0, W1C, ``irq``, FLUSH and DRAIN in IDLE), then empty patches,
                 empty beats within a patch, boxes on tile borders, partly and wholly off screen, and boxes
@@ -160,14 +170,15 @@ apb_reset       a write of IRQ_ENABLE abandoned by PRESETN in its access phase, 
                 first access after PRESETN rises (raising FLUSH_PATCH) must succeed, settings must be
                 unchanged and the pass must complete. Then PRESETN falls for 4 ``pclk`` cycles at eight
                 points of a write, from its setup phase to after its end, and each time a write of
-                IRQ_ENABLE in the first cycle after the rise must succeed and read back
+                IRQ_ENABLE in the first cycle after the rise must succeed and read back. The run ends at
+                FLUSH_DONE
 axi_errors      40% back-pressure on every AXI channel, slow responses, SLVERR on two chunk writes and one
                 refill beat, a 2-chunk ring that overflows. Checks DROP_COUNT, RING_OVERFLOW,
                 AXI_WRITE_ERROR, AXI_READ_ERROR and ``irq``. Entries of a failed chunk write are not compared
 credits         every tile opens a row while AWREADY is low, then eight tiles per slice need a second row,
                 so appends stall in every slice. In each of two rounds two lanes stop before four
                 consecutive patches (each lane holds an even and an odd one) while the other two lanes
-                fill every slice's ordinary credits with the 60 younger patches the window allows. The
+                fill every slice's ordinary credits with the 28 younger patches the window allows. The
                 held lanes are released once the others have taken nothing for 64 cycles. By then the
                 beats that the others took must give at least 240 entries of the younger patches to
                 some slice, because nothing older is left in the slices and only a slice without an
@@ -181,6 +192,11 @@ flush_drain     AWREADY low from START, and FLUSH written while lanes 0 to 2 del
                 FLUSH_PATCH is raised. Then a pass under back-pressure everywhere, a pass of empty
                 patches only, closed by FLUSH and DRAIN in one write, and a pass whose one entry lies on
                 the last tile of slice 0's flush walk (see below). That pass ends at FLUSH_DONE
+open_patches    each lane on its own pair of slices as in the workload, lane 0 with 8 patches of 128 beats
+                and lanes 1 to 3 with 96 patches of 4 beats after each of them, so the lanes would keep
+                about 97 patches open. The run checks that the lanes reached the window's last distance
+                (31) and held two beats beyond the window, and prints
+                ``FIGURE open_patches_appends_per_cycle``
 =============== ==============================================================================================
 
 Directed cases
@@ -194,13 +210,21 @@ we are that each is reached.
 case                                    run              how it is provoked, and confidence
 ======================================= ================ ======================================================
 held entries of patches 5 and 7 and     full_window      AWREADY low fills slice 0's rows, so its appends
-none of 6, the pointer passing 5, 6                      stall, while patches 1 to 63 complete. The bench
+none of 6, the pointer passing 5, 6                      stall, while patches 1 to 31 complete. The bench
 and 7 on consecutive cycles, appends                     reads RETIRE_PTR past patch 7 and PERF_APPENDS
 stalled                                                  short of the pass before AWREADY rises. That the
                                                          pointer took 5, 6 and 7 on consecutive cycles
-                                                         follows from all three being complete first, and is
-                                                         not seen directly. The drain checks each entry's
+                                                         follows from the whole window being complete when
+                                                         patch 0 ends, which the bench checks, and is not
+                                                         seen directly. The chunk writes check each entry's
                                                          patch number. High
+lanes held at the window                open_patches     lanes 1 to 3 reach patch ``R + 31`` during each of
+                                                         lane 0's long patches and then wait. The bench
+                                                         counts the lane cycles with two beats at distance 32
+                                                         or more from the oldest open patch (1,934 in the
+                                                         run) and checks that ready is low in each. The
+                                                         chunk writes check that no entry is lost or out of
+                                                         order. High
 FLUSH with chunks inside a slice and    flush_drain      AWREADY low from START with more chunks in a slice
 AWREADY low for long                                     than the AXI master and the spill buffer hold, then
                                                          slow responses so that at least 16 writes wait. The
@@ -272,14 +296,14 @@ apart.
 In a slice's reorder stage, ``young_cleared`` passes the clear of the list
 that stage 4 splices to a young entry in stage 2 that joins the same list. An
 entry travels with the pointer of the cycle in which the crossbar granted it,
-so it joins the list being spliced only if its patch is that pointer plus 63
+so it joins the list being spliced only if its patch is that pointer plus 31
 and the pointer stepped in that very cycle. The lane admits such a patch only
 once its copy of the pointer, two cycles old, has made that step, and the
 beat then passes the walk register and a crossbar queue, so its grant comes
 at least four cycles after the step. The term is therefore always 0 in the
 sorter. In the random, same_tile, full_window, credits and core_reset runs
 about 2,500 young entries stood in stage 2 during a splice, none of them on
-the spliced list.
+the spliced list (counted at the earlier window of 64).
 
 Figures
 -------
@@ -302,7 +326,15 @@ run short. Its figure is the average over the pass, in which the row pool
 first fills at up to eight appends a cycle and the rest then waits for
 spilled rows. It is not the settled rate of a long full-screen pass.
 
-Every run prints ``FIGURE cycles`` with the ``clk`` cycles it took.
+The open_patches run measures its figure in the same way, and there every bit
+of PERF_APPENDS from bit 1 must change, because each lane's two slices append
+in step. Its lanes wait at the window for most of each long patch, so its
+figure is the rate of traffic that would keep more patches open than the
+window allows, not a peak rate.
+
+Every run prints ``FIGURE cycles`` with the ``clk`` cycles it took, and each
+pass prints the cycles at which it started, its lanes had delivered, and the
+bench saw FLUSH_DONE and DRAIN_DONE.
 
 Running
 -------
