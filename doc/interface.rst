@@ -220,7 +220,7 @@ DRAINING   every bin is sent on the drain port in tile order and cleared. After 
 ========== ======================================================================================
 
 A lane takes a beat of patch ``p`` only in OPEN or FLUSHING, and only while
-``(p - RETIRE_PTR) mod 65536`` is below both the reorder window (64) and
+``(p - RETIRE_PTR) mod 65536`` is below both the reorder window (32) and
 ``(FLUSH_PATCH + 1 - RETIRE_PTR) mod 65536``; a distance of 32768 or more
 counts as zero. Each lane has a register for two beats. A beat that fails the
 rule waits there, and ``tessN_ready`` is low while the register is full, in

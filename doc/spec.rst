@@ -67,7 +67,8 @@ Patch numbers are 16 bits and wrap. All comparisons are taken relative to the
 retire pointer ``R``: the distance of patch ``p`` is ``(p - R) mod 65536``.
 At most ``REORDER_WINDOW`` patches are open, so every patch that a slice or
 the crossbar sees has a distance below the window. The window is the block's
-size parameter: 64 by default, 32 to 96 accepted.
+size parameter, accepted from 32 to 96, and is set to 32 once for both levels
+in ``sorter_config.vh``. The throughput it costs is given under *Throughput*.
 
 Top level
 ---------
@@ -332,9 +333,9 @@ about 7,700 um2 (37,500 cells with the slices as black boxes). Both are above
 the plan's estimates. Most of the slice is per-slot state of the reorder
 stage and the bin cache (tile, link and waiting-row records for 256 slots and
 256 rows), which the reorder window does not size. A window of 32 gave 28,107
-cells and one of 96 gave 30,768, so the window stays at 64: halving it saves
-4% of the slice and halves the patches the tessellators can keep open at full
-rate.
+cells and one of 96 gave 30,768. The window is 32, which brings the slice
+nearest its planned 24,000 cells, though it saves only 4% of the slice and
+halves the patches that the tessellators can keep open.
 
 Slice
 ~~~~~
@@ -442,6 +443,18 @@ stay within each slice's 256 rows bins at eight appends a cycle while spill
 catches up. This holds for about 1,900 cycles when each slice has 16 open
 tiles. A pass that keeps every tile open, such as a full-screen one, settles
 at the AXI port's four appends a cycle.
+
+The reorder window bounds how far the lanes can run ahead of the oldest open
+patch. When patch lengths differ widely, the lanes with short patches reach
+``R + 31`` while a long patch is still being walked, and then wait until it
+ends and the pointer moves on. The testbench's open_patches run gives such
+traffic with the workload's spread of tiles: lane 0 walks patches of 128
+beats, and lanes 1 to 3 share the 96 patches of 4 beats that follow each of
+them, so about 97 patches would be open at once. The lanes are held at the
+window, and the sorter bins 5.06 appends a cycle (open_patches run, FIGURE
+open_patches_appends_per_cycle), against 8.0 for the workload run, whose
+patches are all of one length. At the earlier window of 64 the same case gave
+5.99 (run record *Slice size against the reorder window*).
 
 Model checking
 --------------

@@ -36,8 +36,30 @@ Of the three, a window of 32 comes nearest to 24,000 cells, but it saves only
 keeps full throughput. The gap to the plan lies in the per-slot state, not in
 the window, so the window alone cannot bring a slice to 24,000 cells.
 
+Throughput at 32 and 64
+-----------------------
+
+Once the RTL was set to a window of 32, we added the bench's open_patches run,
+whose lanes would keep about 97 patches open: lane 0 walks patches of 128
+beats while lanes 1 to 3 share 96 patches of 4 beats after each of them, all
+spread over the slices as in the workload. We ran its case on the current RTL
+and, in a scratch copy, on the RTL as it stood before the change (window 64),
+with the same bench. The case is built for 32, so the copy's ID check failed
+as it should, and the rate is all we took from it.
+
+============== ===================== ======================= ======================
+window         appends a cycle       measured over (cycles)  lanes held, lane cycles
+============== ===================== ======================= ======================
+32             5.060                 1,224                   1,934
+64             5.992                 1,001                   756
+============== ===================== ======================= ======================
+
+The workload, whose patches are all of one length, bins 8.000 a cycle at both
+windows. Halving the window therefore costs this kind of traffic about 16% of
+its rate.
+
 Not checked
 -----------
 
-Placement and timing after layout at windows 32 and 96, and the bench at
-either window.
+Placement and timing after layout at windows 32 and 96, and the bench at a
+window of 96.
