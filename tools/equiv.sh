@@ -75,7 +75,7 @@ clock: [$clocks]
 $control
 $constants
 hints: ['in/stages']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'equiv.log'

@@ -3,7 +3,12 @@ lassign $argv top out_dir sdc
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set_thread_count 8
+# Eight threads unless the caller pins fewer (SYNTH_THREADS), as CI does
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # Slow corner, three thresholds, macros last
 foreach vt {R L SL} {
