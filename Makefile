@@ -115,9 +115,10 @@ ci-lock:
 
 # Function of the RTL: design description, bench, coverage and mutants. Misses on the
 # pending list leave the verdict PARTIAL; anything else fails.
+CI_BENCH_JOBS ?= 8
 ci-bench:
 	mkdir -p $(CI)
-	signoff run signoff/tile_sorter.toml --only design,bench,coverage,mutants -j 8 --out $(CI)/function 2>&1 | tee $(CI)/function.log
+	signoff run signoff/tile_sorter.toml --only design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out $(CI)/function 2>&1 | tee $(CI)/function.log
 	grep -Eq '^SIGNOFF PARTIAL' $(CI)/function.log
 
 # The slice through global placement: constraints, macros and supplies in each mode
