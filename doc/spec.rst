@@ -67,7 +67,8 @@ Patch numbers are 16 bits and wrap. All comparisons are taken relative to the
 retire pointer ``R``: the distance of patch ``p`` is ``(p - R) mod 65536``.
 At most ``REORDER_WINDOW`` patches are open, so every patch that a slice or
 the crossbar sees has a distance below the window. The window is the block's
-size parameter, 32 to 96 accepted, and is 32 (see *Sizes and floorplan*).
+size parameter, accepted from 32 to 96, and is set to 32 once for both levels
+in ``sorter_config.vh``. The throughput it costs is given under *Throughput*.
 
 Top level
 ---------
@@ -341,35 +342,7 @@ excluded from the area). The whole slice synthesises to 28,107 cells (11,215
 registers, 5,127 um2), and the top to 38,182 cells (16,317 registers, 6,748
 um2) with the slices as cells, against the planned 24,000 and 16,000.
 
-=================== ====== ======== ========= ==========
-unit                copies cells    registers area (um2)
-=================== ====== ======== ========= ==========
-``reorder_stage``   1      15,910   5,596     2,827
-``bin_cache``       1      11,473   5,125     2,163
-``tile_table``      1      698      225       91
-slice, whole        1      28,107   11,215    5,127
-``entry_xbar``      1      13,908   5,304     2,333
-``axi_master``      1      9,270    5,152     1,953
-``slice_link``      8      590      288       98
-``tess_bbox``       4      1,358    420       203
-``patch_sequencer`` 1      2,038    584       335
-``bin_drain``       1      1,296    335       188
-``sorter_regs``     1      1,160    291       166
-``l2_station``      2      576      288       97
-``apb_bridge``      1      211      84        32
-top, whole          1      38,182   16,317    6,748
-=================== ====== ======== ========= ==========
-
-The top's excess over its plan sits in three places. The crossbar keeps a
-two-entry queue of 73-bit link words for each of its 32 source and slice
-pairs, the AXI master a two-deep buffer of 128-bit spill beats for each
-slice, and each slice's link has its spine register stage. Together they hold
-27,900 of the top's cells. None of them can shrink without losing a
-requirement: the queues keep one blocked slice from stalling a lane, the
-spill buffers let all eight slices spill while the port writes one beat a
-cycle, and the link stages carry the retire pointer and entries to every
-slice in the same three cycles.
-
+=================== ====== ======== ========= ===
 Slice
 ~~~~~
 
@@ -532,6 +505,18 @@ stay within each slice's 256 rows bins at eight appends a cycle while spill
 catches up. This holds for about 1,900 cycles when each slice has 16 open
 tiles. A pass that keeps every tile open, such as a full-screen one, settles
 at the AXI port's four appends a cycle.
+
+The reorder window bounds how far the lanes can run ahead of the oldest open
+patch. When patch lengths differ widely, the lanes with short patches reach
+``R + 31`` while a long patch is still being walked, and then wait until it
+ends and the pointer moves on. The testbench's open_patches run gives such
+traffic with the workload's spread of tiles: lane 0 walks patches of 128
+beats, and lanes 1 to 3 share the 96 patches of 4 beats that follow each of
+them, so about 97 patches would be open at once. The lanes are held at the
+window, and the sorter bins 5.06 appends a cycle (open_patches run, FIGURE
+open_patches_appends_per_cycle), against 8.0 for the workload run, whose
+patches are all of one length. At the earlier window of 64 the same case gave
+5.99 (run record *Slice size against the reorder window*).
 
 Model checking
 --------------
