@@ -1,6 +1,10 @@
-# Last repairs on the routed top, on its extracted wires
-set stage 8_eco
-set stage_input 8_route
+# Last repairs on the routed top, on its extracted wires, in passes. Each pass
+# reads the last one's extraction, because rerouted nets take new courses: at
+# the first top with this stage, one of them came out at 322 ps on the next
+# extraction. Only the first pass repairs hold.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set stage 8_eco_$pass
+set stage_input [expr {$pass == 1 ? "8_route" : "8_eco_[expr {$pass - 1}]"}]
 source flow/common/setup.tcl
 source flow/common/design.tcl
 
@@ -51,6 +55,10 @@ proc stronger_cell {master} {
 }
 
 set slew_buffer BUFx6f_ASAP7_75t_R
+if {$pass > 1 && ![llength [slew_violators $build/$stage.slew_check.rpt]]} {
+  puts "eco: pass $pass, no pin over the slew limit, nothing to repair"
+  exit 0
+}
 global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -59,7 +67,7 @@ foreach inst [$block getInsts] {
 set resized [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set pins [slew_violators $build/$stage.slew_$round.rpt]
-  puts "eco: round $round, [llength $pins] pins over the slew limit"
+  puts "eco: pass $pass, round $round, [llength $pins] pins over the slew limit"
   if {[llength $pins] == 0} break
   # Nets still over the limit once their drivers have grown are long wires,
   # and a buffer splits them.
@@ -117,35 +125,74 @@ puts "eco: [dict size $resized] drivers resized or buffers added"
 # for 1,808 buffers for the 23 endpoints within 5 ps, and a wider net of 25 ps
 # took in 5,816 endpoints, so each endpoint within 5 ps gets one delay cell in
 # front of its pin instead.
-set hold_file $build/$stage.hold.rpt
-report_checks -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
-  -slack_max 5 -format end > $hold_file
-set endpoints {}
-set report [open $hold_file]
-foreach line [split [read $report] \n] {
-  if {[regexp {^(\S+/\S+)(?:\s+\(\S+\))?\s+\S+\s+\S+\s+(-?[\d.]+)\s+\((?:MET|VIOLATED)\)} $line -> pin slack]} {
-    lappend endpoints $pin
+if {$pass == 1} {
+  set hold_file $build/$stage.hold.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max 5 -format end > $hold_file
+  set endpoints {}
+  set report [open $hold_file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+/\S+)(?:\s+\(\S+\))?\s+\S+\s+\S+\s+(-?[\d.]+)\s+\((?:MET|VIOLATED)\)} $line -> pin slack]} {
+      lappend endpoints $pin
+    }
+  }
+  close $report
+  unset_dont_use $hold_cells
+  foreach pin $endpoints {
+    set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -buffer_name hold_eco -net_name hold_eco]
+    dict set resized [$buffer getName] hold
+  }
+  set_dont_use $hold_cells
+  puts "eco: [llength $endpoints] endpoints within 5 ps of hold get a delay cell"
+}
+
+# Setup
+# The sign-off's extraction read the first window-32 top up to 14 ps worse
+# than the route stage's on the AXI inputs into clock-gate enables (-13.4 ps
+# against +0.3 ps on axi_arready), so endpoints within 20 ps get faster cells.
+# Each cell on the worst path takes the next lower threshold of the same size,
+# which keeps every pin where it was and needs no new wires.
+set setup_margin_eco 20
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swapped 0
+if {$pass == 1} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin_eco \
+      -group_path_count 1000 -endpoint_path_count 1]
+    set changed 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_name [get_lib_cells -of_objects $inst]]
+        if {[regexp {^(HB|ICG|BUFx16f|BUFx12f)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} continue
+        set name [get_full_name $inst]
+        if {[dict exists $resized $name] && [dict get $resized $name] eq "vt$round"} continue
+        set cell [string map $faster $master]
+        replace_cell $inst $cell
+        dict set resized $name vt$round
+        incr changed
+      }
+    }
+    puts "eco: setup round $round, [llength $ends] endpoints within $setup_margin_eco ps, $changed cells to a lower threshold"
+    incr swapped $changed
+    if {$changed == 0} break
   }
 }
-close $report
-unset_dont_use $hold_cells
-foreach pin $endpoints {
-  set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
-    -buffer_name hold_eco -net_name hold_eco]
-  dict set resized [$buffer getName] hold
-}
-set_dont_use $hold_cells
-puts "eco: [llength $endpoints] endpoints within 5 ps of hold get a delay cell"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Legalisation moves only new and resized cells.
+# Legalisation moves only new and resized cells. A cell that changed only
+# its threshold keeps its place and its wires.
 set moved {}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+  if {[dict exists $masters $name] && [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $masters $name] {}] eq $footprint} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {

@@ -42,7 +42,7 @@ tile_sorter-sources: flow/tile_sorter/power_sources.toml
 # CLOCK_WIRES=1 has it draw the tree's wires as well (H-tree record).
 export CLOCK_WIRES
 build/tile_sorter/6_cts.odb: build/tile_sorter/5_placed.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/cts.tcl flow/tile_sorter/clock.tcl \
-    flow/tile_sorter/clock_wires.tcl flow/tile_sorter/clock_sinks.tcl flow/tile_sorter/clock_report.tcl flow/common/report.tcl
+    flow/tile_sorter/clock_wires.tcl flow/tile_sorter/clock_sinks.tcl flow/tile_sorter/scan_order.tcl flow/tile_sorter/clock_report.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/cts.tcl 2>&1 | tee build/tile_sorter/6_cts.log
 build/tile_sorter/7_groute.odb: build/tile_sorter/6_cts.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/groute.tcl \
     flow/tile_sorter/clock_report.tcl flow/common/report.tcl
@@ -51,9 +51,18 @@ build/tile_sorter/7_groute.odb: build/tile_sorter/6_cts.odb $(subst %,tile_sorte
 build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/route.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/route.tcl 2>&1 | tee build/tile_sorter/8_route.log
 
-# Last repairs on the routed top, before the fill
+# Last repairs on the routed top, before the fill, in up to three passes. A
+# pass that finds nothing to repair writes no database, and the last one that
+# did becomes the stage's.
+ECO_PASSES := 3
 build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/eco.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
-	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/eco.tcl 2>&1 | tee build/tile_sorter/8_eco.log
+	rm -f build/tile_sorter/8_eco_*.odb
+	for pass in $$(seq $(ECO_PASSES)); do \
+	  ECO_PASS=$$pass DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/eco.tcl 2>&1 | tee build/tile_sorter/8_eco_$$pass.log || exit 1; \
+	  test -e build/tile_sorter/8_eco_$$pass.odb || break; \
+	  last=$$pass; \
+	done; \
+	for file in odb def spef summary; do cp build/tile_sorter/8_eco_$$last.$$file build/tile_sorter/8_eco.$$file || exit 1; done
 build/tile_sorter/final.odb: build/tile_sorter/8_eco.odb
 
 # The top's GDS takes in the slice's own layout, which the slice's flow makes.
