@@ -144,13 +144,16 @@ foreach quarter $quarters index {0 1 2 3} {
 # 0.16 um with 0.072 um spacing (clock_wires.tcl), because the kit's width
 # table for M6 and M7 has 0.032, 0.16, 0.288, 0.416 and 0.544 um and the router
 # draws a double width of 0.064 um at the least width.
+# A drawn tree is priced by the double rule until its wires are drawn. Under
+# the 0.16 um rule the estimate put the taps 23 to 30 ps later than the drawn
+# metal extracts (4 to 9 ps earlier under the double rule), and the stage's
+# setup repair took another course from there, which cost the routed top
+# 10.5 ps of setup.
 if {$clock_wires} {
   create_ndr -name clock_tree_wide -width {M1:M5 *1 M6:M7 0.16 M8:Pad *1} -spacing {M1:M5 *1 M6:M7 0.072 M8:Pad *1}
-  set tree_rule clock_tree_wide
-} else {
-  create_ndr -name clock_tree_double -width *2 -spacing *2
-  set tree_rule clock_tree_double
 }
+create_ndr -name clock_tree_double -width *2 -spacing *2
+set tree_rule clock_tree_double
 foreach net $tree_nets {
   assign_ndr -ndr $tree_rule -net [$net getName]
 }

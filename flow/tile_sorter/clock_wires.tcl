@@ -3,6 +3,13 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set wide_rule [$block findNonDefaultRule clock_tree_wide]
+# The tree's nets take the 0.16 um rule only here, because the stage priced
+# them by the double rule up to now.
+foreach net [$block getNets] {
+  if {[string match clk_tree_*_net [$net getName]]} {
+    assign_ndr -ndr clock_tree_wide -net [$net getName]
+  }
+}
 set half_wide [expr {[[$wide_rule getLayerRule [$tech findLayer M7]] getWidth] / 2}]
 
 # Vias
