@@ -232,3 +232,187 @@ the clock stage gives the same database bit for bit as before the option, and
 with it the same as the trial's, at 8 threads as at 2. The runs are ``tile_sorter-groute-15``
 and ``tile_sorter-route-15`` in the table, and the main flow's own route of the
 same placement is ``tile_sorter-route-14``.
+
+Setup cost of the drawn tree
+----------------------------
+
+Route-15 ended 10.5 ps short of route-14 in setup. We traced this to the clock
+stage's setup repair and not to the tree. The repair started from a clock
+priced by the 0.16 um rule and took another course, which left longer data
+paths at the AXI write-data outputs. The tree's own share of each worst path
+was better than with the router's tree. The clock stage now prices a drawn tree
+by the double rule until its wires are drawn, so its repair is the same with
+and without ``CLOCK_WIRES=1``.
+
+All runs below start from the placed top of route-14 (the window-64 build) and
+repeat the clock, global-route and route stages as ``make`` runs them. Route-14
+itself was made at 8 threads, and the others at 4.
+
+============ ============== ============================== ====================
+run          tree           clock stage prices the tree by made
+============ ============== ============================== ====================
+route-14     router         double rule                    main flow, 8 threads
+trace 1      drawn          0.16 um rule                   route-15 again
+trace 2      drawn          double rule                    this change
+trace 3      router         double rule                    route-14 again
+============ ============== ============================== ====================
+
+Trace 1 gave the same figures as route-15, and trace 3 the same as route-14
+(WNS, TNS, hold, area and hold buffers at every stage).
+
+Paths
+~~~~~
+
+The two tops fail at different places. In route-14 the worst paths run inside
+the AXI master from ``pick_slice[0]`` to ``axi_awaddr[*]``. In route-15 they
+are the AXI write-data outputs, whose budget counts from the register at the
+mean arrival (``u_entry_xbar.g_queue[14].entry1[18]``, quarter 0). The
+write-data registers hang on quarter 1. The worst path of route-15 at the route
+stage::
+
+    43.2  190.8 ^ clk_tree_tap1/Y (BUFx16f_ASAP7_75t_L)
+     ...
+     0.7  466.6 ^ u_axi_master.axi_wdata[161]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    90.9  557.6 v u_axi_master.axi_wdata[161]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     ...
+    24.9  699.7 v rebuffer14668/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+    19.1  780.2 ^ rebuffer15481/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+          857.8   data arrival time
+     ...
+     0.2 1335.3 ^ u_entry_xbar.g_queue[14].entry1[18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   -28.0 1307.3   clock uncertainty
+    19.2 1326.5   clock reconvergence pessimism
+  -470.0  856.5   output external delay
+           -1.3   slack (VIOLATED)
+
+The same output in route-14 has 26.1 ps of slack, and its data path has two
+buffers fewer (neither ``rebuffer14668`` nor ``rebuffer15481``) and a smaller
+inverter. We split the change of slack at each endpoint into the clock's share
+(launch arrival, less the capture arrival and the pessimism removed) and the
+data path's. The twelve worst endpoints of either top, in ps:
+
+================================= ======== ======== ====== ====== ======
+endpoint                          route-14 route-15 change clock  data
+================================= ======== ======== ====== ====== ======
+``axi_wdata[161]``                26.1     -1.3     -27.4  +2.7   -30.1
+``axi_wdata[24]``                 35.1     3.3      -31.8  +2.7   -34.5
+``axi_wdata[183]``                23.2     4.2      -19.0  +3.4   -22.4
+``axi_wdata[153]``                42.8     5.3      -37.5  +2.3   -39.8
+``axi_awaddr[28]``                9.2      76.5     +67.3  +5.4   +61.9
+``axi_wdata[171]``                30.2     10.1     -20.1  +2.3   -22.4
+``axi_awaddr[36]``                10.6     72.4     +61.8  +6.3   +55.5
+``axi_awaddr[35]``                11.2     49.8     +38.6  +6.2   +32.4
+``axi_awaddr[37]``                14.1     78.7     +64.6  +6.3   +58.3
+``axi_araddr[32]``                35.3     15.8     -19.5  +0.6   -20.1
+``axi_awaddr[39]``                17.8     38.8     +21.0  +5.7   +15.3
+``pick_buffer``                   20.1     44.3     +24.2  +4.8   +19.4
+================================= ======== ======== ====== ====== ======
+
+The clock's share is better with the drawn tree at every one of them, by 0.6 to
+6.3 ps. The drawn taps arrive 30 to 40 ps earlier (189 to 193 ps against 220 to
+233 ps), so less of the tree counts towards OCV. The data paths moved by -40 to
++62 ps, and they decide the slack.
+
+The other two suspects do not hold. The drawn wires carry more capacitance (9.4
+to 10.5 fF on each tap net against 5.6 to 6.4 fF, 25.4 fF on the trunk against
+15.9 fF), but the tap nets are loaded alike and their lower resistance more
+than makes up for it, so no tap is slowed. Along a tap net the slices' pins and
+the quarter buffer arrive within 0.3 ps of each other (192.8 and 192.6 ps in
+column 0), so the slices' taps do not move against the quarters.
+
+Cause
+~~~~~
+
+The data paths part at the clock stage. Its setup repair is timed in full at
+the end and undone if it ended worse than it began (Tools, Excerpts). In
+route-14 -130.7 to -132.3 ps and was undone. In trace 1 (route-15 again) it
+started at -131.6 ps, ended 0.05 ps better and was kept, with 1,900 buffers
+added, 531 removed and 31,409 cells resized (14,828 of them to another
+threshold voltage). That repair put ``rebuffer14668`` and ``rebuffer15481``
+into the ``axi_wdata[161]`` path. At global route these outputs were the worst
+ends of route-15 (-30.6 ps at ``axi_wdata[161]`` against +18.2 ps in route-14),
+and its repair there did not win them back.
+
+The two repairs started apart because the clock stage prices the tree by the
+rule on its nets. The 0.16 um rule put the taps 23 to 30 ps later than the
+drawn metal extracts, and the slices' pins 4 ps later than the quarter buffers
+on the same net. The double rule puts them 4 to 9 ps earlier, with 2 ps between
+the pins of a tap net:
+
+=============================== ============ ============ ==============
+tap arrival, slow, ps           ``u_slice0`` quarter 0    all 12 taps
+=============================== ============ ============ ==============
+clock stage, double rule        185.5        183.4        182.7 to 185.6
+clock stage, 0.16 um rule       220.0        215.9        214.7 to 220.1
+drawn wires, extracted          192.8        192.6        188.9 to 192.9
+=============================== ============ ============ ==============
+
+A uniform shift of the taps does not change the setup of paths inside the
+domain, but the repair follows the worst ends step by step, and a start 0.8 ps
+apart was enough to end on the other side of its own test.
+
+Fix
+~~~
+
+``clock.tcl`` gives the tree's nets the double rule in both cases, and
+``clock_wires.tcl`` gives them the 0.16 um rule just before it draws them. The
+clock stage's cells are then the same with and without the option (its DEF
+lists the same components in trace 2 as in route-14), and only the nine tree
+nets differ. Global routing prices the drawn nets by the 0.16 um rule as
+before, and without ``CLOCK_WIRES=1`` the flow runs the same commands as before
+(trace 3 routed to the same DEF as route-14).
+
+Figures
+~~~~~~~
+
+Slow corner, in ps. The clock stage's figures are those at the end of the
+stage, and the route's clock figures come from the report script on the route's
+SPEF in a session of their own.
+
+=================================== ========== ========== ========== ==========
+figure                              route-14   trace 1    trace 2    trace 3
+=================================== ========== ========== ========== ==========
+clock stage, setup repair           undone     kept       undone     undone
+clock stage, setup WNS              -132.9     -120.7     -134.3     -132.9
+clock stage, hold WNS               15.0       6.4        10.7       15.0
+global route, setup WNS             -16.2      -36.2      -14.1      -16.2
+global route, setup TNS             -49.3      -326.2     -30.7      -49.3
+global route, hold WNS              15.0       15.0       14.3       15.0
+route, markers after the first call 0          0          37         0
+route, markers at the end           0          0          0          0
+route, tap skew                     13.1       4.0        4.2        13.1
+route, domain skew                  61.1       59.5       64.4       61.1
+route, insertion                    535.9      494.6      498.5      535.9
+route, setup WNS                    9.2        -1.3       23.2       9.2
+route, setup TNS                    0.0        -1.3       0.0        0.0
+route, hold WNS                     -0.0       11.3       10.8       -0.0
+cell area (um2)                     11,738.6   11,638.1   11,768.6   11,738.6
+hold buffers                        15,479     14,916     15,646     15,479
+=================================== ========== ========== ========== ==========
+
+The clock stage's WNS and hold in trace 2 differ from route-14 only because the
+stage reports after the wires are drawn, under the 0.16 um rule's estimate. Its
+worst routed path is again a write-data output (``axi_wdata[183]`` at 23.2 ps,
+the slack it has in route-14 too), and the AXI address registers that limit
+route-14 have 27 to 66 ps more. The global-route repair still went its own way
+(30 um2 more cell area than route-14), so the data paths are not all those of
+route-14. In trace 2 the detailed router left 37 markers after its first call
+and mending, and the second call cleared them.
+
+Not checked
+~~~~~~~~~~~
+
+Each run was made once. The route stage reads the constraints before the SPEF,
+so its port budgets count from the register that was at the mean before
+extraction. With the constraints read after the SPEF, as sign-off reads them,
+in a session of our own, route-14 had 9.2 ps of setup and -3.3 ps of hold,
+trace 1 -0.2 and 11.3 ps, and trace 2 13.7 and 10.8 ps. The sign-off's own
+checks were not run on trace 2, its GDS was not written, and the rule check
+over the spine and the slice columns was not repeated on its drawn tree. The
+west taps still arrive 3 to 4 ps after the east ones (192.0 against 188.1 ps at
+the slices' pins). The margin the fix gains rests on the repair taking the same
+course as without the option, and a new netlist (the window-32 RTL) will repair
+on its own course. Global routing still prices the drawn nets by the 0.16 um
+rule, which was not changed.
