@@ -99,18 +99,47 @@ set hold_share [expr {100.0 * $hold_area / $logic_area}]
 target hold_buffer_area [expr {$hold_share < $hold_area_limit}] \
   [format "%.2f%% (%d cells, %.1f of %.1f um2, under %.0f%%)" $hold_share $hold_cells $hold_area $logic_area $hold_area_limit]
 
-# Utilisation over the outline less macros, which at the top leaves the spine
-# and the channels
+# Utilisation: the scan netlist's standard cells at the floorplan (SCAN_DEF,
+# taps left out) over the outline less macros, which at the top leaves the
+# spine and the channels. Both levels count so, as the floorplans size them.
+if {![info exists ::env(SCAN_DEF)] || ![file exists $::env(SCAN_DEF)]} {
+  puts "check_targets: FAIL, no scan-stage DEF to count the cells of (SCAN_DEF)"
+  exit 1
+}
+set channel [open $::env(SCAN_DEF)]
+set in_components 0
+set scan_area 0.0
+set scan_cells 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
+  if {[regexp {^END COMPONENTS} $line]} break
+  if {!$in_components || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} continue
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    puts "check_targets: FAIL, $::env(SCAN_DEF) names $name, which no LEF holds"
+    exit 1
+  }
+  if {![$master isCore] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+  incr scan_cells
+  set scan_area [expr {$scan_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+}
+close $channel
+if {$scan_cells == 0} {
+  puts "check_targets: FAIL, no standard cells in $::env(SCAN_DEF)"
+  exit 1
+}
 set outline_area [box_area [$block getDieArea]]
 set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [box_area [$inst getBBox]]}]
 }
 set free_area [expr {$outline_area - $macro_area}]
-set utilisation [expr {100.0 * ($logic_area + $tap_area) / $free_area}]
+set utilisation [expr {100.0 * $scan_area / $free_area}]
 target utilisation [expr {abs($utilisation - $utilisation_target) <= $utilisation_band}] \
-  [format "%.1f%% (%.1f um2 of cells over %.1f um2, %.0f%% +/- %.0f)" $utilisation \
-     [expr {$logic_area + $tap_area}] $free_area $utilisation_target $utilisation_band]
+  [format "%.1f%% (%.1f um2 of the scan netlist's cells at the floorplan over %.1f um2, %.0f%% +/- %.0f)" \
+     $utilisation $scan_area $free_area $utilisation_target $utilisation_band]
+set placed_utilisation [expr {100.0 * ($logic_area + $tap_area) / $free_area}]
+puts [format "      %-18s %.1f%% of the same area, as placed with taps" "" $placed_utilisation]
 
 # Channels between neighbouring slices of each row
 set slices [lsearch -all -inline -exact -index 0 [lmap inst $macros { list [[$inst getMaster] getName] $inst }] bin_slice]

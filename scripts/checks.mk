@@ -49,9 +49,9 @@ $(CHECKS)/%/reset_check.ok: $$(call design_files,$$*) $(SIM_MODELS) scripts/rese
 	touch $@
 
 # SLVT share, hold buffers, utilisation and channels
-$(CHECKS)/%/targets.ok: build/%/$(CHECK_SOURCE).odb scripts/check_targets.tcl flow/%/setup.tcl
+$(CHECKS)/%/targets.ok: build/%/$(CHECK_SOURCE).odb build/%/3_scan.odb scripts/check_targets.tcl flow/%/setup.tcl
 	mkdir -p $(@D)
-	DESIGN=$* DEF=build/$*/$(CHECK_SOURCE).def openroad -no_init -exit scripts/check_targets.tcl 2>&1 \
+	DESIGN=$* DEF=build/$*/$(CHECK_SOURCE).def SCAN_DEF=build/$*/3_scan.def openroad -no_init -exit scripts/check_targets.tcl 2>&1 \
 	  | tee $(CHECKS)/$*/targets.log
 	touch $@
 
@@ -110,7 +110,7 @@ checks-faults: $(CHECKS)/bin_slice/$(CHECK_SOURCE).v build/bin_slice/$(CHECK_SOU
 	$(call expect_failure,$(call reset_check,bin_slice) --work $(FAULTS)/reset_slice --drop-reset tile_table.v:ready,reset_slice)
 	$(call expect_failure,$(call reset_check,tile_sorter) --work $(FAULTS)/reset_top --drop-reset axi_master.v:axi_awvalid,reset_top)
 	sed -E 's/(^ +- \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/bin_slice/$(CHECK_SOURCE).def > $(FAULTS)/all_slvt.def
-	$(call expect_failure,DESIGN=bin_slice DEF=$(FAULTS)/all_slvt.def openroad -no_init -exit scripts/check_targets.tcl,targets_slvt)
+	$(call expect_failure,DESIGN=bin_slice DEF=$(FAULTS)/all_slvt.def SCAN_DEF=build/bin_slice/3_scan.def openroad -no_init -exit scripts/check_targets.tcl,targets_slvt)
 	$(call expect_failure,CORNER=slow TOP_NETLIST=$(FAULTS)/missing.v $(PNR_RUN) scripts/flat_timing.tcl,flat_missing)
 	$(call expect_failure,CORNER=fast SLICE_INSTANCES=u_slice8 $(PNR_RUN) scripts/slice_budgets.tcl,budgets_no_instance)
 	$(call expect_failure,python3 scripts/slice_budget_table.py --slacks $(CHECKS)/flat/slice_budgets_slow.tsv --out $(FAULTS)/budgets.rst,budgets_one_corner)
