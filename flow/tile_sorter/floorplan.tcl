@@ -38,15 +38,12 @@ set column_pitch [expr {ceil(($slice_width + $channel) / 0.144 - 1e-9) * 0.144}]
 set die_width [expr {ceil((3 * $column_pitch + $slice_width) / $site_width - 1e-9) * $site_width}]
 
 # Spine
-# The top's cells fill the spine and the six channels to the spine's
-# utilisation, so the spine gets what the channels leave of the free area, in
-# an even number of rows. The cells are counted as placed: buffering and repair
-# added 18% to the scan netlist's area, and a spine sized for the netlist alone
-# (68 rows) ran at 75% and missed setup by 100 ps after placement, against 23 ps
-# at 84 rows.
-set placed_growth 1.18
+# The top's cells of the scan netlist at the floorplan fill the spine and the
+# six channels to the spine's utilisation, counted as a slice counts its own,
+# so the spine gets what the channels leave of the free area, in an even
+# number of rows.
 set channel_area [expr {6 * ($column_pitch - $slice_width) * $slice_height}]
-set free_area [expr {$cell_area * $placed_growth / $spine_utilisation}]
+set free_area [expr {$cell_area / $spine_utilisation}]
 set spine_rows [expr {int(ceil(($free_area - $channel_area) / $die_width / $row_height))}]
 set spine_rows [expr {max(8, $spine_rows + $spine_rows % 2)}]
 set spine_bottom [expr {ceil($slice_height / $row_height - 1e-9) * $row_height}]

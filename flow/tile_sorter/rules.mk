@@ -39,7 +39,7 @@ tile_sorter-picture: build/tile_sorter/4_place.png build/tile_sorter/5_placed.pn
 tile_sorter-sources: flow/tile_sorter/power_sources.toml
 
 # The top's clock stage draws the H-tree and builds only the trees below it.
-# CLOCK_WIRES=1 has it draw the tree's wires as well (H-tree record).
+# It draws the tree's wires too, unless CLOCK_WIRES=0 (H-tree record).
 export CLOCK_WIRES
 build/tile_sorter/6_cts.odb: build/tile_sorter/5_placed.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/cts.tcl flow/tile_sorter/clock.tcl \
     flow/tile_sorter/clock_wires.tcl flow/tile_sorter/clock_sinks.tcl flow/tile_sorter/scan_order.tcl flow/tile_sorter/clock_report.tcl flow/common/report.tcl
@@ -56,7 +56,7 @@ build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sor
 # did becomes the stage's.
 ECO_PASSES := 3
 build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/eco.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
-	rm -f build/tile_sorter/8_eco_*.odb
+	rm -f build/tile_sorter/8_eco_*
 	for pass in $$(seq $(ECO_PASSES)); do \
 	  ECO_PASS=$$pass DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/eco.tcl 2>&1 | tee build/tile_sorter/8_eco_$$pass.log || exit 1; \
 	  test -e build/tile_sorter/8_eco_$$pass.odb || break; \

@@ -8,12 +8,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 # then end short of the slices' M5 pins, and a 4 um channel keeps 3.6 um of
 # rows.
 set utilisation 0.54
-# The spine is sized for less than the target. At 54% (84 rows) global routing
-# overflowed by 3,354 tracks and at 46% (100 rows) by 564, mostly where the
-# nets cross the edges of the middle slices. At 42% (110 rows) the global
-# routes fitted, but the detailed router stopped with 10,000 to 17,000
-# violations in the spine, so it has 144 rows (34%).
-set spine_utilisation 0.34
+# The spine is sized for less than the target. At 54% (74 rows) global
+# routing overflowed by 17,346 tracks, and by 8,275 with the L2 bus kept to M6
+# over the north slices; at 42% (96 rows) the detailed router still had 16,682
+# markers in its sixth round (outline record). At 29% (148 rows) it routes.
+set spine_utilisation 0.29
 set channel 4.0
 set macro_halo 0.27
 set bump_pitch 40.0
@@ -40,9 +39,9 @@ set placement_density 0.55
 # The H-tree's buffers and nets are set by script (clock.tcl). The tool builds
 # the trees below its quarter taps and on pclk with these buffers.
 set clock_port clk
-# The H-tree's wires drawn by the clock stage itself (CLOCK_WIRES=1), a trial
-# not yet signed off
-set clock_wires [expr {[info exists ::env(CLOCK_WIRES)] && $::env(CLOCK_WIRES) eq "1"}]
+# The clock stage draws the H-tree's wires itself at 0.16 um; CLOCK_WIRES=0
+# leaves them to the router at the least width (H-tree record).
+set clock_wires [expr {![info exists ::env(CLOCK_WIRES)] || $::env(CLOCK_WIRES) ne "0"}]
 # Nets of each H-tree level, routed to one length when the router draws them
 set tree_length_groups {
   {clk_tree_spine0_net clk_tree_spine1_net}
