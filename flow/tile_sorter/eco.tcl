@@ -148,19 +148,21 @@ if {$pass == 1} {
 }
 
 # Setup
-# The sign-off's extraction read the first window-32 top up to 14 ps worse
-# than the route stage's on the AXI inputs into clock-gate enables (-13.4 ps
-# against +0.3 ps on axi_arready), so endpoints within 20 ps get faster cells.
-# Each cell on the worst path takes the next lower threshold of the same size,
-# which keeps every pin where it was and needs no new wires.
-set setup_margin_eco 20
+# The sign-off read the window-32 top's axi_arready paths into two clock-gate
+# enables 14 ps worse than this stage's extraction (-12.3 ps against +2.0 ps),
+# because its clock arrivals come out later, by 26 ps at the register that the
+# port budgets count from and by 11 ps at the gates. So endpoints within 30 ps
+# get faster cells: each cell on the worst path takes the next lower threshold
+# of the same size, which keeps every pin where it was and needs no new wires.
+# Stronger drives were tried as well and cost up to 27 ps, since each loads
+# the cell before it.
+set setup_margin_eco 30
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
-set swapped 0
 if {$pass == 1} {
   for {set round 1} {$round <= 3} {incr round} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin_eco \
       -group_path_count 1000 -endpoint_path_count 1]
-    set changed 0
+    set lowered 0
     foreach end $ends {
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
@@ -169,16 +171,14 @@ if {$pass == 1} {
         set master [get_name [get_lib_cells -of_objects $inst]]
         if {[regexp {^(HB|ICG|BUFx16f|BUFx12f)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} continue
         set name [get_full_name $inst]
-        if {[dict exists $resized $name] && [dict get $resized $name] eq "vt$round"} continue
-        set cell [string map $faster $master]
-        replace_cell $inst $cell
-        dict set resized $name vt$round
-        incr changed
+        if {[dict exists $resized $name] && [dict get $resized $name] eq "setup$round"} continue
+        replace_cell $inst [string map $faster $master]
+        dict set resized $name setup$round
+        incr lowered
       }
     }
-    puts "eco: setup round $round, [llength $ends] endpoints within $setup_margin_eco ps, $changed cells to a lower threshold"
-    incr swapped $changed
-    if {$changed == 0} break
+    puts "eco: setup round $round, [llength $ends] endpoints within $setup_margin_eco ps, $lowered cells to a lower threshold"
+    if {$lowered == 0} break
   }
 }
 report_worst_slack -max -digits 1
