@@ -314,9 +314,24 @@ proc claim_all {list owner} {
 set row_box [[$block findInst clk_tree_root0] getBBox]
 lassign [row_levels [$block findInst clk_tree_root0]] - - row_y6
 set pad_reach [expr {16 + $half_wide + 72}]
-set tap_track [next_track M6 y [expr {$row_y6 - $pad_reach}] -1]
-set half_track [next_track M6 y [expr {$row_y6 + $pad_reach}] 1]
-set spine_track [next_track M6 y [expr {$half_track + 2 * $half_wide + 72}] 1]
+# A track that a supply stack's M6 pad crosses anywhere along the spine is
+# passed over for the next one outwards, since the grid's stacks stand in
+# lines along its M8 straps.
+proc clear_track {from direction} {
+  global block half_wide
+  set die [$block getDieArea]
+  set y [next_track M6 y $from $direction]
+  for {set tries 0} {$tries < 100} {incr tries} {
+    if {[is_clear [segment M6 [$die xMin] $y [$die xMax] $y $half_wide] clk_tree]} {
+      return $y
+    }
+    set y [next_track M6 y [expr {$y + $direction}] $direction]
+  }
+  error "clock wires: no clear M6 track from $from ($::blocker)"
+}
+set tap_track [clear_track [expr {$row_y6 - $pad_reach}] -1]
+set half_track [clear_track [expr {$row_y6 + $pad_reach}] 1]
+set spine_track [clear_track [expr {$half_track + 2 * $half_wide + 72}] 1]
 set net_track [dict create clk_tree_trunk_net $tap_track clk_tree_spine0_net $spine_track \
   clk_tree_spine1_net $spine_track clk_tree_half0_net $half_track clk_tree_half1_net $half_track]
 foreach column {0 1 2 3} {
