@@ -342,7 +342,7 @@ Running
 The sign-off command builds the bench with Verilator and runs each entry. By
 hand, from the project root::
 
-    verilator --binary --timing -j 4 --top-module tile_sorter_tb -Mdir build/bench/obj \
+    verilator --binary --timing -j 4 -Irtl --top-module tile_sorter_tb -Mdir build/bench/obj \
         rtl/*.v sim/*.v tb/bench_checks.sv tb/axi_memory.sv tb/tile_sorter_tb.sv -o tile_sorter_tb
     build/bench/obj/tile_sorter_tb +test=workload
 
