@@ -276,7 +276,10 @@ Equivalent changes
 ------------------
 
 Two single-signal changes of the RTL leave every port as it is, so no
-testbench can catch them.
+testbench can catch them. They are the only survivors of the sign-off's
+mutant check at the window of 32, which caught 29 of its 30 mutants over all
+modules and 19 of its 20 in control logic. Both arguments below hold for any
+window.
 
 The APB bridge abandons a waiting access only while no acknowledge has
 arrived (``abandon = request & ~acknowledge_sync & core_down``). Without the

@@ -95,18 +95,18 @@ Not signed off. The state at the commit that carries this README:
 - The 54% utilisation target is missed at both levels: the top's spine needs
   144 rows to route (42.1%), and the slice grows from 53.9% at the floorplan
   to 60.8% with its tree and hold buffers.
-- The eleven bench runs take about 125 s in Verilator against an aim of 40 s,
-  and CI takes about 33 minutes against an aim of 20, most of it the mutant
-  check.
-- Known weaknesses: the slice's design description lists ten bench runs and
-  leaves out `test=credits`, so the slice's own mutant check does not run it;
-  the simulator used by the project's own checks reports false errors on the
-  RTL assertion `lane_room_is_ready` (the sign-off's Verilator runs do not),
-  so benches run under it must be judged by their BENCH PASS line; and several
-  run records still quote the layout tool's messages, which belong with the
-  tool notes. The slice's two mutant survivors of its run 5 (the flush walk's
-  idle terms) fail the flush_drain run's new last pass when injected by hand
-  into slice 0, but the slice's sign-off has not run again since.
+- The twelve bench runs take 80 s in Verilator against an aim of 40 s, about
+  half of it in drains of all 2048 tiles (bench run-time record). CI took about
+  33 minutes against an aim of 20, most of it the function checks, which now
+  run beside the layout steps (CI time record).
+- Known weaknesses: the simulator used by the project's own checks reports
+  false errors on the RTL assertion `lane_room_is_ready` (the sign-off's
+  Verilator runs do not), so benches run under it must be judged by their
+  BENCH PASS line; and several run records still quote the layout tool's
+  messages, which belong with the tool notes. The slice's two mutant
+  survivors of its run 5 (the flush walk's idle terms) fail the flush_drain
+  run's new last pass when injected by hand into slice 0, but the slice's
+  sign-off has not run again since.
 - Each miss stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
