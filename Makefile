@@ -113,13 +113,22 @@ ci-lock:
 	  grep -Eq '^PASS +lock ' $(CI)/lock-$$level.log || exit 1; \
 	done
 
-# Function of the RTL: design description, bench, coverage and mutants. Misses on the
-# pending list leave the verdict PARTIAL; anything else fails.
-CI_BENCH_JOBS ?= 8
+# Function of the RTL: design description and bench, coverage, and mutants. Each
+# builds its own simulation, so the three run side by side, each on its own
+# cores. Misses on the pending list leave a verdict PARTIAL; anything else fails.
+CI_BENCH_JOBS ?= 1
+CI_COVERAGE_JOBS ?= 1
+CI_MUTANT_JOBS ?= 6
+FUNCTION_CHECKS := bench coverage mutants
+
 ci-bench:
 	mkdir -p $(CI)
-	signoff run signoff/tile_sorter.toml --only design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out $(CI)/function 2>&1 | tee $(CI)/function.log
-	grep -Eq '^SIGNOFF PARTIAL' $(CI)/function.log
+	signoff run signoff/tile_sorter.toml --only design,bench -j $(CI_BENCH_JOBS) --out $(CI)/bench > $(CI)/bench.log 2>&1 & \
+	signoff run signoff/tile_sorter.toml --only coverage -j $(CI_COVERAGE_JOBS) --out $(CI)/coverage > $(CI)/coverage.log 2>&1 & \
+	signoff run signoff/tile_sorter.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(CI)/mutants > $(CI)/mutants.log 2>&1 & \
+	wait
+	for check in $(FUNCTION_CHECKS); do cat $(CI)/$$check.log; done
+	for check in $(FUNCTION_CHECKS); do grep -Eq '^SIGNOFF PARTIAL' $(CI)/$$check.log || exit 1; done
 
 # The slice through global placement: constraints, macros and supplies in each mode
 ci-slice-place: build/bin_slice/4_place.odb scripts/check_placed.tcl

@@ -98,7 +98,8 @@ Not signed off. The state at the commit that carries this README:
 - The twelve bench runs take 80 s in Verilator against an aim of 40 s, about
   half of it in drains of all 2048 tiles (bench run-time record). CI took about
   33 minutes against an aim of 20, most of it the function checks, which now
-  run beside the layout steps (CI time record).
+  run beside the layout steps. We estimate about 21 minutes from the step
+  times, and the whole of CI has not run since (CI time record).
 - Known weaknesses: the simulator used by the project's own checks reports
   false errors on the RTL assertion `lane_room_is_ready` (the sign-off's
   Verilator runs do not), so benches run under it must be judged by their
