@@ -105,5 +105,7 @@ Not checked
 -----------
 
 The before column was measured once, by the same scripted build as the
-sign-off's, not by a sign-off run. The four-state simulator was not run on
-the changed bench.
+sign-off's, not by a sign-off run. In the four-state simulator every one of
+the twelve runs ends with BENCH PASS and prints the same figures (8.000,
+3.721 and 5.060). Its only errors are the known false reports of the RTL
+assertion ``lane_room_is_ready``, so its exit code is 1.
