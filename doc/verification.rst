@@ -91,9 +91,10 @@ Checks in every run
 ======================================= ======================================================================
 check                                   rule
 ======================================= ======================================================================
-drained bins                            tiles 0 to 2047 in order, each bin's entries and order as the model's,
-                                        ``drain_keep`` and ``drain_last`` as the interface description states,
-                                        an empty tile as one beat with keep 0, data 0 and last 1
+drained bins                            in every drain, tiles 0 to 2047 in order, each bin's entries and order
+                                        as the model's, ``drain_keep`` and ``drain_last`` as the interface
+                                        description states, an empty tile as one beat with keep 0, data 0 and
+                                        last 1
 spilled chunks                          every write lands on a chunk that the pass fills, exactly once, with
                                         WSTRB covering the entries it holds and their data as the model's
 flush completion                        when ``irq`` rises for FLUSH_DONE, every chunk of the pass is written
