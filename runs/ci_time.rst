@@ -108,8 +108,8 @@ What is left
 
 The aim of 20 minutes is not shown to be met: the whole of ``make ci`` at
 CI's thread counts was not run here, because our runs on the shared machine
-may take four cores at most. The lock step fails in our build folder, which
-has no ``../shared/lock`` to compare with (``N/A lock ... a run that judges
-nothing fails``). CI's checkout has one. The new ``.ci/run`` was tried with
+may take four cores at most. The lock step fails in our worktree, which has
+no locked copies beside it to compare with (``N/A lock ... a run that judges
+nothing fails``). CI's checkout has them. The new ``.ci/run`` was tried with
 stand-in commands for ``make`` and ``signoff``, which showed that a failing
 step on either side is counted and fails CI.
