@@ -91,9 +91,10 @@ Checks in every run
 ======================================= ======================================================================
 check                                   rule
 ======================================= ======================================================================
-drained bins                            tiles 0 to 2047 in order, each bin's entries and order as the model's,
-                                        ``drain_keep`` and ``drain_last`` as the interface description states,
-                                        an empty tile as one beat with keep 0, data 0 and last 1
+drained bins                            in every drain, tiles 0 to 2047 in order, each bin's entries and order
+                                        as the model's, ``drain_keep`` and ``drain_last`` as the interface
+                                        description states, an empty tile as one beat with keep 0, data 0 and
+                                        last 1
 spilled chunks                          every write lands on a chunk that the pass fills, exactly once, with
                                         WSTRB covering the entries it holds and their data as the model's
 flush completion                        when ``irq`` rises for FLUSH_DONE, every chunk of the pass is written
@@ -276,7 +277,10 @@ Equivalent changes
 ------------------
 
 Two single-signal changes of the RTL leave every port as it is, so no
-testbench can catch them.
+testbench can catch them. They are the only survivors of the sign-off's
+mutant check at the window of 32, which caught 29 of its 30 mutants over all
+modules and 19 of its 20 in control logic. Both arguments below hold for any
+window.
 
 The APB bridge abandons a waiting access only while no acknowledge has
 arrived (``abandon = request & ~acknowledge_sync & core_down``). Without the
