@@ -77,3 +77,160 @@ instance powers (572.9 mW), ``make ir-stand-in`` gives::
 The VDD figure rose from 2.20% on the route-12 top with the new port buffers
 at the spine's west end, where the spine's M5 straps carry most of the drop.
 Both rails now pass by under 0.1 point.
+
+A grid for the slices' current at their centre lines
+----------------------------------------------------
+
+The sign-off feeds a slice's current in at the middle of its pins, but the
+figure it gives follows the top's grid, as run 4 already shows. A row whose
+centre line has an M8 strap of the rail within 0.6 um reads 16.2 mV, and a
+row whose centre falls between two straps of the rail reads 23.1 to 27.1 mV.
+Even in the better row, the 56 mA that leaves by the strap beside the centre
+line passes stacks of two cuts a level, about 14 ohm each at the sign-off's
+cut resistances (7.6 mV at x = 80.7 um). So we laid out the top's
+grid for a slice's current entering at its centre line and judged each try
+with ``signoff run --only ir`` on the route-14 top of run 4 with its supply
+wiring rebuilt by the try's grid script (each in a copy of the configuration
+that names the try's DEF, and the try's feed points where they changed).
+
+Each try ran at ``-j 2`` and took 22 to 25 minutes, most of it in the power
+check that the ir check waits for. The same command on run 4's own DEF gave
+run 4's figures again (3.2973% and 3.8727%). Note that a first such run in an
+empty build folder, without the slice's own sign-off report
+(``build/signoff/bin_slice/report.json``), gave the slices no power at all
+(20.1 mW in all, against 572.9) and passed at 2.25% and 1.48% without a
+warning. Copy that report in before an ``--only ir`` run.
+
+Try 1: a strap pair on each row's centre line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row of slices got a 0.96 um VDD and VSS pair of M8 straps about its
+centre line, 1.04 um apart (the generator drops the second strap of a pair
+at 1.0 um, whatever the LEF's 0.5 um). Every 10 um from that pair runs a pair
+of 0.24 um straps. A grid takes one via rule for each pair of layers, and a
+macro grid with straps of its own takes M8 over the slices from the top's
+grid and leaves the channels' M5 straps without stacks, so all M8 straps
+stay in the top's grid and their widths set the rows of cuts: ten rows on
+the centre pair, two (V5, V6) or three (V7) on the others. The spine kept
+its 1.6 um M8 straps every 5 um, and its M5 straps became 0.408 um wide over
+the west end.
+
+The centre pair now carries 66 to 77% of a slice's current, where the strap
+nearest the centre line had carried 55 to 57%. VDD passed and VSS did not::
+
+  drop/VDD 2.1859 % (at most 2.5), 15.3 mV at u_slice4 (80.712, 48.6)
+  drop/VSS 2.5551 % (at most 2.5), 17.9 mV at u_slice0 (80.52, 184.676)
+
+The worst VDD slice stands where M8 runs 15 um to the next VDD strap on M9
+(x = 80.7 um, between the straps at 65 and 95 um). u_slice0 is worst on VSS
+because the VSS bump column on the west edge had no strap under it at all.
+
+Try 2: M9 straps through the bump columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 2.4 um strap of the other rail now runs through the middle of each bump
+column (VSS at x = 20 mod 40, VDD at x = 0 mod 40), which the bumps do not
+touch, so no point of M8 lies more than 7 um from an M9 strap of its rail. A
+3.2 um strap there was dropped by the generator, 1.8 um from the pairs. A VDD
+strap also ran along the west edge. The feed points stayed the same::
+
+  drop/VDD 2.0174 % (at most 2.5), 14.1 mV at u_slice5 (245.88, 48.6)
+  drop/VSS 2.3504 % (at most 2.5), 16.5 mV at u_slice0 (80.52, 184.676)
+
+Both pass, but the spine's west end reads 12.2 mV on VDD at input314
+(0.378, 98.55 um), where the port buffers at the edge draw through 3.7 um of
+rails to the first VDD strap at x = 4.05 um and then 5.5 um of M5 to the
+first VDD strap on M8.
+
+Try 3: the spine's edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine's M5 straps start with VDD at the west edge (x = 0.6 um), and its
+M8 straps are spread evenly with VDD outermost at both edges of the spine,
+0.5 um inside them (nine straps where there were eight). The slices read the
+same, and the spine's VDD fell from 12.2 to 8.0 mV. Its VSS rose from 9.3 to
+13.2 mV at the same buffers, which now lie 3 um from a VSS strap on M5 and
+20 um from one on M9::
+
+  drop/VDD 2.012 % (at most 2.5), 14.1 mV at u_slice5 (245.88, 48.6)
+  drop/VSS 2.3487 % (at most 2.5), 16.4 mV at u_slice0 (80.52, 184.676)
+
+Tries 4 and 5: wider M9 and the west-edge VSS column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel cell on the south row's centre line read 8.0 mV on VDD in try 3, so
+about half of the slices' 14 mV lay in M8 and M9 outside the slices, on the
+way from the centre lines to bump rows up to 20 um away. Try 4 widened each
+pair strap to 5.0 um away from its column's centre and put the missing VSS
+strap under the west-edge VSS column in place of the VDD edge strap. That
+strap takes 22 new feed points, and every pair strap's points move to its new
+centre, so the feed points were made again with
+``flow/tile_sorter/power_sources.tcl``. Try 5 widened the pair straps to 5.4
+um (at 6.0 um the generator dropped half of them) and added a VSS strap on M5
+beside the edge VDD strap. Try 5 is the grid now in
+``flow/tile_sorter/pdn.tcl``. A last run on the DEF that the committed script
+writes, with the committed feed points, gave the same figures::
+
+  drop/VDD 1.6771 % (at most 2.5), 11.7 mV at u_slice4 (80.712, 48.6)
+  drop/VSS 1.6914 % (at most 2.5), 11.8 mV at u_slice3 (576.024, 184.676)
+  PASS  ir           2 of 2 items passed, 1435 s
+
+Result
+~~~~~~
+
+============================ =========== =========== =========== =========== =========== ==========
+figure                       run 4       try 1       try 2       try 3       try 4       try 5
+============================ =========== =========== =========== =========== =========== ==========
+VDD, worst (%)               3.30        2.19        2.02        2.01        1.72        1.68
+VSS, worst (%)               3.87        2.56        2.35        2.35        1.75        1.69
+VDD north / south rows (mV)  16.2 / 23.1 11.8 / 15.3 11.2 / 14.1 11.2 / 14.1 10.0 / 12.1 9.8 / 11.7
+VSS north / south rows (mV)  27.1 / 18.2 17.9 / 14.0 16.5 / 13.2 16.4 / 13.2 12.3 / 9.8  11.8 / 9.5
+VDD, spine and channels (mV) 15.8        11.8        12.2        8.0         5.8         5.7
+VSS, spine and channels (mV) 10.4        9.1         9.3         13.2        8.6         5.4
+M6 tracks taken over a slice 76 (5.0%)   93 (6.1%)   93          93          93          93
+M7 tracks taken over a slice 300 (11.9%) 300         300         300         300         300
+============================ =========== =========== =========== =========== =========== ==========
+
+A track counts as taken when a minimum-width wire on it would overlap a
+supply shape over the slice or stand closer than the minimum spacing. The
+figures are for the north row; the south row's slices take 92 M6 tracks.
+Of the 93, the ten-row stacks of the centre pair take 33 (16 or 17 each) and
+the sixteen 0.24 um straps 3 or 4 each. The M7 count is set by the 150
+supply pins a slice has, each crossed by a stack on every M8 strap, and did
+not change. In the spine, the ninth M8 strap adds one row of two-row stacks
+(about four M6 tracks), and over the west 86 um the 0.408 um M5 straps take
+20 of every 112 M5 tracks where the 0.216 um straps took 12.
+
+To see what the router makes of it, we ran the global router alone (no repair,
+2 threads) on run 4's clock-stage top, once with its own grid and once with
+the new one. The first routes overflowed by 161,832 tracks where they had by
+159,548, both ended with 1 track over, and the share of the die above 100%
+went from 12.7% to 12.9%. The router's resources fell by 0.4% on M6, 0.2% on
+M7 and 1.8% on M5.
+
+The project's stand-in (``scripts/ir_stand_in.tcl``, with try 5's instance
+powers and feed points) reads 2.04% on VDD at u_slice4 and 1.75% on VSS at
+u_slice6, against 2.47% and 2.42% on run 4's top. It spreads a slice's
+current over all its pins, so there the 0.24 um straps carry more of it.
+
+So the cause was the grid. With a grid laid out for the current that the ir
+check feeds in at the slices' centre lines, the check passes with 0.8 points
+in hand on both rails, so the figures of runs 3 and 4 were the grid's and not
+the command's. The "tool:" reason of the pending row tile_sorter:ir no longer
+holds, and the runs of tries 2 to 5 each said that nothing fails under it.
+
+Not checked
+~~~~~~~~~~~
+
+The new grid has not been through the flow's own global route with repair, nor
+through detailed routing. Its narrow M8 straps lie 7.6 um or more inside the
+slices' spine-facing edges, clear of the band where global routing had
+overflowed, but the centre pair's M6 pads and the wider M5 straps at the
+spine's west end were seen by the global router alone. Nor did the sign-off's
+DRC see the new M8 and M9 widths and gaps (M8 stays under its 2.0 um maximum
+width). The grid script finds the slices, their rows and the spine by query.
+The flow's floorplan stage ran with it on the window-64 netlist (144 rows) and
+placed every signal pin where it had. On the routed top with the north row
+moved down to a 70-row spine and the outline cut to match, it built the grid
+without a failed via, but that layout's drop was not analysed, and narrower
+slices were not tried.
