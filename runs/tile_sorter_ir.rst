@@ -234,3 +234,20 @@ placed every signal pin where it had. On the routed top with the north row
 moved down to a 70-row spine and the outline cut to match, it built the grid
 without a failed via, but that layout's drop was not analysed, and narrower
 slices were not tried.
+
+In the flow
+~~~~~~~~~~~
+
+The grid of try 5 then went through the whole top flow on the window-32
+netlist (148 rows, drawn H-tree, commit 4e6d206). Global route ended with one
+track over and setup at -98 ps, but detailed routing did not converge: its
+first round left 206,332 markers and its second 1,138,635, mostly shorts and
+spacing on M2, M4 and M6 (38,654 shorts on M6, 30,728 V6 cut-spacing
+markers), many of them over the south slices. The same flow with the old grid
+(next run) left 45,022 after its first round, as route 18 had. The run was
+stopped, and the flow went back to the old grid (commit 2df1cd0), so the
+top's drop stays open; the cause is the grid's, not the command's.
+
+Not tried yet: the centre-line stacks with fewer cut rows (the ten-row stacks
+take 33 M6 tracks a slice), and the centre pair alone without the 0.24 um
+pairs every 10 um, whose stacks cross every M6 and M7 route over the slices.
