@@ -342,7 +342,35 @@ excluded from the area). The whole slice synthesises to 28,107 cells (11,215
 registers, 5,127 um2), and the top to 38,182 cells (16,317 registers, 6,748
 um2) with the slices as cells, against the planned 24,000 and 16,000.
 
-=================== ====== ======== ========= ===
+=================== ====== ======== ========= ==========
+unit                copies cells    registers area (um2)
+=================== ====== ======== ========= ==========
+``reorder_stage``   1      15,910   5,596     2,827
+``bin_cache``       1      11,473   5,125     2,163
+``tile_table``      1      698      225       91
+slice, whole        1      28,107   11,215    5,127
+``entry_xbar``      1      13,908   5,304     2,333
+``axi_master``      1      9,270    5,152     1,953
+``slice_link``      8      590      288       98
+``tess_bbox``       4      1,358    420       203
+``patch_sequencer`` 1      2,038    584       335
+``bin_drain``       1      1,296    335       188
+``sorter_regs``     1      1,160    291       166
+``l2_station``      2      576      288       97
+``apb_bridge``      1      211      84        32
+top, whole          1      38,182   16,317    6,748
+=================== ====== ======== ========= ==========
+
+The top's excess over its plan sits in three places. The crossbar keeps a
+two-entry queue of 73-bit link words for each of its 32 source and slice
+pairs, the AXI master a two-deep buffer of 128-bit spill beats for each
+slice, and each slice's link has its spine register stage. Together they hold
+27,900 of the top's cells. None of them can shrink without losing a
+requirement: the queues keep one blocked slice from stalling a lane, the
+spill buffers let all eight slices spill while the port writes one beat a
+cycle, and the link stages carry the retire pointer and entries to every
+slice in the same three cycles.
+
 Slice
 ~~~~~
 
@@ -368,18 +396,18 @@ The slices stand in four columns, 0 to 3 north of the spine in R0 and 4 to 7
 south of it in MX, slice ``s`` in column ``s mod 4`` from the west. Columns
 step by the slice width plus a channel, rounded to the 0.144 um pin track
 pitch, which gives 4.03 um channels (at most 12 um allowed) and an outline
-656.6 um wide. Sized for the top's placed cell area (18% above the
-synthesised area with scan flops) at 54% over the spine and the three pairs of
-channels, the spine would have 84 rows (22.68 um). That spine did not route:
-the buses that cross its middle (the L2 bus, the crossbar's links to the far
-slices, the spill links into the AXI master and its read data to the drain)
-come to about 1,600 wires, and even with short supply stacks 84, 100 and 110
-rows overflowed by 3,354, 564 and 159 tracks. At 110 rows the global routes
-fitted once the units were spread along the spine, but the detailed router
-then stopped with 10,000 to 17,000 violations in the spine, because the global
-router takes every track. The spine is therefore sized for 34%: 144 rows,
-38.9 um, and an outline 233.3 um high. That misses the
-54% utilisation target, which stays listed as open. The lanes
+634.2 um wide. Counted as the slice counts its own, the top's cells of the
+scan netlist at the floorplan (7,938 um2) at 54% over the spine and the six
+channels would give a spine of 74 rows (20.0 um) and an outline of 214.4 um
+high. That spine did not route. The wires that cross its middle (the L2 bus,
+the crossbar's links to the far slices, the spill links into the AXI master
+and its read data to the drain) overflowed global routing by 17,346 tracks,
+and by 8,275 with the L2 bus kept to M6 over the north slices, and a spine of
+96 rows still left 16,682 markers in the detailed router's sixth round (top
+outline record). The overflow that stays lies where the spine's wires rise to
+the slices' pins beside slices 2 and 6. The spine is therefore sized for 29%:
+148 rows, 40.0 um, and an outline 234.4 um high (148,626 um2). That misses
+the 54% target and the outline's area goal, which stay listed as open. The lanes
 stand at the west end beside their pins, the crossbar and sequencer next to
 them, the register block and the AXI master near the centre below their pins,
 the drain unit at the east end, and each slice's link registers in the spine
@@ -390,7 +418,10 @@ carry power.
 Pins of the top stand on M4 and M6 on the west and east edges and on M5 and
 M7 on the north and south edges. The lanes and ``l2_in`` enter on the west,
 ``l2_out`` and the drain leave on the east, the AXI port stands on the north
-edge over slice 2, and the APB port, scan, resets and ``pclk`` on the south.
+edge over slices 1 and 2, and the APB port, scan, resets and ``pclk`` on the
+south. The AXI handshake inputs stand at the mouth of the channel between
+slices 1 and 2, with their buffers right below them, and the other AXI pins'
+buffers stand in the spine's top rows below their pins.
 ``clk`` enters at the mouth of the centre south channel.
 
 Clock tree
@@ -398,8 +429,9 @@ Clock tree
 
 Each slice builds its own tree from its ``clk`` pin. Its insertion delay is
 241 ps at SS, 178 ps at TT and 142 ps at FF, and its port registers sit within
-9 ps of the mean arrival. At the top a script places twelve BUFx16f buffers
-and routes the H-tree on M6 and M7 with twice the width and spacing: from the
+9 ps of the mean arrival. At the top a script places thirteen BUFx16f buffers
+and draws the H-tree's wires on M6 and M7 at 0.16 um, the next width that the
+kit allows above the least (ASAP7 has no double width there): from the
 ``clk`` pin up the centre south channel to a root of two buffers at the spine's
 centre, along the spine to the four column centres, and down to 12 taps, the
 eight slice ``clk`` pins and one buffer for each spine quarter. The tool
