@@ -112,6 +112,60 @@ the test or run that covers it. Runs are the testbench's plusargs runs
      - A patch's list is spliced when the pointer reaches it, and an entry arriving in that cycle follows the spliced list.
      - ordering model; ``test=full_window``; ``test=same_tile``
 
+The first full pass (both levels routed and signed off once) was read
+against the requirements and the plan in the same way. Its findings, F1 to
+F8, and what the design does about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The reorder window stood at 64, though the size rule asks for the value in 32 to 96 that brings a slice nearest its 24,000 cells, and synthesis gave 28,107 cells at 32 against 29,363 at 64.
+     - medium
+     - The window is 32, set once in a header that both levels read. Lanes with more open patches are held at the window, at 5.06 appends a cycle.
+     - slice reorder-window record; ``test=full_window``; ``test=open_patches``; slice sign-off run 6
+   * - F2
+     - The slice's outline counted the scan netlist's cells at the floorplan and the top's counted them as placed, 18% more: two bases for one 54% target.
+     - medium
+     - Both floorplans and the target script count the scan netlist's cells at the floorplan over the area beside the macros.
+     - target script; top outline record
+   * - F3
+     - The top's M3 wires came within the M3 corner spacing (M3.S.6) of supply via pads that stood 17 nm outside the slices' spine-facing edges, which the clipped abstract does not show.
+     - medium
+     - A slice's rows start one row above its spine-facing edge, so no supply shape lies within 0.25 um of that edge on any slice.
+     - top sign-off (drc)
+   * - F4
+     - The ECO stage rerouted nets and stopped, and one rerouted net came out at 322.4 ps against the 320 ps slew limit.
+     - low
+     - The ECO stage runs in passes, each on the last one's extraction, until a pass finds no pin over the limit.
+     - ECO record; top sign-off (electrical)
+   * - F5
+     - The top's grid was not laid out for a hardened slice's current, which the sign-off feeds in at each slice's centre line: 3.30% and 3.87% against 2.5%.
+     - high
+     - A grid with strap pairs and full stacks on each slice row's centre line and wider west-end spine straps reads 1.68% and 1.69% at sign-off, but does not route yet.
+     - top static-drop record
+   * - F6
+     - The top's sign-off and the flat run counted the top's port budgets from different clock references, and flat hold at FF read -12.2 ps where the top passed.
+     - medium
+     - One reference, the top register nearest the mean arrival of the top's own registers, stated in the interface description and found by the flat run by the same rule.
+     - flat timing record
+   * - F7
+     - The H-tree drawn at 0.16 um cost 10.5 ps of setup that nobody had traced.
+     - low
+     - Traced to the clock stage's setup repair taking another course on the rule's estimate; the stage prices a drawn tree by the double rule until it is drawn, and the drawn tree is the default.
+     - H-tree record
+   * - F8
+     - The four-state simulator reported errors on ``lane_room_is_ready`` in every run.
+     - low
+     - The lane's walk position has no reset and the queue address is unknown until the first beat; the assertion judges only a known address.
+     - ``test=same_tile``; top reset check
+
 Figures from the runs that cover a finding so far:
 
 - 13, IR drop: the routed slice drops 0.21% on VDD and 0.30% on VSS in its
