@@ -61,3 +61,12 @@ tile_sorter-signoff-3,tile_sorter,RTL 34f1531 (route-14),whole sign-off to its e
 tile_sorter-groute-15,tile_sorter,RTL 34f1531 (clipped slice abstract),global route (groute-14 with the H-tree drawn at 0.16 um and fixed in the clock stage; 2 threads),-36.2,-326.2,15.0,0,,11638.1
 tile_sorter-route-15,tile_sorter,RTL 34f1531 (clipped slice abstract),routed from groute-15 (no markers; the H-tree kept as drawn),-1.3,-1.3,11.3,0,0,11638.1
 tile_sorter-signoff-4,tile_sorter,RTL 34f1531 (route-14 with the ECO stage),whole sign-off: SIGNOFF OPEN (open: electrical 1 pin; drc 3 markers; ir tool row),23.7,0.0,0.6,0,0,11553.0
+bin_slice-route-w32,bin_slice,RTL a6965c7 (window 32; rows one row above the spine-facing edge),routed with 0 markers,21.8,0.0,7.4,0,0,6807.4
+tile_sorter-route-16,tile_sorter,RTL a6965c7 (window 32; 148-row spine),routed with 0 markers (chains by location),-4.8,-8.2,6.6,0,0,11383.0
+tile_sorter-groute-17,tile_sorter,RTL a6965c7 (window 32; 148-row spine),global route (chains by clock leaf; 4 threads),-22.7,-60.3,15.1,0,,10664.1
+tile_sorter-route-18,tile_sorter,RTL a6965c7 (window 32; 148-row spine),routed with 0 markers (chains by clock leaf),-9.3,-9.7,8.3,0,0,10877.2
+tile_sorter-eco-18,tile_sorter,RTL a6965c7 (route-18),ECO stage in three passes (slew; setup by threshold),2.0,0.0,8.3,0,0,10877.4
+tile_sorter-cts-19,tile_sorter,RTL a6965c7 (74-row spine),clock stage stopped (an H-tree buffer on a tap cell),,,,,,
+tile_sorter-groute-20,tile_sorter,RTL a6965c7 (74-row spine),global route (stopped; overflow),-475.4,-168351.3,-40.8,17346,,10412.5
+tile_sorter-groute-21,tile_sorter,RTL a6965c7 (74-row spine; L2 bus on M6 over the north slices),global route (stopped; overflow),-376.9,-125812.3,5.8,8275,,10411.9
+tile_sorter-route-22,tile_sorter,RTL a6965c7 (96-row spine),detailed route stopped with 16682 markers in round 6,-316.4,-86899.7,10.4,4707,16682,10522.0

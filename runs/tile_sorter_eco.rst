@@ -78,3 +78,52 @@ first shows on the ECO stage's own, so the ECO's changes around it moved it
 there; the stage does not extract and repair a second time. Flat timing across both levels read the AXI inputs 15.7 ps worse
 than the top does (flat timing record), and the 5 ps window does not reach
 those; the wider windows that would have did not route.
+
+Passes, and setup by threshold
+------------------------------
+
+The stage now runs in passes (``ECO_PASS``), each a session of its own that
+reads the last one's extraction: a pass repairs what that extraction shows
+over the slew limit, reroutes the changed nets and extracts again, and a
+pass that finds nothing writes no database, so the last one that did becomes
+the stage's. Hold is repaired in the first pass only.
+
+On the window-32 top of 148 rows with the chains by leaf (route 18), the
+first pass took 12 pins over the limit back under it (four drivers), the
+second mended the one pin that the first pass's rerouting had put over, and
+the third found nothing. The sign-off's electrical check then passed on that
+top with nothing over any limit (``--only slack,electrical`` in a folder of
+its own), so the pending row for it went.
+
+The same run read setup 13.4 ps short at five endpoints, where the route
+stage's extraction had read -9.3 ps at one of them and +0.3 ps at the worst::
+
+  fail setup/func/SS: -0.013411 ns (at least 0), axi_arready to
+  u_axi_master.u_ar_gate.u_icg/ENA; 5 of 33735 endpoints miss
+
+The stage now also gives every cell on the worst path of each endpoint
+within a margin of setup the next lower threshold of the same size, which
+keeps every pin and wire where it was:
+
+========================================= ============= ============= =============
+figure                                    route 18      20 ps, Vt     30 ps, Vt and
+                                                                      drive
+========================================= ============= ============= =============
+cells changed                             .             102           400
+setup WNS, stage extraction (ps)          -9.3          +2.0          -25.0
+setup WNS, sign-off (ps)                  -13.4         -12.3         not run
+endpoints missing at sign-off             5             2             not run
+========================================= ============= ============= =============
+
+Stronger drives on the same paths cost up to 27 ps, because each loads the
+cell before it, and were taken out again. The two endpoints left are the
+address channel's and the drain's refill clock gates behind ``axi_arready``.
+At sign-off their clock arrivals come out later than in the stage's
+extraction, by 26 ps at the register that the port budgets count from and by
+11 ps at the gates, and every cell on the path was already at the lowest
+threshold. Most of the path's time was the input itself: 52 ps for the
+outside driver into 16 fF of wire from the pin over slice 2 down to its
+buffer in the spine, and 50 ps through that buffer at a 135 ps slew. The five
+AXI handshake inputs now stand at the mouth of the channel between slices 1
+and 2, with their buffers right below them (next route), and the stage's
+margin is 30 ps with thresholds alone.

@@ -1,0 +1,115 @@
+Top outline at 54% on the slice's basis
+=======================================
+
+The top's outline now counts its cells as the slice does: the scan netlist's
+standard cells at the floorplan (7,938 um2 at window 32) over the spine and
+the six channels. At 54% that is 14,700 um2, which leaves a spine of 74 rows
+(19.98 um) beside 2,351 um2 of channels, and an outline of 634.2 x 214.4 um
+(135,955 um2, 52.8% with the spine rounded to an even row count). The locked
+goal for the top's die area is 140,062 um2, which this die width meets with
+up to 96 rows.
+
+All runs below use the window-32 RTL, the slice with its rows one row above
+its spine-facing edge, and the route-14 flow (AXI port buffers under their
+pins, clipped slice abstract, two-row supply stacks), at 6 or 8 threads.
+
+Where the top's cells come from
+-------------------------------
+
+The first window-32 top with the old 148-row spine grew from 38,108 cells
+(8,123 um2 with taps) at the scan stage to 69,113 cells (11,383 um2) at global
+route, 40%. The stage summaries and the repair logs give the parts:
+
+=========================== ======== ========== ==============================
+step                        cells    area (um2) what adds them
+=========================== ======== ========== ==============================
+scan netlist                38,108   8,123
+placement repair            +12,102  +1,134     9,059 buffers on 4,683 long
+                                                nets, 1,527 port buffers,
+                                                2,068 setup buffers
+clock stage                 +11,084  +1,129     7,600 hold buffers, the trees,
+                                                setup sizing
+global route                +7,819   +997       7,236 hold buffers, sizing
+=========================== ======== ========== ==============================
+
+Tracing each hold buffer forward to the pin that it serves, 11,844 of the
+15,264 sat on scan inputs, 7,048 of them in the AXI master and 3,722 in the
+crossbar. The top's chains were stitched by location before the tree stood,
+so that one link in two joined flops on different clock gates' trees. A
+typical one (``g_buffer[0].low[127]`` to ``high[127]`` of the AXI master's
+spill buffer for slice 1) launched at 241.7 ps and captured at 281.5 ps at
+FF, so it needed 15 ps of delay cells for the 15 ps hold margin.
+
+The clock stage now takes each run of top flops between the ports and the
+slices leaf by leaf once the tree stands (``scan_order.tcl``). Leaf changes
+from link to link fell from 13,119 to 2,434, and on the 148-row top:
+
+=============================== ============== ==============
+global route, 148 rows          before         chains by leaf
+=============================== ============== ==============
+hold buffers                    15,264 (8.4%)  5,099 (3.1%)
+cells                           69,113         59,609
+cell area (um2)                 11,383         10,877
+setup WNS (ps)                  -28.8          -32.4
+=============================== ============== ==============
+
+The placement buffers stay: they sit on the spine's long nets (links to the
+far slices, the L2 bus, the spill links into the AXI master), which are as
+long in any spine.
+
+Attempts at 74 rows
+-------------------
+
+**Attempt 1, the route-14 flow with the chains by leaf.** The units' regions
+are filled to 0.71 at the start (0.40 at 148 rows). The first run stopped in
+the clock stage, where a quarter buffer of the H-tree fell on a tap cell; the
+tree's buffers now step beside a tap (commit 163a30e). The second run went on
+to global route, which ended with 17,346 tracks of overflow on 16,686 gcell
+edges and setup at -475 ps from the detours. Repair then raised the overflow
+to 57,851. Congestion lay on M2 and M4 across the whole spine (1,435 and 1,276
+gcells) and on M3 and M5 (4,224 and 5,241) where the slices' pins meet it.
+
+**Attempt 2, the L2 bus over the north slices.** Its three stretches take 288
+of the spine's 312 M6 tracks at every point along it. Their pins moved to M6
+over the middle of the north row's west and east ends, the two stations to
+the spine's north band, and the bus's 1,728 nets were kept to M6 and M7,
+which the top has over the slices too (``bus_layers.tcl`` in a copy of the
+flow). Global route:
+
+=============================== ============== ==============
+74 rows, global route           attempt 1      attempt 2
+=============================== ============== ==============
+overflow (tracks)               17,346         8,275
+gcells over on M2 / M4          1,435 / 1,276  299 / 247
+gcells over on M3 / M5          4,224 / 5,241  1,984 / 2,783
+setup WNS (ps)                  -475.4         -376.9
+hold buffers                    7,470 (5.0%)   7,519 (5.1%)
+=============================== ============== ==============
+
+The horizontal overflow nearly went, but the vertical stayed where the spine
+meets the slices' spine-facing edges (y of 94 to 97 um and 116 to 122 um),
+worst over slices 2 and 6 (x of 400 to 450 um), where the spill links of four
+slices and the AXI port's wires come down to the AXI master. The run was
+stopped after global route.
+
+**Attempt 3, a spine of 96 rows**, the most that the locked die-area goal
+allows at this width (634.2 x 220.3 um, 139,722 um2, 42.2% on the slice's
+basis). The first global routes overflowed by 78 tracks, and by 4,707 once
+repair had added its cells, with setup at -316 ps. The detailed router then
+still had 16,682 markers in its sixth round after 49 minutes, falling by a
+quarter a round, where the 148-row spine was clean after 15 minutes; the run
+was stopped there.
+
+Outcome
+-------
+
+None of the three reached a routed top. The top stays at 148 rows (634.2 x
+234.4 um, 148,626 um2, 28.7% on the slice's basis), which routes with no
+marker, and the 54% target and the die-area goal stay open in
+``signoff/pending``. The limit is vertical: every connection from the spine
+to a slice's pins crosses the band of rows beside that slice's edge, and the
+band is too thin below about 100 rows for the spill links and AXI wires that
+meet over slices 2 and 6.
+
+Not tried: moving the AXI master's spill buffers nearer their slices, which
+would spread the spill links over the spine; and a spine with wider channels.
