@@ -42,19 +42,19 @@ top's cells take (a fill of 0.45), so that the units reach the east end, and
 the placer's target density is 0.5, so that each unit spreads over its region
 (run ``tile_sorter-groute-8``).
 
-=================================== ========= =========
-figure on the global routes         run 7     run 8
-=================================== ========= =========
-setup WNS (ps)                      -286.1    -163.3
-setup TNS (ps)                      -109,671  -30,312
-hold WNS (ps)                       8.0       -13.9
-hold buffers, share of cell area    8.6%      4.7%
-cell area (um2)                     10,830    11,774
-overflow (tracks)                   14        268
-tap skew, slow (ps)                 41.4      7.7
+=================================== =============== ===============
+figure on the global routes         run 7           run 8
+=================================== =============== ===============
+setup WNS (ps)                      -286.1          -163.3
+setup TNS (ps)                      -109,671        -30,312
+hold WNS (ps)                       8.0             -13.9
+hold buffers, share of cell area    8.6%            4.7%
+cell area (um2)                     10,830          11,774
+overflow (tracks)                   14              268
+tap skew, slow (ps)                 41.4            7.7
 domain skew, slow / fast (ps)       134.1 / 127.1   119.5 / 96.7
-insertion, slow (ps)                595.1     592.3
-=================================== ========= =========
+insertion, slow (ps)                595.1           592.3
+=================================== =============== ===============
 
 Setup also came from -286 to -163 ps and the hold buffers nearly halved. That
 gain has not been split into its causes. The overflow rose to 268 tracks,
