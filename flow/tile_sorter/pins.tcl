@@ -94,32 +94,15 @@ place_edge $east east $side_slots $spine_centre
 # at that row. Their buffers stand in the spine below them (port_buffers.tcl).
 # Spread evenly over both slices, the write data pins lay up to 200 um west
 # of the AXI master, and its outputs missed setup by 90 ps at global route.
-#
-# The handshake inputs stand at the mouth of the channel between slices 1 and
-# 2, where their buffers sit right below them. From a pin over a slice, the
-# wire down to the spine loaded the outside driver with 16 fF, and axi_arready
-# reached the address channel's clock gate 12 ps late at sign-off.
-set handshakes [port_names {axi_awready axi_wready axi_arready axi_bvalid axi_rvalid}]
-set north {}
-foreach port [concat [port_names {axi_aw* axi_w* axi_b*}] [port_names {axi_ar* axi_r*}]] {
-  if {$port ni $handshakes} { lappend north $port }
-}
+set north [concat [port_names {axi_aw* axi_w* axi_b*}] [port_names {axi_ar* axi_r*}]]
 set axi_west [lindex [slice_box [dict get $slices 1]] 0]
 set axi_east [lindex [slice_box [dict get $slices 2]] 2]
-set mouth_west [lindex [slice_box [dict get $slices 1]] 2]
-set mouth_east [lindex [slice_box [dict get $slices 2]] 0]
-set mouth_slots [edge_slots M7 [expr {$mouth_west + 0.5}] [expr {$mouth_east - 0.5}]]
-set slots {}
-foreach slot [edge_slots M7 $axi_west $axi_east] {
-  if {[lindex $slot 0] < $mouth_west - 0.5 || [lindex $slot 0] > $mouth_east + 0.5} { lappend slots $slot }
-}
+set slots [edge_slots M7 $axi_west $axi_east]
 set spread {}
 for {set i [expr {[llength $slots] - 1}]} {$i >= 0 && [llength $spread] < [llength $north]} {incr i -2} {
   set spread [linsert $spread 0 [lindex $slots $i]]
 }
 place_edge $north north $spread $axi_east
-place_edge $handshakes north $mouth_slots [expr {($mouth_west + $mouth_east) / 2.0}]
-set north [concat $north $handshakes]
 
 # South edge
 # The clock enters at the mouth of the centre south channel. APB, resets and

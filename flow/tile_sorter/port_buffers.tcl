@@ -28,15 +28,6 @@ if {$spine_top eq ""} {
 }
 # Two rows below the spine's top, clear of the row kept free beside the slices
 set buffer_y [expr {$spine_top / double($dbu) - 3 * 0.27}]
-
-# A pin at a channel's mouth has its buffer in the channel, right below it.
-set north_slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bin_slice" && [[$inst getBBox] yMin] >= $spine_top} {
-    lappend north_slices [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-  }
-}
-set mouth_y [expr {[[$block getDieArea] yMax] / double($dbu) - 3 * 0.27}]
 set output_buffer BUFx4f_ASAP7_75t_R
 
 set moved 0
@@ -48,12 +39,6 @@ foreach port [$block getBTerms] {
   set net [$port getNet]
   set pin_box [$port getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set y $buffer_y
-  set over_slice 0
-  foreach span $north_slices {
-    if {[$pin_box xMin] >= [lindex $span 0] && [$pin_box xMax] <= [lindex $span 1]} { set over_slice 1 }
-  }
-  if {!$over_slice} { set y $mouth_y }
   if {[$port getIoType] eq "INPUT"} {
     set loads [$net getITerms]
     if {[llength $loads] == 0} {
@@ -64,7 +49,7 @@ foreach port [$block getBTerms] {
     if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
       error "port buffers: input $name is not read through one buffer"
     }
-    place_inst -name [$buffer getName] -location [list $x $y] -status PLACED
+    place_inst -name [$buffer getName] -location [list $x $buffer_y] -status PLACED
     incr moved
   } else {
     set driver {}
@@ -81,7 +66,7 @@ foreach port [$block getBTerms] {
     # The buffer drives the port alone; logic inside that reads the same
     # signal (three handshake outputs) stays on the driver.
     insert_buffer -buffer_cell $output_buffer -load_pins [get_ports $name] \
-      -location [list $x $y] -buffer_name port_buffer
+      -location [list $x $buffer_y] -buffer_name port_buffer
     set net [$port getNet]
     incr inserted
   }
