@@ -137,6 +137,16 @@ if {$pass == 1} {
     }
   }
   close $report
+  # A delay cell adds about 25 ps at SS, so an endpoint without that much
+  # setup slack to spare is left alone.
+  set spared {}
+  foreach pin $endpoints {
+    set setup [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < 60} {
+      lappend spared $pin
+    }
+  }
+  set endpoints [lmap pin $endpoints { expr {$pin in $spared ? [continue] : $pin} }]
   unset_dont_use $hold_cells
   foreach pin $endpoints {
     set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
@@ -144,7 +154,7 @@ if {$pass == 1} {
     dict set resized [$buffer getName] hold
   }
   set_dont_use $hold_cells
-  puts "eco: [llength $endpoints] endpoints within 5 ps of hold get a delay cell"
+  puts "eco: [llength $endpoints] endpoints within 5 ps of hold get a delay cell, [llength $spared] with less than 60 ps of setup do not"
 }
 
 # Setup
