@@ -70,3 +70,7 @@ tile_sorter-cts-19,tile_sorter,RTL a6965c7 (74-row spine),clock stage stopped (a
 tile_sorter-groute-20,tile_sorter,RTL a6965c7 (74-row spine),global route (stopped; overflow),-475.4,-168351.3,-40.8,17346,,10412.5
 tile_sorter-groute-21,tile_sorter,RTL a6965c7 (74-row spine; L2 bus on M6 over the north slices),global route (stopped; overflow),-376.9,-125812.3,5.8,8275,,10411.9
 tile_sorter-route-22,tile_sorter,RTL a6965c7 (96-row spine),detailed route stopped with 16682 markers in round 6,-316.4,-86899.7,10.4,4707,16682,10522.0
+tile_sorter-route-23,tile_sorter,RTL a6965c7 (148 rows; centre-line grid; drawn H-tree; handshake pins at the channel mouth),detailed route stopped (206332 then 1138635 markers),-98.4,-2812.6,15.0,1,1138635,10993.6
+tile_sorter-route-24,tile_sorter,RTL a6965c7 (148 rows; drawn H-tree; handshake pins at the channel mouth),routed with 0 markers; ECO left 4,-21.4,-173.9,10.1,1,4,10749.8
+tile_sorter-route-25,tile_sorter,RTL a6965c7 (148 rows; route-18 flow; ECO with setup by threshold within 30 ps),routed with 0 markers and the ECO stage (sign-off run 5),2.0,0.0,8.3,2,0,10877.4
+tile_sorter-route-26,tile_sorter,RTL a6965c7 (route-25 flow with the drawn H-tree),routed with 2 V6 markers on the drawn trunk,6.5,0.0,9.2,,2,10928.0

@@ -416,3 +416,36 @@ the slices' pins). The margin the fix gains rests on the repair taking the same
 course as without the option, and a new netlist (the window-32 RTL) will repair
 on its own course. Global routing still prices the drawn nets by the 0.16 um
 rule, which was not changed.
+
+On the window-32 top
+~~~~~~~~~~~~~~~~~~~~
+
+With the cause removed, the drawn tree became the flow's default for one run
+of the window-32 top (148 rows, chains by leaf, commit fb03f12), together with
+the AXI handshake inputs moved to the mouth of the channel between slices 1
+and 2. The tree's M6 tracks had first to step past a line of supply stacks of
+the new grid (commit fb03f12), and the clock stage then gave 2.8 ps between
+taps at SS and FF. But the top routed at -21.4 ps setup against route 18's
+-9.3 ps, the ECO stage left four router markers, and the address channel's
+clock gate read -17.8 ps in the flow (route 18: +0.3 ps). The two changes
+were taken back together (commit 5944111), and the drawn tree alone was run
+on the route-18 flow (route 26, ``CLOCK_WIRES=1`` at commit 5944111) beside the
+same flow with the router's tree (route 25):
+
+================================ ============ ============
+figure                           route 25     route 26
+================================ ============ ============
+H-tree                           router       drawn
+route setup WNS (ps)             -9.3         +6.5
+route hold WNS (ps)              +8.3         +9.2
+after the ECO stage, setup (ps)  +2.0         +16.9
+router markers at the end        0            2
+================================ ============ ============
+
+So the drawn tree alone gains 16 ps of setup on this top, and the handshake
+pins at the channel's mouth cost the earlier run its slack. But route 26 kept
+two cut-short markers on V6 where the trunk's M7 meets its M6 track at the
+root (x = 317.5 um, y = 117.06 to 117.22 um), on the trunk's own bars; their
+cause was not traced. The router cannot mend a fixed wire, so the drawn
+tree stays an option until its root junction is drawn clean, and route 25 is
+the top that was signed off.
