@@ -60,7 +60,8 @@ long in any spine.
 Attempts at 74 rows
 -------------------
 
-**Attempt 1, the route-14 flow with the chains by leaf.** The units' regions
+**Attempt 1, the route-14 flow with the chains by leaf** (runs 19 and 20 of
+the run table). The units' regions
 are filled to 0.71 at the start (0.40 at 148 rows). The first run stopped in
 the clock stage, where a quarter buffer of the H-tree fell on a tap cell; the
 tree's buffers now step beside a tap (commit 163a30e). The second run went on
@@ -69,12 +70,12 @@ edges and setup at -475 ps from the detours. Repair then raised the overflow
 to 57,851. Congestion lay on M2 and M4 across the whole spine (1,435 and 1,276
 gcells) and on M3 and M5 (4,224 and 5,241) where the slices' pins meet it.
 
-**Attempt 2, the L2 bus over the north slices.** Its three stretches take 288
-of the spine's 312 M6 tracks at every point along it. Their pins moved to M6
-over the middle of the north row's west and east ends, the two stations to
-the spine's north band, and the bus's 1,728 nets were kept to M6 and M7,
-which the top has over the slices too (``bus_layers.tcl`` in a copy of the
-flow). Global route:
+**Attempt 2, the L2 bus over the north slices** (run 21). Its three stretches
+take 288 of the spine's 312 M6 tracks at every point along it. Their pins
+moved to M6 over the middle of the north row's west and east ends, the two
+stations to the spine's north band, and the bus's 1,728 nets were kept to M6
+and M7, which the top has over the slices too (a script of its own in a copy
+of the flow, not kept). Global route:
 
 =============================== ============== ==============
 74 rows, global route           attempt 1      attempt 2
@@ -92,7 +93,7 @@ worst over slices 2 and 6 (x of 400 to 450 um), where the spill links of four
 slices and the AXI port's wires come down to the AXI master. The run was
 stopped after global route.
 
-**Attempt 3, a spine of 96 rows**, the most that the locked die-area goal
+**Attempt 3, a spine of 96 rows** (run 22), the most that the locked die-area goal
 allows at this width (634.2 x 220.3 um, 139,722 um2, 42.2% on the slice's
 basis). The first global routes overflowed by 78 tracks, and by 4,707 once
 repair had added its cells, with setup at -316 ps. The detailed router then
@@ -105,7 +106,7 @@ Outcome
 
 None of the three reached a routed top. The top stays at 148 rows (634.2 x
 234.4 um, 148,626 um2, 28.7% on the slice's basis), which routes with no
-marker, and the 54% target and the die-area goal stay open in
+marker (routes 18 and 25), and the 54% target and the die-area goal stay open in
 ``signoff/pending``. The limit is vertical: every connection from the spine
 to a slice's pins crosses the band of rows beside that slice's edge, and the
 band is too thin below about 100 rows for the spill links and AXI wires that
