@@ -429,11 +429,18 @@ dict for {name track_y} $net_track {
   $encoder addPoint [lindex $xs end] $track_y
   set length [expr {[lindex $xs end] - [lindex $xs 0]}]
 
+  # Two branches on one M7 track meet the M6 track at one point (the trunk
+  # and the riser to a root buffer, when the pin's track is the buffer's),
+  # and get one crossing between them.
+  set crossings {}
   foreach branch [dict get $branches $name] {
     lassign $branch x y1 y2
-    $encoder newPath $m6 FIXED [$wide_rule getLayerRule $m6]
-    $encoder addPoint $x $track_y
-    $encoder addVia $cross_via
+    if {$x ni $crossings} {
+      lappend crossings $x
+      $encoder newPath $m6 FIXED [$wide_rule getLayerRule $m6]
+      $encoder addPoint $x $track_y
+      $encoder addVia $cross_via
+    }
     $encoder newPath $m7 FIXED [$wide_rule getLayerRule $m7]
     $encoder addPoint $x $y1
     $encoder addPoint $x $y2

@@ -118,6 +118,16 @@ foreach port [$block getBTerms] {
     incr changes_before [leaf_changes $members]
     incr changes_after [leaf_changes $ordered]
 
+    # The link out of the run goes to the next chain pin itself. A buffer there
+    # that also drives logic stays on its own net, since moving its input
+    # would hand that logic another flop's output.
+    while {[$next getTypeName] eq "dbITerm" && [[$next getMTerm] getName] ne "SI"
+           && ![string match scan_in* [[$next getMTerm] getName]]} {
+      set output_net [[[$next getInst] findITerm Y] getNet]
+      if {[llength [$output_net getITerms]] + [llength [$output_net getBTerms]] == 2} break
+      set next [chain_next $output_net]
+    }
+
     # Links in the new order
     set net $feed
     foreach inst $ordered {
