@@ -30,6 +30,21 @@ proc chain_next {net} {
   return ""
 }
 
+# A buffer that drives nothing but the chain: its one load is a chain pin or
+# another such buffer
+proc chain_only {iterm} {
+  set output_net [[[$iterm getInst] findITerm Y] getNet]
+  set loads [lmap load [$output_net getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+  set ports [$output_net getBTerms]
+  if {[llength $loads] + [llength $ports] != 1} { return 0 }
+  if {[llength $ports]} { return [string match scan_out* [[lindex $ports 0] getName]] }
+  set load [lindex $loads 0]
+  set pin [[$load getMTerm] getName]
+  if {$pin eq "SI" || [string match scan_in* $pin]} { return 1 }
+  if {[string match BUF* [[[$load getInst] getMaster] getName]]} { return [chain_only $load] }
+  return 0
+}
+
 proc leaf_of {inst} {
   [[$inst findITerm CLK] getNet] getName
 }
@@ -44,6 +59,28 @@ proc leaf_changes {insts} {
   }
   return $changes
 }
+
+# Drivers of every input pin outside the chains (buffers that drive nothing
+# but the chain count as the chain's), compared after the reordering
+proc logic_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || [string match scan_in* $pin]} continue
+      if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]] && [chain_only $iterm]} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver "[[$other getInst] getName]/[[$other getMTerm] getName]" }
+      }
+      foreach port [$net getBTerms] { set driver [$port getName] }
+      dict set drivers "[$inst getName]/$pin" $driver
+    }
+  }
+  return $drivers
+}
+set drivers_before [logic_drivers]
 
 set runs 0
 set buffers 0
@@ -123,9 +160,8 @@ foreach port [$block getBTerms] {
     # would hand that logic another flop's output.
     while {[$next getTypeName] eq "dbITerm" && [[$next getMTerm] getName] ne "SI"
            && ![string match scan_in* [[$next getMTerm] getName]]} {
-      set output_net [[[$next getInst] findITerm Y] getNet]
-      if {[llength [$output_net getITerms]] + [llength [$output_net getBTerms]] == 2} break
-      set next [chain_next $output_net]
+      if {[chain_only $next]} break
+      set next [chain_next [[[$next getInst] findITerm Y] getNet]]
     }
 
     # Links in the new order
@@ -148,3 +184,14 @@ foreach port [$block getBTerms] {
   }
 }
 puts "scan order: $runs runs of top flops, $buffers link buffers removed, leaf changes from link to link $changes_before before, $changes_after after"
+
+# Only scan inputs and the removed buffers may have changed.
+set changed 0
+dict for {pin driver} [logic_drivers] {
+  if {![dict exists $drivers_before $pin] || [dict get $drivers_before $pin] ne $driver} {
+    if {[incr changed] <= 5} { puts "scan order: $pin now driven by $driver" }
+  }
+}
+if {$changed} {
+  error "scan order: $changed logic inputs changed their driver"
+}
