@@ -159,11 +159,16 @@ ci: ci-lock ci-bench ci-slice-place ci-slice-equiv ci-slice-early ci-top-early c
 
 # Every level to GDS, the sign-off runs, then the project's own checks on the
 # routed levels. A level's run starts only after the one below has finished.
+# A level that does not pass stops nothing after it, and makes the target fail
+# at the end.
+SIGNOFF_JOBS ?= 4
 signoff: bin_slice-gds
-	signoff run signoff/bin_slice.toml -j 4 2>&1 | tee build/signoff-bin_slice.log
-	$(MAKE) tile_sorter-gds
-	signoff run signoff/tile_sorter.toml -j 4 2>&1 | tee build/signoff-tile_sorter.log
-	$(MAKE) CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets
+	status=0; \
+	signoff run signoff/bin_slice.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-bin_slice.log || status=1; \
+	$(MAKE) tile_sorter-gds || exit 1; \
+	signoff run signoff/tile_sorter.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-tile_sorter.log || status=1; \
+	$(MAKE) -k CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets || status=1; \
+	exit $$status
 
 # Hand-off views of each level, a folder each: GDS, LEF, Liberty per corner,
 # netlist, SPEF per corner and SDC per mode, all from the flow's own databases
