@@ -449,3 +449,37 @@ root (x = 317.5 um, y = 117.06 to 117.22 um), on the trunk's own bars; their
 cause was not traced. The router cannot mend a fixed wire, so the drawn
 tree stays an option until its root junction is drawn clean, and route 25 is
 the top that was signed off.
+
+The drawn tree as the default
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The root junction was drawn with one crossing per point (commit 0c00dae), and
+the top chains were mended (commit 586846b). The drawn tree then went through
+the whole flow once more (route 29, ``CLOCK_WIRES=1`` at commit 586846b, 8
+threads, from an empty build folder) and was judged by ``signoff run --only
+equiv,slack,electrical`` in a folder of its own. Route 27 is the flow of
+commit 0c00dae with the router's tree, judged by the sign-off run 6, which the
+machine's shutdown cut off after its slack, electrical and equivalence checks:
+
+=================================== ============ ============
+figure                              route 27     route 29
+=================================== ============ ============
+H-tree                              router       drawn
+router markers at the end           0            0
+flow's setup after the ECO (ps)     not kept     +13.1
+sign-off setup at SS (ps)           -7.7         +0.8
+sign-off hold at FF (ps)            -4.6         +10.4
+sign-off electrical                 pass         pass
+sign-off equivalence                fail         pass
+=================================== ============ ============
+
+Route 27's equivalence failure was the chain fault that commit 586846b
+mended, not the tree. Its setup miss was on the address channel's clock-gate
+enables behind ``axi_arready``, and such a path is still the worst on route 29
+(``axi_arready`` to ``u_bin_drain.u_refill_req_gate.u_icg/ENA``, +0.8 ps). Its
+hold miss was on scan inputs between the spill links and the AXI master, and
+route 29's worst hold at FF is of the same kind
+(``u_axi_master.g_slice[3].g_buffer[1].high[114]`` to the scan input of
+``u_axi_master.refill_data[164]``, +10.4 ps). The clock stage
+gave 2.8 ps between taps at SS and FF on route 29. The drawn tree is now the
+default, and ``CLOCK_WIRES=0`` gives the router's tree.

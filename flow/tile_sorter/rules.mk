@@ -39,7 +39,7 @@ tile_sorter-picture: build/tile_sorter/4_place.png build/tile_sorter/5_placed.pn
 tile_sorter-sources: flow/tile_sorter/power_sources.toml
 
 # The top's clock stage draws the H-tree and builds only the trees below it.
-# CLOCK_WIRES=1 has it draw the tree's wires as well (H-tree record).
+# It draws the tree's wires as well, unless CLOCK_WIRES=0 (H-tree record).
 export CLOCK_WIRES
 build/tile_sorter/6_cts.odb: build/tile_sorter/5_placed.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/cts.tcl flow/tile_sorter/clock.tcl \
     flow/tile_sorter/clock_wires.tcl flow/tile_sorter/clock_sinks.tcl flow/tile_sorter/scan_order.tcl flow/tile_sorter/clock_report.tcl flow/common/report.tcl

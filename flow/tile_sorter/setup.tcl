@@ -39,9 +39,9 @@ set placement_density 0.55
 # The H-tree's buffers and nets are set by script (clock.tcl). The tool builds
 # the trees below its quarter taps and on pclk with these buffers.
 set clock_port clk
-# The clock stage draws the H-tree's wires itself at 0.16 um with CLOCK_WIRES=1;
-# by default the router draws them at the least width (H-tree record).
-set clock_wires [expr {[info exists ::env(CLOCK_WIRES)] && $::env(CLOCK_WIRES) eq "1"}]
+# The clock stage draws the H-tree's wires itself at 0.16 um; with
+# CLOCK_WIRES=0 the router draws them at the least width (H-tree record).
+set clock_wires [expr {![info exists ::env(CLOCK_WIRES)] || $::env(CLOCK_WIRES) ne "0"}]
 # Nets of each H-tree level, routed to one length when the router draws them
 set tree_length_groups {
   {clk_tree_spine0_net clk_tree_spine1_net}
