@@ -160,15 +160,15 @@ ci: ci-lock ci-bench ci-slice-place ci-slice-equiv ci-slice-early ci-top-early c
 # Every level to GDS, the sign-off runs, then the project's own checks on the
 # routed levels. A level's run starts only after the one below has finished.
 # A level that does not pass stops nothing after it, and makes the target fail
-# at the end.
+# at the end. Lines that call make stand alone, since make -n runs them.
 SIGNOFF_JOBS ?= 4
 signoff: bin_slice-gds
-	status=0; \
-	signoff run signoff/bin_slice.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-bin_slice.log || status=1; \
-	$(MAKE) tile_sorter-gds || exit 1; \
-	signoff run signoff/tile_sorter.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-tile_sorter.log || status=1; \
-	$(MAKE) -k CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets || status=1; \
-	exit $$status
+	rm -f build/signoff.failed
+	signoff run signoff/bin_slice.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-bin_slice.log || touch build/signoff.failed
+	$(MAKE) tile_sorter-gds
+	signoff run signoff/tile_sorter.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-tile_sorter.log || touch build/signoff.failed
+	$(MAKE) -k CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets || touch build/signoff.failed
+	test ! -e build/signoff.failed
 
 # Hand-off views of each level, a folder each: GDS, LEF, Liberty per corner,
 # netlist, SPEF per corner and SDC per mode, all from the flow's own databases
