@@ -160,12 +160,14 @@ ci: ci-lock ci-bench ci-slice-place ci-slice-equiv ci-slice-early ci-top-early c
 # Every level to GDS, the sign-off runs, then the project's own checks on the
 # routed levels. A level's run starts only after the one below has finished.
 # A level that does not pass stops nothing after it, and makes the target fail
-# at the end. Lines that call make stand alone, since make -n runs them.
+# at the end. Lines that call make stand alone, since make -n runs them. The
+# top's feed points are made again from its floorplan before its run, so a
+# committed set that no longer fits the outline shows as a change.
 SIGNOFF_JOBS ?= 4
 signoff: bin_slice-gds
 	rm -f build/signoff.failed
 	signoff run signoff/bin_slice.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-bin_slice.log || touch build/signoff.failed
-	$(MAKE) tile_sorter-gds
+	$(MAKE) tile_sorter-gds tile_sorter-sources
 	signoff run signoff/tile_sorter.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee build/signoff-tile_sorter.log || touch build/signoff.failed
 	$(MAKE) -k CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets || touch build/signoff.failed
 	test ! -e build/signoff.failed
