@@ -251,3 +251,30 @@ top's drop stays open; the cause is the grid's, not the command's.
 Not tried yet: the centre-line stacks with fewer cut rows (the ten-row stacks
 take 33 M6 tracks a slice), and the centre pair alone without the 0.24 um
 pairs every 10 um, whose stacks cross every M6 and M7 route over the slices.
+
+In the flow, with the drawn tree's tracks clear of the stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route 23 had drawn the H-tree's M6 tracks across the new grid's spine stacks,
+since the tree's tracks were chosen before commit fb03f12 made each level step
+past tracks that a supply stack crosses. A drawn wire is fixed, so the router
+kept trying to route round shorts that it could not mend. The same grid then
+went through the whole flow at commit 586846b with the drawn tree (route 30,
+8 threads, from an empty build folder): detailed routing fell from 20,259
+markers in its first round to none, the ECO stage left none, and the flow's
+own setup was +12.0 ps with hold at +9.8 ps.
+
+Reading the kit's DRC deck for M8 and M9 before a sign-off run, the 5.4 um
+M9 straps of try 5 are wider than M9's 2.0 um maximum (M9.W.5). Each side of
+a bump column now has a 2.0 um strap from 3.4 to 5.4 um out from the
+column's centre and a 1.2 um strap from 7.6 to 8.8 um, and the middle strap
+is 2.0 um. Two 2.0 um straps do not fit in the 5.4 um, because the generator
+drops a strap that stands 2.0 um or less from another (seen at gaps of
+1.04 and 2.0 um), and at a wider gap the outer straps of neighbouring
+columns meet. So each side has 3.2 um of M9 where try 5 had 5.4, as in
+tries 2 and 3. A pad now feeds every strap of its rail that it overlaps, at
+the middle of the overlap (``flow/tile_sorter/power_sources.tcl``), 1,536 points
+on VDD and 1,449 on VSS. M9 carries no signal, so routing is unchanged: route
+31, the flow of that grid, routed with no marker, and its ECO stage ended at
++21.4 ps setup and +10.5 ps hold with none.
+

@@ -40,8 +40,10 @@ foreach {net first} {VDD 20.0 VSS 0.0} {
     for {set centre_x $first} {$centre_x - $pad / 2 < $die_width} {set centre_x [expr {$centre_x + $pitch}]} {
       foreach strap $strap_list {
         lassign $strap x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2.0}]
-        if {abs($x - $centre_x) > $pad / 2} continue
+        set left [expr {max($x0, $centre_x - $pad / 2)}]
+        set right [expr {min($x1, $centre_x + $pad / 2)}]
+        if {$right <= $left} continue
+        set x [expr {($left + $right) / 2.0}]
         foreach offset $offsets {
           set y [expr {$centre_y + $offset}]
           if {$y < $y0 || $y > $y1} continue
