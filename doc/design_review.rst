@@ -148,7 +148,7 @@ F8, and what the design does about each:
    * - F5
      - The top's grid was not laid out for a hardened slice's current, which the sign-off feeds in at each slice's centre line: 3.30% and 3.87% against 2.5%.
      - high
-     - A grid with strap pairs and full stacks on each slice row's centre line and wider west-end spine straps reads 1.68% and 1.69% at sign-off, but does not route yet.
+     - A grid with strap pairs and full stacks on each slice row's centre line, M9 straps within their width limit and wider west-end spine straps; it routes with no marker once the drawn H-tree's tracks step past its stacks.
      - top static-drop record
    * - F6
      - The top's sign-off and the flat run counted the top's port budgets from different clock references, and flat hold at FF read -12.2 ps where the top passed.
