@@ -419,9 +419,7 @@ Pins of the top stand on M4 and M6 on the west and east edges and on M5 and
 M7 on the north and south edges. The lanes and ``l2_in`` enter on the west,
 ``l2_out`` and the drain leave on the east, the AXI port stands on the north
 edge over slices 1 and 2, and the APB port, scan, resets and ``pclk`` on the
-south. The AXI handshake inputs stand at the mouth of the channel between
-slices 1 and 2, with their buffers right below them, and the other AXI pins'
-buffers stand in the spine's top rows below their pins.
+south. The AXI pins' buffers stand in the spine's top rows below their pins.
 ``clk`` enters at the mouth of the centre south channel.
 
 Clock tree
@@ -456,7 +454,11 @@ inside a slice, because the drops add. The SRAMs alone draw 28 mW in a slice
 (4.0 mW per 256x64 and 3.0 mW per 128x64), about 2.5 W/mm2. The slice has M1
 and M2 rails and M5 straps; the top adds M8 and M9 meshes over the whole
 outline, M9 straps in pairs under each 16 um bump on a 40 um grid for each
-rail, and via stacks from M8 to the slices' M5 straps.
+rail, and via stacks from M8 to the slices' M5 straps. Most of a slice's
+current leaves through the M8 straps nearest its centre line, so each row of
+slices has a 0.96 um VDD and VSS pair of M8 straps about that line with ten
+rows of cuts down to the slices' pins, and 0.24 um pairs every 10 um
+elsewhere with two or three.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
