@@ -74,3 +74,8 @@ tile_sorter-route-23,tile_sorter,RTL a6965c7 (148 rows; centre-line grid; drawn 
 tile_sorter-route-24,tile_sorter,RTL a6965c7 (148 rows; drawn H-tree; handshake pins at the channel mouth),routed with 0 markers; ECO left 4,-21.4,-173.9,10.1,1,4,10749.8
 tile_sorter-route-25,tile_sorter,RTL a6965c7 (148 rows; route-18 flow; ECO with setup by threshold within 30 ps),routed with 0 markers and the ECO stage (sign-off run 5),2.0,0.0,8.3,2,0,10877.4
 tile_sorter-route-26,tile_sorter,RTL a6965c7 (route-25 flow with the drawn H-tree),routed with 2 V6 markers on the drawn trunk,6.5,0.0,9.2,,2,10928.0
+tile_sorter-route-27,tile_sorter,RTL a6965c7 (flow 0c00dae; router's H-tree; chains by leaf),routed with 0 markers; sign-off run 6 cut off after slack (setup and hold at sign-off) and equivalence (failed),-7.7,,-4.6,,0,
+tile_sorter-route-28,tile_sorter,RTL a6965c7 (flow 586846b; router's H-tree),stopped by the machine's shutdown before detailed routing ended,,,,,,
+tile_sorter-route-29,tile_sorter,RTL a6965c7 (flow 586846b; drawn H-tree),routed with 0 markers and the ECO stage; sign-off slack +0.8 setup and +10.4 hold,13.1,0.0,11.2,0,0,10867.7
+tile_sorter-route-30,tile_sorter,RTL a6965c7 (route-29 flow with the centre-line grid and 5.4 um M9),routed with 0 markers and the ECO stage,12.0,0.0,9.8,0,0,11028.4
+tile_sorter-route-31,tile_sorter,RTL a6965c7 (route-30 flow with M9 at 2.0 and 1.2 um; flow cc62d18),routed with 0 markers and the ECO stage; sign-off slack +22.3 setup and +8.9 hold,21.4,0.0,10.5,0,0,11004.8

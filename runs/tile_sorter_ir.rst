@@ -278,3 +278,10 @@ on VDD and 1,449 on VSS. M9 carries no signal, so routing is unchanged: route
 31, the flow of that grid, routed with no marker, and its ECO stage ended at
 +21.4 ps setup and +10.5 ps hold with none.
 
+
+An ``--only ir,slack,electrical,equiv`` run on route 31 passed slack (+22.3 ps
+setup at SS, +8.9 ps hold at FF), electrical and equivalence. Its drop
+figures (0.56% on VDD, 0.94% on VSS, both in the spine) say nothing about the
+slices: with only an ``--only power`` run of the slice in the build folder,
+the power check gave every slice 0 W (19.1 mW in all), as the note above
+warns. The whole sign-off run that follows a whole slice run judges the grid.
