@@ -1,5 +1,33 @@
-Top sign-off runs 1 to 4
-========================
+Top sign-off runs
+=================
+
+Run 5, on route 25, was the first on the window-32 top. Its equivalence
+check failed on registers whose scan buffer the chain stage had moved, which
+led to commit 0c00dae and route 27; its other figures were not kept.
+
+Run 6 was a whole run (``signoff run signoff/tile_sorter.toml -j 14
+--record``) on route 27 (flow of commit 0c00dae, router's H-tree). The
+machine was shut down about 20 minutes in, so it has no verdict and its
+figures were not recorded. The checks that had finished:
+
+=============== ======== ==============================================================
+check           verdict  figure or cause
+=============== ======== ==============================================================
+electrical      pass
+slack           fail     setup -7.7 ps at SS at 2 endpoints (``axi_arready`` to the
+                         address channel's clock-gate enable in ``u_axi_master``);
+                         hold -4.6 ps at FF on 11 scan inputs in ``u_axi_master``
+                         behind ``u_slice_link2``'s spill chunk registers
+equiv           fail     10 registers of ``u_axi_master.g_slice[4]``'s spill buffer:
+                         the chain stage had moved a buffer that also drove logic
+=============== ======== ==============================================================
+
+The chain fault was mended in commit 586846b, and the stage now stops if any
+input other than a chain's changes its driver. The slack misses did not come
+back with the drawn H-tree (H-tree record, routes 29 and 31).
+
+Runs 1 to 4
+-----------
 
 Run 4 is the second whole run (``signoff run signoff/tile_sorter.toml -j 12
 --record``, 85 minutes), on the route-14 top with the ECO stage (flow of commit
