@@ -87,6 +87,11 @@ slice-budgets:
 	python3 scripts/slice_budget_table.py $(foreach corner,$(FLAT_CORNERS),--slacks $(CHECKS)/flat/slice_budgets_$(corner).tsv) \
 	  --out $(CHECKS)/flat/slice_budgets.rst
 
+# The table of the integration notes
+doc/slice_budgets.inc: slice-budgets
+	{ echo ".. Written by scripts/slice_budget_table.py from the flat runs on the final exports;"; \
+	  echo "   make doc/slice_budgets.inc writes it again."; echo; cat $(CHECKS)/flat/slice_budgets.rst; } > $@
+
 # The top's static drop with each slice's current spread over its supply pins,
 # the own check that stands in for the sign-off's at the top (pending list).
 # It reads the whole sign-off run's instance powers and the slice's recorded
