@@ -65,8 +65,9 @@ build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter
 	for file in odb def spef summary; do cp build/tile_sorter/8_eco_$$last.$$file build/tile_sorter/8_eco.$$file || exit 1; done
 build/tile_sorter/final.odb: build/tile_sorter/8_eco.odb
 
-# The top's GDS takes in the slice's own layout, which the slice's flow makes.
-build/tile_sorter/final.gds: build/tile_sorter/final.odb flow/tile_sorter/gds.sh
+# The top's GDS takes in the slice's own layout, which the slice's flow makes,
+# so make tile_sorter-gds from an empty build folder builds the slice's first.
+build/tile_sorter/final.gds: build/tile_sorter/final.odb build/bin_slice/final.gds flow/tile_sorter/gds.sh
 	flow/tile_sorter/gds.sh 2>&1 | tee build/tile_sorter/gds.log
 
 # The README's picture, scaled down from the routed top's
