@@ -2,18 +2,18 @@ Integration notes
 =================
 
 The sorter (``tile_sorter``) is handed to the GPU as one hard macro of
-656.64 x 233.28 um in ASAP7, with its core clock at 943 ps. Inside it, eight
-hardened slices (``bin_slice``, 161.136 x 97.2 um) stand in two rows either
+634.176 x 234.36 um in ASAP7, with its core clock at 943 ps. Inside it, eight
+hardened slices (``bin_slice``, 155.52 x 97.2 um) stand in two rows either
 side of a spine that holds the top's own logic. The macro routes signals on
 M2 to M7, and its supplies are M9 straps over the whole outline. These notes
 are for the team that places it. Ports, registers and behaviour are in the
 interface description, and the floorplan and clocking are derived in the
 specification.
 
-Figures below come from the window-64 databases, that is the slice of slice
-sign-off run 5 and the top of top sign-off run 4 (route 14 with the ECO
-stage). The design is being rebuilt at a reorder window of 32, and the hand-off
-will be made again from those databases.
+Figures below come from the window-32 databases of the clean ``make
+signoff`` runs (README), unless a section names the window-64 databases of
+top sign-off run 4, from which a few tables have not yet been made again:
+the reference pins, the hand-off read-back and the clock taps.
 
 Hand-off views
 --------------
@@ -220,16 +220,21 @@ Power
 
 The sorter has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
 the slow corner. Its supply pins are the M9 straps, which run north to south
-over the whole outline in pairs 10 um apart under the GPU's bump columns. The
+over the whole outline: strap pairs under the GPU's bump columns, and on each
+slice column's centre line a 2.0 um strap and a 1.2 um strap of each rail
+with full stacks down to the slices' M5 straps. The
 bumps are 16 um pads on a 40 um grid for each rail, VDD centred at
 (20 + 40i, 20 + 40j) um and VSS at (40i, 40j) um from the south-west corner.
 The IR-drop analysis models each pad by four feed points 4 um apart along each
-M9 strap of its rail under it (792 points on VDD and 704 on VSS, made from the
-floorplan by ``flow/tile_sorter/power_sources.tcl``). A different bump map
+M9 strap of its rail under it (made from the
+floorplan by ``flow/tile_sorter/power_sources.tcl``; 1,536 points on VDD and
+1,449 on VSS on the window-32 top). A different bump map
 needs a new analysis.
 
 Power on the bench's workload at TT, from the sign-off's power reports, is
-below. The top's figure counts each slice at the slice's own 69.1 mW.
+below (window-64 databases, slice sign-off run 5 and top sign-off run 4).
+The clean runs on the window-32 databases give 69.0 mW a slice and 570.8 mW
+for the top, each slice counted at its own run's 68.95 mW.
 
 =============== ============= ========== ============ ============== =============
 level           total         clock      sequential   combinational  macros
@@ -242,12 +247,11 @@ The slice's figure is from slice sign-off run 5 and the top's from top
 sign-off run 4. Leakage is 1.06 mW a slice and 0.30 mW for the top's own cells.
 The workload runs 13,757 ns and takes 7,881 nJ at the top.
 
-The static drop is 0.21% on VDD and 0.30% on VSS inside a slice (slice
-sign-off run 5). At the top the sign-off reads 3.30% and 3.87%, against a
-limit of 3%, because it feeds each slice's whole current in at the middle of
-the slice's M5 straps. The layout tool's analysis of the same database, which
-spreads that current over the slice's supply pins, reads 2.47% and 2.42%
-(``make ir-stand-in``).
+The static drop inside a slice is 0.36% (2.5 mV) in the release run's slice
+sign-off, against 0.5%. At the top the sign-off feeds each slice's whole
+current in at the slice's centre line; with the centre-line straps and full
+stacks the top's IR check passes in the clean run at commit 9a3454c (limit
+2.5%).
 
 Open misses
 -----------
@@ -258,17 +262,10 @@ has been signed off.
 ====================== ===================================================================================
 miss                   figure
 ====================== ===================================================================================
-slew                   one pin at 322.4 ps against 320 ps at SS (``load_slew3203/A``), left by the ECO
-                       stage's rerouting (top sign-off run 4)
-DRC                    3 markers of M3.S.6 (M3 corner spacing, 20 nm) where the top's M3 meets the
-                       slices' spine-facing edges, at (130.25, 97.22), (141.05, 136.06) and
-                       (230.61, 136.06) um; the deck sampled 317 of the die's 1,584 windows
-IR drop                3.30% VDD and 3.87% VSS at the top in the sign-off's model, 2.47% and 2.42% in the
-                       layout tool's (listed as a fault of the sign-off's model of a hardened block)
-utilisation            54% target missed: slice 60.8% routed, top 42.1% routed over a spine of 144 rows
-flat hold              -12.2 ps at FF on the AXI read data inputs when both levels are timed flat, which
-                       the top's own sign-off passes by 0.6 ps
-H-tree wires           drawn at the least width; the 0.16 um trial kept 4.0 ps between taps but cost
-                       10.5 ps of setup, and is not yet the default
-bench run time         the eleven bench runs take about 125 s against an aim of 40 s
+DRC                    the top's DRC fails on three of its six items in the clean run at commit 9a3454c;
+                       the README names the rules from the release run
+utilisation            54% target missed at the top: 28.7% over a spine of 148 rows, since spines of 74
+                       and 96 rows did not route; the die area goal (140,062 um2) is missed at 148,625 um2
+bench run time         the twelve bench runs take 86 s against an aim of 40 s
+CI time                23 min 11 s in the last timed run against an aim of 20 minutes
 ====================== ===================================================================================
