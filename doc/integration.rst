@@ -214,6 +214,11 @@ Slice port budgets
 
 A team that places the slices again needs the slice's own port budgets. They
 are given in the specification (*Tile-bin sorter specification*, Budgets).
+The slack of each group of the slice's ports at each of its eight
+placements, with both levels timed flat on the release run's exports, is
+below; every entry is met.
+
+.. include:: slice_budgets.inc
 
 Power
 -----
@@ -262,8 +267,11 @@ has been signed off.
 ====================== ===================================================================================
 miss                   figure
 ====================== ===================================================================================
-DRC                    the top's DRC fails on three of its six items in the clean run at commit 9a3454c;
-                       the README names the rules from the release run
+DRC                    three rules of the deck at the top (release run): V6.M6.EN.1 at the drawn H-tree's
+                       two middle trunk ends, whose M6 pad is no larger than its V6 bar; M6.W.2 at the
+                       M6 pads (0.954 um) of the stacks under the 0.96 um centre-line M8 straps, over
+                       the 0.64 um M6 width limit; M4.S.2 between the slice's own M4 via pads on its
+                       strap at 138.864 um and the west pins of the SRAMs at 138.78 um
 utilisation            54% target missed at the top: 28.7% over a spine of 148 rows, since spines of 74
                        and 96 rows did not route; the die area goal (140,062 um2) is missed at 148,625 um2
 bench run time         the twelve bench runs take 86 s against an aim of 40 s
