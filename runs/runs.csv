@@ -79,3 +79,4 @@ tile_sorter-route-28,tile_sorter,RTL a6965c7 (flow 586846b; router's H-tree),sto
 tile_sorter-route-29,tile_sorter,RTL a6965c7 (flow 586846b; drawn H-tree),routed with 0 markers and the ECO stage; sign-off slack +0.8 setup and +10.4 hold,13.1,0.0,11.2,0,0,10867.7
 tile_sorter-route-30,tile_sorter,RTL a6965c7 (route-29 flow with the centre-line grid and 5.4 um M9),routed with 0 markers and the ECO stage,12.0,0.0,9.8,0,0,11028.4
 tile_sorter-route-31,tile_sorter,RTL a6965c7 (route-30 flow with M9 at 2.0 and 1.2 um; flow cc62d18),routed with 0 markers and the ECO stage; sign-off slack +22.3 setup and +8.9 hold,21.4,0.0,10.5,0,0,11004.8
+tile_sorter-release-663baf0,tile_sorter,RTL a6965c7 (flow cc62d18 as at commit 663baf0; clean build folder),routed with 0 markers and the ECO stage; its figures equal route 31; top sign-off run 8: slack and IR pass and DRC fails on 3 rules,21.4,0.0,10.5,0,0,11004.8

@@ -1,6 +1,71 @@
 Top sign-off runs
 =================
 
+Runs 7 and 8: the clean ``make signoff``
+---------------------------------------
+
+Run 7 is the top's whole sign-off inside ``make signoff SIGNOFF_JOBS=14`` from
+a clean clone at commit 9a3454c with an empty build folder (130 minutes for
+both levels). Its verdict was SIGNOFF FAIL: 27 checks passed, DRC failed on
+three of its six items and the die area goal was open. Its figures are those
+of ``runs/signoff.csv``; its report was lost with the build folder when the
+machine was laid anew, so the rules were not read.
+
+Run 8 is the release run: ``make signoff SIGNOFF_JOBS=10`` from a clean clone
+at commit 663baf0 with an empty build folder. The slice's run passed; the
+top's run refused to start, because a folder left by a stopped earlier start
+stood in the build folder, and was started again by hand with the same
+command at ``-j 14`` after that folder was removed, followed by the own checks
+that ``make signoff`` runs. The top's layout is the flow of commit cc62d18
+(drawn H-tree, centre-line grid), and every figure equals run 7's. Verdict::
+
+  SIGNOFF FAIL tile_sorter (not signed off): 27 passed; failed: drc; open:
+  goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============== ======== ==============================================================
+check           verdict  figure or cause
+=============== ======== ==============================================================
+slack           pass     setup +22.3 ps at SS (``axi_arready`` to the refill request
+                         gate's enable), hold +8.9 ps at FF, +32.3 ps at SS
+electrical      pass     worst slew 300.4 ps at SS (limit 320)
+ir              pass     VDD 1.93% (13.5 mV at ``u_slice4``), VSS 2.16% (15.1 mV at
+                         ``u_slice3``), limit 2.5%
+power           pass     570.8 mW at TT on the workload run
+routing, lvs    pass     0 violations, 0 opens, 0 shorts
+equiv, rtl,     pass
+gatesim,
+mutants, bench,
+coverage
+levels          pass     the slice's run in the same release run
+drc             fail     V6.M6.EN.1 2 markers, M6.W.2 57, M4.S.2 18 (causes in the
+                         pending list); the deck read 308 of 1,536 windows;
+                         292,915 markers in 14 rules that stock blocks break too
+goals           open     die area 148,625 um2 against 140,062 (pending)
+=============== ======== ==============================================================
+
+The own checks on the final exports of run 8 (``make -k CHECK_SOURCE=final
+checks flat-timing clock-figures slice-budgets``):
+
+======================== ==========================================================
+check                    result
+======================== ==========================================================
+flat timing, slow        PASS: setup +12.2 ps, hold +23.3 ps
+flat timing, fast        PASS: setup +161.8 ps, hold +7.1 ps
+clock figures, slow      PASS: tap skew 3.3 ps, domain skew 55.5 ps, insertion 518.8 ps
+clock figures, fast      PASS: tap skew 3.3 ps, domain skew 46.6 ps, insertion 342.3 ps
+slice budgets            PASS: every entry met at the eight placements
+scan shift               PASS: slice 16 chains of 700 to 701 flops; top 17 chains of
+                         87 to 6,625 flops (106,037 flops)
+reset check              PASS: slice 7, top 13 control outputs known after reset
+targets, slice           PASS
+targets, top             FAIL: utilisation 28.7% (54% target); SLVT 12.7%, hold
+                         buffers 4.23%, channels 4.03 um pass
+======================== ==========================================================
+
+The M4.S.2 markers lie inside the slice's own layout, which its run passed:
+its deck read 36 of the slice's 160 windows and none of them held the
+slice's strap at x = 138.864 um beside the SRAMs' west edge.
+
 Run 5, on route 25, was the first on the window-32 top. Its equivalence
 check failed on registers whose scan buffer the chain stage had moved, which
 led to commit 0c00dae and route 27; its other figures were not kept.
