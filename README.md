@@ -14,13 +14,13 @@ reorder window of 32 open patches a slice.
 
 ![Routed top level: eight slices in two rows, the spine between them](doc/images/tile_sorter_routed.png)
 
-The routed top (route 31, the flow of commit cc62d18, which the release run's layout repeats; made by
+The routed top of the release run (the flow of commit cc62d18, the same layout as route 31; made by
 `make doc/images/tile_sorter_routed.png`):
 slices 0 to 3 north of the spine in R0, 4 to 7 south in MX, 634.2 x 234.4 um.
 
 **Not signed off.** The slice signs off (SIGNOFF PASS, 28 checks). The top
 ends SIGNOFF FAIL in the clean `make signoff` run: 27 of its checks pass, DRC
-fails on three of its six items and the outline's area goal is open (below).
+fails on three rules of the deck and the outline's area goal is open (below).
 Release 1.0 is not declared.
 
 ## Targets and results
@@ -28,34 +28,35 @@ Release 1.0 is not declared.
 Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV, 10% on
 the SRAMs' typical-only views and 28 ps of setup uncertainty. Figures that
 rest on the SRAMs' typical-only or abstract models are estimates. The slice's
-figures come from the clean `make signoff` run at commit 663baf0 (the release
-run: an empty build folder, every level built from committed files, `make
-signoff SIGNOFF_JOBS=10`; its top run was started again by hand with `-j 14`
-after a folder left over from a stopped run refused it). The top's figures
-come from the first clean run, at commit 9a3454c, whose top layout is the
-same flow; the own checks' figures there passed (listed below) but their logs
-were lost with the machine's build folder. Every run is in `runs/` (`runs.csv`, `signoff.csv` and a
+figures, both levels', come from the clean `make signoff` run at commit 663baf0
+(the release run: a clean clone, an empty build folder, every level built from
+committed files, `make signoff SIGNOFF_JOBS=10`). Its top sign-off was started
+again by hand with the same command at `-j 14`, after a folder left by a
+stopped start had refused it, and the own checks after it as `make signoff`
+runs them (top sign-off record, run 8). A first clean run at commit 9a3454c
+gave the same figures (run 7). Every run is in `runs/` (`runs.csv`, `signoff.csv` and a
 record per run).
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps | setup +46.1 ps at SS, hold +7.2 ps at FF | release run, slice sign-off |
-| core clock, top | 943 ps | setup +22.3 ps at SS, hold +8.9 ps at FF | clean run at 9a3454c, top sign-off |
-| core clock, flat | 943 ps | setup at SS and hold at SS and FF met | `scripts/flat_timing.tcl`, clean run at 9a3454c |
-| slice port budgets | met at all eight placements | every entry met | `make slice-budgets`, clean run at 9a3454c |
-| slew | 320 ps | met at every corner (electrical passes) | top sign-off, clean run at 9a3454c |
-| IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.36% (2.5 mV); top passes (ir) | release run; clean run at 9a3454c |
+| core clock, top | 943 ps | setup +22.3 ps at SS, hold +8.9 ps at FF | release run, top sign-off |
+| core clock, flat | 943 ps | setup +12.2 ps at SS; hold +23.3 ps at SS, +7.1 ps at FF | `scripts/flat_timing.tcl`, release run |
+| slice port budgets | met at all eight placements | every entry met | `make slice-budgets`, release run |
+| slew | 320 ps | worst 300.4 ps at SS | top sign-off, release run |
+| IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.36% (2.5 mV); top 1.93% VDD, 2.16% VSS | release run, both sign-offs |
 | appends per cycle, workload | 8 (goal 7.92) | 8.000 | bench `test=workload` |
 | appends per cycle, full screen | recorded | 3.721 | bench `test=full_screen` |
 | appends per cycle, 40 open patches a lane | recorded | 5.06 (lanes held at the window of 32) | bench `test=open_patches` |
-| cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells | release run, slice sign-off; clean run at 9a3454c |
+| cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 61,368 placed | release run, both sign-offs |
 | utilisation | 54% | slice 53.9% at the floorplan; top 28.7% (148-row spine) | `scripts/check_targets.tcl`; top outline record |
-| die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | sign-off `goals` |
-| power, workload at TT | recorded | slice 69.0 mW, top 570.8 mW | release run; clean run at 9a3454c |
-| tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | met at SS and FF | `scripts/clock_figures.tcl`, clean run at 9a3454c |
+| die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | release run, `goals` |
+| DRC | no marker | slice none on the windows read; top 77 on 3 rules (open) | release run, `drc` |
+| power, workload at TT | recorded | slice 69.0 mW, top 570.8 mW | release run, both sign-offs |
+| tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | 3.3 ps; 55.5 ps SS, 46.6 ps FF; 518.8 ps SS, 342.3 ps FF | `scripts/clock_figures.tcl`, release run |
 | retire pointer to slices | at most 3 cycles | 3 (RTL assertion, every bench run) | bench |
-| scan shift | every chain | slice 16 chains of 700 to 701 flops; top 17 chains of 87 to 6,625 flops through the slices | `scripts/scan_shift.py`, clean run at 9a3454c |
-| control outputs after reset | none unknown | slice 7, top 13 known | `scripts/reset_check.py`, clean run at 9a3454c |
+| scan shift | every chain | slice 16 chains of 700 to 701 flops; top 17 chains of 87 to 6,625 flops through the slices | `scripts/scan_shift.py`, release run |
+| control outputs after reset | none unknown | slice 7, top 13 known | `scripts/reset_check.py`, release run |
 | protocol model check | no error | ordering 5.3 M states, append 1.2 M states, no error | `make model` |
 
 ## Status
@@ -64,7 +65,8 @@ record per run).
   model`), the RTL at a reorder window of 32 and its testbench (twelve runs;
   design, bench, coverage and mutant checks pass at both levels), and the
   slice from RTL to GDS, signed off by the command (SIGNOFF PASS, 28 checks,
-  run 6). Scan shift through every chain and the four-state reset check pass
+  in the release run). Its pass stands on the 36 of 160 windows that its
+  DRC read; the top's run found M4.S.2 markers inside it (below). Scan shift through every chain and the four-state reset check pass
   at both levels; hand-off views build with `make handoff`.
 - Top: routed to GDS at full size with no router marker and the drawn H-tree
   (route 31); in its whole sign-off slack, electrical, IR, equivalence,
@@ -72,16 +74,25 @@ record per run).
   and full stacks on each slice row's centre line, and the top's static drop
   passes the sign-off's own analysis.
 - Open, each with its figure in `signoff/pending`:
-  - DRC at the top: three of the deck's six items fail in the run at 9a3454c;
-    which rules was not kept (the machine's build folder was lost with the
-    report), and the release run's top sign-off reads it again.
+  - DRC at the top, three rules: V6.M6.EN.1 at the drawn H-tree's two middle
+    trunk ends (the end via's M6 pad is no larger than its cut); M6.W.2 at the
+    0.954 um M6 pads of the stacks under the centre-line M8 straps (M6 allows
+    0.64 um); and M4.S.2 inside the slice, where its M4 via pads on the strap at
+    x = 138.864 um stand 37 nm from the SRAMs' west pins (the slice's own run
+    read 36 of its 160 windows and missed them). Each needs a layout change and
+    new sign-off runs at both levels.
   - The top's 54% utilisation and its die area goal: spines of 74 and 96 rows
     did not route, so the top is built at 148 rows (three attempts, top outline
     record).
   - Bench run time: 86 s in the release run's slice sign-off against an aim of 40 s.
   - CI time: 23 min 11 s in its last timed run (commit 0c00dae) against 20.
-- Known weakness: several run records still quote the layout tool's messages,
-  which belong with the tool notes.
+- Known weaknesses: several run records still quote the layout tool's
+  messages, which belong with the tool notes; the top's route stage is a copy
+  of the common one with its own extraction lines, and the H-tree's length
+  lists stand in two stage scripts; every top stage depends on all of the
+  top's scripts, so one edit reruns the top from its floorplan; the
+  integration notes' reference pins, hand-off read-back and per-tap clock
+  table are still those of the window-64 databases.
 - CI's own run of the final commit follows the landing.
 
 ## RTL freeze
