@@ -134,13 +134,15 @@ tap                               SS (ps)    FF (ps)
 ============================== ======================== ======================== ========
 figure                         SS                       FF                       limit
 ============================== ======================== ======================== ========
-skew between taps              13.3 ps                  10.4 ps                  20 ps
-skew over every ``clk`` sink   71.1 ps                  57.7 ps                  100 ps
-latest insertion               557.2 ps                 369.6 ps                 595 ps
+skew between taps              3.3 ps                   3.3 ps                   20 ps
+skew over every ``clk`` sink   55.5 ps                  46.6 ps                  100 ps
+latest insertion               518.8 ps                 342.3 ps                 595 ps
 ============================== ======================== ======================== ========
 
-The latest insertion is at a crossbar queue register in the spine
-(``u_entry_xbar.g_queue[3].entry1[52]``).
+These three figures come from ``scripts/clock_figures.tcl`` on the release
+run's exports (window 32, drawn H-tree); the table of taps above is still that
+of the window-64 databases. The latest insertion is at a crossbar queue
+register in the spine (``u_entry_xbar.g_queue[7].entry0[21]`` at SS).
 
 Insertion below each tap
 ~~~~~~~~~~~~~~~~~~~~~~~~
