@@ -179,7 +179,7 @@ signoff: bin_slice-gds
 # final.spef. The typical SPEF is extracted again from the final database by
 # the same rules and must equal final.spef, which catches a final.spef left
 # over from an earlier run whose extraction was refused. The SDC is written
-# after the constraints are applied, so that no line needs the sign-off's helper.
+# after the constraints are applied, so that no line needs the sign-off's procedures.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 

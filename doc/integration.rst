@@ -47,7 +47,7 @@ extraction.
 
 The SDC files are plain SDC in ps and fF, which any timing session reads. The
 project's own constraints take their port budgets from the layout's mean clock
-arrival through a helper of the sign-off, so the hand-off SDC is written by the
+arrival through a procedure of the sign-off, so the hand-off SDC is written by the
 timing tool after those constraints have been applied, and a check rejects any
 command that is not SDC. Each port budget then counts from one register clock
 pin near the mean arrival at both the slow and the fast corner:

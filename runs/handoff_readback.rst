@@ -30,7 +30,7 @@ We read the top back as an integrator would, with OpenSTA's ``sta`` and no
 project script (``scripts/handoff_readback.tcl``, ``CORNER`` slow, typical or
 fast). The session takes the kit's Liberty of one corner, the SRAM views, the
 slice's handed-off Liberty of that corner and the top's handed-off netlist,
-SPEF and functional SDC. It never loads the sign-off's helper, and the SDC
+SPEF and functional SDC. It never loads the sign-off's procedures, and the SDC
 reads without a warning. 64 drivers have no parasitics, all of them unloaded
 full-adder ``CON`` outputs. We then ran the same sessions with the
 sign-off's SPEF of the same layout in place of the handed-off one
@@ -70,7 +70,7 @@ costs 13 ps of setup at SS against the sign-off.
 The hold differences that remain with the sign-off's SPEF (+1.0 ps at SS,
 +1.1 ps at FF) come from the reference pin. The handed-off SDC counts every
 ``clk`` port budget from one register clock pin,
-``u_entry_xbar.valid0[16]$_DFF_P_/CLK``, which the helper chose in a session
+``u_entry_xbar.valid0[16]$_DFF_P_/CLK``, which the sign-off's procedure chose in a session
 with both the slow and the fast corner. The sign-off chooses one per corner
 (``u_entry_xbar.g_queue[16].entry1[61]$_DFF_P_/CLK`` at FF), and that pin
 arrives 1.0 ps earlier at FF. The worst hold paths are the AXI read data

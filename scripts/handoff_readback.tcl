@@ -35,7 +35,7 @@ if {[info exists ::env(TOP_SPEF)]} {
 read_spef $spef
 report_parasitic_annotation
 if {[llength [info commands at_mean_arrival]]} {
-  puts "readback: FAIL, the sign-off's helper is loaded"
+  puts "readback: FAIL, the sign-off's procedure at_mean_arrival is loaded"
   exit 1
 }
 read_sdc $handoff/tile_sorter/tile_sorter_$mode.sdc

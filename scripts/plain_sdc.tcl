@@ -1,5 +1,5 @@
 # Every command of a hand-off SDC must be plain SDC, so that a timing session
-# reads it without the sign-off's helper. Usage: tclsh scripts/plain_sdc.tcl FILE..
+# reads it without the sign-off's procedures. Usage: tclsh scripts/plain_sdc.tcl FILE..
 
 set commands {
   current_design set_units create_clock create_generated_clock group_path

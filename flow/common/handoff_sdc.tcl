@@ -4,7 +4,7 @@ read_db $build/final.odb
 read_spef $build/final.spef
 
 # The port budgets count from the routed tree's mean arrival, which the
-# sign-off's helper finds while the SDC is read.
+# sign-off's procedure at_mean_arrival finds while the SDC is read.
 set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
