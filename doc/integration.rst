@@ -91,9 +91,9 @@ exact shapes are in the LEF.
 
 .. include:: pin_map.inc
 
-The L2 return bus enters on the west edge, 79.4 to 105.5 um from the south
-corner, just south of the lanes, and leaves on the east edge, 112.7 to
-128.4 um from the south corner, just north of the drain port. The bits do not
+The L2 return bus enters on the west edge, 80.5 to 105.9 um from the south
+corner, just south of the lanes, and leaves on the east edge, 113.2 to
+129.0 um from the south corner, just north of the drain port. The bits do not
 stand opposite each other, because each edge is filled from the spine's
 centre line outwards. The AXI port stands on the north edge over slices 1 and
 2, its write channels west of its read channels. The APB port, the resets,
@@ -103,7 +103,7 @@ centre line outwards. The AXI port stands on the north edge over slices 1 and
 Clocks
 ------
 
-``clk`` (943 ps) enters on M7 at 328.336 um on the south edge and feeds an
+``clk`` (943 ps) enters on M7 at 317.072 um on the south edge and feeds an
 H-tree of 13 ``BUFx16f_ASAP7_75t_L`` buffers, which ends at twelve taps: the
 eight slices' ``clk`` pins and one buffer for each quarter of the spine. Each slice
 builds its own tree from its pin, and the spine quarters are built to the

@@ -27,8 +27,8 @@ Release 1.0 is not declared.
 
 Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV, 10% on
 the SRAMs' typical-only views and 28 ps of setup uncertainty. Figures that
-rest on the SRAMs' typical-only or abstract models are estimates. The slice's
-figures, both levels', come from the clean `make signoff` run at commit 663baf0
+rest on the SRAMs' typical-only or abstract models are estimates. Both levels'
+figures come from the clean `make signoff` run at commit 663baf0
 (the release run: a clean clone, an empty build folder, every level built from
 committed files, `make signoff SIGNOFF_JOBS=10`). Its top sign-off was started
 again by hand with the same command at `-j 14`, after a folder left by a
@@ -47,7 +47,7 @@ record per run).
 | IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.36% (2.5 mV); top 1.93% VDD, 2.16% VSS | release run, both sign-offs |
 | appends per cycle, workload | 8 (goal 7.92) | 8.000 | bench `test=workload` |
 | appends per cycle, full screen | recorded | 3.721 | bench `test=full_screen` |
-| appends per cycle, 40 open patches a lane | recorded | 5.06 (lanes held at the window of 32) | bench `test=open_patches` |
+| appends per cycle, about 97 patches open at once | recorded | 5.06 (lanes held at the window of 32) | bench `test=open_patches` |
 | cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 61,368 placed | release run, both sign-offs |
 | utilisation | 54% | slice 53.9% at the floorplan; top 28.7% (148-row spine) | `scripts/check_targets.tcl`; top outline record |
 | die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | release run, `goals` |
@@ -67,7 +67,8 @@ record per run).
   slice from RTL to GDS, signed off by the command (SIGNOFF PASS, 28 checks,
   in the release run). Its pass stands on the 36 of 160 windows that its
   DRC read; the top's run found M4.S.2 markers inside it (below). Scan shift through every chain and the four-state reset check pass
-  at both levels; hand-off views build with `make handoff`.
+  at both levels. `make handoff` makes the hand-off views; it was last run
+  on the window-64 databases, not on the release run's.
 - Top: routed to GDS at full size with no router marker and the drawn H-tree
   (route 31); in its whole sign-off slack, electrical, IR, equivalence,
   routing, LVS, levels and 20 more pass. The top's grid now has strap pairs
