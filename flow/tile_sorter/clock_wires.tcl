@@ -16,7 +16,9 @@ set half_wide [expr {[[$wide_rule getLayerRule [$tech findLayer M7]] getWidth] /
 # A cut under a 0.16 um wire is a bar as long as the wire is wide, the kit's
 # cut class Vx_0p640 (0.032 by 0.16 um on V6). Where the M6 and M7 wires
 # cross, two bars stand 0.078 um apart, the pitch of the kit's V6 arrays. Where
-# an M7 wire ends on a stack, one bar runs across it onto a 0.16 um M6 pad.
+# an M7 wire ends on a stack, one bar runs across it onto an M6 pad that
+# reaches 11 nm past both ends of the bar, the kit's least enclosure of a V6
+# on two opposite sides (V6.M6.EN.1).
 proc block_via {name boxes} {
   set via [odb::dbVia_create [ord::get_db_block] $name]
   foreach box $boxes {
@@ -29,8 +31,9 @@ set cross_via [block_via clock_tree_cross [list \
   [list M6 -$half_wide -$half_wide $half_wide $half_wide] \
   [list M7 -$half_wide -$half_wide $half_wide $half_wide] \
   [list V6 -55 -$half_wide -23 $half_wide] [list V6 23 -$half_wide 55 $half_wide]]]
+set end_pad [expr {$half_wide + 11}]
 set end_via [block_via clock_tree_end [list \
-  [list M6 -$half_wide -16 $half_wide 16] [list M7 -$half_wide -16 $half_wide 16] \
+  [list M6 -$end_pad -16 $end_pad 16] [list M7 -$half_wide -16 $half_wide 16] \
   [list V6 -$half_wide -16 $half_wide 16]]]
 
 set up_via [dict create]
@@ -181,9 +184,9 @@ proc via_shapes {bottom x y} {
   }
 }
 proc stack_shapes {stack} {
-  global half_wide
+  global end_pad
   lassign $stack x7 y6 x5 y4 x3 y2 px
-  set list [list [list M6 [expr {$x7 - $half_wide}] [expr {$y6 - 16}] [expr {$x7 + $half_wide}] [expr {$y6 + 16}]] \
+  set list [list [list M6 [expr {$x7 - $end_pad}] [expr {$y6 - 16}] [expr {$x7 + $end_pad}] [expr {$y6 + 16}]] \
                  [segment M6 $x7 $y6 $x5 $y6 16] [segment M5 $x5 $y6 $x5 $y4 12] \
                  [segment M4 $x5 $y4 $x3 $y4 12] [segment M3 $x3 $y4 $x3 $y2 9]]
   lappend list {*}[via_shapes M5 $x5 $y6] {*}[via_shapes M4 $x5 $y4] {*}[via_shapes M3 $x3 $y4]
