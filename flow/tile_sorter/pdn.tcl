@@ -110,8 +110,9 @@ dict for {net centres} $spine_straps {
 # VDD below and VSS above, and pairs of 0.24 um straps every 10 um from it,
 # no nearer than 2 um to the row's edges. A grid takes one via rule for each
 # pair of layers, so the strap widths set the rows of cuts in the stacks to
-# the slices' pins: ten on the centre pair, two or three on the others. The
-# generator keeps 0.96 um straps more than 1 um apart, not the LEF's 0.5 um.
+# the slices' pins: two or three on the 0.24 um straps, and at most six on the
+# centre pair (see Vias). The generator keeps 0.96 um straps more than 1 um
+# apart, not the LEF's 0.5 um.
 set centre_width 0.96
 set centre_gap 1.04
 set pair_width 0.24
@@ -145,6 +146,9 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.1 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
+# The stacks to the slices' M5 pins take at most six rows of cuts: ten rows
+# under a 0.96 um strap left M6 pads 0.954 um tall, and M6 may be at most
+# 0.64 um wide (M6.W.2). Six rows at 0.1 um make pads of about 0.56 um.
 define_pdn_grid -name slices -macro -cells bin_slice -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.1
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.1 -max_rows 6
