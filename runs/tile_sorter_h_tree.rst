@@ -8,7 +8,8 @@ written from its routed database, whose ``clk`` pin has 2.4 fF and an insertion
 delay of 250 ps at the slow corner and 161 ps at the fast one (at the 17 ps
 slew that the taps give).
 
-The tree has 12 BUFx16f buffers on fixed places: one at the ``clk`` pin in the
+In runs 1 and 2 the tree had 12 BUFx16f buffers on fixed places (13 since the
+first global route; see the end of Fix): one at the ``clk`` pin in the
 mouth of the centre south channel, the root at the spine's centre 107 um above
 it, two half buffers and four column buffers on the spine's centre row, and
 the four quarter buffers beside the column buffers. Its 8 nets carry a rule of
