@@ -21,7 +21,7 @@ got up to 73 um of wire and arrived 125 ps after the registers::
   372.6 network latency u_reorder_stage.u_store0.u_macro/rclk
   -100.693 hold at u_reorder_stage.u_store0.u_macro/wdata_in[43]
 
-Hold repair then ran out of its buffer allowance (RSZ-0508) with 616 SRAM and
+Hold repair then ran out of its buffer allowance with 616 SRAM and
 scan inputs still failing. A second run left the SRAM pins on the net. Our tree
 builder takes them as ordinary sinks of the register tree and balances them
 with the registers, so there is no macro tree to undo. The clock report of each

@@ -18,7 +18,8 @@ Run 1: what failed
 ------------------
 
 The grid had lost every M1 rail that lay under an M4 strap. The straps had been
-laid along rails of their own net to get round PDN-0179, and the generator then
+laid along rails of their own net to get round the generator's unrepaired
+channels (Slice stand-in grid record), and the generator then
 dropped the vias of those rails, so a rail in every eight was cut off::
 
   FAIL  grid         5 of 7 items passed
@@ -108,5 +109,5 @@ Not checked
 
 The slice's abstract and timing views still come from the placed database, so
 the top does not yet see the routed slice. The router warned of metal close to
-the north edge in two places (DRT-9970), which matters only if a neighbour
+the north edge in two places, which matters only if a neighbour
 abuts there.

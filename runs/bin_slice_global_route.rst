@@ -4,7 +4,7 @@ Slice congestion at global route
 Global routing of the slice on M2 to M5, with a share of each layer's tracks
 kept back for the detailed router, left a few dozen gcell edges over that
 reduced capacity. The router added that every one of them still had free
-tracks (GRT-9010). We judged each change at global route before any detailed
+tracks. We judged each change at global route before any detailed
 route.
 
 Cause

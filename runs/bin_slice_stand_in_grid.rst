@@ -12,10 +12,9 @@ The grid had M4 straps of 0.12 um on a 4.32 um pitch placed between the M2
 rails, as the plan's M1/M2 rails and M4/M5 straps suggest. M2 and M4 both run
 horizontally in ASAP7, so a rail can only reach M5 by a via stack, and within
 about half a micron of each M4 strap those stacks found no room. The grid
-generator then reported a channel along every strap and gave up::
-
-  [WARNING PDN-0178] Remaining channel (0.0000, 0.5310) - (123.5520, 1.8990) on M2 for nets: VDD, VSS
-  [ERROR PDN-0179] Unable to repair all channels.
+generator then reported a channel on M2 along every strap, for both nets, and
+stopped because it could not repair the channels (its messages are quoted in
+the tool notes in ``tools/``).
 
 A narrower strap (0.024 um) left the same channels, and without M4 straps the
 grid built cleanly.

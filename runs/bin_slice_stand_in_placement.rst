@@ -8,10 +8,8 @@ yet. It failed twice before it ran through.
 Cause
 -----
 
-The placement check failed on 1,124 fixed cells::
-
-  [WARNING DPL-0004] Placed in rows check failed (1124).
-  [ERROR DPL-0033] detailed placement checks failed during check placement.
+The placement check failed on 1,124 fixed cells that were not placed in rows
+(its messages are quoted in the tool notes in ``tools/``).
 
 These were the taps and row-end caps under the partial blockages (50% density)
 that keep logic out of the macros' pin channels, where the hold buffers for the

@@ -3,14 +3,11 @@ Top: first detailed route and the density of the spine
 
 The first detailed route of the top (run ``tile_sorter-groute-7`` taken on to
 detailed routing) stopped after seven rounds with 9,887 violations. The router
-gave up on its own::
-
-  [WARNING DRT-9910] 9887 violations are left after 6 rounds; this call does not close the route.
-  [INFO DRT-9984] Why: the count falls too slowly to reach 0 (8736 to 8577 in 16 passes).
-  Violations left: 2072 Lef58EolKeepOut on M2, 1853 Lef58EolKeepOut on M4, 1249 Short on M3, ...
-
-Extraction then refused the shorts (``RCX-0577``), so the stage saved no
-database. The global routes had overflowed by only 14 tracks.
+gave up on its own, because the count fell too slowly (8,736 to 8,577 in 16
+passes); most of what was left were end-of-line keep-outs on M2 (2,072) and M4
+(1,853) and shorts on M3 (1,249). Extraction then refused the shorts, so the
+stage saved no database (the router's and the extraction's messages are quoted
+in the tool notes in ``tools/``). The global routes had overflowed by only 14 tracks.
 
 Cause
 -----

@@ -3,10 +3,10 @@ Top global route and the spine's height
 
 The first global route of the top ran on the clock-tree database of placement
 run 5 (a spine of 68 rows, 18.36 um). It overflowed badly and kept overflowing
-through the router's extra rounds, so it was stopped::
-
-  [INFO GRT-9038] Overflow of the first routes: 1049294 tracks on 113627 gcell edges, 102672 edges short of tracks.
-  [INFO GRT-9038] Overflow: 185314 tracks on 124099 gcell edges, 47055 edges short of tracks.    (round 23 of 50)
+through the router's extra rounds, so it was stopped: its first routes
+overflowed by 1,049,294 tracks on 113,627 gcell edges, and 185,314 tracks on
+124,099 edges were still over in round 23 of 50 (quoted in the tool notes in
+``tools/``).
 
 Cause
 -----
@@ -53,11 +53,11 @@ Result
 ------
 
 The global route of the full flow (placement run 6, clock tree run 3, 62,171
-nets) ends with::
-
-  M2   67.33%   M3   51.38%   M4   74.95%   M5   41.08%   M6   32.32%   M7   25.93%
-  Total congestion 10283, 9648 gcell edges short of free tracks
-  [INFO GRT-9011] Tightest area (288.4, 119.7) (290.7, 122.0) um: 200% of what detailed routing can fill; 28.2% of the die is above 100%.
+nets) ends with the layers used at 67.33% (M2), 51.38% (M3), 74.95% (M4),
+41.08% (M5), 32.32% (M6) and 25.93% (M7), a total congestion of 10,283 on
+9,648 gcell edges short of free tracks, and its tightest area at (288.4,
+119.7) to (290.7, 122.0) um at 200% of what detailed routing can fill, with
+28.2% of the die above 100% (quoted in the tool notes in ``tools/``).
 
 By place, 78% of the overflow lies between 205 and 492 um from the west edge,
 that is under and beside slices 1, 2, 5 and 6, where the spill links of all

@@ -94,11 +94,9 @@ insertion (ps, limit 595)         595.7         559.4
 
 The global router kept the drawn wires exactly. The detailed router did not: it
 routed all nine nets again on M6 and M7 along much the same course, but at the
-least width, and said why::
-
-  [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and are written as taper,
-  without the rule's spacing, since the cuts under them have to be as wide as the metal, or the layer's table
-  of widths lacks theirs.
+least width. Its warning (quoted in the tool notes in ``tools/``) said that
+wires of wide rules keep the least width where the cuts under them would have
+to be as wide as the metal or the layer's width table lacks their width.
 
 The kit's width table for M6 and M7 allows 0.032, 0.16, 0.288, 0.416 and 0.544
 um, so a double-width wire (0.064 um) is not legal there, and the one wire that

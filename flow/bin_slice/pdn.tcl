@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # No M4 straps over the cells. Laid between the rails they block the rails' via
-# stacks to M5 (PDN-0179), and laid over a rail they cut that rail off the grid,
+# stacks to M5 (the generator leaves channels it cannot repair), and laid over a rail they cut that rail off the grid,
 # because the generator then drops its vias to M4 and M5.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid core -layers {M1 M2}
