@@ -94,6 +94,55 @@ foreach pin $sinks {
 }
 set domain_skew [expr {$latest - $earliest}]
 
+# Registers below each tap
+# A slice's registers are those inside it. A quarter's are found by walking its
+# tree down through buffers, inverters and clock gates to register clock pins.
+set sink_names [dict create]
+foreach pin $sinks {
+  dict set sink_names [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+proc tree_sinks {pin} {
+  global sink_names
+  set found {}
+  set pending [list $pin]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending driver]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver]] {
+      set name [get_full_name $load]
+      if {[dict exists $seen $name] || [get_property $load direction] ne "input"} continue
+      dict set seen $name 1
+      if {[dict exists $sink_names $name]} {
+        lappend found $name
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV|HB|ICG)} [get_property $cell ref_name]]} {
+        lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $found
+}
+puts [format "%-22s %8s %10s %10s %10s" tap registers earliest latest below_tap]
+foreach tap $taps {
+  lassign $tap pin net
+  set name [get_full_name $pin]
+  if {[get_property $pin is_hierarchical]} {
+    set below [lmap sink [dict keys $sink_names] { expr {[string match "[file dirname $name]/*" $sink] ? $sink : [continue]} }]
+  } else {
+    set below [tree_sinks [get_pins [file dirname $name]/Y]]
+  }
+  if {![llength $below]} {
+    puts "clock_figures: FAIL at $corner, no register below tap $name"
+    exit 1
+  }
+  set times [lmap sink $below { dict get $sink_names $sink }]
+  set tap_late [tap_arrival $pin max]
+  puts [format "%-22s %8d %10.1f %10.1f %10.1f" $name [llength $below] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - $tap_late}]]
+}
+
 # Verdict
 set failures 0
 proc figure {name passed text} {
