@@ -80,3 +80,6 @@ tile_sorter-route-29,tile_sorter,RTL a6965c7 (flow 586846b; drawn H-tree),routed
 tile_sorter-route-30,tile_sorter,RTL a6965c7 (route-29 flow with the centre-line grid and 5.4 um M9),routed with 0 markers and the ECO stage,12.0,0.0,9.8,0,0,11028.4
 tile_sorter-route-31,tile_sorter,RTL a6965c7 (route-30 flow with M9 at 2.0 and 1.2 um; flow cc62d18),routed with 0 markers and the ECO stage; sign-off slack +22.3 setup and +8.9 hold,21.4,0.0,10.5,0,0,11004.8
 tile_sorter-release-663baf0,tile_sorter,RTL a6965c7 (flow cc62d18 as at commit 663baf0; clean build folder),routed with 0 markers and the ECO stage; its figures equal route 31; top sign-off run 8: slack and IR pass and DRC fails on 3 rules,21.4,0.0,10.5,0,0,11004.8
+tile_sorter-route-32,tile_sorter,RTL a6965c7 (flow of 663baf0 with the end via pad and six-row slice stacks; slice views of a slice with its east SRAM banks moved two sites),global route's setup repair taken back at -114.2 ps; routed with 0 markers at -101.9 ps; the ECO stage's route left 269 markers and its extraction refused the layout,-101.9,-200.7,14.1,0,0,10303.5
+tile_sorter-route-33,tile_sorter,RTL a6965c7 (route-32 flow with the slice views of route 31's slice),routed with 0 markers and the ECO stage; equal to the release run at 55b60d4,11.8,0.0,11.2,0,0,10977.5
+tile_sorter-release-55b60d4,tile_sorter,RTL a6965c7 (flow as at commit 55b60d4; clean build folder),routed with 0 markers and the ECO stage; its figures equal route 33; top sign-off run 9: SIGNOFF OPEN on the die area goal alone,11.8,0.0,11.2,0,0,10977.5

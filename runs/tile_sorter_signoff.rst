@@ -1,8 +1,92 @@
 Top sign-off runs
 =================
 
+Run 9: the release run at commit 55b60d4
+----------------------------------------
+
+Run 8 found three DRC rules at the top. Each was mended at its cause:
+
+- V6.M6.EN.1: the drawn H-tree's end via now has an M6 pad 11 nm past both
+  ends of its V6 bar, and the clock wire stage claims the larger pad.
+- M6.W.2: the stacks from the top's M8 straps to the slices' M5 pins take at
+  most six rows of cuts, so their M6 pads are 0.554 um tall against 0.64 um.
+- M4.S.2 inside the slice: the slice's grid script takes out the vias whose
+  M4 pads come within 0.084 um of a macro's pin edge once the grid generator
+  has run (110 vias on the strap at 138.840 um, at the east banks). The
+  nearest pad then stands 0.2 um from the pin edge at those banks.
+
+The slice fix was first made by moving the east banks two sites west. That
+slice passed its own whole sign-off (setup +47.5 ps, hold +8.7 ps), but its
+timing views changed, and so did the top's netlist. The top's global-route
+stage then had its whole setup repair taken back by the layout tool, whose
+full timing at the end read worse than at the start (tool notes in
+``tools/``), and the top routed at -101.9 ps (route 32). Four changes to that
+repair call (no cell moves, no pin swaps, a narrower set of moves, a second
+call) were taken back the same way. The same top flow with the slice's
+unchanged views reached -31.4 ps at global route and +11.8 ps after routing
+(route 33), so the slice's fix became the via removal, which leaves its views
+byte for byte as they were.
+
+Run 9 is the top's whole sign-off inside ``make signoff SIGNOFF_JOBS=12``
+from a clean clone at commit 55b60d4 with an empty build folder (2 hours 13
+minutes for both levels and the own checks). The slice's run passed (28
+checks) with the figures of run 8. The top's verdict::
+
+  SIGNOFF OPEN tile_sorter (not signed off): 28 passed; open: goals; not
+  applicable: frozen, antenna, rebuilt, faults, record
+
+=============== ======== ==============================================================
+check           verdict  figure or cause
+=============== ======== ==============================================================
+slack           pass     setup +9.7 ps at SS (``axi_arready`` to the refill request
+                         gate's enable), hold +9.1 ps at FF, +36.8 ps at SS
+electrical      pass     worst slew 304.8 ps at SS (limit 320)
+ir              pass     VDD 2.27% (15.9 mV), VSS 2.44% (17.1 mV), limit 2.5%
+power           pass     570.7 mW at TT on the workload run
+routing, lvs    pass     0 violations, 0 opens, 0 shorts
+drc             pass     308 of 1,536 windows read; 289,705 markers in 14 rules that
+                         stock blocks break too, not judged
+equiv, rtl,     pass
+gatesim,
+mutants, bench,
+coverage
+goals           open     die area 148,625 um2 against 140,062 (pending)
+=============== ======== ==============================================================
+
+Compared with run 8, setup at SS is 12.6 ps lower and the drop 0.3 points
+higher on both rails, from the fewer cuts in the stacks to the slices. The
+DRC check read a fifth of the die, drawn by its seed. The three fixes work by
+construction wherever the shapes occur, and the slice's pads were measured
+in its database at all eight macros, but the other windows were not read.
+
+The own checks on the final exports (``make -k CHECK_SOURCE=final checks
+flat-timing clock-figures slice-budgets``; the fast corner of the flat run was
+run by hand after the slow one stopped the loop):
+
+======================== ==========================================================
+check                    result
+======================== ==========================================================
+flat timing, slow        FAIL: setup -4.6 ps on ``scan_out[0]``, hold +23.3 ps
+flat timing, fast        PASS: setup +163.0 ps, hold +7.1 ps
+clock figures, slow      PASS: tap skew 2.7 ps, domain skew 58.5 ps, insertion 521.6 ps
+clock figures, fast      PASS: tap skew 2.0 ps, domain skew 48.5 ps, insertion 344.6 ps
+slice budgets            PASS: every entry met at the eight placements
+scan shift, reset check  PASS at both levels
+targets, slice           PASS
+targets, top             FAIL: utilisation 28.7% (54% target); the rest pass
+======================== ==========================================================
+
+The flat miss is on a functional output path from the last flop of chain 0
+(``u_slice_link4.entry_valid``) through ten buffers to ``scan_out[0]``. The
+flat run, in the layout tool's timer, captures the output budget at its
+reference register's early arrival (422.8 ps). OpenSTA takes the late one,
+and on the hand-off views with the sign-off's SPEF gives the same path
++57.8 ps, so the top's sign-off passes it (flat timing record).
+
+Runs 7 and 8 below came before these fixes.
+
 Runs 7 and 8: the clean ``make signoff``
----------------------------------------
+----------------------------------------
 
 Run 7 is the top's whole sign-off inside ``make signoff SIGNOFF_JOBS=14`` from
 a clean clone at commit 9a3454c with an empty build folder (130 minutes for
@@ -11,7 +95,7 @@ three of its six items and the die area goal was open. Its figures are those
 of ``runs/signoff.csv``; its report was lost with the build folder when the
 machine was laid anew, so the rules were not read.
 
-Run 8 is the release run: ``make signoff SIGNOFF_JOBS=10`` from a clean clone
+Run 8 was the release run before: ``make signoff SIGNOFF_JOBS=10`` from a clean clone
 at commit 663baf0 with an empty build folder. The slice's run passed; the
 top's run refused to start, because a folder left by a stopped earlier start
 stood in the build folder, and was started again by hand with the same
