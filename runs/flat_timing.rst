@@ -1,16 +1,163 @@
-Flat timing across both levels, window-64 run-4 exports
-=======================================================
+Flat timing across both levels
+==============================
 
-Every figure here was made on the window-64 exports: the route-14 top with
-its ECO stage from top sign-off run 4 and the slice from slice sign-off run
-5. The design is being rebuilt at a window of 32, and this record will be
-redone on the final exports. The runs are ``make flat-timing clock-figures
-slice-budgets`` (one session a corner, each under a minute), with
-the exports copied into the build folder as ``scripts/flat_load.tcl`` reads
-them.
+Both levels were timed flat on the exports of the release run (commit
+55b60d4, slice sign-off run of that release and top sign-off run 9) by ``make
+-k CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets``, one
+session a corner, each under two minutes. The slow corner failed, which ended
+the make loop, so the fast corner was run by hand with the same command
+(``CORNER=fast``). The clock figures were run again with the script of commit
+49de244, which adds the table of registers below each tap, on the same
+exports.
+
+=========================== ======== ======== ===============
+figure (ps)                 SS       FF       top sign-off
+                                              run 9, SS / FF
+=========================== ======== ======== ===============
+setup WNS                   -4.6     +163.0   +9.7 / +180.2
+hold WNS                    +23.3    +7.1     +36.8 / +9.1
+setup into / out of slices  +185.5   +526.8
+hold into slices            +140.7   +59.3
+hold out of slices          +66.5    +28.1
+setup l2_in to station 0    +83.6    +209.1
+setup station 0 to 1        +308.5   +598.5
+setup station 1 to l2_out   +149.2   +273.3
+hold l2_in to station 0     +72.2    +55.6
+hold station 0 to 1         +236.0   +98.3
+hold station 1 to l2_out    +157.3   +50.4
+=========================== ======== ======== ===============
+
+The flat run counts the ``clk`` port budgets from
+``u_l2_station1.l2_out[53]$_DFF_P_/CLK`` at SS (455.7 ps, the mean of the
+16,230 top registers) and ``u_entry_xbar.g_queue[8].entry0[46]$_DFF_P_/CLK``
+at FF (298.0 ps).
+
+The one miss is a functional output path, from the last flop of scan chain 0
+to ``scan_out[0]``::
+
+  493.3  ^ u_slice_link4.entry_valid$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  877.6  v scan_out[0] (out), after ten buffers
+  422.8    clock network delay of the reference (early arrival)
+  873.0    data required time
+   -4.6    slack (VIOLATED)
+
+This is the timers' difference described under *What is left* below: the
+layout tool captures an output budget at its reference register's early
+arrival, OpenSTA at the late one. The same path in OpenSTA, on the hand-off
+views with the sign-off's SPEF, has +57.8 ps (capture at 491.9 ps), and the
+top's sign-off passes every port. The miss stands in the pending list as
+``flat_timing``, since the check is the project's own and it failed.
+
+Slice budgets at the eight placements
+-------------------------------------
+
+``make slice-budgets`` writes the worst slack through each instance's port
+groups beside the delays that the slice's own sign-off assumed (max and min,
+from the slice's functional constraints). Every one of the 264 entries is
+met, so one set of slice budgets holds at all eight placements. The tables
+are its output (``build/checks/flat/slice_budgets.rst``), which the
+integration notes include.
+
+Setup slack at SS (ps)
+
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+entries        in  566 0   479.5    420.0    467.7    444.0    418.7    388.2    481.0    431.0
+retire pointer in  566 0   500.0    524.5    518.8    477.3    526.4    520.8    535.9    550.2
+credits        out 566 -50 664.3    646.8    651.8    642.8    647.7    612.5    662.1    640.9
+spill link     out 566 -50 477.4    464.1    491.1    479.0    437.3    439.8    489.5    486.6
+spill credit   in  566 0   486.8    510.2    501.5    462.8    508.9    376.7    523.0    546.9
+records        in  566 0   510.6    516.7    471.3    484.2    507.5    495.6    468.9    524.1
+records        out 566 -50 618.7    616.3    513.9    532.5    613.6    607.0    554.0    529.6
+control        in  566 0   518.4    521.8    508.0    501.2    509.8    521.0    514.5    529.1
+status         out 566 -50 552.2    556.3    558.2    549.8    569.6    543.9    559.4    553.9
+scan           in  566 0   232.2    216.6    188.2    432.0    416.7    185.5    197.7    252.5
+scan           out 566 -50 416.7    232.2    216.6    188.2    185.5    197.7    252.5    432.0
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+
+Hold slack at SS (ps)
+
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+entries        in  566 0   200.3    191.0    190.1    181.9    224.1    188.8    183.3    173.0
+retire pointer in  566 0   196.8    197.7    204.6    188.0    196.4    194.4    196.8    184.1
+credits        out 566 -50 83.2     84.1     71.3     91.7     82.0     104.9    87.0     96.1
+spill link     out 566 -50 74.9     86.2     67.7     91.4     80.8     90.6     68.3     80.6
+spill credit   in  566 0   234.1    219.7    233.2    276.1    219.8    357.6    211.1    189.0
+records        in  566 0   154.4    152.4    157.4    152.4    156.7    158.3    154.6    140.7
+records        out 566 -50 79.0     74.5     128.2    141.0    73.1     66.5     105.7    135.3
+control        in  566 0   191.4    191.7    203.2    194.4    205.0    198.9    198.6    188.6
+status         out 566 -50 114.7    127.7    117.3    130.3    116.6    138.4    127.7    130.7
+scan           in  566 0   179.4    175.2    190.4    246.8    250.5    422.4    400.0    390.6
+scan           out 566 -50 250.5    86.7     130.8    107.8    422.4    400.0    390.6    246.8
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+
+Hold slack at FF (ps)
+
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+entries        in  566 0   80.7     75.4     79.2     74.3     89.8     71.6     75.9     69.6
+retire pointer in  566 0   79.2     76.1     84.8     74.8     79.1     73.4     81.1     73.4
+credits        out 566 -50 35.5     41.7     28.1     40.4     34.0     49.0     37.6     43.4
+spill link     out 566 -50 33.4     44.2     29.0     38.3     32.2     45.6     31.8     36.1
+spill credit   in  566 0   99.2     86.0     98.4     112.0    92.9     141.5    89.2     77.4
+records        in  566 0   66.9     61.0     70.7     65.1     67.2     63.0     68.0     59.3
+records        out 566 -50 32.2     39.4     56.3     60.4     28.3     34.4     48.9     58.3
+control        in  566 0   78.1     72.8     84.7     78.8     83.3     77.1     82.6     74.7
+status         out 566 -50 51.3     64.0     51.6     60.0     50.5     69.5     57.5     60.8
+scan           in  566 0   71.1     69.3     92.5     113.4    113.9    191.8    188.5    187.2
+scan           out 566 -50 113.9    31.8     55.6     31.4     191.8    188.5    187.2    113.4
+============== === === === ======== ======== ======== ======== ======== ======== ======== ========
+
+Clock taps
+----------
+
+``make clock-figures`` finds the four tap nets from the slices' ``clk`` pins,
+and fails unless each holds exactly two slice pins and one quarter buffer. A
+slice pin takes the arrival at the cells that it drives inside the slice.
+Below each tap it walks the tree to the register clock pins (a slice's are
+those inside it).
+
+=================== ================= ============== ============== ========= ===============
+tap                 net               SS early, late FF early, late registers below, SS / FF
+=================== ================= ============== ============== ========= ===============
+u_slice0/clk        clk_tree_tap0_net 193.7, 223.8   136.4, 156.8   11,223    282.7 / 182.5
+u_slice4/clk        clk_tree_tap0_net 193.8, 223.8   136.4, 156.8   11,223    282.7 / 182.6
+clk_tree_quarter0/A clk_tree_tap0_net 193.0, 222.8   135.5, 155.7   7,594     298.9 / 188.9
+u_slice1/clk        clk_tree_tap1_net 193.9, 223.9   136.5, 156.8   11,223    282.8 / 182.6
+u_slice5/clk        clk_tree_tap1_net 193.9, 224.0   136.5, 156.9   11,223    282.8 / 182.6
+clk_tree_quarter1/A clk_tree_tap1_net 193.0, 222.8   135.5, 155.7   6,484     281.7 / 180.1
+u_slice2/clk        clk_tree_tap2_net 193.1, 223.0   136.2, 156.5   11,223    282.8 / 182.6
+u_slice6/clk        clk_tree_tap2_net 193.1, 223.0   136.2, 156.5   11,223    282.8 / 182.6
+clk_tree_quarter2/A clk_tree_tap2_net 192.3, 221.9   135.3, 155.4   1,240     282.2 / 180.0
+u_slice3/clk        clk_tree_tap3_net 192.4, 222.2   135.6, 155.9   11,223    282.6 / 182.5
+u_slice7/clk        clk_tree_tap3_net 192.4, 222.3   135.7, 156.0   11,223    282.6 / 182.5
+clk_tree_quarter3/A clk_tree_tap3_net 191.6, 221.2   134.8, 154.9   912       261.3 / 159.0
+=================== ================= ============== ============== ========= ===============
+
+====================== ======== ======== ========
+figure (ps)            limit    SS       FF
+====================== ======== ======== ========
+tap-to-tap skew (late) 20       2.7      2.0
+skew over clk          100      58.5     48.5
+insertion              595      521.6    344.6
+====================== ======== ======== ========
+
+The skew over ``clk`` runs over 106,014 register clock pins, from a slice's
+reorder stage to a crossbar queue register under quarter 0.
+
+Window-64 exports (top sign-off run 4)
+--------------------------------------
+
+The sections below were made on the window-64 exports, the route-14 top with
+its ECO stage and the slice of slice sign-off run 5, before the rebuild at a
+window of 32. They explain the port reference and the timers' differences.
 
 Port reference
---------------
+~~~~~~~~~~~~~~
 
 The flat run used to count the top's port budgets from the register nearest
 the mean clock arrival over every register it saw, 110,414 of them with the
@@ -65,7 +212,7 @@ not move, because they do not use the reference. Paths from and to ports move
 by about 14 ps at SS and 12 ps at FF, the distance between the two means.
 
 What is left
-------------
+~~~~~~~~~~~~
 
 Flat timing still fails at FF, by 0.3 ps, on ``tess3_valid`` into
 ``u_tess_bbox3.head_valid``, which the top's sign-off passes by 9.7 ps. The
@@ -88,7 +235,7 @@ differ likewise on output hold was not checked. Both differences are the
 timers' own and have no fix in the project's files.
 
 Across the slice edges
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The worst paths through the slices' pins are scan chain paths from one slice
 into the next (``u_slice2`` into ``u_slice1`` at +140.0 ps of setup at SS),
@@ -105,116 +252,6 @@ slice, as the slice's minimum output delay of -50 ps intends::
   330.9  ^ u_slice_link0.spill_data_out[95]$_DFF_P_/CLK, after 21.9 ps of common path
    35.3    slack (MET)
 
-Slice budgets at the eight placements
--------------------------------------
-
-``make slice-budgets`` writes the worst slack through each instance's port
-groups beside the delays that the slice's own sign-off assumed (max and min,
-from the slice's functional constraints). The tables below are its output
-(``build/checks/flat/slice_budgets.rst``). Every one of the 264 entries is
-met, so one set of slice budgets holds at all eight placements.
-
-Setup slack at SS (ps)
-
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-entries        in  566 0   446.8    426.0    412.5    393.3    406.8    408.8    415.1    405.6
-retire pointer in  566 0   536.8    516.9    539.3    464.1    512.4    513.1    502.5    455.3
-credits        out 566 -50 583.7    636.7    593.3    590.7    575.5    578.6    593.5    587.7
-spill link     out 566 -50 476.3    468.5    487.6    481.6    468.1    460.6    492.4    478.7
-spill credit   in  566 0   464.9    502.1    506.3    429.6    479.1    372.9    468.6    517.1
-records        in  566 0   465.8    455.4    442.4    371.5    457.6    361.7    411.6    441.0
-records        out 566 -50 567.1    590.8    506.3    526.2    565.3    575.9    476.0    489.1
-control        in  566 0   483.6    470.1    479.7    441.9    463.1    448.3    485.6    437.9
-status         out 566 -50 575.6    569.0    578.0    577.7    584.2    560.9    582.0    579.5
-scan           in  566 0   179.9    140.0    170.5    358.3    362.4    173.3    166.6    171.7
-scan           out 566 -50 362.4    179.9    140.0    170.5    173.3    166.6    171.7    358.3
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-
-Hold slack at SS (ps)
-
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-entries        in  566 0   225.8    188.7    178.4    191.5    221.3    181.8    185.1    179.5
-retire pointer in  566 0   172.3    188.1    179.2    201.0    183.9    188.1    179.1    180.1
-credits        out 566 -50 102.5    79.7     99.0     104.2    98.2     97.0     97.4     100.9
-spill link     out 566 -50 86.8     94.0     90.2     109.6    82.0     92.4     93.3     105.9
-spill credit   in  566 0   256.5    230.4    227.1    303.8    242.4    353.8    264.2    215.4
-records        in  566 0   203.1    214.9    193.0    244.2    205.0    223.7    204.6    222.2
-records        out 566 -50 103.7    87.4     131.1    123.9    102.2    83.7     128.8    120.4
-control        in  566 0   226.3    241.0    231.3    278.1    239.8    230.9    219.4    229.8
-status         out 566 -50 130.7    117.3    126.2    140.6    118.0    125.2    131.4    128.0
-scan           in  566 0   168.9    190.5    171.5    238.9    239.6    397.5    372.4    392.8
-scan           out 566 -50 239.6    99.1     145.1    149.5    397.5    372.4    392.8    238.9
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-
-Hold slack at FF (ps)
-
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-entries        in  566 0   87.2     68.6     72.4     78.5     84.8     70.8     75.2     73.5
-retire pointer in  566 0   65.9     67.9     71.6     80.0     69.4     68.6     69.2     69.9
-credits        out 566 -50 56.3     46.0     47.7     49.6     52.3     54.1     46.7     50.3
-spill link     out 566 -50 35.3     41.4     36.2     46.0     39.7     39.8     39.2     45.9
-spill credit   in  566 0   112.2    97.2     96.4     127.9    100.6    150.1    111.2    90.8
-records        in  566 0   78.0     85.6     81.7     101.8    84.4     86.8     84.4     91.2
-records        out 566 -50 44.3     46.0     72.5     59.0     51.0     45.3     71.0     56.6
-control        in  566 0   86.5     92.9     97.2     116.0    93.6     89.3     92.8     90.1
-status         out 566 -50 55.3     56.9     55.1     61.4     56.4     60.1     57.9     56.9
-scan           in  566 0   63.2     78.6     73.7     105.9    105.2    197.4    183.0    182.8
-scan           out 566 -50 105.2    33.5     50.6     55.8     197.4    183.0    182.8    105.9
-============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-
-The scan rows follow the chains, which run from slice to slice and through
-the top's link registers, so a slice's scan input and the scan output of the
-slice ahead of it often share a worst path.
-
-Clock taps
-----------
-
-``make clock-figures`` finds the four tap nets from the slices' ``clk`` pins,
-and fails unless each holds exactly two slice pins and one quarter buffer. A
-slice pin takes the arrival at the root buffer that it drives inside the
-slice.
-
-=================== ================= ============== ==============
-tap                 net               SS early, late FF early, late
-=================== ================= ============== ==============
-u_slice0/clk        clk_tree_tap0_net 220.7, 253.5   156.9, 179.3
-u_slice4/clk        clk_tree_tap0_net 220.8, 253.5   156.9, 179.4
-clk_tree_quarter0/A clk_tree_tap0_net 219.5, 251.9   155.5, 177.7
-u_slice1/clk        clk_tree_tap1_net 218.9, 251.4   155.2, 177.5
-u_slice5/clk        clk_tree_tap1_net 218.9, 251.4   155.2, 177.5
-clk_tree_quarter1/A clk_tree_tap1_net 217.5, 249.7   153.7, 175.7
-u_slice2/clk        clk_tree_tap2_net 214.4, 246.7   152.9, 175.0
-u_slice6/clk        clk_tree_tap2_net 214.4, 246.7   152.9, 175.0
-clk_tree_quarter2/A clk_tree_tap2_net 213.1, 245.1   151.5, 173.3
-u_slice3/clk        clk_tree_tap3_net 210.0, 241.8   149.0, 170.6
-u_slice7/clk        clk_tree_tap3_net 209.9, 241.7   149.0, 170.6
-clk_tree_quarter3/A clk_tree_tap3_net 208.7, 240.2   147.6, 169.0
-=================== ================= ============== ==============
-
-====================== ======== ======== ========
-figure (ps)            limit    SS       FF
-====================== ======== ======== ========
-tap-to-tap skew (late) 20       13.3     10.4
-skew over clk          100      71.1     57.7
-insertion              595      557.2    369.6
-====================== ======== ======== ========
-
-The columns step down from west to east by 2 to 5 ps a column at SS, and the
-two slices of a column agree to 0.1 ps. Every net of the H-tree carries the
-top's extracted wires in the flat run: ``report_net`` gives, for example,
-17.29 fF on ``clk_tree_trunk_net`` and 41.66 fF on ``clk_tree_half0_net``,
-the totals of the top's SPEF, and 6.52 fF on ``clk_tree_tap0_net``, its
-5.52 fF with the slices' share. A copy of the FF SPEF without
-``clk_tree_tap0_net`` moved that net's three taps to one arrival and the tap
-skew to 8.5 ps, and the run still passed, so the script cannot tell a tap net
-that lost its parasitics.
-
 Checks seen to fail
 -------------------
 
@@ -225,9 +262,11 @@ bad input                                           message
 ``SLICE_SPEF`` naming a missing file                ``flat: FAIL, missing SLICE_SPEF build/checks/faults/missing.spef``
 the table given the SS file alone                   ``slice_budgets: FAIL, 88 entries can't be computed, such as u_slice0 entries (in) hold at FF``
 ``clk_tree_quarter0`` moved to the next tap net     ``clock_figures: FAIL at fast, tap net clk_tree_tap0_net holds 2 slice pins and 0 buffers, 2 and 1 expected``
+``clk_tree_quarter0``'s output left open            ``clock_figures: FAIL at fast, no register below tap clk_tree_quarter0/A``
 =================================================== =============================================================================================================
 
-Each ended with exit code 1. The first and third stand in ``make
+Each ended with exit code 1. The last was run on the release run's exports
+with a copy of the top's netlist. The first and third stand in ``make
 checks-faults``, which was not run as a whole, because its placed slice
 database is not in this build folder. They were run by hand with the same
 commands.
@@ -235,7 +274,7 @@ commands.
 Not run
 -------
 
-No sign-off run was made. Flat timing ran in the functional mode only, so the
-scan rows above are functional-mode figures and shift timing across the slice
+Flat timing ran in the functional mode only, so the scan rows above are
+functional-mode figures and shift timing across the slice
 edges is unchecked. The flat figures are the layout tool's, with the two
 differences from the sign-off's timer above.
