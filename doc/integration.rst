@@ -10,10 +10,9 @@ are for the team that places it. Ports, registers and behaviour are in the
 interface description, and the floorplan and clocking are derived in the
 specification.
 
-Figures below come from the window-32 databases of the clean ``make
-signoff`` runs (README), unless a section names the window-64 databases of
-top sign-off run 4, from which a few tables have not yet been made again:
-the reference pins, the hand-off read-back and the clock taps.
+Figures below come from the window-32 databases of the release run, the
+clean ``make signoff`` at commit 55b60d4 (README), and from the hand-off
+views made from its build folder.
 
 Hand-off views
 --------------
@@ -52,31 +51,29 @@ timing tool after those constraints have been applied, and a check rejects any
 command that is not SDC. Each port budget then counts from one register clock
 pin near the mean arrival at both the slow and the fast corner:
 
-=========== ======================================================= ================
-clock       reference pin of the port budgets                       ports
-=========== ======================================================= ================
-``clk``     ``u_entry_xbar.valid0[16]$_DFF_P_/CLK``                 every core port
-``pclk``    ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``     APB, chain 16
-=========== ======================================================= ================
+=========== ========================================================= ================
+clock       reference pin of the port budgets                         ports
+=========== ========================================================= ================
+``clk``     ``u_entry_xbar.g_queue[17].entry0[58]$_DFF_P_/CLK``       every core port
+``pclk``    ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``       APB, chain 16
+=========== ========================================================= ================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` of the library loaded for the
 corner, and outputs carry 10 fF.
 
 Timing the top from these files alone, with OpenSTA and no project script,
-gave the slacks below (run record *Hand-off views read back, window-64
-databases*). Setup at SS reads 13 ps worse than the sign-off, because the
-flow's extraction gives 8% more wire capacitance than the sign-off's and a
-faster clock tree. Hold at FF reads 1.4 ps better, of which 1.1 ps come from
-the one reference pin, where the sign-off picks a pin for each corner. Keep
-that 1.4 ps in mind at the AXI read data inputs, where the sign-off leaves
-only 0.6 ps.
+gave the slacks below (run record *Hand-off views read back*). The sign-off
+picks a reference pin for each corner, and the one pin of the hand-off SDC
+arrives 3.3 ps later than the sign-off's at SS, which makes every input's
+setup 3.3 ps tighter there. The flow's own extraction in the hand-off SPEF
+reads about 2 ps better than the sign-off's in setup at SS and in hold at FF.
 
 ==================== ================== ==================
-slack (ps), func     top sign-off run 4 hand-off read-back
+slack (ps), func     top sign-off run 9 hand-off read-back
 ==================== ================== ==================
-setup at SS          +23.7              +10.7
-hold at SS           +15.5              +18.1
-hold at FF           +0.6               +2.0
+setup at SS          +9.7               +11.7
+hold at SS           +36.8              +37.0
+hold at FF           +9.1               +11.2
 ==================== ================== ==================
 
 Pins
@@ -110,45 +107,40 @@ builds its own tree from its pin, and the spine quarters are built to the
 slices' insertion. ``pclk`` (5.0 ns) is asynchronous to ``clk`` and enters on
 the south edge beside the APB port.
 
-The arrival at each tap comes from ``scripts/clock_figures.tcl`` on the
-exports of top sign-off run 4 and slice sign-off run 5. A slice's pin takes
-the latest arrival at the cells it drives inside the slice.
+The figures of the clock come from ``scripts/clock_figures.tcl`` on the
+release run's exports, both levels timed flat. Each tap's arrival is its
+latest, and a slice's pin takes the latest arrival at the cells it drives
+inside the slice. Below a tap, the latest arrival at the registers that it
+feeds is given less the tap's own.
 
-================================= ========== ==========
-tap                               SS (ps)    FF (ps)
-================================= ========== ==========
-``u_slice0/clk``                  253.5      179.3
-``u_slice1/clk``                  251.4      177.5
-``u_slice2/clk``                  246.7      175.0
-``u_slice3/clk``                  241.8      170.6
-``u_slice4/clk``                  253.5      179.4
-``u_slice5/clk``                  251.4      177.5
-``u_slice6/clk``                  246.7      175.0
-``u_slice7/clk``                  241.7      170.6
-``clk_tree_quarter0/A``           251.9      177.7
-``clk_tree_quarter1/A``           249.7      175.7
-``clk_tree_quarter2/A``           245.1      173.3
-``clk_tree_quarter3/A``           240.2      169.0
-================================= ========== ==========
+======================= ========= ========= ================ ================
+tap                     SS (ps)   FF (ps)   registers below  below, SS / FF
+======================= ========= ========= ================ ================
+``u_slice0/clk``        223.8     156.8     11,223           282.7 / 182.5
+``u_slice1/clk``        223.9     156.8     11,223           282.8 / 182.6
+``u_slice2/clk``        223.0     156.5     11,223           282.8 / 182.6
+``u_slice3/clk``        222.2     155.9     11,223           282.6 / 182.5
+``u_slice4/clk``        223.8     156.8     11,223           282.7 / 182.6
+``u_slice5/clk``        224.0     156.9     11,223           282.8 / 182.6
+``u_slice6/clk``        223.0     156.5     11,223           282.8 / 182.6
+``u_slice7/clk``        222.3     156.0     11,223           282.6 / 182.5
+``clk_tree_quarter0/A`` 222.8     155.7     7,594            298.9 / 188.9
+``clk_tree_quarter1/A`` 222.8     155.7     6,484            281.7 / 180.1
+``clk_tree_quarter2/A`` 221.9     155.4     1,240            282.2 / 180.0
+``clk_tree_quarter3/A`` 221.2     154.9     912              261.3 / 159.0
+======================= ========= ========= ================ ================
 
 ============================== ======================== ======================== ========
 figure                         SS                       FF                       limit
 ============================== ======================== ======================== ========
-skew between taps              3.3 ps                   3.3 ps                   20 ps
-skew over every ``clk`` sink   55.5 ps                  46.6 ps                  100 ps
-latest insertion               518.8 ps                 342.3 ps                 595 ps
+skew between taps              2.7 ps                   2.0 ps                   20 ps
+skew over every ``clk`` sink   58.5 ps                  48.5 ps                  100 ps
+latest insertion               521.6 ps                 344.6 ps                 595 ps
 ============================== ======================== ======================== ========
 
-These three figures come from ``scripts/clock_figures.tcl`` on the release
-run's exports (window 32, drawn H-tree); the table of taps above is still that
-of the window-64 databases. The latest insertion is at a crossbar queue
-register in the spine (``u_entry_xbar.g_queue[7].entry0[21]`` at SS).
-
-Insertion below each tap
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-This place is kept for the insertion from each tap to the registers it feeds,
-which the clock figures will report for every tap.
+The latest insertion is at a crossbar queue register in the spine
+(``u_entry_xbar.g_queue[7].entry0[48]`` at SS). It lies below quarter 0,
+whose latest register arrives 16 ps further below its tap than any slice's.
 
 Resets and start-up
 -------------------
@@ -240,8 +232,8 @@ needs a new analysis.
 
 Power on the bench's workload at TT, from the sign-off's power reports, is
 below (window-64 databases, slice sign-off run 5 and top sign-off run 4).
-The clean runs on the window-32 databases give 69.0 mW a slice and 570.8 mW
-for the top, each slice counted at its own run's 68.95 mW.
+The release run on the window-32 databases gives 69.0 mW a slice and
+570.7 mW for the top, each slice counted at its own run's 68.95 mW.
 
 =============== ============= ========== ============ ============== =============
 level           total         clock      sequential   combinational  macros
@@ -256,26 +248,25 @@ The workload runs 13,757 ns and takes 7,881 nJ at the top.
 
 The static drop inside a slice is 0.36% (2.5 mV) in the release run's slice
 sign-off, against 0.5%. At the top the sign-off feeds each slice's whole
-current in at the slice's centre line; with the centre-line straps and full
-stacks the top's IR check passes in the clean run at commit 9a3454c (limit
-2.5%).
+current in at the slice's centre line. With the centre-line straps and stacks
+of six rows of cuts the top's drop is 2.27% (15.9 mV) on VDD and 2.44%
+(17.1 mV) on VSS in the release run, against 2.5%; the stacks of ten rows had
+given 1.93% and 2.16%, but broke M6's width limit.
 
 Open misses
 -----------
 
-Each of these stands in the pending list with its cause, and none of them
-has been signed off.
+Each of these stands in the pending list with its cause. The slice is signed
+off; the top is not, since its verdict is SIGNOFF OPEN.
 
 ====================== ===================================================================================
 miss                   figure
 ====================== ===================================================================================
-DRC                    three rules of the deck at the top (release run): V6.M6.EN.1 at the drawn H-tree's
-                       two middle trunk ends, whose M6 pad is no larger than its V6 bar; M6.W.2 at the
-                       M6 pads (0.954 um) of the stacks under the 0.96 um centre-line M8 straps, over
-                       the 0.64 um M6 width limit; M4.S.2 between the slice's own M4 via pads on its
-                       strap at 138.864 um and the west pins of the SRAMs at 138.78 um
 utilisation            54% target missed at the top: 28.7% over a spine of 148 rows, since spines of 74
                        and 96 rows did not route; the die area goal (140,062 um2) is missed at 148,625 um2
-bench run time         the twelve bench runs take 86 s against an aim of 40 s
+flat timing            setup -4.6 ps at SS on ``scan_out[0]`` in the project's flat run, whose timer
+                       counts output budgets from the reference's early arrival; OpenSTA gives the same
+                       path +57.8 ps and the top's sign-off passes every port
+bench run time         the twelve bench runs take 80 s alone against an aim of 40 s
 CI time                23 min 11 s in the last timed run against an aim of 20 minutes
 ====================== ===================================================================================
