@@ -166,6 +166,39 @@ F8, and what the design does about each:
      - The lane's walk position has no reset and the queue address is unknown until the first beat; the assertion judges only a known address.
      - ``test=same_tile``; top reset check
 
+The first clean ``make signoff`` of the window-32 design found three DRC rules
+at the top, F9 to F11. F12 came from the first layout after their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F9
+     - Where an M7 trunk of the drawn H-tree ends on the spine's centre line, its end via's M6 pad was no larger than the V6 bar (V6.M6.EN.1).
+     - low
+     - The end via's M6 pad reaches 11 nm past both ends of the bar, and the clock wire stage keeps other metal clear of the larger pad.
+     - top sign-off run 9 (drc)
+   * - F10
+     - The stacks under each slice row's 0.96 um centre-line M8 straps had ten rows of cuts and M6 pads 0.954 um tall, over M6's 0.64 um maximum (M6.W.2).
+     - medium
+     - The stacks to the slices' pins take at most six rows of cuts, which gives 0.554 um pads; the top's drop is judged again with them.
+     - top sign-off run 9 (drc, ir)
+   * - F11
+     - Inside the slice, the vias of the M5 strap nearest the east SRAMs' pin edge had M4 pads 37 nm from the SRAMs' M4 pins (M4.S.2). The slice's own sign-off passed, because the windows its deck read missed that strap.
+     - medium
+     - Once the grid generator has run, the slice's grid script takes out every via whose M4 pad comes within 0.084 um of a macro's pin edge (110 vias, all at the east banks). Moving the banks instead changed the slice's timing views, and the top then missed setup by 102 ps.
+     - top sign-off run 9 (drc); slice sign-off in the same run
+   * - F12
+     - A small change in the slice's timing views sent the top's global-route setup repair into a course that the layout tool took back whole, so the top's setup at route fell from +11.8 ps to -101.9 ps on the same RTL and flow.
+     - medium
+     - Not fixed in the flow. The slice's grid fix keeps its timing views unchanged, and the run records list the weakness. A new slice layout must be followed by a check of the top's global-route figures.
+     - top sign-off record, run 9; runs table (routes 32 and 33)
+
 Figures from the runs that cover a finding so far:
 
 - 13, IR drop: the routed slice drops 0.21% on VDD and 0.30% on VSS in its
