@@ -14,49 +14,54 @@ reorder window of 32 open patches a slice.
 
 ![Routed top level: eight slices in two rows, the spine between them](doc/images/tile_sorter_routed.png)
 
-The routed top of the release run (the flow of commit cc62d18, the same layout as route 31; made by
+The routed top of the release run (commit 55b60d4; made by
 `make doc/images/tile_sorter_routed.png`):
 slices 0 to 3 north of the spine in R0, 4 to 7 south in MX, 634.2 x 234.4 um.
 
-**Not signed off.** The slice signs off (SIGNOFF PASS, 28 checks). The top
-ends SIGNOFF FAIL in the clean `make signoff` run: 27 of its checks pass, DRC
-fails on three rules of the deck and the outline's area goal is open (below).
-Release 1.0 is not declared.
+**Release 1.0, not signed off at the top.** Release 1.0 is the design of
+commit 55b60d4, built and judged by the clean `make signoff` whose figures
+follow; later commits change only documents, run records, one comment in a
+grid script and the own clock-figures script. The slice signs off (SIGNOFF
+PASS, 28 checks). The top ends SIGNOFF OPEN: all of its 28 judged checks
+pass, DRC included, and only the outline's area goal is open, with the 54%
+utilisation target behind it (three attempts, below). The project's flat
+timing check misses setup at SS by 4.6 ps on one output port (below). Since
+not every level passes, `signoff run --release` was not run.
 
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV, 10% on
 the SRAMs' typical-only views and 28 ps of setup uncertainty. Figures that
-rest on the SRAMs' typical-only or abstract models are estimates. Both levels'
-figures come from the clean `make signoff` run at commit 663baf0
-(the release run: a clean clone, an empty build folder, every level built from
-committed files, `make signoff SIGNOFF_JOBS=10`). Its top sign-off was started
-again by hand with the same command at `-j 14`, after a folder left by a
-stopped start had refused it, and the own checks after it as `make signoff`
-runs them (top sign-off record, run 8). A first clean run at commit 9a3454c
-gave the same figures (run 7). Every run is in `runs/` (`runs.csv`, `signoff.csv` and a
-record per run).
+rest on the SRAMs' typical-only or abstract models are estimates. The figures
+come from the release run: `make signoff SIGNOFF_JOBS=12` from a clean clone
+at commit 55b60d4 with an empty build folder, every level built from committed
+files (2 hours 13 minutes), then `make handoff` in the same clone. The flat
+run's fast corner was run by hand after the slow one stopped the make loop,
+and the clock figures again with the script of commit 49de244 on the same
+exports (top sign-off record, run 9). Every run is in `runs/` (`runs.csv`,
+`signoff.csv` and a record per run).
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps | setup +46.1 ps at SS, hold +7.2 ps at FF | release run, slice sign-off |
-| core clock, top | 943 ps | setup +22.3 ps at SS, hold +8.9 ps at FF | release run, top sign-off |
-| core clock, flat | 943 ps | setup +12.2 ps at SS; hold +23.3 ps at SS, +7.1 ps at FF | `scripts/flat_timing.tcl`, release run |
+| core clock, top | 943 ps | setup +9.7 ps at SS, hold +9.1 ps at FF | release run, top sign-off |
+| core clock, flat | 943 ps | setup -4.6 ps at SS (open, `scan_out[0]`), +163.0 ps at FF; hold +23.3 ps at SS, +7.1 ps at FF | `scripts/flat_timing.tcl`, release run |
 | slice port budgets | met at all eight placements | every entry met | `make slice-budgets`, release run |
-| slew | 320 ps | worst 300.4 ps at SS | top sign-off, release run |
-| IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.36% (2.5 mV); top 1.93% VDD, 2.16% VSS | release run, both sign-offs |
+| slew | 320 ps | worst 304.8 ps at SS | top sign-off, release run |
+| IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.36% (2.5 mV); top 2.27% VDD, 2.44% VSS | release run, both sign-offs |
 | appends per cycle, workload | 8 (goal 7.92) | 8.000 | bench `test=workload` |
 | appends per cycle, full screen | recorded | 3.721 | bench `test=full_screen` |
 | appends per cycle, about 97 patches open at once | recorded | 5.06 (lanes held at the window of 32) | bench `test=open_patches` |
-| cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 61,368 placed | release run, both sign-offs |
-| utilisation | 54% | slice 53.9% at the floorplan; top 28.7% (148-row spine) | `scripts/check_targets.tcl`; top outline record |
+| cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 61,352 placed | release run, both sign-offs |
+| utilisation | 54% | slice 53.9% at the floorplan; top 28.7% (148-row spine, open) | `scripts/check_targets.tcl`; top outline record |
 | die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | release run, `goals` |
-| DRC | no marker | slice none on the windows read; top 77 on 3 rules (open) | release run, `drc` |
-| power, workload at TT | recorded | slice 69.0 mW, top 570.8 mW | release run, both sign-offs |
-| tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | 3.3 ps; 55.5 ps SS, 46.6 ps FF; 518.8 ps SS, 342.3 ps FF | `scripts/clock_figures.tcl`, release run |
+| DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536) | release run, `drc` |
+| power, workload at TT | recorded | slice 69.0 mW, top 570.7 mW | release run, both sign-offs |
+| tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | 2.7 ps SS, 2.0 ps FF; 58.5 ps SS, 48.5 ps FF; 521.6 ps SS, 344.6 ps FF | `scripts/clock_figures.tcl`, release run |
 | retire pointer to slices | at most 3 cycles | 3 (RTL assertion, every bench run) | bench |
 | scan shift | every chain | slice 16 chains of 700 to 701 flops; top 17 chains of 87 to 6,625 flops through the slices | `scripts/scan_shift.py`, release run |
 | control outputs after reset | none unknown | slice 7, top 13 known | `scripts/reset_check.py`, release run |
+| hand-off views read back | within a few ps of the sign-off | setup +11.7 ps at SS, hold +11.2 ps at FF | `scripts/handoff_readback.tcl`, release run's hand-off |
 | protocol model check | no error | ordering 5.3 M states, append 1.2 M states, no error | `make model` |
 
 ## Status
@@ -65,35 +70,34 @@ record per run).
   model`), the RTL at a reorder window of 32 and its testbench (twelve runs;
   design, bench, coverage and mutant checks pass at both levels), and the
   slice from RTL to GDS, signed off by the command (SIGNOFF PASS, 28 checks,
-  in the release run). Its pass stands on the 36 of 160 windows that its
-  DRC read; the top's run found M4.S.2 markers inside it (below). Scan shift through every chain and the four-state reset check pass
-  at both levels. `make handoff` makes the hand-off views; it was last run
-  on the window-64 databases, not on the release run's.
-- Top: routed to GDS at full size with no router marker and the drawn H-tree
-  (route 31); in its whole sign-off slack, electrical, IR, equivalence,
-  routing, LVS, levels and 20 more pass. The top's grid now has strap pairs
-  and full stacks on each slice row's centre line, and the top's static drop
-  passes the sign-off's own analysis.
+  in the release run). The top is routed to GDS with no router marker and the
+  drawn H-tree, and every judged check of its sign-off passes, DRC, IR,
+  slack, equivalence, LVS and levels among them. The three DRC rules of the
+  run at commit 663baf0 are mended at their causes (design review F9 to F11).
+  Scan shift, the four-state reset check, the clock figures and the slice
+  budgets pass at both levels. `make handoff` builds every view of both
+  levels from the release build, and the read-back is recorded.
 - Open, each with its figure in `signoff/pending`:
-  - DRC at the top, three rules: V6.M6.EN.1 at the drawn H-tree's two middle
-    trunk ends (the end via's M6 pad is no larger than its cut); M6.W.2 at the
-    0.954 um M6 pads of the stacks under the centre-line M8 straps (M6 allows
-    0.64 um); and M4.S.2 inside the slice, where its M4 via pads on the strap at
-    x = 138.864 um stand 37 nm from the SRAMs' west pins (the slice's own run
-    read 36 of its 160 windows and missed them). Each needs a layout change and
-    new sign-off runs at both levels.
   - The top's 54% utilisation and its die area goal: spines of 74 and 96 rows
     did not route, so the top is built at 148 rows (three attempts, top outline
     record).
-  - Bench run time: 86 s in the release run's slice sign-off against an aim of 40 s.
-  - CI time: 23 min 11 s in its last timed run (commit 0c00dae) against 20.
-- Known weaknesses: several run records still quote the layout tool's
-  messages, which belong with the tool notes; the top's route stage is a copy
-  of the common one with its own extraction lines, and the H-tree's length
-  lists stand in two stage scripts; every top stage depends on all of the
-  top's scripts, so one edit reruns the top from its floorplan; the
-  integration notes' reference pins, hand-off read-back and per-tap clock
-  table are still those of the window-64 databases.
+  - Flat timing: setup -4.6 ps at SS on `scan_out[0]` in the project's flat
+    run, whose timer counts an output budget from its reference register's
+    early arrival. OpenSTA gives the same path +57.8 ps, and the top's
+    sign-off passes every port (flat timing record).
+  - Bench run time: 80 s alone and 104 s in the release run's slice sign-off,
+    against an aim of 40 s.
+  - CI time: 23 min 11 s in its last timed run (commit 0c00dae), and 30 min
+    21 s in the machine's landing check of commit db74573, against 20.
+- Known weaknesses: the top's global-route setup repair can be taken back
+  whole by the layout tool when its full timing ends worse than it began; a
+  changed slice view sent the same RTL and flow from +11.8 ps to -101.9 ps
+  at route (design review F12), so a new slice layout needs a check of the
+  top's global-route figures. The DRC deck reads 308 of the top's 1,536
+  windows and 36 of the slice's 160; the three fixes work by construction,
+  but the unread windows are not checked. The top's drop, 2.44% on VSS, leaves
+  0.06 points to the limit. The hand-off SDC holds one reference pin for
+  both corners, 3.3 ps later at SS than the sign-off's own choice.
 - CI's own run of the final commit follows the landing.
 
 ## RTL freeze
@@ -141,7 +145,7 @@ off.
 
 ```
 make bin_slice-gds          # slice from RTL to GDS
-make tile_sorter-gds        # top with eight slice abstracts, to GDS (CLOCK_WIRES=1 draws the H-tree by script)
+make tile_sorter-gds        # top with eight slice abstracts, to GDS (the H-tree drawn by script; CLOCK_WIRES=0 lets the router draw it)
 make handoff                # GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode, in build/handoff/LEVEL
 make model                  # Murphi models (outside CI; needs rumur)
 make ci                     # the checks that CI runs
