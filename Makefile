@@ -179,7 +179,9 @@ signoff: bin_slice-gds
 # final.spef. The typical SPEF is extracted again from the final database by
 # the same rules and must equal final.spef, which catches a final.spef left
 # over from an earlier run whose extraction was refused. The SDC is written
-# after the constraints are applied, so that no line needs the sign-off's procedures.
+# after the constraints are applied, so that no line needs the sign-off's procedures,
+# one file a mode and corner: each port budget counts from the register nearest
+# the mean clock arrival at that corner, as the sign-off counts it.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 
@@ -194,11 +196,12 @@ build/%/handoff.ok: build/%/final.odb build/%/final.gds build/%/views.ok flow/co
 	HANDOFF_SPEF=$(HANDOFF)/$*/$*_typical.spef DESIGN=$* $(PNR_RUN) flow/common/handoff_spef.tcl 2>&1 | tee build/$*/handoff_spef.log
 	cmp -s build/$*/final.spef $(HANDOFF)/$*/$*_typical.spef || \
 	  { echo "handoff: build/$*/final.spef is not the extraction of build/$*/final.odb"; exit 1; }
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$$mode.sdc DESIGN=$* \
-	    $(PNR_RUN) flow/common/handoff_sdc.tcl 2>&1 | tee build/$*/handoff_$$mode.log || exit 1; \
-	done
-	tclsh scripts/plain_sdc.tcl $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$*/$*_$(mode).sdc) 2>&1 | tee build/$*/handoff_sdc_check.log
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$${mode}_$$corner.sdc DESIGN=$* \
+	    $(PNR_RUN) flow/common/handoff_sdc.tcl 2>&1 | tee build/$*/handoff_$${mode}_$$corner.log || exit 1; \
+	done; done
+	tclsh scripts/plain_sdc.tcl $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$*/$*_$(mode)_$(corner).sdc)) \
+	  2>&1 | tee build/$*/handoff_sdc_check.log
 	touch $@
 
 handoff: $(foreach level,$(LEVELS),build/$(level)/handoff.ok)

@@ -38,7 +38,7 @@ if {[llength [info commands at_mean_arrival]]} {
   puts "readback: FAIL, the sign-off's procedure at_mean_arrival is loaded"
   exit 1
 }
-read_sdc $handoff/tile_sorter/tile_sorter_$mode.sdc
+read_sdc $handoff/tile_sorter/tile_sorter_${mode}_$corner.sdc
 
 # Worst paths and slacks
 report_checks -path_delay max -group_path_count 3 -format end

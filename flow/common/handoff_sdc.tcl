@@ -1,4 +1,5 @@
-# Plain SDC of one mode for the level above, from the project's constraints on the routed level
+# Plain SDC of one mode at one corner (VIEW_CORNER) for the level above, from the
+# project's constraints on the routed level
 source flow/common/setup.tcl
 read_db $build/final.odb
 read_spef $build/final.spef
@@ -20,7 +21,7 @@ set file [open $written]
 set lines [split [read $file] "\n"]
 close $file
 set output [open $::env(HANDOFF_SDC) w]
-puts $output "# $design, $mode mode (ps, fF), written from the routed layout by make handoff"
+puts $output "# $design, $mode mode at the [dict keys $corners] corner (ps, fF), written from the routed layout by make handoff"
 puts $output "set_units -time ps -capacitance fF"
 set drivers 0
 set header 1
@@ -34,4 +35,4 @@ foreach line $lines {
 }
 close $output
 file delete $written
-puts "handoff: $design $mode SDC with $drivers input drivers, [llength [all_clocks]] clocks"
+puts "handoff: $design $mode SDC at [dict keys $corners] with $drivers input drivers, [llength [all_clocks]] clocks"
