@@ -33,8 +33,8 @@ file                        contents
 ``LEVEL.v``                 final netlist without fillers and taps; the top's instantiates
                             ``bin_slice`` as a cell
 ``LEVEL_CORNER.spef``       extracted wires of the final database, for slow, typical and fast
-``LEVEL_func.sdc``          constraints of the functional mode, ``scan_en`` held at 0
-``LEVEL_shift.sdc``         constraints of scan shift, ``scan_en`` held at 1, clocks at 10 ns
+``LEVEL_func_CORNER.sdc``   constraints of the functional mode, ``scan_en`` held at 0
+``LEVEL_shift_CORNER.sdc``  constraints of scan shift, ``scan_en`` held at 1, clocks at 10 ns
 =========================== ==================================================================
 
 Each timing model is written in a session that loads its own corner alone,
@@ -48,30 +48,34 @@ The SDC files are plain SDC in ps and fF, which any timing session reads. The
 project's own constraints take their port budgets from the layout's mean clock
 arrival through a procedure of the sign-off, so the hand-off SDC is written by the
 timing tool after those constraints have been applied, and a check rejects any
-command that is not SDC. Each port budget then counts from one register clock
-pin near the mean arrival at both the slow and the fast corner:
+command that is not SDC. Each file is written in a session that loads its
+corner alone, and each port budget counts from the register clock pin
+nearest the mean arrival at that corner:
 
-=========== ========================================================= ================
-clock       reference pin of the port budgets                         ports
-=========== ========================================================= ================
-``clk``     ``u_entry_xbar.g_queue[17].entry0[58]$_DFF_P_/CLK``       every core port
-``pclk``    ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``       APB, chain 16
-=========== ========================================================= ================
+=========== ============ ============================================================ ================
+clock       corner       reference pin of the port budgets                            ports
+=========== ============ ============================================================ ================
+``clk``     slow         ``u_axi_master.g_slice[0].g_buffer[0].low[71]$_DFF_P_/CLK``  every core port
+``clk``     typical      ``u_entry_xbar.g_queue[27].entry1[17]$_DFF_P_/CLK``          every core port
+``clk``     fast         ``u_patch_sequencer.heads_patch[13]$_DFF_P_/CLK``            every core port
+``pclk``    every corner ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``          APB, chain 16
+=========== ============ ============================================================ ================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` of the library loaded for the
 corner, and outputs carry 10 fF.
 
 Timing the top from these files alone, with OpenSTA and no project script,
-gave the slacks below (run record *Hand-off views read back*). The sign-off
-picks a reference pin for each corner, and the one pin of the hand-off SDC
-arrives 3.3 ps later than the sign-off's at SS, which makes every input's
-setup 3.3 ps tighter there. The flow's own extraction in the hand-off SPEF
-reads about 2 ps better than the sign-off's in setup at SS and in hold at FF.
+gave the slacks below (run record *Hand-off views read back*). The reference
+pins were chosen on the flow's extraction. On the sign-off's, the slow one
+arrives 3.6 ps later than the sign-off's own choice, which makes every
+input's setup 3.6 ps tighter there. The flow's own extraction in the hand-off
+SPEF reads about 2 ps better than the sign-off's in setup at SS and in hold
+at FF.
 
 ==================== ================== ==================
 slack (ps), func     top sign-off run 9 hand-off read-back
 ==================== ================== ==================
-setup at SS          +9.7               +11.7
+setup at SS          +9.7               +12.2
 hold at SS           +36.8              +37.0
 hold at FF           +9.1               +11.2
 ==================== ================== ==================

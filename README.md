@@ -21,7 +21,9 @@ slices 0 to 3 north of the spine in R0, 4 to 7 south in MX, 634.2 x 234.4 um.
 **Release 1.0, not signed off at the top.** Release 1.0 is the design of
 commit 55b60d4, built and judged by the clean `make signoff` whose figures
 follow; later commits change only documents, run records, one comment in a
-grid script and the own clock-figures script. The slice signs off (SIGNOFF
+grid script, the own clock-figures script and the hand-off rule, which now
+writes an SDC for each corner (08f353b; the hand-off views were made again with it
+from the release build). The slice signs off (SIGNOFF
 PASS, 28 checks). The top ends SIGNOFF OPEN: all of its 28 judged checks
 pass, DRC included, and only the outline's area goal is open, with the 54%
 utilisation target behind it (three attempts, below). The project's flat
@@ -61,7 +63,7 @@ exports (top sign-off record, run 9). Every run is in `runs/` (`runs.csv`,
 | retire pointer to slices | at most 3 cycles | 3 (RTL assertion, every bench run) | bench |
 | scan shift | every chain | slice 16 chains of 700 to 701 flops; top 17 chains of 87 to 6,625 flops through the slices | `scripts/scan_shift.py`, release run |
 | control outputs after reset | none unknown | slice 7, top 13 known | `scripts/reset_check.py`, release run |
-| hand-off views read back | within a few ps of the sign-off | setup +11.7 ps at SS, hold +11.2 ps at FF | `scripts/handoff_readback.tcl`, release run's hand-off |
+| hand-off views read back | within a few ps of the sign-off | setup +12.2 ps at SS, hold +11.2 ps at FF | `scripts/handoff_readback.tcl`, release run's hand-off |
 | protocol model check | no error | ordering 5.3 M states, append 1.2 M states, no error | `make model` |
 
 ## Status
@@ -96,8 +98,9 @@ exports (top sign-off record, run 9). Every run is in `runs/` (`runs.csv`,
   top's global-route figures. The DRC deck reads 308 of the top's 1,536
   windows and 36 of the slice's 160; the three fixes work by construction,
   but the unread windows are not checked. The top's drop, 2.44% on VSS, leaves
-  0.06 points to the limit. The hand-off SDC holds one reference pin for
-  both corners, 3.3 ps later at SS than the sign-off's own choice.
+  0.06 points to the limit. The hand-off SDC's reference pins are chosen
+  on the flow's extraction; on the sign-off's, the slow one arrives 3.6 ps
+  later than the sign-off's own choice.
 - CI's own run of the final commit follows the landing.
 
 ## RTL freeze
@@ -146,7 +149,7 @@ off.
 ```
 make bin_slice-gds          # slice from RTL to GDS
 make tile_sorter-gds        # top with eight slice abstracts, to GDS (the H-tree drawn by script; CLOCK_WIRES=0 lets the router draw it)
-make handoff                # GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode, in build/handoff/LEVEL
+make handoff                # GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode and corner, in build/handoff/LEVEL
 make model                  # Murphi models (outside CI; needs rumur)
 make ci                     # the checks that CI runs
 make signoff                # every level to GDS, the sign-off runs and the project's own checks
