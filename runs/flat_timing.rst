@@ -46,7 +46,10 @@ layout tool captures an output budget at its reference register's early
 arrival, OpenSTA at the late one. The same path in OpenSTA, on the hand-off
 views with the sign-off's SPEF, has +57.8 ps (capture at 491.9 ps), and the
 top's sign-off passes every port. The miss stands in the pending list as
-``flat_timing``, since the check is the project's own and it failed.
+``flat_timing``, since the check is the project's own and it failed. The
+same script run at SS in OpenSTA's ``sta`` instead of the layout tool ended
+with a segmentation fault (exit 139) while it read the slices' SPEF into the
+flat design, so no flat figure from OpenSTA exists.
 
 Slice budgets at the eight placements
 -------------------------------------
