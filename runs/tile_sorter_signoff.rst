@@ -57,7 +57,12 @@ Compared with run 8, setup at SS is 12.6 ps lower and the drop 0.3 points
 higher on both rails, from the fewer cuts in the stacks to the slices. The
 DRC check read a fifth of the die, drawn by its seed. The three fixes work by
 construction wherever the shapes occur, and the slice's pads were measured
-in its database at all eight macros, but the other windows were not read.
+in its database at all eight macros. The DRC check alone was then run again
+on the same release build with another draw of windows (``signoff run
+signoff/tile_sorter.toml --only drc --seed 2 -j 12``, 63 minutes, and the
+same for the slice): both passed, the top on 308 windows with 289,262 markers
+in the 14 stock rules, the slice on 36. How far the two draws overlap was not
+measured, and the windows that neither read were not checked.
 
 The own checks on the final exports (``make -k CHECK_SOURCE=final checks
 flat-timing clock-figures slice-budgets``; the fast corner of the flat run was

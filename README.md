@@ -57,7 +57,7 @@ exports (top sign-off record, run 9). Every run is in `runs/` (`runs.csv`,
 | cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 61,352 placed | release run, both sign-offs |
 | utilisation | 54% | slice 53.9% at the floorplan; top 28.7% (148-row spine, open) | `scripts/check_targets.tcl`; top outline record |
 | die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | release run, `goals` |
-| DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536) | release run, `drc` |
+| DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536), nor on a second draw | release run, `drc`; `--only drc --seed 2` |
 | power, workload at TT | recorded | slice 69.0 mW, top 570.7 mW | release run, both sign-offs |
 | tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | 2.7 ps SS, 2.0 ps FF; 58.5 ps SS, 48.5 ps FF; 521.6 ps SS, 344.6 ps FF | `scripts/clock_figures.tcl`, release run |
 | retire pointer to slices | at most 3 cycles | 3 (RTL assertion, every bench run) | bench |
@@ -96,8 +96,9 @@ exports (top sign-off record, run 9). Every run is in `runs/` (`runs.csv`,
   changed slice view sent the same RTL and flow from +11.8 ps to -101.9 ps
   at route (design review F12), so a new slice layout needs a check of the
   top's global-route figures. The DRC deck reads 308 of the top's 1,536
-  windows and 36 of the slice's 160; the three fixes work by construction,
-  but the unread windows are not checked. The top's drop, 2.44% on VSS, leaves
+  windows and 36 of the slice's 160 a run; a second draw (`--seed 2`) passed
+  at both levels too, and the three fixes work by construction, but windows
+  that neither draw read are not checked. The top's drop, 2.44% on VSS, leaves
   0.06 points to the limit. The hand-off SDC's reference pins are chosen
   on the flow's extraction; on the sign-off's, the slow one arrives 3.6 ps
   later than the sign-off's own choice.
