@@ -81,8 +81,10 @@ if {![llength $sinks]} {
 }
 set latest 0.0
 set earliest ""
+set sink_names [dict create]
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
+  dict set sink_names [get_full_name $pin] $arrival
   if {$arrival > $latest} {
     set latest $arrival
     set latest_pin [get_full_name $pin]
@@ -97,10 +99,6 @@ set domain_skew [expr {$latest - $earliest}]
 # Registers below each tap
 # A slice's registers are those inside it. A quarter's are found by walking its
 # tree down through buffers, inverters and clock gates to register clock pins.
-set sink_names [dict create]
-foreach pin $sinks {
-  dict set sink_names [get_full_name $pin] [get_property $pin arrival_max_rise]
-}
 proc tree_sinks {pin} {
   global sink_names
   set found {}
