@@ -28,7 +28,8 @@ set header 1
 foreach line $lines {
   if {$header && [regexp {^#(?!#)} $line]} continue
   set header 0
-  if {[regsub {^(set_driving_cell) -library \S+ } $line {\1 } line]} {
+  regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
+  if {[string match "set_driving_cell *" $line]} {
     incr drivers
   }
   puts $output $line
