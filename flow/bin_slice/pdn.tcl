@@ -13,8 +13,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # No M4 straps over the cells. Laid between the rails they block the rails' via
-# stacks to M5 (the generator leaves channels it cannot repair), and laid over a rail they cut that rail off the grid,
-# because the generator then drops its vias to M4 and M5.
+# stacks to M5 (the generator leaves channels it cannot repair), and laid over
+# a rail they cut that rail off the grid, because the generator then drops its
+# vias to M4 and M5.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -24,43 +25,48 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+pdngen
+
 # Vias at the macros' pin edges
 # A strap that covers the start of a macro's M4 supply lines, 0.048 um in from
 # its pin edge, gets a via there whose M4 pad can stand less than 0.040 um from
 # the signal pins, which reach 0.024 um in (M4.S.2). The generator places these
 # vias, so they are taken out once it has run: each macro's supply lines keep
 # the vias on every other strap that crosses them.
-proc clear_pin_edges {} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set reach [expr {round(0.084 * $dbu)}]
-  set edges {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set pins_west [expr {[$inst getOrient] in {R0 MX}}]
-    lappend edges [list [expr {$pins_west ? [$box xMin] : [$box xMax]}] $pins_west [$box yMin] [$box yMax]]
+set block [ord::get_db_block]
+set reach [expr {round(0.084 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+  lappend pin_edges [list [expr {$pins_west ? [$box xMin] : [$box xMax]}] $pins_west [$box yMin] [$box yMax]]
+}
+proc near_pin_edge {shape} {
+  global pin_edges reach
+  foreach edge $pin_edges {
+    lassign $edge x pins_west y0 y1
+    if {[$shape yMax] <= $y0 || [$shape yMin] >= $y1} continue
+    if {$pins_west ? ([$shape xMin] < $x + $reach && [$shape xMax] > $x)
+                   : ([$shape xMax] > $x - $reach && [$shape xMin] < $x)} {
+      return 1
+    }
   }
-  set removed 0
-  foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} continue
-        foreach shape [$sbox getViaBoxes] {
-          if {[[$shape getTechLayer] getName] ne "M4"} continue
-          foreach edge $edges {
-            lassign $edge x pins_west y0 y1
-            if {[$shape yMax] <= $y0 || [$shape yMin] >= $y1} continue
-            if {($pins_west && [$shape xMin] < $x + $reach && [$shape xMax] > $x) ||
-                (!$pins_west && [$shape xMax] > $x - $reach && [$shape xMin] < $x)} {
-              odb::dbSBox_destroy $sbox
-              incr removed
-              break
-            }
-          }
+  return 0
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      foreach shape [$sbox getViaBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M4" && [near_pin_edge $shape]} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
         }
       }
     }
   }
-  puts "pdn: $removed vias taken out at the macros' pin edges"
 }
+puts "pdn: $removed vias taken out at the macros' pin edges"

@@ -14,12 +14,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/$design/pdn.tcl
-pdngen
-
-# A level's own changes to the grid that the generator drew
-if {[info procs clear_pin_edges] ne ""} {
-  clear_pin_edges
-}
 
 # Supply pins on the grid's pin layer alone. The generator also marks the rail ends
 # at the outline as pins, where the top must not connect.

@@ -152,3 +152,5 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells bin_slice -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.1 -max_rows 6
+
+pdngen
