@@ -20,10 +20,11 @@ slices 0 to 3 north of the spine in R0, 4 to 7 south in MX, 634.2 x 234.4 um.
 
 **Release 1.0, not signed off at the top.** Release 1.0 is the design of
 commit 55b60d4, built and judged by the clean `make signoff` whose figures
-follow; later commits change only documents, run records, one comment in a
-grid script, the own clock-figures script and the hand-off rule, which now
-writes an SDC for each corner (08f353b; the hand-off views were made again with it
-from the release build). The slice signs off (SIGNOFF
+follow; later commits change only documents, run records, the own
+clock-figures script, the hand-off rule, which now writes an SDC for each
+corner (08f353b; the hand-off views were made again with it from the release
+build), and the grid scripts, which now run the grid generator themselves
+(18b442e; both levels' floorplans came out identical to the release run's). The slice signs off (SIGNOFF
 PASS, 28 checks). The top ends SIGNOFF OPEN: all of its 28 judged checks
 pass, DRC included, and only the outline's area goal is open, with the 54%
 utilisation target behind it (three attempts, below). The project's flat
