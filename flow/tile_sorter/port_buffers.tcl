@@ -1,4 +1,4 @@
-# North-edge port buffers in the spine, under their pins
+# Port buffers in the spine, straight across from their pins
 #
 # The AXI pins stand on the north edge over slices 1 and 2, where the slices
 # leave no rows. Port buffers placed at their pins were legalised into the
@@ -8,26 +8,40 @@
 # its pin, the wire between them runs on M7 over the slice, and that wire is
 # kept from later buffering so that no cell is drawn back to the edge.
 #
+# The south pins (APB, resets, interrupt and scan) over slice 5 met the same
+# fate. Repair buffers on the path from chain 0's last flop to scan_out[0]
+# were legalised into the centre south channel, 73 um east of the pin, and
+# the wire ran 455 um to a pin 310 um away. Their buffers now stand in the
+# spine's bottom rows straight above their pins. The clock ports keep their
+# trees.
+#
 # Inputs keep the buffer that buffer_ports gave them; outputs get one here.
 # Ports driven by a tie cell, and inputs that nothing reads, are left alone.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The spine's top is the lowest edge of the north row of slices.
+# The spine lies between the highest edge of the south row of slices and the
+# lowest edge of the north row.
+set spine_bottom {}
 set spine_top {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bin_slice"} continue
-  set low [[$inst getBBox] yMin]
-  if {$low > 0 && ($spine_top eq "" || $low < $spine_top)} {
-    set spine_top $low
+  set box [$inst getBBox]
+  if {[$box yMin] > 0} {
+    if {$spine_top eq "" || [$box yMin] < $spine_top} { set spine_top [$box yMin] }
+  } elseif {$spine_bottom eq "" || [$box yMax] > $spine_bottom} {
+    set spine_bottom [$box yMax]
   }
 }
-if {$spine_top eq ""} {
-  error "port buffers: no slice north of the spine"
+if {$spine_top eq "" || $spine_bottom eq ""} {
+  error "port buffers: no slice row on one side of the spine"
 }
-# Two rows below the spine's top, clear of the row kept free beside the slices
-set buffer_y [expr {$spine_top / double($dbu) - 3 * 0.27}]
+
+# Two rows inside the spine's edge, clear of the row kept free beside the slices
+set north_y [expr {$spine_top / double($dbu) - 3 * 0.27}]
+set south_y [expr {$spine_bottom / double($dbu) + 2 * 0.27}]
+set die [$block getDieArea]
 set output_buffer BUFx4f_ASAP7_75t_R
 
 set moved 0
@@ -35,9 +49,16 @@ set inserted 0
 set skipped 0
 foreach port [$block getBTerms] {
   set name [$port getName]
-  if {![string match axi_* $name]} continue
   set net [$port getNet]
+  if {$name in {clk pclk} || $net eq "NULL" || [$net isSpecial]} continue
   set pin_box [$port getBBox]
+  if {[$pin_box yMax] == [$die yMax]} {
+    set buffer_y $north_y
+  } elseif {[$pin_box yMin] == [$die yMin]} {
+    set buffer_y $south_y
+  } else {
+    continue
+  }
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   if {[$port getIoType] eq "INPUT"} {
     set loads [$net getITerms]
