@@ -113,3 +113,19 @@ no locked copies beside it to compare with (``N/A lock ... a run that judges
 nothing fails``). CI's checkout has them. The new ``.ci/run`` was tried with
 stand-in commands for ``make`` and ``signoff``, which showed that a failing
 step on either side is counted and fails CI.
+
+Landing checks
+--------------
+
+The CI run that checks each landing reports only its total time. The timed
+run of commit 0c00dae took 23 min 11 s. Later landings took:
+
+=========== ===========
+commit      CI time
+=========== ===========
+db74573     30 min 21 s
+e0187b3     25 min 38 s
+=========== ===========
+
+Neither total was broken down into steps, so the spread between them is not
+explained here. The aim of 20 minutes is not met.
