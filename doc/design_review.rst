@@ -198,6 +198,11 @@ at the top, F9 to F11. F12 came from the first layout after their fixes.
      - medium
      - Not fixed in the flow. The slice's grid fix keeps its timing views unchanged, and the run records list the weakness. A new slice layout must be followed by a check of the top's global-route figures.
      - top sign-off record, run 9; runs table (routes 32 and 33)
+   * - F13
+     - The south edge's pins (APB, resets, interrupt and scan) stand over slice 5, where the slice leaves no rows. Repair buffers on the path from scan chain 0's last flop to ``scan_out[0]`` were legalised into the centre south channel, 73 um east of the pin, and the wire ran 455 um to a pin 310 um away. The flat run missed setup there by 4.6 ps at SS.
+     - low
+     - Each south port's buffer stands in the spine's bottom rows straight above its pin, as the AXI port's stand below theirs, and the wire between them is kept from later buffering.
+     - flat timing record (south port buffers); top sign-off record, run 10
 
 Figures from the runs that cover a finding so far:
 

@@ -2,54 +2,103 @@ Flat timing across both levels
 ==============================
 
 Both levels were timed flat on the exports of the release run (commit
-55b60d4, slice sign-off run of that release and top sign-off run 9) by ``make
--k CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets``, one
-session a corner, each under two minutes. The slow corner failed, which ended
-the make loop, so the fast corner was run by hand with the same command
-(``CORNER=fast``). The clock figures were run again with the script of commit
-49de244, which adds the table of registers below each tap, on the same
-exports.
+47ec8ad, slice sign-off and top sign-off run 10 of that release) by ``make
+-k CHECK_SOURCE=final checks flat-timing clock-figures slice-budgets`` inside
+``make signoff``, one session a corner, each under two minutes. Both corners
+pass.
 
 =========================== ======== ======== ===============
 figure (ps)                 SS       FF       top sign-off
-                                              run 9, SS / FF
+                                              run 10, SS / FF
 =========================== ======== ======== ===============
-setup WNS                   -4.6     +163.0   +9.7 / +180.2
-hold WNS                    +23.3    +7.1     +36.8 / +9.1
-setup into / out of slices  +185.5   +526.8
-hold into slices            +140.7   +59.3
-hold out of slices          +66.5    +28.1
-setup l2_in to station 0    +83.6    +209.1
-setup station 0 to 1        +308.5   +598.5
-setup station 1 to l2_out   +149.2   +273.3
-hold l2_in to station 0     +72.2    +55.6
-hold station 0 to 1         +236.0   +98.3
-hold station 1 to l2_out    +157.3   +50.4
+setup WNS                   +3.6     +145.9   +13.9 / +182.2
+hold WNS                    +18.6    +4.2     +18.5 / +4.7
+setup into / out of slices  +148.5   +520.0
+hold into slices            +148.6   +66.8
+hold out of slices          +55.6    +23.4
+setup l2_in to station 0    +106.1   +209.7
+setup station 0 to 1        +333.5   +596.9
+setup station 1 to l2_out   +104.2   +249.6
+hold l2_in to station 0     +54.4    +52.7
+hold station 0 to 1         +236.7   +96.8
+hold station 1 to l2_out    +117.8   +61.2
 =========================== ======== ======== ===============
 
 The flat run counts the ``clk`` port budgets from
-``u_l2_station1.l2_out[53]$_DFF_P_/CLK`` at SS (455.7 ps, the mean of the
-16,230 top registers) and ``u_entry_xbar.g_queue[8].entry0[46]$_DFF_P_/CLK``
-at FF (298.0 ps).
+``u_entry_xbar.g_queue[29].entry0[26]$_DFF_P_/CLK`` at SS (454.6 ps, the
+mean of the 16,230 top registers), the pin that the top's sign-off chose at
+SS too. The worst setup at SS is an AXI write data output::
 
-The one miss is a functional output path, from the last flop of scan chain 0
-to ``scan_out[0]``::
+  494.5  ^ u_axi_master.axi_wdata[167]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  883.4  ^ axi_wdata[167] (out), after twelve buffers and an inverter
+  419.2    clock network delay of the reference (early arrival)
+   22.8    clock reconvergence pessimism
+  887.0    data required time
+    3.6    slack (MET)
+
+The top's sign-off reads the same output at +51.6 ps, because its timer
+captures an output budget at the reference's late arrival (*What is left*
+below). The worst hold at FF is the AXI read data input that the sign-off
+also names::
+
+  284.5  v axi_rdata[35] (in)
+  334.9  v u_axi_master.refill_data[35]$_DFF_P_/D, after input235 (BUFx2_ASAP7_75t_R)
+  330.7    data required time (clock at 322.5 ps, 10 ps uncertainty)
+    4.2    slack (MET)
+
+South port buffers
+------------------
+
+On the exports of commit 55b60d4 the flat run missed setup at SS by 4.6 ps on
+``scan_out[0]``, a functional-mode path from the last flop of scan chain 0.
+That flop stands in the spine beside slice 4, at x = 31 um, and the pin on the
+south edge at x = 243 um, over slice 5. The path's ten buffers went where
+repair and legalisation put them: along the spine to the centre south channel
+at x = 316 um, down the channel, and back west along the die's edge to the
+pin, 455 um of wire for 310 um of distance::
 
   493.3  ^ u_slice_link4.entry_valid$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-  877.6  v scan_out[0] (out), after ten buffers
-  422.8    clock network delay of the reference (early arrival)
-  873.0    data required time
+           ten BUFx12f and BUFx6f, the last two at (315.5, 52.1) and (315.9, 1.1)
+  877.6  v scan_out[0] (out)
    -4.6    slack (VIOLATED)
 
-This is the timers' difference described under *What is left* below: the
-layout tool captures an output budget at its reference register's early
-arrival, OpenSTA at the late one. The same path in OpenSTA, on the hand-off
-views with the sign-off's SPEF, has +57.8 ps (capture at 491.9 ps), and the
-top's sign-off passes every port. The miss stands in the pending list as
-``flat_timing``, since the check is the project's own and it failed. The
-same script run at SS in OpenSTA's ``sta`` instead of the layout tool ended
-with a segmentation fault (exit 139) while it read the slices' SPEF into the
-flat design, so no flat figure from OpenSTA exists.
+The AXI port on the north edge had the same trouble at route 14 and was mended
+by standing each port's buffer in the spine straight below its pin. The south
+edge now gets the same: ``flow/tile_sorter/port_buffers.tcl`` places the
+buffers of the APB, reset, interrupt and scan ports in the spine's third row
+from the bottom, straight above their pins, and keeps the wire between pin
+and buffer from later buffering. The clock ports keep their trees. The layout
+was run again from detailed placement on the same slice views (route 34),
+then timed by ``signoff run --only slack,electrical`` and ``--only ir`` and by
+the flat run on those exports. The same path then runs straight along the
+spine and down to the pin through four buffers::
+
+  484.8  ^ u_slice_link4.entry_valid$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  776.3  v port_buffer1563/Y (BUFx16f_ASAP7_75t_L)
+  805.7  v scan_out[0] (out)
+   94.5    slack (MET)
+
+================================== ================ ================
+figure                             55b60d4          route 34
+================================== ================ ================
+port buffers moved / added         265 / 432        330 / 484
+flow setup / hold after ECO (ps)   +11.8 / +11.2    +6.9 / +11.7
+top sign-off setup SS (ps)         +9.7             +13.9
+top sign-off hold FF (ps)          +9.1             +4.7
+flat setup SS (ps)                 -4.6             +3.6
+flat hold SS (ps)                  +23.3            +18.6
+flat setup FF (ps)                 +163.0           +145.9
+flat hold FF (ps)                  +7.1             +4.2
+``scan_out[0]`` flat setup SS (ps) -4.6             +94.5
+placed cells                       61,352           60,602
+================================== ================ ================
+
+The flat run's worst setup at SS is now an AXI write data output,
+``axi_wdata[167]`` at +3.6 ps, which the top's sign-off reads at +51.6 ps,
+the timers' difference on output budgets described under *What is left* below. Hold at FF fell
+by 4.4 ps in the sign-off, to +4.7 ps on ``axi_rdata[35]``. The layout moved
+as a whole, not only at the south edge, so part of every figure's change is
+the new placement's and not the port buffers' own.
 
 Slice budgets at the eight placements
 -------------------------------------
@@ -59,24 +108,26 @@ groups beside the delays that the slice's own sign-off assumed (max and min,
 from the slice's functional constraints). Every one of the 264 entries is
 met, so one set of slice budgets holds at all eight placements. The tables
 are its output (``build/checks/flat/slice_budgets.rst``), which the
-integration notes include.
+integration notes include. The tightest entries are the record responses out
+of ``u_slice0`` (hold +23.4 ps at FF) and the scan input of ``u_slice5``
+(setup +148.5 ps at SS, a scan path timed in functional mode).
 
 Setup slack at SS (ps)
 
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
 group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-entries        in  566 0   479.5    420.0    467.7    444.0    418.7    388.2    481.0    431.0
-retire pointer in  566 0   500.0    524.5    518.8    477.3    526.4    520.8    535.9    550.2
-credits        out 566 -50 664.3    646.8    651.8    642.8    647.7    612.5    662.1    640.9
-spill link     out 566 -50 477.4    464.1    491.1    479.0    437.3    439.8    489.5    486.6
-spill credit   in  566 0   486.8    510.2    501.5    462.8    508.9    376.7    523.0    546.9
-records        in  566 0   510.6    516.7    471.3    484.2    507.5    495.6    468.9    524.1
-records        out 566 -50 618.7    616.3    513.9    532.5    613.6    607.0    554.0    529.6
-control        in  566 0   518.4    521.8    508.0    501.2    509.8    521.0    514.5    529.1
-status         out 566 -50 552.2    556.3    558.2    549.8    569.6    543.9    559.4    553.9
-scan           in  566 0   232.2    216.6    188.2    432.0    416.7    185.5    197.7    252.5
-scan           out 566 -50 416.7    232.2    216.6    188.2    185.5    197.7    252.5    432.0
+entries        in  566 0   476.6    397.0    466.8    448.2    434.4    410.9    454.8    458.2
+retire pointer in  566 0   527.0    515.1    457.7    472.6    528.2    513.1    497.2    539.7
+credits        out 566 -50 681.5    657.1    586.1    636.9    660.8    622.2    673.0    648.2
+spill link     out 566 -50 478.2    457.9    502.0    488.6    447.6    445.3    511.1    501.2
+spill credit   in  566 0   485.1    519.1    477.9    448.5    490.3    336.7    497.6    535.4
+records        in  566 0   493.3    507.8    438.5    476.8    482.4    491.3    462.1    488.8
+records        out 566 -50 633.5    603.3    515.8    525.9    614.9    566.6    575.4    537.4
+control        in  566 0   512.9    487.1    499.7    495.7    501.1    511.9    511.8    524.6
+status         out 566 -50 579.1    566.7    582.1    558.2    581.8    557.4    570.9    558.6
+scan           in  566 0   220.7    174.1    185.4    430.9    423.3    148.5    187.6    235.0
+scan           out 566 -50 423.3    220.7    174.1    185.4    148.5    187.6    235.0    430.9
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
 
 Hold slack at SS (ps)
@@ -84,17 +135,17 @@ Hold slack at SS (ps)
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
 group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-entries        in  566 0   200.3    191.0    190.1    181.9    224.1    188.8    183.3    173.0
-retire pointer in  566 0   196.8    197.7    204.6    188.0    196.4    194.4    196.8    184.1
-credits        out 566 -50 83.2     84.1     71.3     91.7     82.0     104.9    87.0     96.1
-spill link     out 566 -50 74.9     86.2     67.7     91.4     80.8     90.6     68.3     80.6
-spill credit   in  566 0   234.1    219.7    233.2    276.1    219.8    357.6    211.1    189.0
-records        in  566 0   154.4    152.4    157.4    152.4    156.7    158.3    154.6    140.7
-records        out 566 -50 79.0     74.5     128.2    141.0    73.1     66.5     105.7    135.3
-control        in  566 0   191.4    191.7    203.2    194.4    205.0    198.9    198.6    188.6
-status         out 566 -50 114.7    127.7    117.3    130.3    116.6    138.4    127.7    130.7
-scan           in  566 0   179.4    175.2    190.4    246.8    250.5    422.4    400.0    390.6
-scan           out 566 -50 250.5    86.7     130.8    107.8    422.4    400.0    390.6    246.8
+entries        in  566 0   207.2    199.0    189.2    186.6    225.0    189.3    198.8    184.7
+retire pointer in  566 0   199.1    203.4    212.5    196.1    204.9    200.2    213.8    192.5
+credits        out 566 -50 73.0     79.3     94.3     89.7     81.0     78.7     77.7     88.7
+spill link     out 566 -50 72.6     88.4     66.9     88.2     73.4     88.8     70.5     80.9
+spill credit   in  566 0   239.8    213.2    250.7    293.8    233.0    398.4    238.9    198.4
+records        in  566 0   159.4    161.4    171.8    154.8    159.6    164.7    168.6    148.6
+records        out 566 -50 55.6     64.6     118.1    137.6    72.1     82.5     100.1    132.5
+control        in  566 0   202.9    205.0    217.4    202.8    205.1    206.1    210.4    192.5
+status         out 566 -50 111.0    114.5    103.6    123.7    101.8    125.6    113.3    127.2
+scan           in  566 0   186.2    171.8    236.4    248.9    248.1    421.6    412.5    388.8
+scan           out 566 -50 248.1    118.0    108.2    120.2    421.6    412.5    388.8    248.9
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
 
 Hold slack at FF (ps)
@@ -102,17 +153,17 @@ Hold slack at FF (ps)
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
 group          dir max min u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
-entries        in  566 0   80.7     75.4     79.2     74.3     89.8     71.6     75.9     69.6
-retire pointer in  566 0   79.2     76.1     84.8     74.8     79.1     73.4     81.1     73.4
-credits        out 566 -50 35.5     41.7     28.1     40.4     34.0     49.0     37.6     43.4
-spill link     out 566 -50 33.4     44.2     29.0     38.3     32.2     45.6     31.8     36.1
-spill credit   in  566 0   99.2     86.0     98.4     112.0    92.9     141.5    89.2     77.4
-records        in  566 0   66.9     61.0     70.7     65.1     67.2     63.0     68.0     59.3
-records        out 566 -50 32.2     39.4     56.3     60.4     28.3     34.4     48.9     58.3
-control        in  566 0   78.1     72.8     84.7     78.8     83.3     77.1     82.6     74.7
-status         out 566 -50 51.3     64.0     51.6     60.0     50.5     69.5     57.5     60.8
-scan           in  566 0   71.1     69.3     92.5     113.4    113.9    191.8    188.5    187.2
-scan           out 566 -50 113.9    31.8     55.6     31.4     191.8    188.5    187.2    113.4
+entries        in  566 0   84.9     80.4     78.5     79.1     88.1     73.2     81.8     80.5
+retire pointer in  566 0   79.1     80.4     90.8     81.0     81.8     80.8     88.6     81.5
+credits        out 566 -50 31.0     38.5     35.1     38.2     31.5     34.7     31.5     36.1
+spill link     out 566 -50 31.3     36.1     26.9     35.4     30.3     37.6     29.0     29.5
+spill credit   in  566 0   106.0    92.1     110.3    120.3    101.8    164.2    101.5    86.0
+records        in  566 0   69.1     68.4     77.2     68.1     68.1     71.7     75.7     66.8
+records        out 566 -50 23.4     27.1     47.2     59.7     24.8     38.3     38.5     55.2
+control        in  566 0   82.9     82.0     92.7     85.1     83.1     84.3     89.5     80.8
+status         out 566 -50 50.7     50.9     42.0     54.2     43.0     56.6     46.0     54.5
+scan           in  566 0   75.6     75.2     111.7    113.7    113.8    192.5    190.7    179.5
+scan           out 566 -50 113.8    53.0     38.9     37.7     192.5    190.7    179.5    113.7
 ============== === === === ======== ======== ======== ======== ======== ======== ======== ========
 
 Clock taps
@@ -127,30 +178,32 @@ those inside it).
 =================== ================= ============== ============== ========= ===============
 tap                 net               SS early, late FF early, late registers below, SS / FF
 =================== ================= ============== ============== ========= ===============
-u_slice0/clk        clk_tree_tap0_net 193.7, 223.8   136.4, 156.8   11,223    282.7 / 182.5
-u_slice4/clk        clk_tree_tap0_net 193.8, 223.8   136.4, 156.8   11,223    282.7 / 182.6
-clk_tree_quarter0/A clk_tree_tap0_net 193.0, 222.8   135.5, 155.7   7,594     298.9 / 188.9
-u_slice1/clk        clk_tree_tap1_net 193.9, 223.9   136.5, 156.8   11,223    282.8 / 182.6
-u_slice5/clk        clk_tree_tap1_net 193.9, 224.0   136.5, 156.9   11,223    282.8 / 182.6
-clk_tree_quarter1/A clk_tree_tap1_net 193.0, 222.8   135.5, 155.7   6,484     281.7 / 180.1
-u_slice2/clk        clk_tree_tap2_net 193.1, 223.0   136.2, 156.5   11,223    282.8 / 182.6
-u_slice6/clk        clk_tree_tap2_net 193.1, 223.0   136.2, 156.5   11,223    282.8 / 182.6
-clk_tree_quarter2/A clk_tree_tap2_net 192.3, 221.9   135.3, 155.4   1,240     282.2 / 180.0
-u_slice3/clk        clk_tree_tap3_net 192.4, 222.2   135.6, 155.9   11,223    282.6 / 182.5
-u_slice7/clk        clk_tree_tap3_net 192.4, 222.3   135.7, 156.0   11,223    282.6 / 182.5
-clk_tree_quarter3/A clk_tree_tap3_net 191.6, 221.2   134.8, 154.9   912       261.3 / 159.0
+u_slice0/clk        clk_tree_tap0_net 187.7, 217.1   131.6, 151.5   11,223    282.7 / 182.5
+u_slice4/clk        clk_tree_tap0_net 187.8, 217.1   131.6, 151.5   11,223    282.7 / 182.5
+clk_tree_quarter0/A clk_tree_tap0_net 186.9, 216.1   130.7, 150.4   7,594     297.2 / 189.1
+u_slice1/clk        clk_tree_tap1_net 187.9, 217.3   131.7, 151.6   11,223    282.7 / 182.6
+u_slice5/clk        clk_tree_tap1_net 188.1, 217.5   131.8, 151.7   11,223    282.8 / 182.6
+clk_tree_quarter1/A clk_tree_tap1_net 187.2, 216.3   130.9, 150.6   6,483     290.0 / 183.5
+u_slice2/clk        clk_tree_tap2_net 188.7, 218.1   132.7, 152.6   11,223    282.8 / 182.6
+u_slice6/clk        clk_tree_tap2_net 188.6, 218.1   132.6, 152.6   11,223    282.8 / 182.6
+clk_tree_quarter2/A clk_tree_tap2_net 187.8, 217.0   131.7, 151.5   1,241     290.5 / 177.7
+u_slice3/clk        clk_tree_tap3_net 187.6, 216.9   131.8, 151.7   11,223    282.5 / 182.5
+u_slice7/clk        clk_tree_tap3_net 187.6, 216.9   131.8, 151.7   11,223    282.5 / 182.5
+clk_tree_quarter3/A clk_tree_tap3_net 186.8, 215.9   130.9, 150.6   912       267.3 / 165.6
 =================== ================= ============== ============== ========= ===============
 
 ====================== ======== ======== ========
 figure (ps)            limit    SS       FF
 ====================== ======== ======== ========
-tap-to-tap skew (late) 20       2.7      2.0
-skew over clk          100      58.5     48.5
-insertion              595      521.6    344.6
+tap-to-tap skew (late) 20       2.2      2.2
+skew over clk          100      55.5     47.7
+insertion              595      513.3    339.5
 ====================== ======== ======== ========
 
 The skew over ``clk`` runs over 106,014 register clock pins, from a slice's
-reorder stage to a crossbar queue register under quarter 0.
+reorder stage to a crossbar queue register. On the exports
+of commit 55b60d4 the same figures were 2.7 and 2.0 ps, 58.5 and 48.5 ps and
+521.6 and 344.6 ps.
 
 Window-64 exports (top sign-off run 4)
 --------------------------------------
@@ -268,7 +321,7 @@ the table given the SS file alone                   ``slice_budgets: FAIL, 88 en
 ``clk_tree_quarter0``'s output left open            ``clock_figures: FAIL at fast, no register below tap clk_tree_quarter0/A``
 =================================================== =============================================================================================================
 
-Each ended with exit code 1. The last was run on the release run's exports
+Each ended with exit code 1. The last was run on the exports of commit 55b60d4
 with a copy of the top's netlist. The first and third stand in ``make
 checks-faults``, which was not run as a whole, because its placed slice
 database is not in this build folder. They were run by hand with the same
