@@ -11,7 +11,7 @@ interface description, and the floorplan and clocking are derived in the
 specification.
 
 Figures below come from the window-32 databases of the release run, the
-clean ``make signoff`` at commit 55b60d4 (README), and from the hand-off
+clean ``make signoff`` at commit 47ec8ad (README), and from the hand-off
 views made from its build folder.
 
 Hand-off views
@@ -55,10 +55,10 @@ nearest the mean arrival at that corner:
 =========== ============ ============================================================ ================
 clock       corner       reference pin of the port budgets                            ports
 =========== ============ ============================================================ ================
-``clk``     slow         ``u_axi_master.g_slice[0].g_buffer[0].low[71]$_DFF_P_/CLK``  every core port
-``clk``     typical      ``u_entry_xbar.g_queue[27].entry1[17]$_DFF_P_/CLK``          every core port
-``clk``     fast         ``u_patch_sequencer.heads_patch[13]$_DFF_P_/CLK``            every core port
-``pclk``    every corner ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``          APB, chain 16
+``clk``     slow         ``u_l2_station0.l2_out[42]$_DFF_P_/CLK``                      every core port
+``clk``     typical      ``u_entry_xbar.g_queue[27].entry1[43]$_DFF_P_/CLK``          every core port
+``clk``     fast         ``u_patch_sequencer.done[82]$_DFF_P_/CLK``                     every core port
+``pclk``    every corner ``u_apb_bridge.apb_prdata[17]$_DFF_P_/CLK``                   APB, chain 16
 =========== ============ ============================================================ ================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` of the library loaded for the
@@ -67,18 +67,18 @@ corner, and outputs carry 10 fF.
 Timing the top from these files alone, with OpenSTA and no project script,
 gave the slacks below (run record *Hand-off views read back*). The reference
 pins were chosen on the flow's extraction. On the sign-off's, the slow one
-arrives 3.6 ps later than the sign-off's own choice, which makes every
-input's setup 3.6 ps tighter there. The flow's own extraction in the hand-off
-SPEF reads about 2 ps better than the sign-off's in setup at SS and in hold
-at FF.
+arrives 4.3 ps earlier than the sign-off's own choice, which makes every
+input's setup 4.3 ps looser there. With the sign-off's SPEF the read-back's
+hold at FF comes within 0.4 ps of the sign-off's. The flow's own extraction
+in the hand-off SPEF reads 7 ps better in hold at FF, on a scan input.
 
-==================== ================== ==================
-slack (ps), func     top sign-off run 9 hand-off read-back
-==================== ================== ==================
-setup at SS          +9.7               +12.2
-hold at SS           +36.8              +37.0
-hold at FF           +9.1               +11.2
-==================== ================== ==================
+==================== =================== ==================
+slack (ps), func     top sign-off run 10 hand-off read-back
+==================== =================== ==================
+setup at SS          +13.9               +18.0
+hold at SS           +18.5               +24.5
+hold at FF           +4.7                +11.7
+==================== =================== ==================
 
 Pins
 ----
@@ -120,31 +120,31 @@ feeds is given less the tap's own.
 ======================= ========= ========= ================ ================
 tap                     SS (ps)   FF (ps)   registers below  below, SS / FF
 ======================= ========= ========= ================ ================
-``u_slice0/clk``        223.8     156.8     11,223           282.7 / 182.5
-``u_slice1/clk``        223.9     156.8     11,223           282.8 / 182.6
-``u_slice2/clk``        223.0     156.5     11,223           282.8 / 182.6
-``u_slice3/clk``        222.2     155.9     11,223           282.6 / 182.5
-``u_slice4/clk``        223.8     156.8     11,223           282.7 / 182.6
-``u_slice5/clk``        224.0     156.9     11,223           282.8 / 182.6
-``u_slice6/clk``        223.0     156.5     11,223           282.8 / 182.6
-``u_slice7/clk``        222.3     156.0     11,223           282.6 / 182.5
-``clk_tree_quarter0/A`` 222.8     155.7     7,594            298.9 / 188.9
-``clk_tree_quarter1/A`` 222.8     155.7     6,484            281.7 / 180.1
-``clk_tree_quarter2/A`` 221.9     155.4     1,240            282.2 / 180.0
-``clk_tree_quarter3/A`` 221.2     154.9     912              261.3 / 159.0
+``u_slice0/clk``        217.1     151.5     11,223           282.7 / 182.5
+``u_slice1/clk``        217.3     151.6     11,223           282.7 / 182.6
+``u_slice2/clk``        218.1     152.6     11,223           282.8 / 182.6
+``u_slice3/clk``        216.9     151.7     11,223           282.5 / 182.5
+``u_slice4/clk``        217.1     151.5     11,223           282.7 / 182.5
+``u_slice5/clk``        217.5     151.7     11,223           282.8 / 182.6
+``u_slice6/clk``        218.1     152.6     11,223           282.8 / 182.6
+``u_slice7/clk``        216.9     151.7     11,223           282.5 / 182.5
+``clk_tree_quarter0/A`` 216.1     150.4     7,594            297.2 / 189.1
+``clk_tree_quarter1/A`` 216.3     150.6     6,483            290.0 / 183.5
+``clk_tree_quarter2/A`` 217.0     151.5     1,241            290.5 / 177.7
+``clk_tree_quarter3/A`` 215.9     150.6     912              267.3 / 165.6
 ======================= ========= ========= ================ ================
 
 ============================== ======================== ======================== ========
 figure                         SS                       FF                       limit
 ============================== ======================== ======================== ========
-skew between taps              2.7 ps                   2.0 ps                   20 ps
-skew over every ``clk`` sink   58.5 ps                  48.5 ps                  100 ps
-latest insertion               521.6 ps                 344.6 ps                 595 ps
+skew between taps              2.2 ps                   2.2 ps                   20 ps
+skew over every ``clk`` sink   55.5 ps                  47.7 ps                  100 ps
+latest insertion               513.3 ps                 339.5 ps                 595 ps
 ============================== ======================== ======================== ========
 
 The latest insertion is at a crossbar queue register in the spine
-(``u_entry_xbar.g_queue[7].entry0[48]`` at SS). It lies below quarter 0,
-whose latest register arrives 16 ps further below its tap than any slice's.
+(``u_entry_xbar.g_queue[19].entry0[48]`` at SS). It lies below quarter 0,
+whose latest register arrives 14 ps further below its tap than any slice's.
 
 Resets and start-up
 -------------------
@@ -237,7 +237,7 @@ needs a new analysis.
 Power on the bench's workload at TT, from the sign-off's power reports, is
 below (window-64 databases, slice sign-off run 5 and top sign-off run 4).
 The release run on the window-32 databases gives 69.0 mW a slice and
-570.7 mW for the top, each slice counted at its own run's 68.95 mW.
+571.2 mW for the top, each slice counted at its own run's 68.95 mW.
 
 =============== ============= ========== ============ ============== =============
 level           total         clock      sequential   combinational  macros
@@ -260,7 +260,7 @@ given 1.93% and 2.16%, but broke M6's width limit.
 Open misses
 -----------
 
-Each of these stands in the pending list with its cause. The slice is signed
+Each of these but the CI time stands in the pending list with its cause. The slice is signed
 off; the top is not, since its verdict is SIGNOFF OPEN.
 
 ====================== ===================================================================================
@@ -268,9 +268,8 @@ miss                   figure
 ====================== ===================================================================================
 utilisation            54% target missed at the top: 28.7% over a spine of 148 rows, since spines of 74
                        and 96 rows did not route; the die area goal (140,062 um2) is missed at 148,625 um2
-flat timing            setup -4.6 ps at SS on ``scan_out[0]`` in the project's flat run, whose timer
-                       counts output budgets from the reference's early arrival; OpenSTA gives the same
-                       path +57.8 ps and the top's sign-off passes every port
-bench run time         the twelve bench runs take 80 s alone against an aim of 40 s
-CI time                23 min 11 s in the last timed run against an aim of 20 minutes
+bench run time         the twelve bench runs take 80 s alone and 101 s in the release run's slice
+                       sign-off against an aim of 40 s
+CI time                23 min 11 s in the last timed run and 25 min 38 s in the last landing check
+                       against an aim of 20 minutes
 ====================== ===================================================================================
