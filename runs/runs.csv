@@ -83,3 +83,5 @@ tile_sorter-release-663baf0,tile_sorter,RTL a6965c7 (flow cc62d18 as at commit 6
 tile_sorter-route-32,tile_sorter,RTL a6965c7 (flow of 663baf0 with the end via pad and six-row slice stacks; slice views of a slice with its east SRAM banks moved two sites),global route's setup repair taken back at -114.2 ps; routed with 0 markers at -101.9 ps; the ECO stage's route left 269 markers and its extraction refused the layout,-101.9,-200.7,14.1,0,0,10303.5
 tile_sorter-route-33,tile_sorter,RTL a6965c7 (route-32 flow with the slice views of route 31's slice),routed with 0 markers and the ECO stage; equal to the release run at 55b60d4,11.8,0.0,11.2,0,0,10977.5
 tile_sorter-release-55b60d4,tile_sorter,RTL a6965c7 (flow as at commit 55b60d4; clean build folder),routed with 0 markers and the ECO stage; its figures equal route 33; top sign-off run 9: SIGNOFF OPEN on the die area goal alone,11.8,0.0,11.2,0,0,10977.5
+tile_sorter-route-34,tile_sorter,RTL a6965c7 (flow of e0187b3 with the south port buffers in the spine; slice of the release run at 55b60d4),routed with 0 markers and the ECO stage; sign-off slack +13.9 setup and +4.7 hold; flat run passes,6.9,0.0,11.7,0,0,10979.9
+tile_sorter-release-47ec8ad,tile_sorter,RTL a6965c7 (flow as at commit 47ec8ad; clean build folder),routed with 0 markers and the ECO stage; its figures equal route 34; top sign-off run 10: SIGNOFF OPEN on the die area goal alone,6.9,0.0,11.7,0,0,10979.9

@@ -1,6 +1,64 @@
 Top sign-off runs
 =================
 
+Run 10: the release run at commit 47ec8ad
+-----------------------------------------
+
+The one change since run 9 that reaches the layout is the south edge's port
+buffers, which now stand in the spine straight above their pins (flat timing
+record, *South port buffers*). It was tried first as route 34 on the
+release build of run 9, from detailed placement on, and judged by ``signoff
+run --only slack,electrical``, ``--only ir`` and the flat run on its exports.
+
+Run 10 is the top's whole sign-off inside ``make signoff SIGNOFF_JOBS=12``
+from a clean clone at commit 47ec8ad with an empty build folder (2 hours 13
+minutes 39 seconds for both levels and the own checks). Its layout came out
+equal to route 34. The slice's run passed (28 checks) with the figures of
+run 9. The top's verdict::
+
+  SIGNOFF OPEN tile_sorter (not signed off): 28 passed; open: goals; not
+  applicable: frozen, antenna, rebuilt, faults, record
+
+=============== ======== ==============================================================
+check           verdict  figure or cause
+=============== ======== ==============================================================
+slack           pass     setup +13.9 ps at SS (``axi_wready`` to the AXI master's output
+                         gate's enable), hold +4.7 ps at FF (``axi_rdata[35]``),
+                         +18.5 ps at SS
+electrical      pass     worst slew 289.8 ps at SS (limit 320)
+ir              pass     VDD 2.27% (15.9 mV), VSS 2.44% (17.1 mV), limit 2.5%
+power           pass     571.2 mW at TT on the workload run
+routing, lvs    pass     0 violations, 0 opens, 0 shorts
+drc             pass     308 of 1,536 windows read; 303,406 markers in 14 rules that
+                         stock blocks break too, not judged
+equiv, rtl,     pass
+gatesim,
+mutants, bench,
+coverage
+goals           open     die area 148,625 um2 against 140,062 (pending)
+=============== ======== ==============================================================
+
+Against run 9, setup at SS is 4.2 ps better and hold at FF 4.4 ps worse; the
+drop is unchanged to 0.01 points. The own checks on the final exports, run
+by ``make signoff`` itself:
+
+======================== ==========================================================
+check                    result
+======================== ==========================================================
+flat timing, slow        PASS: setup +3.6 ps (``axi_wdata[167]``), hold +18.6 ps
+flat timing, fast        PASS: setup +145.9 ps, hold +4.2 ps
+clock figures, slow      PASS: tap skew 2.2 ps, domain skew 55.5 ps, insertion 513.3 ps
+clock figures, fast      PASS: tap skew 2.2 ps, domain skew 47.7 ps, insertion 339.5 ps
+slice budgets            PASS: every entry met at the eight placements
+scan shift, reset check  PASS at both levels
+targets, slice           PASS
+targets, top             FAIL: utilisation 28.7% (54% target); the rest pass
+======================== ==========================================================
+
+``make signoff`` therefore ended with an error, on the top's die area goal and
+utilisation target alone, both in the pending list. The DRC check read one
+draw of windows and was not run with another seed on this build.
+
 Run 9: the release run at commit 55b60d4
 ----------------------------------------
 

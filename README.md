@@ -14,22 +14,19 @@ reorder window of 32 open patches a slice.
 
 ![Routed top level: eight slices in two rows, the spine between them](doc/images/tile_sorter_routed.png)
 
-The routed top of the release run (commit 55b60d4; made by
+The routed top of the release run (commit 47ec8ad; made by
 `make doc/images/tile_sorter_routed.png`):
 slices 0 to 3 north of the spine in R0, 4 to 7 south in MX, 634.2 x 234.4 um.
 
 **Release 1.0, not signed off at the top.** Release 1.0 is the design of
-commit 55b60d4, built and judged by the clean `make signoff` whose figures
-follow; later commits change only documents, run records, the own
-clock-figures script, the hand-off rule, which now writes an SDC for each
-corner (08f353b; the hand-off views were made again with it from the release
-build), and the grid scripts, which now run the grid generator themselves
-(18b442e; both levels' floorplans came out identical to the release run's). The slice signs off (SIGNOFF
-PASS, 28 checks). The top ends SIGNOFF OPEN: all of its 28 judged checks
-pass, DRC included, and only the outline's area goal is open, with the 54%
-utilisation target behind it (three attempts, below). The project's flat
-timing check misses setup at SS by 4.6 ps on one output port (below). Since
-not every level passes, `signoff run --release` was not run.
+commit 47ec8ad, built and judged by the clean `make signoff` whose figures
+follow; the commits after it change only documents and run records. The
+slice signs off (SIGNOFF PASS, 28 checks). The top ends SIGNOFF OPEN: all of
+its 28 judged checks pass, DRC included, and only the outline's area goal is
+open, with the 54% utilisation target behind it (three attempts, below).
+Flat timing, the clock figures, the slice budgets, scan shift and the reset
+check pass on the release exports. Since not every level passes, `signoff
+run --release` was not run.
 
 ## Targets and results
 
@@ -37,34 +34,32 @@ Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV, 10% on
 the SRAMs' typical-only views and 28 ps of setup uncertainty. Figures that
 rest on the SRAMs' typical-only or abstract models are estimates. The figures
 come from the release run: `make signoff SIGNOFF_JOBS=12` from a clean clone
-at commit 55b60d4 with an empty build folder, every level built from committed
-files (2 hours 13 minutes), then `make handoff` in the same clone. The flat
-run's fast corner was run by hand after the slow one stopped the make loop,
-and the clock figures again with the script of commit 49de244 on the same
-exports (top sign-off record, run 9). Every run is in `runs/` (`runs.csv`,
+at commit 47ec8ad with an empty build folder, every level built from committed
+files and the project's own checks run on the exports (2 hours 13 minutes),
+then `make handoff` in the same clone (top sign-off record, run 10). Every run is in `runs/` (`runs.csv`,
 `signoff.csv` and a record per run).
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps | setup +46.1 ps at SS, hold +7.2 ps at FF | release run, slice sign-off |
-| core clock, top | 943 ps | setup +9.7 ps at SS, hold +9.1 ps at FF | release run, top sign-off |
-| core clock, flat | 943 ps | setup -4.6 ps at SS (open, `scan_out[0]`), +163.0 ps at FF; hold +23.3 ps at SS, +7.1 ps at FF | `scripts/flat_timing.tcl`, release run |
+| core clock, top | 943 ps | setup +13.9 ps at SS, hold +4.7 ps at FF | release run, top sign-off |
+| core clock, flat | 943 ps | setup +3.6 ps at SS, +145.9 ps at FF; hold +18.6 ps at SS, +4.2 ps at FF | `scripts/flat_timing.tcl`, release run |
 | slice port budgets | met at all eight placements | every entry met | `make slice-budgets`, release run |
-| slew | 320 ps | worst 304.8 ps at SS | top sign-off, release run |
+| slew | 320 ps | worst 289.8 ps at SS | top sign-off, release run |
 | IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.36% (2.5 mV); top 2.27% VDD, 2.44% VSS | release run, both sign-offs |
 | appends per cycle, workload | 8 (goal 7.92) | 8.000 | bench `test=workload` |
 | appends per cycle, full screen | recorded | 3.721 | bench `test=full_screen` |
 | appends per cycle, about 97 patches open at once | recorded | 5.06 (lanes held at the window of 32) | bench `test=open_patches` |
-| cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 61,352 placed | release run, both sign-offs |
+| cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 60,602 placed | release run, both sign-offs |
 | utilisation | 54% | slice 53.9% at the floorplan; top 28.7% (148-row spine, open) | `scripts/check_targets.tcl`; top outline record |
 | die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | release run, `goals` |
-| DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536), nor on a second draw | release run, `drc`; `--only drc --seed 2` |
-| power, workload at TT | recorded | slice 69.0 mW, top 570.7 mW | release run, both sign-offs |
-| tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | 2.7 ps SS, 2.0 ps FF; 58.5 ps SS, 48.5 ps FF; 521.6 ps SS, 344.6 ps FF | `scripts/clock_figures.tcl`, release run |
+| DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536, slice 36 of 160) | release run, `drc` |
+| power, workload at TT | recorded | slice 69.0 mW, top 571.2 mW | release run, both sign-offs |
+| tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | 2.2 ps SS, 2.2 ps FF; 55.5 ps SS, 47.7 ps FF; 513.3 ps SS, 339.5 ps FF | `scripts/clock_figures.tcl`, release run |
 | retire pointer to slices | at most 3 cycles | 3 (RTL assertion, every bench run) | bench |
 | scan shift | every chain | slice 16 chains of 700 to 701 flops; top 17 chains of 87 to 6,625 flops through the slices | `scripts/scan_shift.py`, release run |
 | control outputs after reset | none unknown | slice 7, top 13 known | `scripts/reset_check.py`, release run |
-| hand-off views read back | within a few ps of the sign-off | setup +12.2 ps at SS, hold +11.2 ps at FF | `scripts/handoff_readback.tcl`, release run's hand-off |
+| hand-off views read back | within a few ps of the sign-off | setup +18.0 ps at SS, hold +11.7 ps at FF; with the sign-off's SPEF +18.2 ps and +4.3 ps | `scripts/handoff_readback.tcl`, release run's hand-off |
 | protocol model check | no error | ordering 5.3 M states, append 1.2 M states, no error | `make model` |
 
 ## Status
@@ -79,30 +74,33 @@ exports (top sign-off record, run 9). Every run is in `runs/` (`runs.csv`,
   run at commit 663baf0 are mended at their causes (design review F9 to F11).
   Scan shift, the four-state reset check, the clock figures and the slice
   budgets pass at both levels. `make handoff` builds every view of both
-  levels from the release build, and the read-back is recorded.
+  levels from the release build, and the read-back is recorded. Flat timing
+  passes at both corners since the south edge's port buffers stand in the
+  spine (design review F13).
 - Open, each with its figure in `signoff/pending`:
   - The top's 54% utilisation and its die area goal: spines of 74 and 96 rows
     did not route, so the top is built at 148 rows (three attempts, top outline
     record).
-  - Flat timing: setup -4.6 ps at SS on `scan_out[0]` in the project's flat
-    run, whose timer counts an output budget from its reference register's
-    early arrival. OpenSTA gives the same path +57.8 ps, and the top's
-    sign-off passes every port (flat timing record).
-  - Bench run time: 80 s alone and 104 s in the release run's slice sign-off,
-    against an aim of 40 s.
-  - CI time: 23 min 11 s in its last timed run (commit 0c00dae), and 30 min
-    21 s in the machine's landing check of commit db74573, against 20.
+  - Bench run time: 80 s alone, and 101 s in the release run's slice
+    sign-off and 110 s in its top sign-off, against an aim of 40 s.
+  - CI time: 23 min 11 s in its last timed run (commit 0c00dae), and 25 min
+    38 s in the machine's landing check of commit e0187b3, against 20 (CI
+    time record).
 - Known weaknesses: the top's global-route setup repair can be taken back
   whole by the layout tool when its full timing ends worse than it began; a
   changed slice view sent the same RTL and flow from +11.8 ps to -101.9 ps
   at route (design review F12), so a new slice layout needs a check of the
   top's global-route figures. The DRC deck reads 308 of the top's 1,536
-  windows and 36 of the slice's 160 a run; a second draw (`--seed 2`) passed
-  at both levels too, and the three fixes work by construction, but windows
-  that neither draw read are not checked. The top's drop, 2.44% on VSS, leaves
-  0.06 points to the limit. The hand-off SDC's reference pins are chosen
-  on the flow's extraction; on the sign-off's, the slow one arrives 3.6 ps
-  later than the sign-off's own choice.
+  windows and 36 of the slice's 160 a run; on the build of commit 55b60d4 a
+  second draw (`--seed 2`) passed at both levels too, and the three fixes
+  work by construction, but windows that no draw read are not checked, and
+  the release build had one draw only. The top's drop, 2.44% on VSS, leaves
+  0.06 points to the limit. Margins are thin in places: the top's hold at FF
+  is +4.7 ps and the flat run's setup at SS +3.6 ps, where the layout tool's
+  timer captures output budgets at the reference register's early arrival and
+  the sign-off's at the late one (flat timing record). The hand-off SDC's
+  reference pins are chosen on the flow's extraction; on the sign-off's, the
+  slow one arrives 4.3 ps earlier than the sign-off's own choice.
 - CI's own run of the final commit follows the landing.
 
 ## RTL freeze
