@@ -20,7 +20,7 @@ slices 0 to 3 north of the spine in R0, 4 to 7 south in MX, 634.2 x 234.4 um.
 
 **Release 1.0, not signed off at the top.** Release 1.0 is the design of
 commit 47ec8ad, built and judged by the clean `make signoff` whose figures
-follow; the commits after it change only documents and run records. The
+follow; the commits after it change only documents, run records and a figure in the pending list. The
 slice signs off (SIGNOFF PASS, 28 checks). The top ends SIGNOFF OPEN: all of
 its 28 judged checks pass, DRC included, and only the outline's area goal is
 open, with the 54% utilisation target behind it (three attempts, below).
@@ -52,6 +52,9 @@ then `make handoff` in the same clone (top sign-off record, run 10). Every run i
 | appends per cycle, about 97 patches open at once | recorded | 5.06 (lanes held at the window of 32) | bench `test=open_patches` |
 | cells, slice / top | 24,000 / 16,000 planned | slice 28,099 synthesized, 33,994 placed; top 38,182 synthesized with its slices as cells, 60,602 placed | release run, both sign-offs |
 | utilisation | 54% | slice 53.9% at the floorplan; top 28.7% (148-row spine, open) | `scripts/check_targets.tcl`; top outline record |
+| SLVT share | at most 32% of cells | slice 0.1%, top 13.5% | `scripts/check_targets.tcl`, release run |
+| hold buffers | under 10% of cell area | slice 2.93%, top 3.82% | `scripts/check_targets.tcl`, release run |
+| channels between slices | at most 12 um | 4.03 um | `scripts/check_targets.tcl`, release run |
 | die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | release run, `goals` |
 | DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536, slice 36 of 160) | release run, `drc` |
 | power, workload at TT | recorded | slice 69.0 mW, top 571.2 mW | release run, both sign-offs |
