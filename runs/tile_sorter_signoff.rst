@@ -56,8 +56,12 @@ targets, top             FAIL: utilisation 28.7% (54% target); the rest pass
 ======================== ==========================================================
 
 ``make signoff`` therefore ended with an error, on the top's die area goal and
-utilisation target alone, both in the pending list. The DRC check read one
-draw of windows and was not run with another seed on this build.
+utilisation target alone, both in the pending list. The DRC check alone was
+then run again on the same release build with another draw of windows
+(``signoff run signoff/tile_sorter.toml --only drc --seed 2 -j 10``, 87
+minutes, and the slice's at ``-j 4``, 13 minutes). Both passed, the top on
+308 windows with 298,869 markers in the 14 stock rules, the slice on 36 with
+23,766 markers in 10. How far the two draws overlap was not measured.
 
 Run 9: the release run at commit 55b60d4
 ----------------------------------------

@@ -56,7 +56,7 @@ then `make handoff` in the same clone (top sign-off record, run 10). Every run i
 | hold buffers | under 10% of cell area | slice 2.93%, top 3.82% | `scripts/check_targets.tcl`, release run |
 | channels between slices | at most 12 um | 4.03 um | `scripts/check_targets.tcl`, release run |
 | die area goal | slice 15,663 um2, top 140,062 um2 | slice 15,117 um2; top 148,625 um2 (open) | release run, `goals` |
-| DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536, slice 36 of 160) | release run, `drc` |
+| DRC | no marker beyond a stock block's rules | none at either level on the windows read (top 308 of 1,536, slice 36 of 160), nor on a second draw | release run, `drc`; `--only drc --seed 2` |
 | power, workload at TT | recorded | slice 69.0 mW, top 571.2 mW | release run, both sign-offs |
 | tap-to-tap skew, domain skew, insertion | 20 ps, 100 ps, 595 ps | 2.2 ps SS, 2.2 ps FF; 55.5 ps SS, 47.7 ps FF; 513.3 ps SS, 339.5 ps FF | `scripts/clock_figures.tcl`, release run |
 | retire pointer to slices | at most 3 cycles | 3 (RTL assertion, every bench run) | bench |
@@ -94,10 +94,10 @@ then `make handoff` in the same clone (top sign-off record, run 10). Every run i
   changed slice view sent the same RTL and flow from +11.8 ps to -101.9 ps
   at route (design review F12), so a new slice layout needs a check of the
   top's global-route figures. The DRC deck reads 308 of the top's 1,536
-  windows and 36 of the slice's 160 a run; on the build of commit 55b60d4 a
-  second draw (`--seed 2`) passed at both levels too, and the three fixes
-  work by construction, but windows that no draw read are not checked, and
-  the release build had one draw only. The top's drop, 2.44% on VSS, leaves
+  windows and 36 of the slice's 160 a run; on the release build a second
+  draw (`--seed 2`) passed at both levels too, as it did at commit 55b60d4,
+  and the three fixes work by construction, but windows that no draw read
+  are not checked. The top's drop, 2.44% on VSS, leaves
   0.06 points to the limit. Margins are thin in places: the top's hold at FF
   is +4.7 ps and the flat run's setup at SS +3.6 ps, where the layout tool's
   timer captures output budgets at the reference register's early arrival and
