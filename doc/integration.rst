@@ -260,8 +260,8 @@ given 1.93% and 2.16%, but broke M6's width limit.
 Open misses
 -----------
 
-Each of these but the CI time stands in the pending list with its cause. The slice is signed
-off; the top is not, since its verdict is SIGNOFF OPEN.
+Each of these but the CI time stands in the pending list with its cause.
+The slice is signed off; the top is not, since its verdict is SIGNOFF OPEN.
 
 ====================== ===================================================================================
 miss                   figure

@@ -95,10 +95,11 @@ placed cells                       61,352           60,602
 
 The flat run's worst setup at SS is now an AXI write data output,
 ``axi_wdata[167]`` at +3.6 ps, which the top's sign-off reads at +51.6 ps,
-the timers' difference on output budgets described under *What is left* below. Hold at FF fell
-by 4.4 ps in the sign-off, to +4.7 ps on ``axi_rdata[35]``. The layout moved
-as a whole, not only at the south edge, so part of every figure's change is
-the new placement's and not the port buffers' own.
+the timers' difference on output budgets described under *What is left*
+below. Hold at FF fell by 4.4 ps in the sign-off, to +4.7 ps on
+``axi_rdata[35]``. The layout moved as a whole, not only at the south edge,
+so part of every figure's change is the new placement's and not the port
+buffers' own.
 
 Slice budgets at the eight placements
 -------------------------------------
@@ -333,4 +334,7 @@ Not run
 Flat timing ran in the functional mode only, so the scan rows above are
 functional-mode figures and shift timing across the slice
 edges is unchecked. The flat figures are the layout tool's, with the two
-differences from the sign-off's timer above.
+differences from the sign-off's timer above. The same script run at SS in
+OpenSTA's ``sta`` on the exports of commit 55b60d4 ended with a segmentation
+fault (exit 139) while it read the slices' SPEF into the flat design, so no
+flat figure from OpenSTA exists.

@@ -20,8 +20,8 @@ slices 0 to 3 north of the spine in R0, 4 to 7 south in MX, 634.2 x 234.4 um.
 
 **Release 1.0, not signed off at the top.** Release 1.0 is the design of
 commit 47ec8ad, built and judged by the clean `make signoff` whose figures
-follow; the commits after it change only documents, run records and a figure in the pending list. The
-slice signs off (SIGNOFF PASS, 28 checks). The top ends SIGNOFF OPEN: all of
+follow; the commits after it change only documents, run records and a
+figure in the pending list. The slice signs off (SIGNOFF PASS, 28 checks). The top ends SIGNOFF OPEN: all of
 its 28 judged checks pass, DRC included, and only the outline's area goal is
 open, with the 54% utilisation target behind it (three attempts, below).
 Flat timing, the clock figures, the slice budgets, scan shift and the reset
@@ -36,8 +36,8 @@ rest on the SRAMs' typical-only or abstract models are estimates. The figures
 come from the release run: `make signoff SIGNOFF_JOBS=12` from a clean clone
 at commit 47ec8ad with an empty build folder, every level built from committed
 files and the project's own checks run on the exports (2 hours 13 minutes),
-then `make handoff` in the same clone (top sign-off record, run 10). Every run is in `runs/` (`runs.csv`,
-`signoff.csv` and a record per run).
+then `make handoff` in the same clone (top sign-off record, run 10). Every
+run is in `runs/` (`runs.csv`, `signoff.csv` and a record per run).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -80,7 +80,7 @@ then `make handoff` in the same clone (top sign-off record, run 10). Every run i
   levels from the release build, and the read-back is recorded. Flat timing
   passes at both corners since the south edge's port buffers stand in the
   spine (design review F13).
-- Open, each with its figure in `signoff/pending`:
+- Open, each but the CI time with its figure in `signoff/pending`:
   - The top's 54% utilisation and its die area goal: spines of 74 and 96 rows
     did not route, so the top is built at 148 rows (three attempts, top outline
     record).
@@ -97,8 +97,8 @@ then `make handoff` in the same clone (top sign-off record, run 10). Every run i
   windows and 36 of the slice's 160 a run; on the release build a second
   draw (`--seed 2`) passed at both levels too, as it did at commit 55b60d4,
   and the three fixes work by construction, but windows that no draw read
-  are not checked. The top's drop, 2.44% on VSS, leaves
-  0.06 points to the limit. Margins are thin in places: the top's hold at FF
+  are not checked. The top's drop, 2.44% on VSS, leaves 0.06 points to the
+  limit. Margins are thin in places: the top's hold at FF
   is +4.7 ps and the flat run's setup at SS +3.6 ps, where the layout tool's
   timer captures output budgets at the reference register's early arrival and
   the sign-off's at the late one (flat timing record). The hand-off SDC's
