@@ -29,7 +29,8 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
 
 # Outline at 54% utilisation: standard cells of the scan netlist at the
-# floorplan over the area left beside the SRAMs (RTL freeze, window 64)
+# floorplan (6,025 um2) over the area left beside the SRAMs (RTL freeze,
+# window 32): 155.52 x 97.2 um
 [[goal]]
 figure = "die_area_um2"
-max = 15663
+max = 15117

@@ -87,8 +87,9 @@ figure = "bench_appends_per_cycle"
 min = 7.92
 
 # Outline at 54% utilisation, on the slice's basis: standard cells of the scan
-# netlist at the floorplan (7,947 um2) over the spine and six channels, with
-# the frozen slice outline (RTL freeze, window 64): 656.64 x 213.3 um
+# netlist at the floorplan (7,938 um2) over the spine and six channels, with
+# the frozen slice outline (RTL freeze, window 32): 634.18 x 214.38 um, a
+# spine of 74 rows
 [[goal]]
 figure = "die_area_um2"
-max = 140062
+max = 135955
