@@ -15,6 +15,7 @@
     "rtl/tess_bbox.v",
     "rtl/entry_xbar.v",
     "rtl/slice_link.v",
+    "rtl/spill_station.v",
     "rtl/patch_sequencer.v",
     "rtl/axi_master.v",
     "rtl/bin_drain.v",
@@ -23,7 +24,9 @@
     "rtl/sorter_regs.v",
     "rtl/tile_sorter.v"
   ],
-  "inc": ["rtl"],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -55,7 +58,9 @@
       "tb/axi_memory.sv",
       "tb/tile_sorter_tb.sv"
     ],
-    "inc": ["rtl"],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -1,27 +1,33 @@
-// AXI4 master for spill writes and refill reads. Each slice has two chunk
-// buffers, filled by its spill link two beats a chunk and emptied in fill
-// order. A round robin picks one full buffer a cycle into a pick register,
-// and the next cycle moves it into the AW and W registers and returns the
-// slice one spill credit. Refill reads take a ring offset and a length from
-// the drain and hand back each read beat from a single holding register.
-module axi_master (
+// AXI4 master for spill writes and refill reads, at the east end of the
+// spine. Each link band sends a pulse for every chunk it holds, and the master
+// counts them and grants one band a cycle in round-robin order. Every band
+// loads its granted chunk into the slot that the grant made, so that the
+// chunk reaches the end of the spill chain five cycles after the grant, into
+// a write buffer entry that the grant kept free. AXI back-pressure therefore
+// stops the grants and never the chain. Refill reads
+// take a ring offset and a length from the drain and hand back each read beat
+// from a single holding register.
+module axi_master #(
+  parameter DEPTH = 7
+) (
   input  wire           clk,
   input  wire           rst,
+  input  wire           rst_n,
   input  wire           scan_en,
   input  wire           enable,
 
   // Settings
   input  wire [39:12]   bin_base,
-  input  wire [2:0]     tile_chunks_log2,
 
-  // Spill links, slice s in slice-wide slots
-  input  wire [7:0]     spill_valid,
-  input  wire [1023:0]  spill_data,
-  input  wire [63:0]    spill_tile,
-  input  wire [55:0]    spill_chunk,
-  input  wire [31:0]    spill_keep,
-  input  wire [7:0]     spill_last,
-  output reg  [7:0]     spill_credit,
+  // Spill chain
+  input  wire [7:0]     spill_ready,
+  output wire [7:0]     spill_grant,
+  input  wire           chunk_valid,
+  input  wire [255:0]   chunk_data,
+  input  wire [17:0]    chunk_offset,
+  input  wire [3:0]     chunk_keep,
+  input  wire [7:0]     chunk_tokens,
+  output reg  [7:0]     flush_tokens,
 
   // Refill for the drain
   input  wire           refill_req_valid,
@@ -47,12 +53,12 @@ module axi_master (
   output wire [3:0]     axi_awcache,
   output wire [2:0]     axi_awprot,
   output wire [3:0]     axi_awqos,
-  output reg            axi_awvalid,
+  output wire           axi_awvalid,
   input  wire           axi_awready,
   output reg  [255:0]   axi_wdata,
   output reg  [31:0]    axi_wstrb,
   output wire           axi_wlast,
-  output reg            axi_wvalid,
+  output wire           axi_wvalid,
   input  wire           axi_wready,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [3:0]     axi_bid,
@@ -69,7 +75,7 @@ module axi_master (
   output wire [3:0]     axi_arcache,
   output wire [2:0]     axi_arprot,
   output wire [3:0]     axi_arqos,
-  output reg            axi_arvalid,
+  output wire           axi_arvalid,
   input  wire           axi_arready,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [3:0]     axi_rid,
@@ -101,162 +107,128 @@ module axi_master (
   assign axi_arprot = 3'd0;
   assign axi_arqos = 4'd0;
 
-  reg [15:0] buffer_full;
-  reg [7:0]  fill_pointer;
-  reg [7:0]  fill_open;
-  reg [7:0]  read_pointer;
-  reg        pick_valid;
-  reg [2:0]  pick_slice;
-  reg        pick_buffer;
-  reg [2:0]  round_robin;
-  reg [5:0]  outstanding;
-  reg        response_valid;
-  reg        response_error;
-
-  wire [255:0] buffer_data [0:15];
-  wire [17:0]  buffer_offset [0:15];
-  wire [3:0]   buffer_keep [0:15];
-  wire [17:0]  spill_offset [0:7];
-
-  // Chunk buffers, two a slice. A buffer keeps the chunk's place in memory
-  // as a chunk offset from BIN_BASE, shifted as it arrives to keep the shift
-  // off the address path.
-  genvar s;
-  genvar b;
-  generate
-    for (s = 0; s < 8; s = s + 1) begin : g_slice
-      localparam [2:0] SLICE = s;
-
-      wire [7:0]  local_tile = spill_tile[s*8 +: 8];
-      wire [10:0] global_tile = {local_tile[7:4], SLICE[2], local_tile[3:0], SLICE[1:0]};
-
-      assign spill_offset[s] = ({7'd0, global_tile} << tile_chunks_log2) | {11'd0, spill_chunk[s*7 +: 7]};
-
-      for (b = 0; b < 2; b = b + 1) begin : g_buffer
-        reg [127:0] low;
-        reg [127:0] high;
-        reg [17:0]  offset;
-        reg [3:0]   keep;
-        wire        low_clock;
-        wire        high_clock;
-        wire        target = spill_valid[s] & (fill_pointer[s] == b);
-
-        clock_gate u_low_gate (
-          .clk         (clk),
-          .enable      (target & ~spill_last[s]),
-          .test_enable (scan_en),
-          .gated_clk   (low_clock)
-        );
-
-        clock_gate u_high_gate (
-          .clk         (clk),
-          .enable      (target & spill_last[s]),
-          .test_enable (scan_en),
-          .gated_clk   (high_clock)
-        );
-
-        always @(posedge low_clock) begin
-          low <= spill_data[s*128 +: 128];
-          offset <= spill_offset[s];
-          keep <= spill_keep[s*4 +: 4];
-        end
-
-        always @(posedge high_clock)
-          high <= spill_data[s*128 +: 128];
-
-        assign buffer_data[s*2+b] = {high, low};
-        assign buffer_offset[s*2+b] = offset;
-        assign buffer_keep[s*2+b] = keep;
-      end
-    end
-  endgenerate
-
-  // Output registers free this cycle
-  wire out_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
-  wire load = out_free & pick_valid & enable & (outstanding != 6'd32);
-  wire [3:0] pick_index = {pick_slice, pick_buffer};
-
-  // Candidates, skipping the buffer already in the pick register
-  reg [7:0] candidate;
-  integer c;
-
-  always @(*) begin
-    for (c = 0; c < 8; c = c + 1) begin
-      if (pick_valid & (pick_slice == c[2:0]))
-        candidate[c] = buffer_full[c*2 + (read_pointer[c] ? 0 : 1)];
-      else
-        candidate[c] = buffer_full[c*2 + (read_pointer[c] ? 1 : 0)];
-    end
-  end
-
-  // Round robin over the slices
+  // Grants
+  reg [1:0] ready_count [0:7];
+  reg [2:0] round_robin;
+  reg [3:0] space;
+  reg [7:0] grant_first;
   reg       found;
   reg [2:0] choice;
   reg [2:0] position;
-  integer k;
+  integer   k;
 
   always @(*) begin
     found = 1'b0;
     choice = 3'd0;
     for (k = 0; k < 8; k = k + 1) begin
       position = round_robin + k[2:0];
-      if (~found & candidate[position]) begin
+      if (~found & (ready_count[position] != 2'd0)) begin
         found = 1'b1;
         choice = position;
       end
     end
   end
 
-  wire choice_buffer = read_pointer[choice] ^ (pick_valid & (pick_slice == choice));
+  wire grant = found & (space != 4'd0) & enable;
+  wire release_entry;
+  integer band;
 
   always @(posedge clk) begin
     if (rst) begin
-      pick_valid <= 1'b0;
-      pick_slice <= 3'd0;
-      pick_buffer <= 1'b0;
+      for (band = 0; band < 8; band = band + 1)
+        ready_count[band] <= 2'd0;
       round_robin <= 3'd0;
-    end else if (~pick_valid | load) begin
-      pick_valid <= found;
-      if (found) begin
-        pick_slice <= choice;
-        pick_buffer <= choice_buffer;
+      space <= DEPTH[3:0];
+      grant_first <= 8'd0;
+    end else begin
+      for (band = 0; band < 8; band = band + 1)
+        ready_count[band] <= ready_count[band] + {1'b0, spill_ready[band]} - {1'b0, grant & (choice == band[2:0])};
+      if (grant)
         round_robin <= choice + 3'd1;
-      end
+      space <= space + {3'd0, release_entry} - {3'd0, grant};
+      grant_first <= grant ? 8'd1 << choice : 8'd0;
     end
   end
 
-  // Buffer state
-  integer i;
+  assign spill_grant = grant_first;
+
+  // Flush tokens off the chain
+  always @(posedge clk) begin
+    if (rst)
+      flush_tokens <= 8'd0;
+    else
+      flush_tokens <= chunk_tokens;
+  end
+
+  // Write buffer. Every chunk off the chain is written here, and the output
+  // registers load from the oldest entry. A bypass to the output registers
+  // would save an entry but put AWREADY and WREADY on the entries' enables.
+  reg [2:0] write_index;
+  reg [2:0] read_index;
+  reg [3:0] held;
+  reg       awvalid_held;
+  reg       wvalid_held;
+  reg [5:0] outstanding;
+  reg       response_valid;
+  reg       response_error;
+
+  wire [255:0] entry_data [0:DEPTH-1];
+  wire [17:0]  entry_offset [0:DEPTH-1];
+  wire [3:0]   entry_keep [0:DEPTH-1];
+
+  genvar e;
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+      reg [255:0] data;
+      reg [17:0]  offset;
+      reg [3:0]   keep;
+      wire        entry_clock;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (chunk_valid & (write_index == e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        data <= chunk_data;
+        offset <= chunk_offset;
+        keep <= chunk_keep;
+      end
+
+      assign entry_data[e] = data;
+      assign entry_offset[e] = offset;
+      assign entry_keep[e] = keep;
+    end
+  endgenerate
+
+  // Output registers free this cycle
+  wire out_free = (~awvalid_held | axi_awready) & (~wvalid_held | axi_wready);
+  wire load = out_free & (held != 4'd0) & enable & (outstanding != 6'd32);
+  assign release_entry = load;
+
+  wire [2:0] write_next = (write_index == DEPTH - 1) ? 3'd0 : write_index + 3'd1;
+  wire [2:0] read_next = (read_index == DEPTH - 1) ? 3'd0 : read_index + 3'd1;
 
   always @(posedge clk) begin
     if (rst) begin
-      buffer_full <= 16'd0;
-      fill_pointer <= 8'd0;
-      fill_open <= 8'd0;
-      read_pointer <= 8'd0;
-      spill_credit <= 8'd0;
+      write_index <= 3'd0;
+      read_index <= 3'd0;
+      held <= 4'd0;
     end else begin
-      for (i = 0; i < 8; i = i + 1) begin
-        if (spill_valid[i]) begin
-          fill_open[i] <= ~spill_last[i];
-          if (spill_last[i]) begin
-            buffer_full[i*2 + (fill_pointer[i] ? 1 : 0)] <= 1'b1;
-            fill_pointer[i] <= ~fill_pointer[i];
-          end
-        end
-        spill_credit[i] <= load & (pick_slice == i[2:0]);
-        if (load & (pick_slice == i[2:0]))
-          read_pointer[i] <= ~read_pointer[i];
-      end
+      if (chunk_valid)
+        write_index <= write_next;
       if (load)
-        buffer_full[pick_index] <= 1'b0;
+        read_index <= read_next;
+      held <= held + {3'd0, chunk_valid} - {3'd0, load};
     end
   end
 
   // Write address
-  wire [17:0] pick_offset = buffer_offset[pick_index];
-  wire [27:0] pick_page = bin_base + {17'd0, pick_offset[17:7]};
-  wire [3:0]  pick_keep = buffer_keep[pick_index];
+  wire [17:0] head_offset = entry_offset[read_index];
+  wire [27:0] head_page = bin_base + {17'd0, head_offset[17:7]};
+  wire [3:0]  head_keep = entry_keep[read_index];
 
   // AW and W registers
   wire out_clock;
@@ -269,20 +241,28 @@ module axi_master (
   );
 
   always @(posedge out_clock) begin
-    axi_awaddr <= {pick_page, pick_offset[6:0], 5'd0};
-    axi_wdata <= buffer_data[pick_index];
-    axi_wstrb <= {{8{pick_keep[3]}}, {8{pick_keep[2]}}, {8{pick_keep[1]}}, {8{pick_keep[0]}}};
+    axi_awaddr <= {head_page, head_offset[6:0], 5'd0};
+    axi_wdata <= entry_data[read_index];
+    axi_wstrb <= {{8{head_keep[3]}}, {8{head_keep[2]}}, {8{head_keep[1]}}, {8{head_keep[0]}}};
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      axi_awvalid <= 1'b0;
-      axi_wvalid <= 1'b0;
+      awvalid_held <= 1'b0;
+      wvalid_held <= 1'b0;
     end else begin
-      axi_awvalid <= load | (axi_awvalid & ~axi_awready);
-      axi_wvalid <= load | (axi_wvalid & ~axi_wready);
+      awvalid_held <= load | (awvalid_held & ~axi_awready);
+      wvalid_held <= load | (wvalid_held & ~axi_wready);
     end
   end
+
+  // The interconnect is reset with the core, so the valids drop as rst_n
+  // falls, ahead of the synchronised reset.
+  reg arvalid_held;
+
+  assign axi_awvalid = awvalid_held & rst_n;
+  assign axi_wvalid = wvalid_held & rst_n;
+  assign axi_arvalid = arvalid_held & rst_n;
 
   // Write responses. Both counts are formed ahead so that AWREADY and WREADY
   // only select between them.
@@ -305,10 +285,10 @@ module axi_master (
     end
   end
 
-  assign idle = (buffer_full == 16'd0) & (fill_open == 8'd0) & (spill_valid == 8'd0) & (outstanding == 6'd0);
+  assign idle = (held == 4'd0) & (outstanding == 6'd0);
 
   // Read address
-  assign refill_req_ready = ~axi_arvalid | axi_arready;
+  assign refill_req_ready = ~arvalid_held | axi_arready;
 
   wire ar_load = refill_req_valid & refill_req_ready;
   wire [27:0] refill_page = bin_base + {17'd0, refill_req_offset[17:7]};
@@ -328,9 +308,9 @@ module axi_master (
 
   always @(posedge clk) begin
     if (rst)
-      axi_arvalid <= 1'b0;
+      arvalid_held <= 1'b0;
     else
-      axi_arvalid <= ar_load | (axi_arvalid & ~axi_arready);
+      arvalid_held <= ar_load | (arvalid_held & ~axi_arready);
   end
 
   // Read data, one beat held for the drain

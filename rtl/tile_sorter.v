@@ -177,12 +177,12 @@ module tile_sorter #(
   // Return links after their spine stages
   wire [7:0]    credit_valid;
   wire [7:0]    credit_class;
-  wire [7:0]    spill_valid;
-  wire [1023:0] spill_data;
-  wire [63:0]   spill_tile;
-  wire [55:0]   spill_chunk;
-  wire [31:0]   spill_keep;
-  wire [7:0]    spill_last;
+  wire [7:0]    spill_ready;
+  wire [7:0]    chunk_load;
+  wire [2047:0] chunk_data;
+  wire [143:0]  chunk_offset;
+  wire [31:0]   chunk_keep;
+  wire [7:0]    flush_token;
   wire [7:0]    rec_rsp_valid;
   wire [79:0]   rec_rsp_count;
   wire [7:0]    append_pulse;
@@ -430,7 +430,12 @@ module tile_sorter #(
   );
 
   // AXI master and drain
-  wire [7:0]   spill_credit;
+  wire [7:0]   spill_grant;
+  wire         station_valid [0:3];
+  wire [255:0] station_data [0:3];
+  wire [17:0]  station_offset [0:3];
+  wire [3:0]   station_keep [0:3];
+  wire [7:0]   station_tokens [0:3];
   wire [7:0]   rec_req_valid;
   wire [7:0]   rec_req_tile;
   wire         refill_req_valid;
@@ -444,17 +449,18 @@ module tile_sorter #(
   axi_master u_axi_master (
     .clk               (clk),
     .rst               (rst),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .enable            (axi_enable),
     .bin_base          (bin_base),
-    .tile_chunks_log2  (tile_chunks_log2),
-    .spill_valid       (spill_valid),
-    .spill_data        (spill_data),
-    .spill_tile        (spill_tile),
-    .spill_chunk       (spill_chunk),
-    .spill_keep        (spill_keep),
-    .spill_last        (spill_last),
-    .spill_credit      (spill_credit),
+    .spill_ready       (spill_ready),
+    .spill_grant       (spill_grant),
+    .chunk_valid       (station_valid[3]),
+    .chunk_data        (station_data[3]),
+    .chunk_offset      (station_offset[3]),
+    .chunk_keep        (station_keep[3]),
+    .chunk_tokens      (station_tokens[3]),
+    .flush_tokens      (flush_done),
     .refill_req_valid  (refill_req_valid),
     .refill_req_ready  (refill_req_ready),
     .refill_req_offset (refill_req_offset),
@@ -530,6 +536,62 @@ module tile_sorter #(
     .drain_last        (drain_last)
   );
 
+  // Spill chain, one station a column from the west end to the AXI master
+  genvar column;
+  generate
+    for (column = 0; column < 4; column = column + 1) begin : g_station
+      localparam NORTH = column;
+      localparam SOUTH = column + 4;
+      wire         west_valid;
+      wire [255:0] west_data;
+      wire [17:0]  west_offset;
+      wire [3:0]   west_keep;
+      wire [7:0]   west_tokens;
+
+      if (column == 0) begin : g_west_end
+        assign west_valid = 1'b0;
+        assign west_data = 256'd0;
+        assign west_offset = 18'd0;
+        assign west_keep = 4'd0;
+        assign west_tokens = 8'd0;
+      end else begin : g_west_station
+        assign west_valid = station_valid[column - 1];
+        assign west_data = station_data[column - 1];
+        assign west_offset = station_offset[column - 1];
+        assign west_keep = station_keep[column - 1];
+        assign west_tokens = station_tokens[column - 1];
+      end
+
+      spill_station #(
+        .COLUMN (column)
+      ) u_spill_station (
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .west_valid   (west_valid),
+        .west_data    (west_data),
+        .west_offset  (west_offset),
+        .west_keep    (west_keep),
+        .west_tokens  (west_tokens),
+        .north_grant  (chunk_load[NORTH]),
+        .north_data   (chunk_data[NORTH*256 +: 256]),
+        .north_offset (chunk_offset[NORTH*18 +: 18]),
+        .north_keep   (chunk_keep[NORTH*4 +: 4]),
+        .north_token  (flush_token[NORTH]),
+        .south_grant  (chunk_load[SOUTH]),
+        .south_data   (chunk_data[SOUTH*256 +: 256]),
+        .south_offset (chunk_offset[SOUTH*18 +: 18]),
+        .south_keep   (chunk_keep[SOUTH*4 +: 4]),
+        .south_token  (flush_token[SOUTH]),
+        .valid        (station_valid[column]),
+        .data         (station_data[column]),
+        .offset       (station_offset[column]),
+        .keep         (station_keep[column]),
+        .tokens       (station_tokens[column])
+      );
+    end
+  endgenerate
+
   // Slice side of the links
   wire [7:0]    slice_entry_valid;
   wire [511:0]  slice_entry_data;
@@ -560,7 +622,9 @@ module tile_sorter #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Slice 0
-  slice_link u_slice_link0 (
+  slice_link #(
+    .SLICE (0)
+  ) u_slice_link0 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -575,7 +639,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[0]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[0]),
+    .spill_grant         (spill_grant[0]),
     .entry_valid         (slice_entry_valid[0]),
     .entry_data          (slice_entry_data[63:0]),
     .entry_tile          (slice_entry_tile[7:0]),
@@ -602,17 +666,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[0]),
     .credit_valid_out    (credit_valid[0]),
     .credit_class_out    (credit_class[0]),
-    .spill_valid_out     (spill_valid[0]),
-    .spill_data_out      (spill_data[127:0]),
-    .spill_tile_out      (spill_tile[7:0]),
-    .spill_chunk_out     (spill_chunk[6:0]),
-    .spill_keep_out      (spill_keep[3:0]),
-    .spill_last_out      (spill_last[0]),
+    .spill_ready         (spill_ready[0]),
+    .chunk_load          (chunk_load[0]),
+    .chunk_data          (chunk_data[255:0]),
+    .chunk_offset        (chunk_offset[17:0]),
+    .chunk_keep          (chunk_keep[3:0]),
+    .flush_token         (flush_token[0]),
     .rec_rsp_valid_out   (rec_rsp_valid[0]),
     .rec_rsp_count_out   (rec_rsp_count[9:0]),
     .append_pulse_out    (append_pulse[0]),
     .drop_pulse_out      (drop_pulse[0]),
-    .flush_done_out      (flush_done[0]),
     .slice_ready_out     (slice_ready[0])
   );
 
@@ -649,7 +712,9 @@ module tile_sorter #(
   );
 
   // Slice 1
-  slice_link u_slice_link1 (
+  slice_link #(
+    .SLICE (1)
+  ) u_slice_link1 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -664,7 +729,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[1]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[1]),
+    .spill_grant         (spill_grant[1]),
     .entry_valid         (slice_entry_valid[1]),
     .entry_data          (slice_entry_data[127:64]),
     .entry_tile          (slice_entry_tile[15:8]),
@@ -691,17 +756,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[1]),
     .credit_valid_out    (credit_valid[1]),
     .credit_class_out    (credit_class[1]),
-    .spill_valid_out     (spill_valid[1]),
-    .spill_data_out      (spill_data[255:128]),
-    .spill_tile_out      (spill_tile[15:8]),
-    .spill_chunk_out     (spill_chunk[13:7]),
-    .spill_keep_out      (spill_keep[7:4]),
-    .spill_last_out      (spill_last[1]),
+    .spill_ready         (spill_ready[1]),
+    .chunk_load          (chunk_load[1]),
+    .chunk_data          (chunk_data[511:256]),
+    .chunk_offset        (chunk_offset[35:18]),
+    .chunk_keep          (chunk_keep[7:4]),
+    .flush_token         (flush_token[1]),
     .rec_rsp_valid_out   (rec_rsp_valid[1]),
     .rec_rsp_count_out   (rec_rsp_count[19:10]),
     .append_pulse_out    (append_pulse[1]),
     .drop_pulse_out      (drop_pulse[1]),
-    .flush_done_out      (flush_done[1]),
     .slice_ready_out     (slice_ready[1])
   );
 
@@ -738,7 +802,9 @@ module tile_sorter #(
   );
 
   // Slice 2
-  slice_link u_slice_link2 (
+  slice_link #(
+    .SLICE (2)
+  ) u_slice_link2 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -753,7 +819,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[2]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[2]),
+    .spill_grant         (spill_grant[2]),
     .entry_valid         (slice_entry_valid[2]),
     .entry_data          (slice_entry_data[191:128]),
     .entry_tile          (slice_entry_tile[23:16]),
@@ -780,17 +846,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[2]),
     .credit_valid_out    (credit_valid[2]),
     .credit_class_out    (credit_class[2]),
-    .spill_valid_out     (spill_valid[2]),
-    .spill_data_out      (spill_data[383:256]),
-    .spill_tile_out      (spill_tile[23:16]),
-    .spill_chunk_out     (spill_chunk[20:14]),
-    .spill_keep_out      (spill_keep[11:8]),
-    .spill_last_out      (spill_last[2]),
+    .spill_ready         (spill_ready[2]),
+    .chunk_load          (chunk_load[2]),
+    .chunk_data          (chunk_data[767:512]),
+    .chunk_offset        (chunk_offset[53:36]),
+    .chunk_keep          (chunk_keep[11:8]),
+    .flush_token         (flush_token[2]),
     .rec_rsp_valid_out   (rec_rsp_valid[2]),
     .rec_rsp_count_out   (rec_rsp_count[29:20]),
     .append_pulse_out    (append_pulse[2]),
     .drop_pulse_out      (drop_pulse[2]),
-    .flush_done_out      (flush_done[2]),
     .slice_ready_out     (slice_ready[2])
   );
 
@@ -827,7 +892,9 @@ module tile_sorter #(
   );
 
   // Slice 3
-  slice_link u_slice_link3 (
+  slice_link #(
+    .SLICE (3)
+  ) u_slice_link3 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -842,7 +909,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[3]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[3]),
+    .spill_grant         (spill_grant[3]),
     .entry_valid         (slice_entry_valid[3]),
     .entry_data          (slice_entry_data[255:192]),
     .entry_tile          (slice_entry_tile[31:24]),
@@ -869,17 +936,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[3]),
     .credit_valid_out    (credit_valid[3]),
     .credit_class_out    (credit_class[3]),
-    .spill_valid_out     (spill_valid[3]),
-    .spill_data_out      (spill_data[511:384]),
-    .spill_tile_out      (spill_tile[31:24]),
-    .spill_chunk_out     (spill_chunk[27:21]),
-    .spill_keep_out      (spill_keep[15:12]),
-    .spill_last_out      (spill_last[3]),
+    .spill_ready         (spill_ready[3]),
+    .chunk_load          (chunk_load[3]),
+    .chunk_data          (chunk_data[1023:768]),
+    .chunk_offset        (chunk_offset[71:54]),
+    .chunk_keep          (chunk_keep[15:12]),
+    .flush_token         (flush_token[3]),
     .rec_rsp_valid_out   (rec_rsp_valid[3]),
     .rec_rsp_count_out   (rec_rsp_count[39:30]),
     .append_pulse_out    (append_pulse[3]),
     .drop_pulse_out      (drop_pulse[3]),
-    .flush_done_out      (flush_done[3]),
     .slice_ready_out     (slice_ready[3])
   );
 
@@ -916,7 +982,9 @@ module tile_sorter #(
   );
 
   // Slice 4
-  slice_link u_slice_link4 (
+  slice_link #(
+    .SLICE (4)
+  ) u_slice_link4 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -931,7 +999,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[4]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[4]),
+    .spill_grant         (spill_grant[4]),
     .entry_valid         (slice_entry_valid[4]),
     .entry_data          (slice_entry_data[319:256]),
     .entry_tile          (slice_entry_tile[39:32]),
@@ -958,17 +1026,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[4]),
     .credit_valid_out    (credit_valid[4]),
     .credit_class_out    (credit_class[4]),
-    .spill_valid_out     (spill_valid[4]),
-    .spill_data_out      (spill_data[639:512]),
-    .spill_tile_out      (spill_tile[39:32]),
-    .spill_chunk_out     (spill_chunk[34:28]),
-    .spill_keep_out      (spill_keep[19:16]),
-    .spill_last_out      (spill_last[4]),
+    .spill_ready         (spill_ready[4]),
+    .chunk_load          (chunk_load[4]),
+    .chunk_data          (chunk_data[1279:1024]),
+    .chunk_offset        (chunk_offset[89:72]),
+    .chunk_keep          (chunk_keep[19:16]),
+    .flush_token         (flush_token[4]),
     .rec_rsp_valid_out   (rec_rsp_valid[4]),
     .rec_rsp_count_out   (rec_rsp_count[49:40]),
     .append_pulse_out    (append_pulse[4]),
     .drop_pulse_out      (drop_pulse[4]),
-    .flush_done_out      (flush_done[4]),
     .slice_ready_out     (slice_ready[4])
   );
 
@@ -1005,7 +1072,9 @@ module tile_sorter #(
   );
 
   // Slice 5
-  slice_link u_slice_link5 (
+  slice_link #(
+    .SLICE (5)
+  ) u_slice_link5 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -1020,7 +1089,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[5]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[5]),
+    .spill_grant         (spill_grant[5]),
     .entry_valid         (slice_entry_valid[5]),
     .entry_data          (slice_entry_data[383:320]),
     .entry_tile          (slice_entry_tile[47:40]),
@@ -1047,17 +1116,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[5]),
     .credit_valid_out    (credit_valid[5]),
     .credit_class_out    (credit_class[5]),
-    .spill_valid_out     (spill_valid[5]),
-    .spill_data_out      (spill_data[767:640]),
-    .spill_tile_out      (spill_tile[47:40]),
-    .spill_chunk_out     (spill_chunk[41:35]),
-    .spill_keep_out      (spill_keep[23:20]),
-    .spill_last_out      (spill_last[5]),
+    .spill_ready         (spill_ready[5]),
+    .chunk_load          (chunk_load[5]),
+    .chunk_data          (chunk_data[1535:1280]),
+    .chunk_offset        (chunk_offset[107:90]),
+    .chunk_keep          (chunk_keep[23:20]),
+    .flush_token         (flush_token[5]),
     .rec_rsp_valid_out   (rec_rsp_valid[5]),
     .rec_rsp_count_out   (rec_rsp_count[59:50]),
     .append_pulse_out    (append_pulse[5]),
     .drop_pulse_out      (drop_pulse[5]),
-    .flush_done_out      (flush_done[5]),
     .slice_ready_out     (slice_ready[5])
   );
 
@@ -1094,7 +1162,9 @@ module tile_sorter #(
   );
 
   // Slice 6
-  slice_link u_slice_link6 (
+  slice_link #(
+    .SLICE (6)
+  ) u_slice_link6 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -1109,7 +1179,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[6]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[6]),
+    .spill_grant         (spill_grant[6]),
     .entry_valid         (slice_entry_valid[6]),
     .entry_data          (slice_entry_data[447:384]),
     .entry_tile          (slice_entry_tile[55:48]),
@@ -1136,17 +1206,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[6]),
     .credit_valid_out    (credit_valid[6]),
     .credit_class_out    (credit_class[6]),
-    .spill_valid_out     (spill_valid[6]),
-    .spill_data_out      (spill_data[895:768]),
-    .spill_tile_out      (spill_tile[55:48]),
-    .spill_chunk_out     (spill_chunk[48:42]),
-    .spill_keep_out      (spill_keep[27:24]),
-    .spill_last_out      (spill_last[6]),
+    .spill_ready         (spill_ready[6]),
+    .chunk_load          (chunk_load[6]),
+    .chunk_data          (chunk_data[1791:1536]),
+    .chunk_offset        (chunk_offset[125:108]),
+    .chunk_keep          (chunk_keep[27:24]),
+    .flush_token         (flush_token[6]),
     .rec_rsp_valid_out   (rec_rsp_valid[6]),
     .rec_rsp_count_out   (rec_rsp_count[69:60]),
     .append_pulse_out    (append_pulse[6]),
     .drop_pulse_out      (drop_pulse[6]),
-    .flush_done_out      (flush_done[6]),
     .slice_ready_out     (slice_ready[6])
   );
 
@@ -1183,7 +1252,9 @@ module tile_sorter #(
   );
 
   // Slice 7
-  slice_link u_slice_link7 (
+  slice_link #(
+    .SLICE (7)
+  ) u_slice_link7 (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -1198,7 +1269,7 @@ module tile_sorter #(
     .rec_req_valid_in    (rec_req_valid[7]),
     .rec_req_tile_in     (rec_req_tile),
     .tile_chunks_log2_in (tile_chunks_log2),
-    .spill_credit_in     (spill_credit[7]),
+    .spill_grant         (spill_grant[7]),
     .entry_valid         (slice_entry_valid[7]),
     .entry_data          (slice_entry_data[511:448]),
     .entry_tile          (slice_entry_tile[63:56]),
@@ -1225,17 +1296,16 @@ module tile_sorter #(
     .slice_ready         (slice_slice_ready[7]),
     .credit_valid_out    (credit_valid[7]),
     .credit_class_out    (credit_class[7]),
-    .spill_valid_out     (spill_valid[7]),
-    .spill_data_out      (spill_data[1023:896]),
-    .spill_tile_out      (spill_tile[63:56]),
-    .spill_chunk_out     (spill_chunk[55:49]),
-    .spill_keep_out      (spill_keep[31:28]),
-    .spill_last_out      (spill_last[7]),
+    .spill_ready         (spill_ready[7]),
+    .chunk_load          (chunk_load[7]),
+    .chunk_data          (chunk_data[2047:1792]),
+    .chunk_offset        (chunk_offset[143:126]),
+    .chunk_keep          (chunk_keep[31:28]),
+    .flush_token         (flush_token[7]),
     .rec_rsp_valid_out   (rec_rsp_valid[7]),
     .rec_rsp_count_out   (rec_rsp_count[79:70]),
     .append_pulse_out    (append_pulse[7]),
     .drop_pulse_out      (drop_pulse[7]),
-    .flush_done_out      (flush_done[7]),
     .slice_ready_out     (slice_ready[7])
   );
 
@@ -1295,7 +1365,7 @@ module tile_sorter #(
         slice_retire_ptr[s*16 +: 16] == $past(retire_ptr, 2));
 
       spill_chunk_in_ring: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-        spill_valid[s] |-> ({1'b0, spill_chunk[s*7 +: 7]} >> tile_chunks_log2) == 8'd0);
+        slice_spill_valid[s] |-> ({1'b0, slice_spill_chunk[s*7 +: 7]} >> tile_chunks_log2) == 8'd0);
 
       // A lane's own count of its queues gives the crossbar's ready. Both
       // sides read the queue that the walk position addresses, and that
@@ -1306,6 +1376,26 @@ module tile_sorter #(
         else $error("source %0d: the lane sees room %0d, the crossbar %0d", s, $sampled(lane_room[s]), $sampled(source_ready[s]));
     end
   endgenerate
+
+  // A granted band loads into an empty slot, and only the grant's own chunk
+  // reaches the end of the chain, five cycles after the grant.
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_chain_check
+      granted_slot_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+        (chunk_load[s] | chunk_load[s+4]) |-> !g_station[s].west_valid && !(chunk_load[s] && chunk_load[s+4]));
+    end
+  endgenerate
+
+  granted_slot_arrives_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    station_valid[3] == $past(|spill_grant, 4));
+
+  // Drain reads start only once every spilled chunk has been written
+  drain_read_after_writes: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    axi_arvalid |-> axi_idle && !station_valid[0] && !station_valid[1] && !station_valid[2] && !station_valid[3]);
+
+  // The interconnect is reset with the core
+  axi_valids_low_in_reset: assert property (@(posedge clk) disable iff (!checks_armed)
+    !rst_n |-> !axi_awvalid && !axi_wvalid && !axi_arvalid);
 
   wire [14:0] write_burst_end = {3'b000, axi_awaddr[11:0]} + {1'b0, {1'b0, axi_awlen} + 9'd1, 5'd0};
   wire [14:0] read_burst_end = {3'b000, axi_araddr[11:0]} + {1'b0, {1'b0, axi_arlen} + 9'd1, 5'd0};
