@@ -70,7 +70,7 @@ build/%/early.ok: build/%/5_placed.odb signoff/%.toml $$(wildcard constraints/$$
 	touch $@
 
 build/%/check.ok: build/%/5_placed.odb scripts/check_floorplan.tcl flow/%/setup.tcl
-	DESIGN=$* DEF=build/$*/5_placed.def openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee build/$*/check.log
+	DESIGN=$* DB=$< $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee build/$*/check.log
 	touch $@
 
 # Abstract and timing views for the level above, one corner a session
@@ -136,7 +136,7 @@ ci-slice-place: build/bin_slice/4_place.odb scripts/check_placed.tcl
 	test -n "$(wildcard constraints/bin_slice.*.sdc)"
 	for sdc in $(wildcard constraints/bin_slice.*.sdc); do \
 	  log=build/bin_slice/check_placed_$$(basename $$sdc .sdc).log; \
-	  DESIGN=bin_slice DEF=build/bin_slice/4_place.def SDC=$$sdc openroad -no_init -exit scripts/check_placed.tcl 2>&1 | tee $$log || exit 1; \
+	  DESIGN=bin_slice DB=$< SDC=$$sdc $(PNR_RUN) scripts/check_placed.tcl 2>&1 | tee $$log || exit 1; \
 	  grep -q '^check_placed: all rules passed' $$log || exit 1; \
 	done
 

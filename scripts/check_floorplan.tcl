@@ -1,18 +1,7 @@
-# Holds a placed level to its floorplan and scan targets. Reads the DEF named by
-# $DEF and the level's flow settings, prints one line per rule and exits 1 if any
-# rule fails.
+# Floorplan and scan rules of a placed level, from its stage database
 set design $::env(DESIGN)
-set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$design/setup.tcl
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master {fakeram_256x64 fakeregfile_128x64} {
-  read_lef $platform/lef/$master.lef
-}
-read_def $::env(DEF)
+read_db $::env(DB)
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -1,18 +1,9 @@
-# Holds a placed level to what CI asks of it in one mode: every timing endpoint
-# constrained, every object that the SDC names found, the macros legal and every
-# supply pin on its net of the grid. Reads the DEF named by $DEF and the SDC named
-# by $SDC, prints one line per rule and exits 1 if any rule fails.
+# Constraints, macros and supplies of a placed level in one mode, from its stage
+# database and the mode's SDC
 set design $::env(DESIGN)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$design/setup.tcl
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master {fakeram_256x64 fakeregfile_128x64} {
-  read_lef $platform/lef/$master.lef
-}
 # The kit's clock gate, held open by scan_en in shift mode, passes no rising edge
 # in the timer, and the registers behind it would count as unclocked. A run-time
 # copy of each sequential library drops the condition on that arc.
@@ -36,7 +27,7 @@ foreach vt {R L SL} {
 foreach master {fakeram_256x64 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$master.lib
 }
-read_def $::env(DEF)
+read_db $::env(DB)
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -50,11 +41,13 @@ proc rule {name passed detail} {
   }
 }
 
-# Objects that the SDC names. The timer warns of each name that matches nothing.
+# Objects that the SDC names. The timer warns of each name that matches nothing,
+# and of each exception left with an empty list. Timers word the second warning
+# differently, so it is matched by its number (STA-0471 to STA-0473).
 sta::with_output_to_variable messages {
   read_sdc $::env(SDC)
 }
-set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $messages]
+set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects|STA-047[123]\M).*$} $messages]
 rule sdc_objects [expr {![llength $unmatched]}] \
   "[file tail $::env(SDC)]: [llength $unmatched] names match nothing [lrange $unmatched 0 2]"
 

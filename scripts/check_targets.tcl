@@ -1,6 +1,5 @@
-# Area, threshold and channel targets of a placed or routed level, from its DEF
+# Area, threshold and channel targets of a placed or routed level, from its databases
 set design $::env(DESIGN)
-set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$design/setup.tcl
 
 # Targets of the requirements
@@ -14,29 +13,34 @@ set channel_limit 12.0
 set hold_instance_pattern hold*
 set hold_master_pattern HB*
 
-if {![info exists ::env(DEF)] || ![file exists $::env(DEF)]} {
-  puts "check_targets: FAIL, no DEF to read ([expr {[info exists ::env(DEF)] ? $::env(DEF) : {DEF unset}}])"
-  exit 1
-}
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master {fakeram_256x64 fakeregfile_128x64} {
-  read_lef $platform/lef/$master.lef
-}
-if {[info exists slice_views]} {
-  if {![file exists $slice_views/bin_slice.lef]} {
-    puts "check_targets: FAIL, no slice abstract $slice_views/bin_slice.lef"
+foreach input {DB SCAN_DB} {
+  if {![info exists ::env($input)] || ![file exists $::env($input)]} {
+    puts "check_targets: FAIL, no database to read ($input [expr {[info exists ::env($input)] ? $::env($input) : {unset}}])"
     exit 1
   }
-  read_lef $slice_views/bin_slice.lef
 }
-read_def $::env(DEF)
 
-set block [ord::get_db_block]
+# Standard cells of the scan netlist at the floorplan, taps left out, for the
+# utilisation below. Only one design can be loaded at a time, so the scan stage
+# is counted and cleared before the level itself is read.
+read_db $::env(SCAN_DB)
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set scan_area 0.0
+set scan_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  incr scan_cells
+  set scan_area [expr {$scan_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+}
+if {$scan_cells == 0} {
+  puts "check_targets: FAIL, no standard cells in $::env(SCAN_DB)"
+  exit 1
+}
+ord::clear
+
+read_db $::env(DB)
+set block [ord::get_db_block]
 set failures 0
 
 proc target {name passed figure} {
@@ -85,7 +89,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$logic_cells == 0} {
-  puts "check_targets: FAIL, no standard cells in $::env(DEF)"
+  puts "check_targets: FAIL, no standard cells in $::env(DB)"
   exit 1
 }
 
@@ -99,35 +103,9 @@ set hold_share [expr {100.0 * $hold_area / $logic_area}]
 target hold_buffer_area [expr {$hold_share < $hold_area_limit}] \
   [format "%.2f%% (%d cells, %.1f of %.1f um2, under %.0f%%)" $hold_share $hold_cells $hold_area $logic_area $hold_area_limit]
 
-# Utilisation: the scan netlist's standard cells at the floorplan (SCAN_DEF,
-# taps left out) over the outline less macros, which at the top leaves the
-# spine and the channels. Both levels count so, as the floorplans size them.
-if {![info exists ::env(SCAN_DEF)] || ![file exists $::env(SCAN_DEF)]} {
-  puts "check_targets: FAIL, no scan-stage DEF to count the cells of (SCAN_DEF)"
-  exit 1
-}
-set channel [open $::env(SCAN_DEF)]
-set in_components 0
-set scan_area 0.0
-set scan_cells 0
-while {[gets $channel line] >= 0} {
-  if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
-  if {[regexp {^END COMPONENTS} $line]} break
-  if {!$in_components || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} continue
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    puts "check_targets: FAIL, $::env(SCAN_DEF) names $name, which no LEF holds"
-    exit 1
-  }
-  if {![$master isCore] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
-  incr scan_cells
-  set scan_area [expr {$scan_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
-}
-close $channel
-if {$scan_cells == 0} {
-  puts "check_targets: FAIL, no standard cells in $::env(SCAN_DEF)"
-  exit 1
-}
+# Utilisation: the scan netlist's cells over the outline less macros, which at
+# the top leaves the spine and the channels. Both levels count so, as the
+# floorplans size them.
 set outline_area [box_area [$block getDieArea]]
 set macro_area 0.0
 foreach inst $macros {

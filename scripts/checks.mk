@@ -51,7 +51,7 @@ $(CHECKS)/%/reset_check.ok: $$(call design_files,$$*) $(SIM_MODELS) scripts/rese
 # SLVT share, hold buffers, utilisation and channels
 $(CHECKS)/%/targets.ok: build/%/$(CHECK_SOURCE).odb build/%/3_scan.odb scripts/check_targets.tcl flow/%/setup.tcl
 	mkdir -p $(@D)
-	DESIGN=$* DEF=build/$*/$(CHECK_SOURCE).def SCAN_DEF=build/$*/3_scan.def openroad -no_init -exit scripts/check_targets.tcl 2>&1 \
+	DESIGN=$* DB=$< SCAN_DB=build/$*/3_scan.odb $(PNR_RUN) scripts/check_targets.tcl 2>&1 \
 	  | tee $(CHECKS)/$*/targets.log
 	touch $@
 
@@ -109,13 +109,54 @@ FAULTS := $(CHECKS)/faults
 expect_failure = if $(1) > $(FAULTS)/$(2).log 2>&1; then echo "$(2): the fault was not found"; exit 1; \
   else echo "$(2): failed as it should"; tail -n 4 $(FAULTS)/$(2).log; fi
 
-checks-faults: $(CHECKS)/bin_slice/$(CHECK_SOURCE).v build/bin_slice/$(CHECK_SOURCE).odb
-	mkdir -p $(FAULTS)
+# Faulty copies of the slice's databases: every cell at SLVT, the clock pin on
+# the north edge, and a register file moved onto its neighbour
+define fault_all_slvt
+read_db build/bin_slice/$(CHECK_SOURCE).odb
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regsub {_ASAP7_75t_R$$} [[$$inst getMaster] getName] _ASAP7_75t_SL slvt]} {
+    $$inst swapMaster [[ord::get_db] findMaster $$slvt]
+  }
+}
+write_db $(FAULTS)/all_slvt.odb
+endef
+
+define fault_pin_north
+read_db build/bin_slice/5_placed.odb
+set block [ord::get_db_block]
+set pin [[lindex [[$$block findBTerm clk] getBPins] 0] getBBox]
+place_pin -pin_name clk -layer M3 -force_to_die_boundary \
+  -location [list [ord::dbu_to_microns [$$pin xCenter]] [ord::dbu_to_microns [[$$block getDieArea] yMax]]]
+write_db $(FAULTS)/pin_north.odb
+endef
+
+define fault_macro_moved
+read_db build/bin_slice/4_place.odb
+set block [ord::get_db_block]
+set neighbour [[$$block findInst u_reorder_stage.u_store0.u_macro] getBBox]
+[$$block findInst u_reorder_stage.u_store1.u_macro] setPlacementStatus PLACED
+place_inst -name u_reorder_stage.u_store1.u_macro -status LOCKED \
+  -location [list [ord::dbu_to_microns [$$neighbour xMin]] [ord::dbu_to_microns [$$neighbour yMin]]]
+write_db $(FAULTS)/macro_moved.odb
+endef
+
+$(FAULTS):
+	mkdir -p $@
+
+checks-faults: $(CHECKS)/bin_slice/$(CHECK_SOURCE).v build/bin_slice/$(CHECK_SOURCE).odb build/bin_slice/3_scan.odb \
+    build/bin_slice/4_place.odb build/bin_slice/5_placed.odb | $(FAULTS)
 	$(call expect_failure,$(call scan_shift,bin_slice) --work $(FAULTS)/scan_cut --cut-chain 5,scan_cut)
 	$(call expect_failure,$(call reset_check,bin_slice) --work $(FAULTS)/reset_slice --drop-reset tile_table.v:ready,reset_slice)
-	$(call expect_failure,$(call reset_check,tile_sorter) --work $(FAULTS)/reset_top --drop-reset axi_master.v:axi_awvalid,reset_top)
-	sed -E 's/(^ +- \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/bin_slice/$(CHECK_SOURCE).def > $(FAULTS)/all_slvt.def
-	$(call expect_failure,DESIGN=bin_slice DEF=$(FAULTS)/all_slvt.def SCAN_DEF=build/bin_slice/3_scan.def openroad -no_init -exit scripts/check_targets.tcl,targets_slvt)
+	$(call expect_failure,$(call reset_check,tile_sorter) --work $(FAULTS)/reset_top --drop-reset axi_master.v:awvalid_held,reset_top)
+	$(foreach fault,all_slvt pin_north macro_moved,$(file >$(FAULTS)/$(fault).tcl,$(fault_$(fault))))
+	for fault in all_slvt pin_north macro_moved; do \
+	  $(PNR_RUN) $(FAULTS)/$$fault.tcl > $(FAULTS)/$$fault.make.log 2>&1 || { cat $(FAULTS)/$$fault.make.log; exit 1; }; \
+	done
+	$(call expect_failure,DESIGN=bin_slice DB=$(FAULTS)/all_slvt.odb SCAN_DB=build/bin_slice/3_scan.odb $(PNR_RUN) scripts/check_targets.tcl,targets_slvt)
+	$(call expect_failure,DESIGN=bin_slice DB=$(FAULTS)/pin_north.odb $(PNR_RUN) scripts/check_floorplan.tcl,floorplan_pin_north)
+	$(call expect_failure,DESIGN=bin_slice DB=$(FAULTS)/macro_moved.odb SDC=constraints/bin_slice.func.sdc $(PNR_RUN) scripts/check_placed.tcl,placed_macro_moved)
+	{ cat constraints/bin_slice.func.sdc; echo 'set_false_path -from [get_ports -quiet no_such_port]'; } > $(FAULTS)/bin_slice.empty_list.sdc
+	$(call expect_failure,DESIGN=bin_slice DB=build/bin_slice/4_place.odb SDC=$(FAULTS)/bin_slice.empty_list.sdc $(PNR_RUN) scripts/check_placed.tcl,placed_empty_list)
 	$(call expect_failure,CORNER=slow TOP_NETLIST=$(FAULTS)/missing.v $(PNR_RUN) scripts/flat_timing.tcl,flat_missing)
 	$(call expect_failure,CORNER=fast SLICE_INSTANCES=u_slice8 $(PNR_RUN) scripts/slice_budgets.tcl,budgets_no_instance)
 	$(call expect_failure,python3 scripts/slice_budget_table.py --slacks $(CHECKS)/flat/slice_budgets_slow.tsv --out $(FAULTS)/budgets.rst,budgets_one_corner)
