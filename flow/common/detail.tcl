@@ -12,6 +12,11 @@ if {[file exists flow/$design/port_buffers.tcl]} {
   source flow/$design/port_buffers.tcl
 }
 
+# A level may keep some nets to a range of layers
+if {[file exists flow/$design/layer_plan.tcl]} {
+  source flow/$design/layer_plan.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -40,6 +40,78 @@ proc edge_slots {layer low high} {
   return $slots
 }
 
+# Tracks of a layer between two coordinates along an edge that no supply
+# shape crosses between two coordinates across it, as slots
+proc open_tracks {layer low high across_low across_high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  set reach [expr {[$tech_layer getWidth] / 2 + [$tech_layer getSpacing]}]
+  set across_low [expr {round($across_low * $dbu)}]
+  set across_high [expr {round($across_high * $dbu)}]
+
+  # Straps and the layer's part of every via stack, as spans along the edge
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shapes {}
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          lassign [$box getViaXY] x y
+          foreach via_box [$via getBoxes] {
+            if {[[$via_box getTechLayer] getName] eq $layer} {
+              lappend shapes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[[$box getTechLayer] getName] eq $layer} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach shape $shapes {
+          lassign $shape x0 y0 x1 y1
+          if {$vertical} {
+            if {$y1 > $across_low && $y0 < $across_high} { lappend blocked [list $x0 $x1] }
+          } elseif {$x1 > $across_low && $x0 < $across_high} {
+            lappend blocked [list $y0 $y1]
+          }
+        }
+      }
+    }
+  }
+  set blocked [lsort -integer -index 0 $blocked]
+
+  set grid [$block findTrackGrid $tech_layer]
+  set tracks [lsort -integer [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]
+  set slots {}
+  set next 0
+  foreach track $tracks {
+    set position [expr {$track / double($dbu)}]
+    if {$position < $low || $position > $high} { continue }
+    while {$next < [llength $blocked] && [lindex $blocked $next 1] + $reach <= $track} { incr next }
+    set open 1
+    for {set i $next} {$i < [llength $blocked]} {incr i} {
+      lassign [lindex $blocked $i] start end
+      if {$start - $reach >= $track} { break }
+      if {$end + $reach > $track} { set open 0; break }
+    }
+    if {$open} { lappend slots [list $position $layer] }
+  }
+  return $slots
+}
+
+# Every step-th slot of a list, from its first
+proc every {step slots} {
+  set kept {}
+  for {set i 0} {$i < [llength $slots]} {incr i $step} {
+    lappend kept [lindex $slots $i]
+  }
+  return $kept
+}
+
 # Ports in name order onto the slots nearest a centre line, in slot order
 proc place_edge {ports edge slots centre} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -74,35 +146,44 @@ proc place_edge {ports edge slots centre} {
 set spine_centre [expr {($spine_bottom + $spine_top) / 2.0}]
 
 # West and east edges
-# Lanes and the L2 bus come in on the west, the bus and the drain leave on
-# the east. M4 is free only beside the spine, M6 over the slices as well, so
-# the pins gather around the spine's centre line.
-set west [port_names {tess* l2_in*}]
-set east [port_names {l2_out* drain_*}]
+# Lanes come in on the west and the drain leaves on the east. M4 is free only
+# beside the spine, M6 over the slices as well, so the pins gather around the
+# spine's centre line.
+set west [port_names {tess*}]
+set east [port_names {drain_*}]
 set side_slots [concat [edge_slots M4 [expr {$spine_bottom + $macro_halo}] [expr {$spine_top - $macro_halo}]] \
   [edge_slots M6 1.0 [expr {$die_height - 1.0}]]]
 place_edge $west west $side_slots $spine_centre
 place_edge $east east $side_slots $spine_centre
 
+# L2 bus
+# The bus runs on M6 over the north row of slices from edge to edge
+# (layer_plan.tcl), so its pins stand at the middle of that row, on every
+# second M6 track that no supply stack blocks along the row. The stacks under
+# the row's centre pair of M8 straps block the tracks right at the middle.
+set north_middle [expr {$spine_top + $slice_height / 2.0}]
+set l2_slots [every 2 [open_tracks M6 [expr {$spine_top + 1.0}] [expr {$die_height - 1.0}] 0.0 $die_width]]
+place_edge [port_names {l2_in*}] west $l2_slots $north_middle
+place_edge [port_names {l2_out*}] east $l2_slots $north_middle
+
 # North edge
-# AXI stands over slices 1 and 2 on M7 only, because the slices block M5 up to
-# the edge. Both units behind it lie east of the centre (the AXI master from
-# 360 um, the drain unit at the east end), so the pins fill the span from its
-# east end, the read channels east-most for the drain and the write channels
-# west of them. They take every fourth track: packed on every second one, they
-# took 40% of M7 over 113 um, and global routing found its tightest spot (221%)
-# at that row. Their buffers stand in the spine below them (port_buffers.tcl).
-# Spread evenly over both slices, the write data pins lay up to 200 um west
-# of the AXI master, and its outputs missed setup by 90 ps at global route.
+# The AXI port stands over slice 3 on M7 only, because the slices block M5 up
+# to the edge. The AXI master and the drain unit stand below it at the spine's
+# east end, so the read channels take the east end, over the drain, and the
+# write channels lie west of them. The pins take every third M7 track that no
+# supply stack blocks, counted from the east end. Packed on every second track
+# they took 40% of M7 over 113 um, and global routing found its tightest spot
+# (221%) at the row of their buffers; on every fourth they would need more
+# than the slice's width. Their buffers stand in the spine below them
+# (port_buffers.tcl).
 set north [concat [port_names {axi_aw* axi_w* axi_b*}] [port_names {axi_ar* axi_r*}]]
-set axi_west [lindex [slice_box [dict get $slices 1]] 0]
-set axi_east [lindex [slice_box [dict get $slices 2]] 2]
-set slots [edge_slots M7 $axi_west $axi_east]
-set spread {}
-for {set i [expr {[llength $slots] - 1}]} {$i >= 0 && [llength $spread] < [llength $north]} {incr i -2} {
-  set spread [linsert $spread 0 [lindex $slots $i]]
-}
-place_edge $north north $spread $axi_east
+lassign [slice_box [dict get $slices 3]] axi_west axi_bottom axi_east -
+set axi_tracks [open_tracks M7 $axi_west $axi_east $axi_bottom $die_height]
+set axi_slots [lreverse [every 3 [lreverse $axi_tracks]]]
+set axi_slots [lrange $axi_slots end-[expr {[llength $north] - 1}] end]
+puts [format "pins: AXI port on %d of %d open M7 tracks over slice 3, %.1f to %.1f um" \
+  [llength $north] [llength $axi_tracks] [lindex $axi_slots 0 0] [lindex $axi_slots end 0]]
+place_edge $north north $axi_slots $axi_east
 
 # South edge
 # The clock enters at the mouth of the centre south channel. APB, resets and
@@ -118,7 +199,7 @@ set south_slots [edge_slots M7 $south_west [expr {$south_east - 2.0}]]
 place_edge $south south $south_slots [expr {($south_west + $south_east) / 2.0}]
 
 # Every port has an edge
-set placed [concat $west $east $north $south clk]
+set placed [concat $west $east [port_names {l2_in* l2_out*}] $north $south clk]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name ni {VDD VSS} && [lsearch -exact $placed $name] < 0} {

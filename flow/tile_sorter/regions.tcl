@@ -22,6 +22,10 @@ set units {
 for {set s 0} {$s < 8} {incr s} {
   lappend units link$s [list u_slice_link$s.*]
 }
+# The stations' names hold brackets, which ? matches.
+for {set c 0} {$c < 4} {incr c} {
+  lappend units station$c [list "g_station?$c?.*"]
+}
 
 # Registers of another unit that only take a unit's signal across the spine,
 # counted as the unit's own loads in the search, so that the cone before them
@@ -100,6 +104,20 @@ dict for {unit patterns} $units {
   }
   dict set members $unit $found
 }
+# The inverters that drive l2_out join the second L2 station. Left free, they
+# would be pulled towards the east edge and bring the bus down into the spine
+# on its way there.
+foreach port [$block getBTerms] {
+  if {![string match l2_out* [$port getName]]} { continue }
+  foreach iterm [[$port getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^_\d+_$} [$driver getName]]} {
+      dict set owner [$driver getName] l2_station1
+      dict lappend members l2_station1 $driver
+    }
+  }
+}
+
 dict for {unit found} $members {
   set queue $found
   # A link region also takes the logic that feeds only its slice's pins.
@@ -147,7 +165,10 @@ dict for {unit found} $members {
 # Spine bands
 # Rows of the spine lie a halo clear of the slices. The link registers of
 # each slice take a band along the slice's edge, the other units the middle
-# band and whatever the links leave.
+# band and whatever the links leave. The top rows of the middle band, just
+# below the north links, hold the L2 stations, where the bus comes down from
+# M6 over the north slices. They are thin, so that each station spreads its
+# 576 drops over about 100 um of the edge.
 set slice_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bin_slice"} { continue }
@@ -191,9 +212,12 @@ set slice_width [expr {[lindex [dict get $slice_boxes 0] 2] - [lindex [dict get 
 # A link's band is deep enough for its cells over four fifths of its slice.
 set band_rows [expr {max(4, int(ceil($link_area / ($fill * 0.8 * $slice_width) / $row_height)))}]
 set band [expr {$band_rows * $row_height}]
+set upper_rows 6
+set upper [expr {$upper_rows * $row_height}]
 set bands [dict create \
   south  [list $spine_bottom [expr {$spine_bottom + $band}]] \
-  middle [list [expr {$spine_bottom + $band}] [expr {$spine_top - $band}]] \
+  middle [list [expr {$spine_bottom + $band}] [expr {$spine_top - $band - $upper}]] \
+  upper  [list [expr {$spine_top - $band - $upper}] [expr {$spine_top - $band}]] \
   north  [list [expr {$spine_top - $band}] $spine_top]]
 
 # Slots
@@ -244,9 +268,21 @@ for {set s 0} {$s < 8} {incr s} {
   set side [expr {$s < 4 ? "north" : "south"}]
   claim link$s [list $side] [expr {($west + $east) / 2.0}] both
 }
-claim l2_station0 {middle} [expr {$die_width / 3.0}] both
-claim l2_station1 {middle} [expr {2.0 * $die_width / 3.0}] both
-claim tess_bbox {middle south north} 0.0 east
+# The chain's stations stand in their columns between the north and south
+# links that load them.
+for {set c 0} {$c < 4} {incr c} {
+  lassign [dict get $slice_boxes $c] west - east -
+  claim station$c {middle} [expr {($west + $east) / 2.0}] both
+}
+claim l2_station0 {upper} [expr {$die_width / 3.0}] both
+claim l2_station1 {upper} [expr {2.0 * $die_width / 3.0}] both
+
+# The drain unit and the AXI master fill the east end, the drain outermost
+# beside its pins, the master below its own over slice 3.
+claim bin_drain {middle upper south north} $die_width west
+claim axi_master {middle upper north south} $die_width west
+
+claim tess_bbox {middle upper south north} 0.0 east
 proc east_end {unit} {
   global taken slot_width
   set end 0.0
@@ -259,11 +295,9 @@ proc east_end {unit} {
 }
 # The sequencer's retire pointer feeds the lanes' intake limit through a carry
 # chain, so the sequencer stands between the lanes and the crossbar.
-claim sequencer {middle south north} [east_end tess_bbox] east
-claim crossbar {middle south north} [east_end sequencer] east
-claim registers {middle south north} [expr {$die_width / 2.0}] both
-claim bin_drain {middle south north} $die_width west
-claim axi_master {middle north south} [expr {$die_width / 2.0}] both
+claim sequencer {middle upper south north} [east_end tess_bbox] east
+claim crossbar {middle upper south north} [east_end sequencer] east
+claim registers {middle upper south north} [expr {$die_width / 2.0}] both
 
 # Fences
 # Rectangles of consecutive slots in one band make each unit's region.
@@ -273,6 +307,8 @@ dict for {unit found} $members {
   set group [odb::dbGroup_create $region $unit]
   foreach inst $found { $group addInst $inst }
   set boxes 0
+  set region_west $die_width
+  set region_east 0.0
   dict for {band_name range} $bands {
     lassign $range low high
     set run_start -1
@@ -285,12 +321,14 @@ dict for {unit found} $members {
           [expr {round($run_start * $slot_width * $dbu)}] [expr {round($low * $dbu)}] \
           [expr {round(min($i * $slot_width, $die_width) * $dbu)}] [expr {round($high * $dbu)}]
         incr boxes
+        set region_west [expr {min($region_west, $run_start * $slot_width)}]
+        set region_east [expr {max($region_east, min($i * $slot_width, $die_width))}]
         set run_start -1
       }
     }
   }
-  puts [format "regions: %-12s %6d cells %8.1f um2 in %d boxes" $unit [llength $found] \
-    [dict get $unit_area $unit] $boxes]
+  puts [format "regions: %-12s %6d cells %8.1f um2 in %d boxes, x %.1f to %.1f um" $unit [llength $found] \
+    [dict get $unit_area $unit] $boxes $region_west $region_east]
 }
-puts [format "regions: link bands %d rows, middle band %.2f um" $band_rows \
-  [expr {[lindex [dict get $bands middle] 1] - [lindex [dict get $bands middle] 0]}]]
+puts [format "regions: link bands %d rows, middle band %.2f um, upper band %d rows" $band_rows \
+  [expr {[lindex [dict get $bands middle] 1] - [lindex [dict get $bands middle] 0]}] $upper_rows]

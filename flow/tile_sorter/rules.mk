@@ -24,6 +24,11 @@ build/tile_sorter/synth.v build/tile_sorter/equiv.ok: private export SYNTH_MACRO
 
 build/tile_sorter/2_floorplan.odb: $(SLICE_VIEW_FILES)
 
+# The layer plan goes with the placed stage, after the port buffers, and the
+# floorplan check holds the top to it.
+build/tile_sorter/5_placed.odb: flow/tile_sorter/layer_plan.tcl
+build/tile_sorter/check.ok: scripts/check_layer_plan.tcl
+
 # Pictures are drawn by OpenROAD, offscreen.
 build/tile_sorter/%.png: build/tile_sorter/%.odb flow/tile_sorter/image.tcl
 	QT_QPA_PLATFORM=offscreen TOP_DEF=build/tile_sorter/$*.def TOP_IMAGE=$@ \

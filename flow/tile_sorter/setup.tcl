@@ -8,11 +8,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 # then end short of the slices' M5 pins, and a 4 um channel keeps 3.6 um of
 # rows.
 set utilisation 0.54
-# The spine is sized for less than the target. At 54% (74 rows) global
-# routing overflowed by 17,346 tracks, and by 8,275 with the L2 bus kept to M6
-# over the north slices; at 42% (96 rows) the detailed router still had 16,682
-# markers in its sixth round (outline record). At 29% (148 rows) it routes.
-set spine_utilisation 0.29
+# The spine takes the level's target, now that the spill path is one chunk
+# wide along it and the L2 bus runs over the north slices.
+set spine_utilisation $utilisation
 set channel 4.0
 set macro_halo 0.27
 set bump_pitch 40.0
