@@ -225,10 +225,28 @@ module axi_master #(
     end
   end
 
+  // Oldest entry. The index never passes DEPTH - 1, and the select is written
+  // out so that an index past the end reads entry 0 in every tool.
+  reg [255:0] head_data;
+  reg [17:0]  head_offset;
+  reg [3:0]   head_keep;
+  integer     h;
+
+  always @(*) begin
+    head_data = entry_data[0];
+    head_offset = entry_offset[0];
+    head_keep = entry_keep[0];
+    for (h = 1; h < DEPTH; h = h + 1) begin
+      if (read_index == h[2:0]) begin
+        head_data = entry_data[h];
+        head_offset = entry_offset[h];
+        head_keep = entry_keep[h];
+      end
+    end
+  end
+
   // Write address
-  wire [17:0] head_offset = entry_offset[read_index];
   wire [27:0] head_page = bin_base + {17'd0, head_offset[17:7]};
-  wire [3:0]  head_keep = entry_keep[read_index];
 
   // AW and W registers
   wire out_clock;
@@ -242,7 +260,7 @@ module axi_master #(
 
   always @(posedge out_clock) begin
     axi_awaddr <= {head_page, head_offset[6:0], 5'd0};
-    axi_wdata <= entry_data[read_index];
+    axi_wdata <= head_data;
     axi_wstrb <= {{8{head_keep[3]}}, {8{head_keep[2]}}, {8{head_keep[1]}}, {8{head_keep[0]}}};
   end
 
