@@ -41,7 +41,7 @@ build/%/3_scan.odb: build/%/2_floorplan.odb $(FLOW_COMMON) flow/common/scan_swap
 build/%/4_place.odb: build/%/3_scan.odb $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(call level_scripts,regions.tcl scan_stitch.tcl)
 	DESIGN=$* $(PNR_RUN) flow/common/place.tcl 2>&1 | tee build/$*/4_place.log
 
-build/%/5_placed.odb: build/%/4_place.odb $(FLOW_COMMON) flow/common/detail.tcl flow/common/report.tcl $(call level_scripts,port_buffers.tcl)
+build/%/5_placed.odb: build/%/4_place.odb $(FLOW_COMMON) flow/common/detail.tcl flow/common/report.tcl $(call level_scripts,port_buffers.tcl layer_plan.tcl)
 	DESIGN=$* $(PNR_RUN) flow/common/detail.tcl 2>&1 | tee build/$*/5_placed.log
 
 build/%/6_cts.odb: build/%/5_placed.odb $(FLOW_COMMON) flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report.tcl

@@ -75,8 +75,9 @@ proc plan_stretch {net start} {
 }
 
 # Each stretch of the bus (l2_in to the first station, the first station to
-# the second, the second to l2_out) has one long net, which runs over the
-# north slices, and no cell between the stations. The layer plan lists the
+# the second, the second to l2_out) runs over the north slices in long nets,
+# one for the outer stretches and two, either side of the centre channel's
+# repeater, between the stations. The layer plan lists the
 # nets and their layers beside the database, because the range itself is
 # kept in the layout tool's own form. The short nets inside a station may use
 # any layer.
@@ -100,8 +101,8 @@ for {set bit 0} {$bit < 288} {incr bit} {
   }
   set first [dict get $plan_units u_l2_station0 $bit]
   set second [dict get $plan_units u_l2_station1 $bit]
-  foreach {end start} [list [[$first findITerm D] getNet] "l2_in\[$bit\]" \
-      [[$second findITerm D] getNet] $first [$out_port getNet] $second] {
+  foreach {end start expected} [list [[$first findITerm D] getNet] "l2_in\[$bit\]" 1 \
+      [[$second findITerm D] getNet] $first 2 [$out_port getNet] $second 1] {
     set stretch [plan_stretch $end $start]
     if {![llength $stretch]} {
       lappend broken "bit $bit"
@@ -115,9 +116,9 @@ for {set bit 0} {$bit < 288} {incr bit} {
     set long_nets {}
     foreach net $stretch box $boxes {
       lassign $box x0 y0 x1 y1
-      if {$x1 - $x0 + $y1 - $y0 > $whole / 3.0} { lappend long_nets $net }
+      if {$x1 - $x0 + $y1 - $y0 > $whole / 4.0} { lappend long_nets $net }
     }
-    if {[llength $long_nets] != 1} { lappend broken "bit $bit with [llength $long_nets] long nets" }
+    if {[llength $long_nets] != $expected} { lappend broken "bit $bit with [llength $long_nets] long nets" }
     foreach net $long_nets {
       incr long
       set name [$net getName]
@@ -126,28 +127,32 @@ for {set bit 0} {$bit < 288} {incr bit} {
     }
   }
 }
-rule l2_layers [expr {[dict size $record] > 0 && $long == 3 * 288 && ![llength $wrong] && ![llength $broken]}] \
+rule l2_layers [expr {[dict size $record] > 0 && $long == 4 * 288 && ![llength $wrong] && ![llength $broken]}] \
   "$long long nets of the bus, [dict size $record] listed in $record_file [lrange $wrong 0 2] [lrange [lsort -unique $broken] 0 2]"
 
-# Each station's registers spread along the edge, wide enough for its 576
-# drops on M7 at 70% of the tracks
-set track_pitch [expr {[[[ord::get_db_tech] findLayer M7] getPitch] / $plan_dbu}]
-set drop_span [expr {2 * 288 * $track_pitch / 0.7}]
-set narrow {}
-set spans {}
-foreach unit {u_l2_station0 u_l2_station1} {
-  set xs {}
+# Each station's registers in its north channel, between columns 0 and 1 and
+# between columns 2 and 3, so that the bus never comes down into the spine
+set astray {}
+set counts {}
+foreach unit {u_l2_station0 u_l2_station1} pair {{0 1} {2 3}} {
+  lassign $pair west_slice east_slice
+  set west_box [[$plan_block findInst u_slice$west_slice] getBBox]
+  set east_box [[$plan_block findInst u_slice$east_slice] getBBox]
+  set inside 0
+  set total 0
   if {[dict exists $plan_units $unit]} {
     foreach inst [dict values [dict get $plan_units $unit]] {
-      lappend xs [expr {[lindex [$inst getLocation] 0] / $plan_dbu}]
+      incr total
+      lassign [$inst getLocation] x y
+      if {$x >= [$west_box xMax] && $x < [$east_box xMin] && $y >= [$west_box yMin] && $y < [$west_box yMax]} {
+        incr inside
+      }
     }
   }
-  set span [expr {[llength $xs] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] : 0.0}]
-  lappend spans [format "%s %.1f um" $unit $span]
-  if {$span < $drop_span} { lappend narrow $unit }
+  lappend counts "$unit $inside of $total"
+  if {$total != 288 || $inside != $total} { lappend astray $unit }
 }
-rule l2_drops [expr {![llength $narrow]}] \
-  [format "registers spread over %s, at least %.1f um each %s" [join $spans {, }] $drop_span $narrow]
+rule l2_channels [expr {![llength $astray]}] "registers in the north channels: [join $counts {, }] $astray"
 
 # AXI pins on M7 on the north edge over slice 3
 lassign $plan_slice(3) slice3_x0 - slice3_x1 -

@@ -187,15 +187,17 @@ place_edge $north north $axi_slots $axi_east
 
 # South edge
 # The clock enters at the mouth of the centre south channel. APB, resets and
-# scan sit over slice 5, beside the clock.
+# scan sit over the middle of slice 6, below the register block. Over slice 5
+# their wires came up through the crossbar beside spill station 1, where global
+# routing overflowed (attempt 1 of the outline record).
 set channel_west [lindex [slice_box [dict get $slices 5]] 2]
 set channel_east [lindex [slice_box [dict get $slices 6]] 0]
 set clock_x [expr {($channel_west + $channel_east) / 2.0}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0] -force_to_die_boundary
 
 set south [port_names {apb_* pclk presetn scan_* rst_n irq}]
-lassign [slice_box [dict get $slices 5]] south_west - south_east -
-set south_slots [edge_slots M7 $south_west [expr {$south_east - 2.0}]]
+lassign [slice_box [dict get $slices 6]] south_west - south_east -
+set south_slots [edge_slots M7 [expr {$south_west + 2.0}] $south_east]
 place_edge $south south $south_slots [expr {($south_west + $south_east) / 2.0}]
 
 # Every port has an edge

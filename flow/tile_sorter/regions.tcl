@@ -165,10 +165,11 @@ dict for {unit found} $members {
 # Spine bands
 # Rows of the spine lie a halo clear of the slices. The link registers of
 # each slice take a band along the slice's edge, the other units the middle
-# band and whatever the links leave. The top rows of the middle band, just
-# below the north links, hold the L2 stations, where the bus comes down from
-# M6 over the north slices. They are thin, so that each station spreads its
-# 576 drops over about 100 um of the edge.
+# band and whatever the links leave. The spill chain takes a thin band of its
+# own above the south links, each station the width of its column, so that
+# the chain runs along the spine as one flat bus. As a slab of full height
+# inside the crossbar, station 1 walled off the crossbar's wiring, and global
+# routing overflowed on both of its sides (attempt 1 of the outline record).
 set slice_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bin_slice"} { continue }
@@ -212,12 +213,16 @@ set slice_width [expr {[lindex [dict get $slice_boxes 0] 2] - [lindex [dict get 
 # A link's band is deep enough for its cells over four fifths of its slice.
 set band_rows [expr {max(4, int(ceil($link_area / ($fill * 0.8 * $slice_width) / $row_height)))}]
 set band [expr {$band_rows * $row_height}]
-set upper_rows 6
-set upper [expr {$upper_rows * $row_height}]
+set station_area 0.0
+for {set c 0} {$c < 4} {incr c} {
+  set station_area [expr {max($station_area, [dict get $unit_area station$c])}]
+}
+set chain_rows [expr {int(ceil($station_area / ($fill * 0.9 * $slice_width) / $row_height))}]
+set chain [expr {$chain_rows * $row_height}]
 set bands [dict create \
   south  [list $spine_bottom [expr {$spine_bottom + $band}]] \
-  middle [list [expr {$spine_bottom + $band}] [expr {$spine_top - $band - $upper}]] \
-  upper  [list [expr {$spine_top - $band - $upper}] [expr {$spine_top - $band}]] \
+  chain  [list [expr {$spine_bottom + $band}] [expr {$spine_bottom + $band + $chain}]] \
+  middle [list [expr {$spine_bottom + $band + $chain}] [expr {$spine_top - $band}]] \
   north  [list [expr {$spine_top - $band}] $spine_top]]
 
 # Slots
@@ -233,9 +238,13 @@ proc slot_capacity {band_name} {
   return [expr {($high - $low) * $slot_width * $fill}]
 }
 
+# Room beyond a unit's cells, for units whose own wiring is dense
+set room [dict create crossbar 1.25]
+
 proc claim {unit band_names anchor direction} {
-  global taken slot_count slot_width unit_area
+  global taken slot_count slot_width unit_area room
   set need [dict get $unit_area $unit]
+  if {[dict exists $room $unit]} { set need [expr {$need * [dict get $room $unit]}] }
   set start [expr {int(floor($anchor / $slot_width))}]
   set start [expr {min(max($start, 0), $slot_count - 1)}]
   set order {}
@@ -272,17 +281,15 @@ for {set s 0} {$s < 8} {incr s} {
 # links that load them.
 for {set c 0} {$c < 4} {incr c} {
   lassign [dict get $slice_boxes $c] west - east -
-  claim station$c {middle} [expr {($west + $east) / 2.0}] both
+  claim station$c {chain} [expr {($west + $east) / 2.0}] both
 }
-claim l2_station0 {upper} [expr {$die_width / 3.0}] both
-claim l2_station1 {upper} [expr {2.0 * $die_width / 3.0}] both
 
 # The drain unit and the AXI master fill the east end, the drain outermost
 # beside its pins, the master below its own over slice 3.
-claim bin_drain {middle upper south north} $die_width west
-claim axi_master {middle upper north south} $die_width west
+claim bin_drain {middle chain south north} $die_width west
+claim axi_master {middle chain north south} $die_width west
 
-claim tess_bbox {middle upper south north} 0.0 east
+claim tess_bbox {middle chain south north} 0.0 east
 proc east_end {unit} {
   global taken slot_width
   set end 0.0
@@ -295,13 +302,36 @@ proc east_end {unit} {
 }
 # The sequencer's retire pointer feeds the lanes' intake limit through a carry
 # chain, so the sequencer stands between the lanes and the crossbar.
-claim sequencer {middle upper south north} [east_end tess_bbox] east
-claim crossbar {middle upper south north} [east_end sequencer] east
-claim registers {middle upper south north} [expr {$die_width / 2.0}] both
+claim sequencer {middle chain south north} [east_end tess_bbox] east
+claim crossbar {middle chain south north} [east_end sequencer] east
+claim registers {middle chain south north} [expr {$die_width / 2.0}] both
+
+# L2 stations
+# The stations stand in the north channels between columns 0 and 1 and
+# between columns 2 and 3, under the bus that runs on M6 over the north slices
+# (layer_plan.tcl), so that the bus never comes down into the spine. Standing
+# in the spine's top rows, each station brought its 576 wires down across the
+# north edge, which overflowed there over slice 1 (attempt 1).
+set l2_channels {l2_station0 {0 1} l2_station1 {2 3}}
+foreach {unit pair} $l2_channels {
+  lassign $pair west_slice east_slice
+  lassign [dict get $slice_boxes $west_slice] - low channel_west high
+  set channel_east [lindex [dict get $slice_boxes $east_slice] 0]
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst [dict get $members $unit] { $group addInst $inst }
+  odb::dbBox_create $region \
+    [expr {round(($channel_west + $macro_halo) * $dbu)}] [expr {round(($low + 1.0) * $dbu)}] \
+    [expr {round(($channel_east - $macro_halo) * $dbu)}] [expr {round(($high - 1.0) * $dbu)}]
+  puts [format "regions: %-12s %6d cells %8.1f um2 in the north channel, x %.1f to %.1f um" $unit \
+    [llength [dict get $members $unit]] [dict get $unit_area $unit] $channel_west $channel_east]
+}
 
 # Fences
 # Rectangles of consecutive slots in one band make each unit's region.
 dict for {unit found} $members {
+  if {[dict exists $l2_channels $unit]} { continue }
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region $unit]
@@ -330,5 +360,5 @@ dict for {unit found} $members {
   puts [format "regions: %-12s %6d cells %8.1f um2 in %d boxes, x %.1f to %.1f um" $unit [llength $found] \
     [dict get $unit_area $unit] $boxes $region_west $region_east]
 }
-puts [format "regions: link bands %d rows, middle band %.2f um, upper band %d rows" $band_rows \
-  [expr {[lindex [dict get $bands middle] 1] - [lindex [dict get $bands middle] 0]}] $upper_rows]
+puts [format "regions: link bands %d rows, chain band %d rows, middle band %.2f um" $band_rows $chain_rows \
+  [expr {[lindex [dict get $bands middle] 1] - [lindex [dict get $bands middle] 0]}]]

@@ -24,9 +24,7 @@ build/tile_sorter/synth.v build/tile_sorter/equiv.ok: private export SYNTH_MACRO
 
 build/tile_sorter/2_floorplan.odb: $(SLICE_VIEW_FILES)
 
-# The layer plan goes with the placed stage, after the port buffers, and the
-# floorplan check holds the top to it.
-build/tile_sorter/5_placed.odb: flow/tile_sorter/layer_plan.tcl
+# The floorplan check holds the top to its layer plan.
 build/tile_sorter/check.ok: scripts/check_layer_plan.tcl
 
 # Pictures are drawn by OpenROAD, offscreen.
