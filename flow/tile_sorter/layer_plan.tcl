@@ -56,28 +56,11 @@ if {[dict size $first] != 288 || [dict size $second] != 288} {
 # legalised into the spine and bring the bus down across the slices' edge. The
 # input buffers therefore move to the first station, each station output gets
 # a driver of its own, the 320 um stretch between the stations a repeater in
-# the centre channel, and the long nets are kept from later buffering. Every
-# cell added here joins the fence of the channel that it stands in.
-proc channel_box {west_slice east_slice} {
-  global block
-  set west [[[$block findInst u_slice$west_slice] getBBox] xMax]
-  set east [[[$block findInst u_slice$east_slice] getBBox] xMin]
-  set box [[$block findInst u_slice$west_slice] getBBox]
-  list $west [$box yMin] $east [$box yMax]
-}
-
-set repeater_region [odb::dbRegion_create $block l2_repeaters]
-$repeater_region setRegionType EXCLUSIVE
-set repeater_group [odb::dbGroup_create $repeater_region l2_repeaters]
-lassign [channel_box 1 2] west low east high
-set halo [expr {round(0.27 * $dbu)}]
-odb::dbBox_create $repeater_region [expr {$west + $halo}] [expr {$low + $dbu}] [expr {$east - $halo}] [expr {$high - $dbu}]
+# the centre channel, and the long nets are kept from later buffering. The
+# fences are gone by now, so every cell is placed where it is to stand.
+set west [[[$block findInst u_slice1] getBBox] xMax]
+set east [[[$block findInst u_slice2] getBBox] xMin]
 set repeater_x [expr {($west + $east) / 2.0 / $dbu}]
-set first_group [$block findGroup l2_station0]
-set second_group [$block findGroup l2_station1]
-if {$first_group eq "NULL" || $second_group eq "NULL"} {
-  error "layer plan: the L2 stations have no fences"
-}
 
 set long_nets {}
 foreach bit [lsort -integer [dict keys $first]] {
@@ -91,30 +74,26 @@ foreach bit [lsort -integer [dict keys $first]] {
     error "layer plan: l2_in\[$bit\] does not reach [$first_register getName] through one buffer"
   }
   place_inst -name [$buffer getName] -location [location $first_register] -status PLACED
-  $first_group addInst $buffer
   lappend long_nets $port_net
 
   # First station to the second, from a driver at the first. The register's
-  # scan output stays on its own net, so that the chains can be stitched
-  # again once the clock tree stands.
+  # scan output, to a register's SI or a slice's scan_in, stays on its own
+  # net, so that the chains can be stitched again once the clock tree stands.
   set loads {}
   foreach iterm [[output_net $first_register] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && ![[[$iterm getInst] getMaster] isBlock]} {
       lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
   set driver [insert_buffer -buffer_cell $bus_driver -load_pins [get_pins $loads] \
     -location [location $first_register] -buffer_name l2_drive -net_name l2_stretch]
-  $first_group addInst $driver
   set repeater [insert_buffer -buffer_cell $bus_driver -load_pins [get_pins $loads] \
     -location [list $repeater_x [lindex [location $first_register] 1]] -buffer_name l2_repeat -net_name l2_stretch]
-  $repeater_group addInst $repeater
   lappend long_nets [output_net $driver] [output_net $repeater]
 
   # Second station to l2_out, from a driver at the second
   set driver [insert_buffer -buffer_cell $bus_driver -load_pins [get_ports "l2_out\[$bit\]"] \
     -location [location $second_register] -buffer_name l2_drive -net_name l2_stretch]
-  $second_group addInst $driver
   lappend long_nets [[$block findBTerm "l2_out\[$bit\]"] getNet]
 }
 
