@@ -305,6 +305,21 @@ module axi_master #(
 
   assign idle = (held == 4'd0) & (outstanding == 6'd0);
 
+  // Checks wait until the reset has been high for four cycles
+  reg [3:0] reset_history = 4'b0000;
+  reg       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history)
+      checks_armed <= 1'b1;
+  end
+
+  // A drain read never overtakes a write. Read from the buffer and the
+  // response count themselves, so that a fault in idle cannot hide it.
+  drain_read_after_writes: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+    arvalid_held |-> (held == 4'd0) && (outstanding == 6'd0) && !awvalid_held && !wvalid_held);
+
   // Read address
   assign refill_req_ready = ~arvalid_held | axi_arready;
 
