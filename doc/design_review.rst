@@ -204,6 +204,83 @@ at the top, F9 to F11. F12 came from the first layout after their fixes.
      - Each south port's buffer stands in the spine's bottom rows straight above its pin, as the AXI port's stand below theirs, and the wire between them is kept from later buffering.
      - flat timing record (south port buffers); top sign-off record, run 10
 
+The plan's change to the spill path and the spine's wiring for release 1.1
+was reviewed in the same way, by reading the requirements and the changed
+plan. Its cases carry on the plan's numbering, and the assertions that cover
+them are in the RTL (*Tile-bin sorter specification*, *AXI master*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - At 54% a spine of 74 rows holds 8,111 um2 of cells, and the top already has 7,938 um2. The four one-chunk stations add about 1,116 scan flops with their selects (about 550 um2), and a write buffer deep enough for one grant a cycle over a grant-to-handshake loop of at least six cycles adds about 1,700 more, so 74 rows would read about 57%.
+     - high
+     - The spine's height is the 54% outline of the synthesised top with the chain in, not a fixed 74 rows. The RTL freeze states the new outline.
+     - synthesis with the chain; target script; RTL freeze table
+   * - 17
+     - A table of vertical cuts counts only east-west tracks, while the 74-row layout overflowed mostly where the spine meets the slices' edges. With buses moved over the slice rows every vertical cut can read under 70% while the edges overflow. About 300 wires of the cut between columns 0 and 1 go over a slice row and drop twice, the L2 bus drops 576 wires at each station (at least 53 um of edge on M7 at 70%), about 700 AXI wires come down over slice 3, and the lanes and the L2 input need 984 west pins against 728 tracks on the spine's west edge.
+     - high
+     - The cut table also has horizontal cuts along both edges of the spine, column by column and under each unit, counting the slices' pins and the M7 tracks left after the grid's stacks, against the same 70%. It is first tried on the 74-row layout that overflowed and must show that overflow.
+     - the specification's cut table tried on the 74-row layout; global route of each attempt
+   * - 18
+     - Slice 0 sends its last chunk in cycles 100 and 101 and raises ``flush_done`` in 102. With AWREADY low the chunk waits in band 0, and in cycles 103 and 104 every term of the FLUSH condition reads true before the band's count reaches the master. DRAIN is accepted, and its first read returns tile 0's bin without up to four entries.
+     - medium
+     - A band passes ``flush_done`` on as its flush token only while both chunk buffers are empty and no beat is on its way in, so the token follows the band's last chunk down the chain. FLUSH is done when all eight tokens are at the master, the write buffer is empty and no write awaits its response.
+     - ``test=flush_drain`` (AWREADY held low); ``drain_read_after_writes``; ``drain_read_after_chain``; append model (token passed on at once)
+   * - 19
+     - With only bands 0 and 7 holding chunks at the end of a FLUSH and band 7's request seen a cycle late, level requests give the grants 7, 0, 7, 0. Band 7 is granted twice for its one chunk, and two slots reach the master empty while band 0 waits. A master that trusted the grant would write a chunk that does not exist.
+     - low
+     - A band sends one pulse for each full buffer, and the master counts them per band and grants only a band whose count is above zero.
+     - ``grant_finds_chunk``; ``granted_slot_arrives_full``; ``test=flush_drain``; append model (level requests)
+   * - 20
+     - ``rst_n`` falls in cycle 0 and the master's synchronous reset acts in cycle 3 at the earliest, so ``axi_awvalid``, ``axi_wvalid`` and, during a drain, ``axi_arvalid`` stay high for three cycles while the interconnect, which is reset with the core domain, is already in reset.
+     - low
+     - The three valids are the master's valid registers ANDed with ``rst_n``, so they are low from the cycle in which ``rst_n`` is asserted. The path from ``rst_n`` is timed by the reset ports' maximum delay of 943 ps.
+     - ``test=core_reset`` with ``axi_valids_low_in_reset``
+
+Reading release 1.0 against the requirements gave F14 to F18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F14
+     - The three outline attempts of release 1.0 at 74 and 96 rows did not address the cause that the first of them recorded, the spill links and AXI wires that meet at the AXI master in the spine's centre. The second attempt's L2 bus script was kept only in a copy of the flow and never committed.
+     - medium
+     - Every layout attempt carries every justified fix of the attempts before it, from committed files, and has a run record.
+     - release 1.1 top run records
+   * - F15
+     - Eight spill links of 149 wires converge on one unit, the AXI master at the spine's centre, where the AXI port's wires also come down. This is a fault of the architecture and not of the layout. No spine below about 100 rows gave a routable top.
+     - high
+     - The spill chain (*Tile-bin sorter specification*, *AXI master*). Each slice's chunk buffers stand in its link band, four one-chunk stations carry the chunks east, and the master stands at the east end under its pins over slice 3, so no spill wire is longer than a column.
+     - ``granted_slot_empty``; ``granted_slot_arrives_full``; release 1.1 top run records (global route)
+   * - F16
+     - Layout adds 59% to the top's cells, from 38,108 in the scan netlist (top outline record) to 60,602 placed in the release run. Placement repair alone added 9,059 buffers on 4,683 long nets in the first window-32 top. An outline that counts the scan netlist at 54% is therefore far fuller once placed.
+     - medium
+     - Each of the top's run records gives the cell count of the scan netlist and after layout.
+     - release 1.1 top run records
+   * - F17
+     - The global-route setup repair can take back every change it made (F12), and a run that ends at its starting slack looks in its final figures like one that found nothing to repair.
+     - medium
+     - Each of the top's run records gives the global-route figures before and after repair, and a take-back is diagnosed in the record.
+     - release 1.1 top run records
+   * - F18
+     - The project's own checks of the targets, the floorplan and the placement ran in OpenROAD on DEF files, although the layout tool serves that step.
+     - low
+     - The floorplan, placement and target checks read each stage's database in the layout tool. On the release build the slice's floorplan and placement checks and both levels' target checks gave the same verdicts and figures there as on the DEF files in OpenROAD, and the tool notes (*Tools*) record where the two tools' messages differ.
+     - the tool notes (*Tools*); release 1.1 top run records
+
 Figures from the runs that cover a finding so far:
 
 - 13, IR drop: the routed slice drops 0.21% on VDD and 0.30% on VSS in its
@@ -226,3 +303,7 @@ Figures from the runs that cover a finding so far:
   utilisation target (see the run records of the top's routes).
 - R2 to R4 and 3: the Murphi models fail with the plan's rules and pass with
   the specification's (model checking section of the specification).
+- 18 and 19: the append model fails with the token passed on at once (64,020
+  states) and with level requests (96 states), and passes with the rules of
+  the spill chain (1,697,875 states), in one run of the model script
+  (*Tile-bin sorter specification*, *Model checking*).

@@ -146,10 +146,17 @@ of at most 128, so a ring never crosses a 4 KB boundary. A bin starts at
 chunk 0 of its ring in every pass, so a refill never wraps and reads chunks
 0 to ``ceil(count / 4) - 1`` in one burst.
 
-At most 32 writes wait for their response at any time. A write response other
-than OKAY sets the event ``AXI_WRITE_ERROR``. The chunk
-may then be lost, and the pass goes on. A read response other than OKAY sets
-``AXI_READ_ERROR``, and the drain sends the beat's data as received.
+Each write offers its address and its data in the same cycle. The two
+handshakes may complete in different cycles, and the next write is offered
+only once both have. At most 32 writes wait for their response at any time. Chunks of one
+slice are written in the order that the slice spilled them. Chunks of
+different slices are written in the order in which the sorter grants the
+slices, one a cycle at most, in round robin among the slices that have a
+chunk ready, so no slice waits behind more than seven others. Each chunk of
+a pass is written once. A write response other than OKAY sets the event
+``AXI_WRITE_ERROR``. The chunk may then be lost, and the pass goes on. A read
+response other than OKAY sets ``AXI_READ_ERROR``, and the drain sends the
+beat's data as received.
 
 APB slave
 ~~~~~~~~~
@@ -319,6 +326,8 @@ FLUSH in mid-traffic                                        lanes keep taking pa
 DRAIN before FLUSH_DONE                                     DRAIN_REFUSED, no other effect
 spill and refill of one ring                                refill reads start only in DRAINING, after every
                                                             write of the pass has its response
+full chunks in several slices at once                       the slices' chunks are written in round-robin order, as
+                                                            the AXI section gives it
 an AXI error response                                       see the AXI section; the pass continues
 a full ring                                                 see Bin contents
 =========================================================== ======================================================
@@ -330,13 +339,16 @@ Resets
 case                outcome
 =================== =====================================================================================
 core reset          (``rst_n`` low for at least 4 ``clk`` cycles) clears every register of the ``clk``
-                    domain, settings and events included, and the pass in flight is lost. From at most 8
-                    ``clk`` cycles after ``rst_n`` falls, no port takes a transfer while the core is in
-                    reset or clearing its tables afterwards (at most 300
-                    ``clk`` cycles after ``rst_n`` rises): ``tessN_ready``, ``drain_valid``,
-                    ``axi_*valid``, ``axi_bready`` and ``axi_rready`` are low. APB accesses then end with
-                    PSLVERR. The state is IDLE once clearing ends, and the lanes stay closed until START
-                    names the next patch, from which the tessellators resend.
+                    domain, settings and events included, and the pass in flight is lost.
+                    ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` follow ``rst_n`` itself and are
+                    low within one ``clk`` period after it falls, so a transfer on offer is withdrawn
+                    without its handshake while the interconnect, which is reset with the core, is in
+                    reset. From at most 8 ``clk`` cycles after ``rst_n`` falls, no port takes a transfer
+                    while the core is in reset or clearing its tables afterwards (at most 300 ``clk``
+                    cycles after ``rst_n`` rises): ``tessN_ready``, ``drain_valid``, ``axi_*valid``,
+                    ``axi_bready`` and ``axi_rready`` are low. APB accesses then end with PSLVERR. The
+                    state is IDLE once clearing ends, and the lanes stay closed until START names the
+                    next patch, from which the tessellators resend.
 APB reset           (``presetn`` low for at least 4 ``pclk`` cycles) changes no setting or state of the
                     core. An access in flight is abandoned: the core may or may not have performed it,
                     and completes its side of the handshake. The first access after ``presetn`` rises

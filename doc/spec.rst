@@ -31,11 +31,12 @@ In the slice, the reorder stage (``reorder_stage``) lets an entry of the
 oldest open patch pass straight on and holds entries of younger patches until
 the retire pointer reaches their patch. The append path (``tile_table`` and
 ``bin_cache``) then reads the tile's record, writes the entry into the tile's
-open chunk row, and sends full chunks to the spill link. The AXI master
-(``axi_master``) writes chunks to each tile's ring in memory. The patch
-sequencer (``patch_sequencer``) retires patches in order and broadcasts the
-retire pointer. At the end of a pass, FLUSH spills the partly filled chunks
-and DRAIN (``bin_drain``) reads every bin back.
+open chunk row, and sends full chunks to the slice's link band in the spine.
+The spill chain (``spill_station``) carries them east along the spine to the
+AXI master (``axi_master``), which writes them to each tile's ring in memory.
+The patch sequencer (``patch_sequencer``) retires patches in order and
+broadcasts the retire pointer. At the end of a pass, FLUSH spills the partly
+filled chunks and DRAIN (``bin_drain``) reads every bin back.
 
 =============== ===== ================================================================================
 unit            level job
@@ -43,7 +44,9 @@ unit            level job
 tess_bbox       top   one a lane: beat register, tile box, walk, window and pass limit, patch-end marks
 entry_xbar      top   queues by source and slice, allocator, reorder credits, link register
 patch_sequencer top   patch completion and the retire pointer
-axi_master      top   spill buffers, AXI writes, refill reads for the drain
+slice_link      top   one a slice: link registers, spill return stage, two chunk buffers, flush token
+spill_station   top   one a column: one chunk of the spill chain and the flush tokens
+axi_master      top   spill grants, write buffer, AXI writes, refill reads for the drain
 bin_drain       top   record fetch, refill and the drain port
 l2_station      top   one register stage of the L2 bus, two in the spine
 sorter_regs     top   APB slave on ``pclk``, handshake into ``clk``, registers and the pass states
@@ -187,26 +190,144 @@ accepted. PERF_CYCLES and PERF_APPENDS wrap at 2^32, DROP_COUNT saturates, and
 appends are counted after the return link stages.
 
 The pass states and the rules for each register are in the interface
-description. FLUSH_DONE needs the pointer past FLUSH_PATCH, ``flush_done``
-from every slice (which comes back through the same stages as the spill
-link, so any chunk sent before it has arrived), an empty spill buffer in the
-AXI master and no write waiting for its response.
+description. FLUSH_DONE waits for the pointer to pass FLUSH_PATCH and for the
+AXI master's flush tokens and idle output, as *AXI master* below describes.
 
 AXI master
 ~~~~~~~~~~
 
-The master has two chunk buffers per slice, matching the slice's two spill
-credits, and returns a credit when a buffer empties. A slice's buffers empty
-in the order they filled, and they also serve as the spill link's second
-spine stage. A write counts as outstanding from the cycle its chunk enters the
-AW and W registers until its response is registered. ``axi_bready`` and
-``axi_rready`` are low in reset and while clearing, and read data passes
-through one holding register. A round robin picks one
-full buffer a cycle, and the address is ``BIN_BASE + (tile * TILE_CHUNKS +
-chunk) * 32`` with the global tile ``{local[7:4], slice[2], local[3:0],
-slice[1:0]}``. Writes are single beats with AW and W offered together, and at
-most 32 may wait for their response. Refill reads for the drain are one burst
-a tile, in tile order, with ID 0, so their data returns in order.
+Spilled chunks reach the AXI master at the east end of the spine over the
+spill chain, which is one chunk wide at every point of the spine. A chunk
+leaves its slice as two 128-bit beats, the second with ``spill_last``, and
+the slice holds two spill credits.
+
+In the link band beside slice ``s`` (``slice_link``), the beats pass the one
+spill return stage and fill one of the band's two chunk buffers. With the
+first beat the buffer also stores the chunk's place in memory as an 18-bit
+chunk offset from BIN_BASE, ``({global tile} << TILE_CHUNKS_LOG2) | chunk``,
+with the global tile ``{local[7:4], slice[2], local[3:0], slice[1:0]}``.
+Forming it here keeps the shift off the address path. For example, chunk 2 of
+local tile 0x13 in slice 5 belongs to global tile 205 (``tx`` 13, ``ty`` 3),
+and with TILE_CHUNKS_LOG2 = 3 its offset is 205 * 8 + 2 = 1642. Once the
+second beat has filled a buffer, the band sends the master one registered
+pulse on ``spill_ready``. The buffers empty in the order they filled.
+
+The master keeps a 2-bit count of announced chunks for each of the eight
+bands, adding one for each pulse and taking one off for each grant. In each
+cycle outside clearing it grants at most one band, in round-robin order from
+the band after the one granted last, among the bands whose count is above
+zero, and only while its write buffer has an entry that no earlier grant
+holds. Because a band is granted only for a chunk that it has announced, a
+grant never reaches an empty band, as it could with a level request that the
+master sees a cycle late. The master registers its grant and sends it to the
+band in the next cycle. Bands ``c`` and ``c + 4`` share column ``c``, and a
+band in column ``c`` holds the grant for ``c`` more cycles in flops of its own
+before it loads its chunk, so every granted chunk reaches the end of the chain
+exactly five cycles after the grant decision in cycle ``t``:
+
+====== ====================== ============================= ==================
+column band loads its chunk   chunk in the column's station chunk in station 3
+====== ====================== ============================= ==================
+0      end of t + 1           t + 2                         t + 5
+1      end of t + 2           t + 3                         t + 5
+2      end of t + 3           t + 4                         t + 5
+3      end of t + 4           t + 5                         t + 5
+====== ====================== ============================= ==================
+
+The load takes the band's older full buffer into the column's station and
+empties it. The slice gets its spill credit back at once, through the link's
+``spill_credit`` register in the cycle after the grant reaches the band, and
+so ahead of the load in columns 1 to 3. That is safe because the slice's next
+chunk needs at least five cycles from the credit to reach a buffer, while the
+load waits three cycles at most.
+
+A station (``spill_station``) stands in the spine between its column's north
+and south bands. In every cycle it takes either the chunk of the station to
+its west or the chunk of the band granted for this slot, and hands it one
+column east. It carries the 256 data bits, the offset, the four keep bits and
+a valid bit. Each grant decision owns the slot that reaches station 3 five
+cycles later, so a granted band always finds its slot empty and no slot is
+lost while chunks wait.
+
+Every chunk that leaves station 3 is written into the master's write buffer of
+seven entries (``DEPTH``). The AW and W registers load the oldest entry when
+both are free or are being taken in this cycle, the core is not clearing, and
+fewer than 32 writes await their response. The entry is then free for a new
+grant. From a decision in cycle ``t`` the chunk is in the buffer at the end of
+``t + 5`` and in the AW and W registers at the end of ``t + 6`` at the
+earliest, and its entry can be granted again in ``t + 7``. Seven entries
+therefore sustain one grant a cycle while the AXI port is always ready, and
+AXI back-pressure stops the grants, never the chain. We left out a bypass from
+the chain to the AW and W registers. It would save one entry, but it would put
+AWREADY and WREADY on the entries' enables, and the top's worst path already
+runs from WREADY to the output registers' clock-gate enable.
+
+The write address is ``BIN_BASE + offset * 32``. Because BIN_BASE is 4 KB
+aligned, only the offset's bits 17:7 are added to BIN_BASE's page number in
+front of the AW register, and bits 6:0 become address bits 11:5. Writes are
+single beats with AW and W offered together and ID 0, and at most 32 may wait
+for their response. A write counts as outstanding from the cycle its chunk
+enters the AW and W registers until its response is registered. Chunks of
+different slices reach memory in grant order, and chunks of one slice in the
+order that the slice sent them, since a band's grants all have the same delay
+and the write buffer is a queue. No slice waits behind more than seven others.
+
+A slice's ``flush_done`` passes the link's two return stages. The band passes
+it on as its flush token only while both chunk buffers are empty, no chunk is
+half filled and no beat is in the return stage, so the token leaves the band
+at least one cycle behind the band's last chunk. Each station carries an 8-bit
+token vector along with its chunk. It passes on the bits of the bands to its
+west and puts in those of its own column's two bands. The master registers the
+vector of station 3 as ``flush_tokens``, which take the place of the slices'
+``flush_done`` bits at the register block. FLUSH is done when the pointer has
+passed FLUSH_PATCH, all eight tokens have arrived, the write buffer is empty
+and no write awaits its response. A chunk still in the chain needs no term of
+its own, because its band's token travels behind it.
+
+The interconnect is reset with our core domain, but the master's synchronous
+reset acts three cycles after ``rst_n`` falls at the earliest. ``axi_awvalid``,
+``axi_wvalid`` and ``axi_arvalid`` are therefore the master's valid registers
+ANDed with ``rst_n``, so they are low from the cycle in which ``rst_n`` is
+asserted. The path from ``rst_n`` to them is timed by the reset ports'
+maximum delay of 943 ps. ``axi_bready`` and ``axi_rready`` are low in reset
+and while clearing. Read data passes through one holding register. Refill
+reads for the drain are one burst a tile, in tile order, with ID 0, so their
+data returns in order.
+
+The registers of the spill path:
+
+=============== ========================= ======================================================
+register        size                      holds
+=============== ========================= ======================================================
+chunk buffers   2 a band, 278 bits each   data, offset and keep of a chunk, in ``slice_link``
+station         4, 287 bits each          data, offset, keep, valid and the token vector
+ready counts    2 bits a band             chunks announced and not yet granted
+round robin     3 bits                    the band after the one granted last
+space           4 bits                    write buffer entries that no grant holds
+grant           8 flops                   the master's registered grant, one bit a band
+load delay      ``c`` flops a band        in each band of column ``c``, 12 in all
+write buffer    7 entries of 278 bits     data, offset and keep of a chunk
+outstanding     6 bits                    writes waiting for their response, at most 32
+flush tokens    8 bits                    the token vector of station 3
+=============== ========================= ======================================================
+
+The RTL checks the spill path with these assertions:
+
+========================= =============== ==============================================================
+assertion                 module          rule
+========================= =============== ==============================================================
+grant_finds_chunk         ``slice_link``  a band loads only when its older buffer is full
+fill_finds_buffer_empty   ``slice_link``  the first beat of a chunk finds its buffer empty, although the
+                                          credit went back before the load
+granted_slot_empty        ``tile_sorter`` a band loads only into an empty slot, and the two bands of a
+                                          column never load in one cycle
+granted_slot_arrives_full ``tile_sorter`` station 3 holds a chunk exactly four cycles after a grant has
+                                          reached the bands, and at no other time
+drain_read_after_writes   ``axi_master``  no AXI read is offered while a chunk is in the write buffer or
+                                          the AW and W registers, or a write awaits its response
+drain_read_after_chain    ``tile_sorter`` no AXI read is offered while a chunk is in the chain
+axi_valids_low_in_reset   ``tile_sorter`` the three AXI valids are low while ``rst_n`` is low
+========================= =============== ==============================================================
 
 Drain
 ~~~~~
@@ -314,15 +435,17 @@ and pulses ``drop_pulse``.
 Flush and records
 ~~~~~~~~~~~~~~~~~
 
-When ``flush_req`` is high and the reorder stage, the append path, the
-waiting rows and the spill buffer are empty, the slice walks its 256 records,
-spills the open row of each tile that holds one with ``spill_keep`` marking
-its entries, and clears the ``open`` flag. Once the walk's last chunk has left
-the spill buffer, it holds ``flush_done`` high until ``flush_req`` falls.
-Raising it at the end of the walk would let it overtake that chunk. A record request reads the tile's record, answers
-with its count four cycles later and writes zero back. Record requests come
-only after FLUSH_DONE, when no tile holds a row, and entries and record
-requests come only after ``slice_ready``.
+When ``flush_req`` is high and the reorder stage, the append path, the waiting
+rows and the spill buffer are empty, the slice walks its 256 records, spills
+the open row of each tile that holds one with ``spill_keep`` marking its
+entries, and clears the ``open`` flag. Once the walk's last chunk has left the
+spill buffer, it holds ``flush_done`` high until ``flush_req`` falls. Raising
+it at the end of the walk would let it overtake that chunk. In the top, the
+slice's link band turns ``flush_done`` into a flush token that follows the
+slice's last chunk down the spill chain (*AXI master*). A record request reads
+the tile's record, answers with its count four cycles later and writes zero
+back. Record requests come only after FLUSH_DONE, when no tile holds a row,
+and entries and record requests come only after ``slice_ready``.
 
 Sizes and floorplan
 -------------------
@@ -405,20 +528,27 @@ and its read data to the drain) overflowed global routing by 17,346 tracks,
 and by 8,275 with the L2 bus kept to M6 over the north slices, and a spine of
 96 rows still left 16,682 markers in the detailed router's sixth round (top
 outline record). The overflow that stays lies where the spine's wires rise to
-the slices' pins beside slices 2 and 6. The spine is therefore sized for 29%:
-148 rows, 40.0 um, and an outline 234.4 um high (148,626 um2). That misses
-the 54% target and the outline's area goal, which stay listed as open. The lanes
-stand at the west end beside their pins, the crossbar and sequencer next to
-them, the register block and the AXI master near the centre below their pins,
-the drain unit at the east end, and each slice's link registers in the spine
-beside it. The L2 stations stand at one third and two thirds of the spine.
-The top routes on M2 to M7 and only on M6 and M7 over the slices; M8 and M9
-carry power.
+the slices' pins beside slices 2 and 6, where the spill links of four slices
+and the AXI port's wires came down to the AXI master. The release 1.0 layout
+therefore has a spine sized for 29%, 148 rows (40.0 um) and an outline 234.4
+um high (148,626 um2). That misses the 54% target and the outline's area goal,
+which stay listed as open. The same overflow is the reason that the spill path
+is now one chunk wide along the whole spine (*AXI master*), with the master at
+the east end.
+
+The lanes stand at the west end beside their pins, the crossbar and sequencer
+next to them and the register block near the centre. The AXI master and the
+drain unit stand at the east end, the master under the AXI pins. Each slice's
+link band, with its link registers and its two chunk buffers, stands in the
+spine beside the slice, and each column's spill station stands between the
+column's north and south bands. The L2 stations stand at one third and two
+thirds of the spine. The top routes on M2 to M7 and only on M6 and M7 over the
+slices; M8 and M9 carry power.
 
 Pins of the top stand on M4 and M6 on the west and east edges and on M5 and
 M7 on the north and south edges. The lanes and ``l2_in`` enter on the west,
 ``l2_out`` and the drain leave on the east, the AXI port stands on the north
-edge over slices 1 and 2, and the APB port, scan, resets and ``pclk`` on the
+edge over slice 3, and the APB port, scan, resets and ``pclk`` on the
 south. The AXI pins' buffers stand in the spine's top rows below their pins.
 ``clk`` enters at the mouth of the centre south channel.
 
@@ -480,9 +610,10 @@ entries        ``entry_valid``, ``entry_data``,           in     566    0      s
 retire pointer ``retire_ptr``                             in     566    0      the same stage as the entries
 credits        ``credit_valid``, ``credit_class``         out    566    -50    first of two return stages
 spill link     ``spill_valid``, ``spill_data``,           out    566    -50    the one spill return stage, ahead of
-               ``spill_tile``, ``spill_chunk``,                                the AXI master's chunk buffers
+               ``spill_tile``, ``spill_chunk``,                                the link band's chunk buffers
                ``spill_keep``, ``spill_last``
-spill credit   ``spill_credit``                           in     566    0      forward stage, from the AXI master
+spill credit   ``spill_credit``                           in     566    0      forward stage, set by the AXI master's
+                                                                               grant
 records        ``rec_req_valid``, ``rec_req_tile``        in     566    0      forward stage, from the drain unit
 records        ``rec_rsp_valid``, ``rec_rsp_count``       out    566    -50    first of two return stages
 control        ``rst``, ``tile_chunks_log2``,             in     566    0      slice reset stage, forward stage
@@ -556,7 +687,9 @@ Model checking
 --------------
 
 The ordering rules and the slice's append pipeline were checked in Murphi
-before their RTL was written. The two models are in ``model/murphi``.
+before their RTL was written, and the append model's link band, grants and
+write buffer were brought in line with the RTL of the spill chain. The two
+models are in ``model/murphi``.
 ``make model`` runs them with ``model/murphi/run.sh``, outside CI. The script
 needs the ``rumur`` package and a C compiler, and installs nothing. It builds
 each verifier with ``cc -O2 -mcx16`` and runs it on four threads with a limit
@@ -619,10 +752,12 @@ of two patches (145,806), an entry of the oldest patch passing straight
 Append pipeline model
 ~~~~~~~~~~~~~~~~~~~~~
 
-``append.m`` models one slice cycle by cycle. One rule firing is one ``clk``
-cycle, and its inputs are chosen freely each cycle: an arriving entry (none,
-or either tile with the oldest or the next patch, while a reorder credit is
-free), a pointer step, an AXI write accepted and a write response.
+``append.m`` models one slice and its link band cycle by cycle. One rule
+firing is one ``clk`` cycle, and its inputs are chosen freely each cycle: an
+arriving entry (none, or either tile with the oldest or the next patch, while
+a reorder credit is free), a pointer step, a grant to the band, an AXI write
+accepted and a write response. A cycle without a grant while the band has an
+announced chunk stands for a grant to another band.
 
 ================================ ==========================================
 item                             size
@@ -631,15 +766,23 @@ tiles, rows                      2, 2
 reorder slots, window, patches   2, 2, 2
 entries per tile                 up to 5 (chunk 0 and one of chunk 1)
 spill buffer                     2 chunks
-master buffers for the slice     2, with 2 writes waiting at most
+chunk buffers in the link band   2
+write buffer                     1 entry, with 1 write waiting at most
 ================================ ==========================================
 
 Within a cycle the model works in this order, and the RTL must give the same
 outcome:
 
 1. The record stage reads the register file (old word if written this cycle).
-2. The AXI master takes a write and a response, and the spill link delivers
-   last cycle's chunk or ``flush_done``.
+2. The AXI master takes a response and writes its oldest write buffer entry,
+   which frees that entry for grants from the next cycle on. The token moves
+   on towards the master, and the band puts in its token if ``flush_done``
+   has reached it and both chunk buffers are empty. A grant moves the band's
+   older chunk into the write buffer and returns the slice's credit, and the
+   master counts last cycle's announcement. The spill link delivers last
+   cycle's chunk, which fills a chunk buffer and is announced, or
+   ``flush_done``. FLUSH is done if the token has arrived, the write buffer
+   is empty and no write waits for its response.
 3. The spill buffer sends a beat if it holds a credit, and the bank data of
    last cycle's bypass enters the spill buffer.
 4. The pointer step splices the reached patch's list onto the release list.
@@ -659,11 +802,15 @@ The model checks that every entry reaches memory exactly once in its chunk
 position (bank ``k`` of chunk ``c`` holds entry ``4c + k``), that FLUSH_DONE
 comes only when every entry of every bin is in memory, that an open row
 belongs to exactly one tile record and every row is free after the flush, that
-reorder credits are conserved, that the reorder stage keeps patch order, and
-that the update stage always sees the tile's current count. For deadlock, a
-state in which no choice of inputs changes anything is an error unless FLUSH
-is done. Covers confirm a waiting row spilled, back-to-back appends to one
-tile, an append stalled for a row and a flush spilling an open row.
+reorder and spill credits are conserved, that the reorder stage keeps patch
+order, that the update stage always sees the tile's current count, that a
+grant always finds a chunk in the band, that the master's count equals the
+band's chunks not yet announced or granted, and that every grant holds a
+write buffer entry. For deadlock, a state in which no choice of inputs changes
+anything is an error unless FLUSH is done. Covers confirm a waiting row
+spilled, back-to-back appends to one tile, an append stalled for a row, a
+flush spilling an open row, the token waiting behind a chunk in the band and
+a grant waiting for write buffer space.
 
 Results
 ~~~~~~~
@@ -671,20 +818,24 @@ Results
 ============================= ========================== ========= ======= =======================================
 model                         rules                      states    time    result
 ============================= ========================== ========= ======= =======================================
-ordering                      this specification         5,330,862 99 s    no error
-ordering                      splice when passed         307,882   5 s     bin out of patch order
-ordering                      patch from the pointer     149,619   2 s     wrong patch number in a bin
-ordering                      limit only at FLUSH        1,256,968 16 s    next-pass entry binned in the pass
-ordering                      both, pass of two patches  1,396,141 17 s    deadlock, FLUSH never done
-append                        this specification         1,231,568 80 s    no error
-append                        idle without spill state   308       0 s     FLUSH done with entries outside memory
-append                        done at the walk's end     28,582    1 s     FLUSH done with entries outside memory
+ordering                      this specification         5,330,862 90 s    no error
+ordering                      splice when passed         88,410    1 s     bin out of patch order
+ordering                      patch from the pointer     54,114    1 s     wrong patch number in a bin
+ordering                      limit only at FLUSH        1,790,373 25 s    next-pass entry binned in the pass
+ordering                      both, pass of two patches  21,823    0 s     deadlock, FLUSH never done
+append                        this specification         1,697,875 136 s   no error
+append                        idle without spill state   2,327     0 s     FLUSH done with entries outside memory
+append                        done at the walk's end     25,558    1 s     FLUSH done with entries outside memory
+append                        token passed on at once    64,020    3 s     FLUSH done with entries outside memory
+append                        level requests             96        0 s     grant finds no chunk
 ============================= ========================== ========= ======= =======================================
 
-The times are for four threads on the project machine, which was shared with
+The figures are those of one ``make model`` run with the append model of the
+spill chain, on four threads of the project machine, which was shared with
 other jobs. The state counts of the failing runs vary from run to run, because
-the threads race to the first error. The whole script, with its eight builds,
-takes about nine minutes.
+the threads race to the first error. The level-request run has a write buffer
+of two entries, so that two grants can follow each other. The whole script,
+with its ten builds, took 9 minutes 46 seconds.
 
 Cases from the design review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,6 +852,11 @@ FLUSH hangs when a lane has taken a patch of     fails (counterexamples 3, 4) pa
 the next pass                                                                 lane limit at all times
 a patch's held entries released one patch late   fails (counterexample 2)     passes: splice when the
 (splice when passed)                                                          pointer reaches the patch
+FLUSH done while the last chunk waits in its     fails (counterexample 8)     passes: the token leaves
+link band (design review case 18)                                             the band only with both
+                                                                              chunk buffers empty
+a band granted twice for one chunk (design       fails (counterexample 9)     passes: the master grants
+review case 19)                                                               only announced chunks
 ================================================ ============================ ===========================
 
 Counterexamples
@@ -708,8 +864,10 @@ Counterexamples
 
 Each counterexample below is the error trace of a model, written as the events
 that a directed test replays. Lanes, patches and tiles are those of the trace.
-Every one of them is a directed test of the testbench, which checks the bins
-and the register outcome named at the end.
+Counterexamples 1 to 7 are directed tests of the testbench, which checks the
+bins and the register outcome named at the end. The testbench has no directed
+test for 8 and 9, whose cases the flush_drain run and the assertions of *AXI
+master* cover.
 
 1. Patch number taken from the pointer (earlier rule: a held entry is stored
    without its patch number, which is restored from the list it sits on).
@@ -769,16 +927,16 @@ and the register outcome named at the end.
    when every slice has spilled its open rows and no write waits for its
    response).
 
-   a. AWREADY is held low, so the slice's two master buffers and its spill
-      buffer are full of chunks of other tiles.
+   a. AWREADY is held low, so the two chunk buffers of the slice's link band
+      and its spill buffer are full of chunks of other tiles.
    b. One entry of the last patch goes to each of two tiles of the slice.
    c. The pointer passes FLUSH_PATCH. The slice counts as idle, walks its
       records and puts both open rows into the spill buffer.
    d. With no write waiting, FLUSH_DONE is set while those chunks are still in
       the slice. With the rules of *Flush and records*, the walk waits for the
-      waiting rows and the spill buffer, and FLUSH_DONE waits for the
-      ``flush_done`` that follows the last chunk down the spill link, an empty
-      master buffer and the last response.
+      waiting rows and the spill buffer, and FLUSH_DONE waits for the flush
+      token that follows the last chunk out of the link band, an empty write
+      buffer and the last response.
 
 6. ``flush_done`` at the end of the walk (the text of *Flush and records* read
    literally).
@@ -809,6 +967,31 @@ and the register outcome named at the end.
    only when no entry is being read out of it, and it is judged after the
    splice of the same cycle.
 
+8. Flush token passed on at once (earlier rule: the band passes ``flush_done``
+   on as soon as it arrives, design review case 18).
+
+   a. The two chunk buffers of the link band and the slice's spill buffer
+      hold chunks of other tiles, and the slice has no spill credit.
+   b. One entry of the last patch goes to tile 0, and the pointer passes
+      FLUSH_PATCH. The walk puts tile 0's open row into the spill buffer.
+   c. Grants and writes take three of the older chunks. Tile 0's chunk then
+      reaches the band behind the last older one, and ``flush_done`` follows.
+   d. The master grants other bands, so both chunks wait in the band. The
+      token goes on at once, the write buffer empties and the last response
+      returns, so FLUSH is done with tile 0's chunk still in the band. With
+      the token held until both chunk buffers are empty, FLUSH waits for that
+      chunk's grant, its write and its response.
+
+9. Level requests (earlier rule: the master grants a band while the band's
+   request, seen two cycles late, is high, design review case 19).
+
+   a. The band holds two chunks, and the write buffer has two entries free.
+   b. The master grants the band in two consecutive cycles, and the band
+      empties.
+   c. The request that the master sees still reads high, so it grants the
+      band a third time, for a chunk that the band does not have. With one
+      pulse a chunk and a count, the count is zero after the second grant.
+
 Decisions
 ~~~~~~~~~
 
@@ -829,9 +1012,12 @@ These choices were made for the models, and the RTL follows them.
 Some choices belong to the models only. In the ordering model the credits
 return to the crossbar in the step in which their entry leaves the reorder
 stage, and the pointer waits when a link already holds two messages. In the
-append model the slice starts in mid-pass, with its spill buffer and its two
-master buffers holding chunks of other tiles and no spill credit, so that a row
-waits after a few appends. Writing those chunks gives the state after reset.
+append model the slice starts in mid-pass, with its spill buffer and the two
+chunk buffers of its link band holding chunks of other tiles and no spill
+credit, so that a row waits after a few appends. Writing those chunks gives
+the state after reset. A grant there moves the chunk straight into the write
+buffer, because the chain delays a chunk and its band's token alike, and the
+token reaches the master two cycles after the band puts it in.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -846,8 +1032,11 @@ the append path, which it takes as an immediate bin append; reset and drain.
 The append model leaves out: the bin cache's read latency (bank data is taken
 in the cycle of the read); the register-file write of an entry joining a list
 and the link flip-flops' timing; ring overflow and ``drop_pulse``; record
-requests from the drain; other slices and the AXI master's round robin (the
-spill link is one register, and a credit returns in the cycle its buffer is
-written); more than two writes waiting; and more than two patches. A cycle of
+requests from the drain; other bands, which appear only as cycles without a
+grant, and the round robin; the chain's stations and the grant delay, so the
+slice's spill credit returns in the cycle of the grant; the AW and W
+registers, so a write leaves the write buffer in one step; a write buffer of
+more than one entry (two in the level-request run) and more than one write
+waiting; and more than two patches. A cycle of
 states that makes no progress is not looked for in this model, only a state
 that no input can leave.

@@ -7,19 +7,26 @@ const
   PATCHES: 2;
   WINDOW: 2;
   SPILL_DEPTH: 2;
-  MASTER_BUFFERS: 2;
-  OUTSTANDING: 2;
+  BAND_BUFFERS: 2;
+  WRITE_BUFFER: 1;
+  OUTSTANDING: 1;
   TILE_ENTRIES: 5;
   TILE_CHUNKS: 2;
 
-  -- The slice starts in mid-pass with its spill buffer and both of its master
-  -- buffers holding chunks of other tiles and no spill credit, so that rows
-  -- wait after a few appends. Draining them gives the state after reset.
+  -- The slice starts in mid-pass with its spill buffer and both chunk
+  -- buffers of its link band holding chunks of other tiles and no spill
+  -- credit, so that rows wait after a few appends. Draining them gives the
+  -- state after reset.
   START_BUSY: true;
 
   -- Rules of the architecture plan and the literal reading of the flush text
   PLAN_FLUSH_IDLE: false;
   DONE_AT_WALK_END: false;
+
+  -- Earlier rules of the spill chain: the band passes flush_done on at once,
+  -- and the master grants on a level request instead of a count
+  TOKEN_UNGATED: false;
+  LEVEL_REQUESTS: false;
 
 
 type
@@ -108,7 +115,7 @@ type
     spill: array [0..SPILL_DEPTH - 1] of chunk_t;
     spill_count: 0..SPILL_DEPTH;
     second_beat: boolean;
-    spill_credits: 0..MASTER_BUFFERS;
+    spill_credits: 0..BAND_BUFFERS;
 
     -- flush
     flush_req: boolean;
@@ -116,13 +123,24 @@ type
     walk_tile: 0..TILES;
     slice_done: boolean;
 
-    -- spill link and AXI master
+    -- spill link and link band
     link_kind: link_kind_t;
     link_chunk: chunk_t;
-    master: array [0..MASTER_BUFFERS - 1] of chunk_t;
-    master_count: 0..MASTER_BUFFERS;
+    band: array [0..BAND_BUFFERS - 1] of chunk_t;
+    band_count: 0..BAND_BUFFERS;
+    band_done: boolean;
+
+    -- spill chain and AXI master
+    announce: boolean;
+    announced: 0..BAND_BUFFERS;
+    request_stage: boolean;
+    request_seen: boolean;
+    space: 0..WRITE_BUFFER;
+    chain_token: boolean;
+    write_buffer: array [0..WRITE_BUFFER - 1] of chunk_t;
+    write_count: 0..WRITE_BUFFER;
+    token_seen: boolean;
     outstanding: 0..OUTSTANDING;
-    done_seen: boolean;
     flush_done: boolean;
     memory: array [tile_t] of array [chunk_index_t] of 0..4;
 
@@ -258,7 +276,7 @@ end;
 --   pointer + (arrival - 1) % 2
 
 procedure clock(var s: state_t; arrival: 0..2 * TILES; step: boolean;
-                write: boolean; response: boolean);
+                grant: boolean; write: boolean; response: boolean);
 var busy: array [bank_t] of boolean;
     wrote: boolean;
     wrote_tile: tile_t;
@@ -275,6 +293,7 @@ var busy: array [bank_t] of boolean;
     i: slot_t;
     read_record: tile_record_t;
     done: boolean;
+    space: 0..WRITE_BUFFER;
 begin
   for b: bank_t do busy[b] := false; endfor;
   wrote := false;
@@ -285,38 +304,74 @@ begin
     read_record := s.records[s.read.tile];
   endif;
 
-  -- AXI responses and writes
+  -- AXI responses, and writes from the oldest write buffer entry. An entry
+  -- that a write frees is granted again from the next cycle on.
+  space := s.space;
   if response & s.outstanding > 0 then
     s.outstanding := s.outstanding - 1;
   endif;
-  if write & s.master_count > 0 & s.outstanding < OUTSTANDING then
-    memory_write(s, s.master[0]);
-    for j := 0 to MASTER_BUFFERS - 1 do
-      if j + 1 < MASTER_BUFFERS then s.master[j] := s.master[j + 1]; endif;
+  if write & s.write_count > 0 & s.outstanding < OUTSTANDING then
+    memory_write(s, s.write_buffer[0]);
+    for j := 0 to WRITE_BUFFER - 1 do
+      if j + 1 < WRITE_BUFFER then s.write_buffer[j] := s.write_buffer[j + 1]; endif;
     endfor;
-    undefine s.master[MASTER_BUFFERS - 1];
-    s.master_count := s.master_count - 1;
+    undefine s.write_buffer[WRITE_BUFFER - 1];
+    s.write_count := s.write_count - 1;
     s.outstanding := s.outstanding + 1;
-    s.spill_credits := s.spill_credits + 1;
+    s.space := s.space + 1;
   endif;
 
-  -- Spill link delivery
+  -- The token reaches the master through the chain, a cycle behind the
+  -- band's last chunk at least, and the band passes flush_done on only once
+  -- both buffers are empty
+  if s.chain_token then
+    s.token_seen := true;
+  endif;
+  if s.band_done & (TOKEN_UNGATED | s.band_count = 0) then
+    s.chain_token := true;
+  endif;
+
+  -- A grant takes the band's older chunk into write buffer space that the
+  -- master holds for it
+  if grant & space > 0 & (LEVEL_REQUESTS ? s.request_seen : s.announced > 0) then
+    assert s.band_count > 0 "grant finds no chunk";
+    assert s.write_count < WRITE_BUFFER "write buffer overflow";
+    s.write_buffer[s.write_count] := s.band[0];
+    s.write_count := s.write_count + 1;
+    for j := 0 to BAND_BUFFERS - 1 do
+      if j + 1 < BAND_BUFFERS then s.band[j] := s.band[j + 1]; endif;
+    endfor;
+    undefine s.band[BAND_BUFFERS - 1];
+    s.band_count := s.band_count - 1;
+    s.spill_credits := s.spill_credits + 1;
+    s.space := s.space - 1;
+    if !LEVEL_REQUESTS then
+      s.announced := s.announced - 1;
+    endif;
+  endif;
+  if s.announce & !LEVEL_REQUESTS then
+    s.announced := s.announced + 1;
+  endif;
+  s.announce := false;
+
+  -- Spill link delivery into the band
   if s.link_kind = CHUNK then
-    assert s.master_count < MASTER_BUFFERS "chunk sent without a buffer";
-    s.master[s.master_count] := s.link_chunk;
-    s.master_count := s.master_count + 1;
+    assert s.band_count < BAND_BUFFERS "chunk sent without a buffer";
+    s.band[s.band_count] := s.link_chunk;
+    s.band_count := s.band_count + 1;
+    s.announce := true;
   elsif s.link_kind = DONE then
-    s.done_seen := true;
+    s.band_done := true;
   endif;
   s.link_kind := IDLE;
   undefine s.link_chunk;
 
-  -- Flush completion at the top
+  -- Flush completion at the master
   if !s.flush_done then
     if PLAN_FLUSH_IDLE then
       done := s.slice_done & s.outstanding = 0;
     else
-      done := s.done_seen & s.master_count = 0 & s.outstanding = 0;
+      done := s.token_seen & s.write_count = 0 & s.outstanding = 0;
     endif;
     if done then
       assert memory_complete(s) "FLUSH done with entries not in memory";
@@ -555,8 +610,15 @@ begin
         | (s.spill_count = 0 & !s.second_beat)) then
     s.slice_done := true;
   endif;
-  if s.slice_done & !s.done_seen & s.link_kind = IDLE & !PLAN_FLUSH_IDLE then
+  if s.slice_done & !s.band_done & s.link_kind = IDLE & !PLAN_FLUSH_IDLE then
     s.link_kind := DONE;
+  endif;
+
+  -- A level request reaches the master two cycles late, which stands for the
+  -- round trip of request and grant
+  if LEVEL_REQUESTS then
+    s.request_seen := s.request_stage;
+    s.request_stage := s.band_count > 0;
   endif;
 end;
 
@@ -606,31 +668,53 @@ begin
   st.walk_tile := 0;
   st.slice_done := false;
   st.link_kind := IDLE;
+  st.band_done := false;
+  st.announce := false;
+  st.request_stage := false;
+  st.request_seen := false;
+  st.space := WRITE_BUFFER;
+  st.chain_token := false;
+  st.write_count := 0;
+  st.token_seen := false;
   st.outstanding := 0;
-  st.done_seen := false;
   st.flush_done := false;
   if START_BUSY then
     st.spill_credits := 0;
-    st.master_count := MASTER_BUFFERS;
-    for j := 0 to MASTER_BUFFERS - 1 do
-      st.master[j].keep := 4;
+    st.band_count := BAND_BUFFERS;
+    st.announced := BAND_BUFFERS;
+    st.request_stage := LEVEL_REQUESTS;
+    st.request_seen := LEVEL_REQUESTS;
+    for j := 0 to BAND_BUFFERS - 1 do
+      st.band[j].keep := 4;
     endfor;
     st.spill_count := SPILL_DEPTH;
     for j := 0 to SPILL_DEPTH - 1 do
       st.spill[j].keep := 4;
     endfor;
   else
-    st.spill_credits := MASTER_BUFFERS;
-    st.master_count := 0;
+    st.spill_credits := BAND_BUFFERS;
+    st.band_count := 0;
+    st.announced := 0;
   endif;
 end;
 
-ruleset arrival: 0..2 * TILES; step: boolean; write: boolean; response: boolean do
+-- A grant, write or response that cannot happen would repeat the cycle
+-- without it, so those choices are left out.
+function master_allowed(s: state_t; grant: boolean; write: boolean;
+                        response: boolean): boolean;
+begin
+  return (!grant | (s.space > 0 & (LEVEL_REQUESTS ? s.request_seen : s.announced > 0)))
+       & (!write | s.write_count > 0)
+       & (!response | s.outstanding > 0);
+end;
+
+ruleset arrival: 0..2 * TILES; step: boolean; grant: boolean; write: boolean;
+        response: boolean do
   rule "clock"
-    arrival_allowed(st, arrival, step)
+    arrival_allowed(st, arrival, step) & master_allowed(st, grant, write, response)
   ==>
   begin
-    clock(st, arrival, step, write, response);
+    clock(st, arrival, step, grant, write, response);
   endrule;
 endruleset;
 
@@ -661,6 +745,17 @@ invariant "reorder credits conserved"
 invariant "rows home after flush"
   !st.flush_done | forall r: row_t do st.row[r].state = FREE endforall;
 
+invariant "spill credits conserved"
+  st.spill_credits + (st.second_beat ? 1 : 0) + (st.link_kind = CHUNK ? 1 : 0)
+  + st.band_count = BAND_BUFFERS;
+
+invariant "master counts the band's chunks"
+  LEVEL_REQUESTS
+  | st.announced + (st.announce ? 1 : 0) = st.band_count;
+
+invariant "write buffer space held for every grant"
+  st.space + st.write_count = WRITE_BUFFER;
+
 -- A state in which no input changes anything is a deadlock, so the finished
 -- slice toggles a spare bit to keep the check quiet there.
 rule "pass over"
@@ -682,3 +777,9 @@ cover "append stalls for a row"
 
 cover "flush spills an open row"
   st.walking & st.spill_count > 0;
+
+cover "token waits behind a chunk in the band"
+  st.band_done & st.band_count > 0;
+
+cover "grant waits for write buffer space"
+  st.announced > 0 & st.space = 0;

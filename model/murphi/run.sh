@@ -106,6 +106,11 @@ for target in $targets; do
         PLAN_FLUSH_IDLE=true
       check append_done_at_walk_end append stuttering "FLUSH done with entries not in memory" \
         DONE_AT_WALK_END=true
+      check append_token_ungated append stuttering "FLUSH done with entries not in memory" \
+        TOKEN_UNGATED=true
+      # A second write buffer entry lets two grants follow each other
+      check append_level_requests append stuttering "grant finds no chunk" \
+        LEVEL_REQUESTS=true WRITE_BUFFER=2
       ;;
     *)
       echo "run.sh: unknown model $target" >&2
