@@ -211,3 +211,4 @@ doc/pin_map.inc: build/tile_sorter/final.odb scripts/pin_map.tcl
 	PIN_DB=$< PIN_MAP=$@ $(PNR_RUN) scripts/pin_map.tcl
 
 include scripts/checks.mk
+include tests/axi_master/unit.mk

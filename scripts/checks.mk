@@ -59,7 +59,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-scan-shift: $(CHECKS)/$(level)/scan_sh
 $(foreach level,$(LEVELS),$(eval $(level)-reset-check: $(CHECKS)/$(level)/reset_check.ok))
 $(foreach level,$(LEVELS),$(eval $(level)-targets: $(CHECKS)/$(level)/targets.ok))
 
-checks: $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-reset-check $(level)-targets)
+checks: $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-reset-check $(level)-targets) axi-master-unit
 
 # Flat timing and clock figures across both levels at each corner, from the
 # sign-off runs' netlists and parasitics (scripts/flat_load.tcl names the files)
