@@ -46,6 +46,9 @@ set channel_area [expr {6 * ($column_pitch - $slice_width) * $slice_height}]
 set free_area [expr {$cell_area / $spine_utilisation}]
 set spine_rows [expr {int(ceil(($free_area - $channel_area) / $die_width / $row_height))}]
 set spine_rows [expr {max(8, $spine_rows + $spine_rows % 2)}]
+if {[info exists spine_rows_planned]} {
+  set spine_rows $spine_rows_planned
+}
 set spine_bottom [expr {ceil($slice_height / $row_height - 1e-9) * $row_height}]
 set spine_top [expr {$spine_bottom + $spine_rows * $row_height}]
 set die_height [expr {ceil(($spine_top + $slice_height) / $row_height - 1e-9) * $row_height}]

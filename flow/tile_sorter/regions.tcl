@@ -12,6 +12,7 @@ set row_height 0.27
 set units {
   tess_bbox   {u_tess_bbox*}
   sequencer   {u_patch_sequencer.*}
+  crossbar    {u_entry_xbar.*}
   registers   {u_sorter_regs.* u_apb_bridge.*}
   axi_master  {u_axi_master.*}
   bin_drain   {u_bin_drain.*}
@@ -21,23 +22,6 @@ set units {
 for {set s 0} {$s < 8} {incr s} {
   lappend units link$s [list u_slice_link$s.*]
 }
-# The crossbar goes in four parts by the column of the slices that it feeds,
-# each with the two slices' allocators and the eight queues that they read
-# (queue q feeds slice q mod 8), west to east in column order. Fenced whole,
-# one queue's registers spread over 270 um of a thin spine, and the allocator
-# loop from reserve_left through the queues' clock-gate enables missed setup
-# by 211 ps at global route (attempt 2 of the outline record).
-for {set c 0} {$c < 4} {incr c} {
-  set patterns {}
-  foreach slice [list $c [expr {$c + 4}]] {
-    lappend patterns "u_entry_xbar.g_slice?$slice?.*"
-    for {set q $slice} {$q < 32} {incr q 8} {
-      lappend patterns "u_entry_xbar.g_queue?$q?.*" "u_entry_xbar.valid??$q?*"
-    }
-  }
-  lappend units crossbar$c $patterns
-}
-lappend units crossbar {u_entry_xbar.*}
 # The stations' names hold brackets, which ? matches.
 for {set c 0} {$c < 4} {incr c} {
   lappend units station$c [list "g_station?$c?.*"]
@@ -49,9 +33,8 @@ for {set c 0} {$c < 4} {incr c} {
 # (pop_seen); counted as the lanes' loads, the allocators' grant logic was
 # left free and went with repair to the south centre channel, 200 um from its
 # queues (-225 ps from a queue's head flag to a link register).
-set boundary_loads [dict create]
-foreach unit {crossbar crossbar0 crossbar1 crossbar2 crossbar3} {
-  dict set boundary_loads $unit {u_tess_bbox*.pop_seen*}
+set boundary_loads {
+  crossbar    {u_tess_bbox*.pop_seen*}
 }
 
 proc matches_any {patterns name} {
@@ -105,7 +88,7 @@ set members [dict create]
 dict for {unit patterns} $units {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [dict exists $owner [$inst getName]]} { continue }
+    if {[[$inst getMaster] isBlock]} { continue }
     # Names from the netlist keep the escapes of their brackets.
     set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
@@ -256,7 +239,7 @@ proc slot_capacity {band_name} {
 }
 
 # Room beyond a unit's cells, for units whose own wiring is dense
-set room [dict create crossbar 1.25 crossbar0 1.25 crossbar1 1.25 crossbar2 1.25 crossbar3 1.25]
+set room [dict create crossbar 1.25]
 
 proc claim {unit band_names anchor direction} {
   global taken slot_count slot_width unit_area room
@@ -320,11 +303,7 @@ proc east_end {unit} {
 # The sequencer's retire pointer feeds the lanes' intake limit through a carry
 # chain, so the sequencer stands between the lanes and the crossbar.
 claim sequencer {middle chain south north} [east_end tess_bbox] east
-claim crossbar0 {middle chain south north} [east_end sequencer] east
-claim crossbar1 {middle chain south north} [east_end crossbar0] east
-claim crossbar2 {middle chain south north} [east_end crossbar1] east
-claim crossbar3 {middle chain south north} [east_end crossbar2] east
-claim crossbar {middle chain south north} [east_end crossbar3] east
+claim crossbar {middle chain south north} [east_end sequencer] east
 claim registers {middle chain south north} [expr {$die_width / 2.0}] both
 
 # L2 stations

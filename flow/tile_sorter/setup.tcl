@@ -8,9 +8,14 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 # then end short of the slices' M5 pins, and a 4 um channel keeps 3.6 um of
 # rows.
 set utilisation 0.54
-# The spine takes the level's target, now that the spill path is one chunk
-# wide along it and the L2 bus runs over the north slices.
+# The spine's rows come from the table of cuts (specification, *Floorplan*),
+# the fewest at which no layer at any cut is planned above 70% of its tracks.
+# At the 54% outline (88 rows) global routing came within 15 tracks of
+# closing, but setup missed by 211 ps on the crossbar's allocator loops, whose
+# queues a thin spine stretches over 300 um (outline record, attempts 1 to 3).
+# Without a planned count the spine takes the level's target.
 set spine_utilisation $utilisation
+set spine_rows_planned 122
 set channel 4.0
 set macro_halo 0.27
 set bump_pitch 40.0
