@@ -114,3 +114,80 @@ meet over slices 2 and 6.
 
 Not tried: moving the AXI master's spill buffers nearer their slices, which
 would spread the spill links over the spine; and a spine with wider channels.
+
+Release 1.1: the spill chain
+----------------------------
+
+With the spill chain (commit f143eef and the AXI master fix c7a629f) the
+eight spill links are gone from the spine, the AXI master and the drain unit
+stand at the east end under the AXI pins over slice 3, and the top's scan
+netlist holds 9,300 um2 at the floorplan, whose 54% outline is a spine of 88
+rows (634.18 x 218.16 um). Every attempt below is made from committed files
+and carries the fixes of the one before it that its results did not undo. All
+ran at 8 threads, attempt 1 at 4, from the same slice views as release 1.0.
+
+=========================== ========== ========== ========== ==========
+global route                attempt 1  attempt 2  attempt 3  122 rows
+=========================== ========== ========== ========== ==========
+commit                      18db91a    d18f06f    2fde409    bee8f82
+spine rows                  88         88         88         122
+overflow, first routes      314,792    234,749    327,850    132,550
+overflow before repair      373        9          11,728     14
+overflow after repair       2,317      15         10,185 e.  2
+setup WNS before (ps)       -348.9     -400.4     -426.5     -157.6
+setup WNS after (ps)        -202.8     -211.5     -455.8     -48.9
+hold WNS after (ps)         -30.1      +10.8      +15.0      +15.2
+domain skew SS, clock stage 38.8       41.1       35.9       40.2
+domain skew SS, after       247.9      176.3      75.4       101.2
+cells at global route       65,276     67,781     65,429     65,873
+hold buffers                7,148      10,806     6,984      8,488
+=========================== ========== ========== ========== ==========
+
+(e. counts gcell edges short of tracks, which the report gives for that run.)
+The scan netlist has 43,558 cells; placement adds about 10,500 (54,142 at
+122 rows, of them 2,223 port, L2 and synthesis buffers before repair),
+against 38,108 and 60,602 placed in release 1.0.
+
+**Attempt 1** took the 88-row spine with a region per chain station in its
+column, the L2 bus on M6 and M7 over the north slices with its stations in the
+spine's top rows, and the APB pins over slice 5. The overflow stood in one
+spot, two walls at x of 215 to 225 and 245 to 255 um on either side of spill
+station 1, a full-height slab inside the crossbar's region. Tracing the
+nets in the overflowing gcells gave the crossbar's own wiring, links 1 and 5
+converging on the slab, the chain into it, the lanes into the crossbar, the L2
+station's drops over slice 1 and the APB wires from slice 5. About 1,000 um2
+of the middle band stayed empty east of the register block. The L2 nets, kept
+from buffering, reached 1,327 ps of slew at the second station. The run was
+made from the first form of the chain's RTL (the column delay in the master's
+grants), which differs from f143eef only in where the delay flops stand.
+
+**Attempt 2** answered each of these: the chain in an 8-row band above the
+south links with each station the width of its column, the crossbar given a
+quarter more room, the L2 stations in the north channels between columns 0
+and 1 and between 2 and 3 with a repeater in the centre channel, so that the
+bus never comes down into the spine, and the APB, reset and scan pins over
+slice 6. Global routing nearly closed. Setup did not: every worst path ran
+through the crossbar's allocator loop for slice 7, from ``reserve_left``
+through the request and grant to the queues' clock-gate enables and the link
+word (-211.5 ps). The late clock sinks were those queues' registers, the
+bits of one queue lying from x = 151 to 422 um, so that the clock's domain
+skew grew from 41.1 ps at the clock stage to 176.3 ps. The layer plan's driver
+had first taken a slice's scan input onto a kept net, which stopped the clock
+stage's restitching; the run was made again with scan outputs left on their
+own net (in the layer plan of 2fde409).
+
+**Attempt 3** split the crossbar into four parts by the column of the slices
+it feeds, each with its two allocators and their eight queues. The clock skew
+fell to 75.4 ps, but the lanes' entries now travel to the far queues through
+the oldest-patch compare (``g_queue[15].oldest0``, -455.8 ps), and the
+lanes' fan-out to four zones overflowed at the south edge near x = 280 um
+(230%). The split was taken back.
+
+None of the three closed setup at 88 rows, so the 54% target stays open
+after three attempts. The top is now built with attempt 2's floorplan on the
+122 rows that the table of cuts plans (specification, *Floorplan*; spine
+cuts record), 634.18 x 227.34 um (144,174 um2). Global routing ends with 2
+tracks of overflow and setup at -48.9 ps before the detailed router, on the
+sequencer's pointer gate, the AXI master's write-buffer space count (from
+AWREADY) and scan outputs. The crossbar still spans 313 um, because the
+region fill falls with the spine's height; its loop is no longer the worst.

@@ -8,12 +8,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 # then end short of the slices' M5 pins, and a 4 um channel keeps 3.6 um of
 # rows.
 set utilisation 0.54
-# The spine's rows come from the table of cuts (specification, *Floorplan*),
-# the fewest at which no layer at any cut is planned above 70% of its tracks.
-# At the 54% outline (88 rows) global routing came within 15 tracks of
-# closing, but setup missed by 211 ps on the crossbar's allocator loops, whose
-# queues a thin spine stretches over 300 um (outline record, attempts 1 to 3).
-# Without a planned count the spine takes the level's target.
+# The spine has the 122 rows that the first table of cuts planned. At the 54%
+# outline (88 rows) global routing came within 15 tracks of closing, but setup
+# missed by 211 ps on the crossbar's allocator loops, whose queues a thin
+# spine stretches over 300 um (outline record, attempts 1 to 3). 122 rows
+# route with setup met; no height between was tried. Without a planned count
+# the spine takes the level's target.
 set spine_utilisation $utilisation
 set spine_rows_planned 122
 set channel 4.0
