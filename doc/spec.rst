@@ -484,15 +484,23 @@ slice, whole        1      28,107   11,215    5,127
 top, whole          1      38,182   16,317    6,748
 =================== ====== ======== ========= ==========
 
+The table's figures are those of release 1.0. With the spill chain the whole
+top synthesises to 43,566 cells (19,452 registers, about 7,880 um2 of
+standard cells with the slices left out). Counted in that netlist, the AXI
+master now holds 2,643 registers (its seven-entry write buffer and the grant
+counts), the eight link bands 6,812 (each slice's two chunk buffers beside its
+link registers) and the four chain stations 1,136.
+
 The top's excess over its plan sits in three places. The crossbar keeps a
 two-entry queue of 73-bit link words for each of its 32 source and slice
-pairs, the AXI master a two-deep buffer of 128-bit spill beats for each
-slice, and each slice's link has its spine register stage. Together they hold
-27,900 of the top's cells. None of them can shrink without losing a
+pairs, each link band two chunk buffers for its slice, and each slice's link
+has its spine register stage. None of them can shrink without losing a
 requirement: the queues keep one blocked slice from stalling a lane, the
-spill buffers let all eight slices spill while the port writes one beat a
-cycle, and the link stages carry the retire pointer and entries to every
-slice in the same three cycles.
+chunk buffers match the slice's two spill credits so that all eight slices
+spill while the port writes one chunk a cycle, and the link stages carry the
+retire pointer and entries to every slice in the same three cycles. The
+chain and the write buffer add about 2,800 registers, the price of a spill
+path one chunk wide along the spine.
 
 Slice
 ~~~~~
@@ -520,37 +528,43 @@ south of it in MX, slice ``s`` in column ``s mod 4`` from the west. Columns
 step by the slice width plus a channel, rounded to the 0.144 um pin track
 pitch, which gives 4.03 um channels (at most 12 um allowed) and an outline
 634.2 um wide. Counted as the slice counts its own, the top's cells of the
-scan netlist at the floorplan (7,938 um2) at 54% over the spine and the six
-channels would give a spine of 74 rows (20.0 um) and an outline of 214.4 um
-high. That spine did not route. The wires that cross its middle (the L2 bus,
-the crossbar's links to the far slices, the spill links into the AXI master
-and its read data to the drain) overflowed global routing by 17,346 tracks,
-and by 8,275 with the L2 bus kept to M6 over the north slices, and a spine of
-96 rows still left 16,682 markers in the detailed router's sixth round (top
-outline record). The overflow that stays lies where the spine's wires rise to
-the slices' pins beside slices 2 and 6, where the spill links of four slices
-and the AXI port's wires came down to the AXI master. The release 1.0 layout
-therefore has a spine sized for 29%, 148 rows (40.0 um) and an outline 234.4
-um high (148,626 um2). That misses the 54% target and the outline's area goal,
-which stay listed as open. The same overflow is the reason that the spill path
-is now one chunk wide along the whole spine (*AXI master*), with the master at
-the east end.
+scan netlist at the floorplan (9,300 um2 with the spill chain) at 54% over the
+spine and the six channels give a spine of 88 rows (23.8 um) and an outline
+634.2 x 218.2 um (138,352 um2). Release 1.0's RTL needed only 74 rows, which
+overflowed global routing by 17,346 tracks where the eight spill links and
+the AXI wires met at the AXI master in the centre, and that overflow is the
+reason that the spill path is now one chunk wide along the whole spine
+(*AXI master*). With the chain, three layouts at 88 rows came within 15
+tracks of a clean global route, but none met setup (best -211.5 ps, on the
+crossbar's allocator loops, whose queues a thin spine stretches over 300
+um). The top is therefore built with a spine of 122 rows (32.9 um), an
+outline 634.2 x 227.3 um (144,174 um2, 40.6% on the slice's basis), which
+routes with setup met (top outline record). The 54% target and the
+outline's area goal stay open. The table of cuts that plans the spine's
+wiring is in the spine cuts record.
 
-The lanes stand at the west end beside their pins, the crossbar and sequencer
-next to them and the register block near the centre. The AXI master and the
-drain unit stand at the east end, the master under the AXI pins. Each slice's
-link band, with its link registers and its two chunk buffers, stands in the
-spine beside the slice, and each column's spill station stands between the
-column's north and south bands. The L2 stations stand at one third and two
-thirds of the spine. The top routes on M2 to M7 and only on M6 and M7 over the
-slices; M8 and M9 carry power.
+The lanes stand at the west end beside their pins, the sequencer and the
+crossbar next to them and the register block east of the crossbar. The AXI
+master and the drain unit stand at the east end, the master under the AXI
+pins. Each slice's link band, with its link registers and its two chunk
+buffers, stands in the spine along the slice's edge, and the spill chain runs
+in a thin band of its own above the south link bands, each station the width
+of its column. The L2 bus runs on M6 and M7 over the north slices from edge
+to edge, and its two stations stand in the north channels between columns 0
+and 1 and between columns 2 and 3, with a repeater for each bit in the centre
+north channel, so that the bus never comes down into the spine. The top
+routes on M2 to M7 and only on M6 and M7 over the slices; M8 and M9 carry
+power.
 
 Pins of the top stand on M4 and M6 on the west and east edges and on M5 and
-M7 on the north and south edges. The lanes and ``l2_in`` enter on the west,
-``l2_out`` and the drain leave on the east, the AXI port stands on the north
-edge over slice 3, and the APB port, scan, resets and ``pclk`` on the
-south. The AXI pins' buffers stand in the spine's top rows below their pins.
-``clk`` enters at the mouth of the centre south channel.
+M7 on the north and south edges. The lanes enter on the west around the
+spine's centre line, and ``l2_in`` on M6 at the middle of the north row;
+``l2_out`` leaves on the east at the same height, beside the drain. The AXI
+port stands on the north edge over slice 3 on every third open M7 track, and
+the APB port, scan, resets and ``pclk`` on the south edge over slice 6,
+below the register block. The AXI and south pins' buffers stand in the
+spine's outer rows straight across from their pins. ``clk`` enters at the
+mouth of the centre south channel.
 
 Clock tree
 ~~~~~~~~~~

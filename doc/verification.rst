@@ -227,7 +227,7 @@ lanes held at the window                open_patches     lanes 1 to 3 reach patc
                                                          chunk writes check that no entry is lost or out of
                                                          order. High
 FLUSH with chunks inside a slice and    flush_drain      AWREADY low from START with more chunks in a slice
-AWREADY low for long                                     than the AXI master and the spill buffer hold, then
+AWREADY low for long                                     than its link band and the spill buffer hold, then
                                                          slow responses so that at least 16 writes wait. The
                                                          flush completion check runs when ``irq`` rises. High
 a lane holding a patch of the next      flush_drain      lane 3 has two short patches in the first pass and

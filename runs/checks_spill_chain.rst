@@ -159,3 +159,12 @@ Each mutant ran on one test, in the two-state build of the sign-off bench.
 The four-state simulator and gate-level runs were not tried, nor the change
 to drain_read_after_writes suggested above. No mutant of
 fill_finds_buffer_empty was run with assertions off.
+
+After this record the assertion moved into the AXI master (commit 5fdf70e),
+where it reads the write buffer's count, the response count and the held
+AW and W valids themselves instead of ``axi_idle``; the chain's half stays in
+the top as ``drain_read_after_chain``. With ``idle`` again stripped of its
+outstanding term, flush_drain still gave no read that met an open write, so
+no system run reaches it. A unit testbench of the master makes the read
+overtake a held write, and there the assertion fails as it should (AXI
+master unit record).
