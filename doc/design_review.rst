@@ -259,27 +259,27 @@ Reading release 1.0 against the requirements gave F14 to F18.
      - The three outline attempts of release 1.0 at 74 and 96 rows did not address the cause that the first of them recorded, the spill links and AXI wires that meet at the AXI master in the spine's centre. The second attempt's L2 bus script was kept only in a copy of the flow and never committed.
      - medium
      - Every layout attempt carries every justified fix of the attempts before it, from committed files, and has a run record.
-     - release 1.1 top run records
+     - top outline record, release 1.1
    * - F15
      - Eight spill links of 149 wires converge on one unit, the AXI master at the spine's centre, where the AXI port's wires also come down. This is a fault of the architecture and not of the layout. No spine below about 100 rows gave a routable top.
      - high
      - The spill chain (*Tile-bin sorter specification*, *AXI master*). Each slice's chunk buffers stand in its link band, four one-chunk stations carry the chunks east, and the master stands at the east end under its pins over slice 3, so no spill wire is longer than a column.
-     - ``granted_slot_empty``; ``granted_slot_arrives_full``; release 1.1 top run records (global route)
+     - ``granted_slot_empty``; ``granted_slot_arrives_full``; top outline record, release 1.1 (global route of each attempt)
    * - F16
      - Layout adds 59% to the top's cells, from 38,108 in the scan netlist (top outline record) to 60,602 placed in the release run. Placement repair alone added 9,059 buffers on 4,683 long nets in the first window-32 top. An outline that counts the scan netlist at 54% is therefore far fuller once placed.
      - medium
      - Each of the top's run records gives the cell count of the scan netlist and after layout.
-     - release 1.1 top run records
+     - top outline record, release 1.1
    * - F17
      - The global-route setup repair can take back every change it made (F12), and a run that ends at its starting slack looks in its final figures like one that found nothing to repair.
      - medium
      - Each of the top's run records gives the global-route figures before and after repair, and a take-back is diagnosed in the record.
-     - release 1.1 top run records
+     - top outline record, release 1.1
    * - F18
      - The project's own checks of the targets, the floorplan and the placement ran in OpenROAD on DEF files, although the layout tool serves that step.
      - low
      - The floorplan, placement and target checks read each stage's database in the layout tool. On the release build the slice's floorplan and placement checks and both levels' target checks gave the same verdicts and figures there as on the DEF files in OpenROAD, and the tool notes (*Tools*) record where the two tools' messages differ.
-     - the tool notes (*Tools*); release 1.1 top run records
+     - the tool notes (*Tools*); top outline record, release 1.1
 
 Figures from the runs that cover a finding so far:
 

@@ -55,30 +55,28 @@ nearest the mean arrival at that corner:
 =========== ============ ============================================================ ================
 clock       corner       reference pin of the port budgets                            ports
 =========== ============ ============================================================ ================
-``clk``     slow         ``u_l2_station0.l2_out[42]$_DFF_P_/CLK``                      every core port
-``clk``     typical      ``u_entry_xbar.g_queue[27].entry1[43]$_DFF_P_/CLK``          every core port
-``clk``     fast         ``u_patch_sequencer.done[82]$_DFF_P_/CLK``                     every core port
-``pclk``    every corner ``u_apb_bridge.apb_prdata[17]$_DFF_P_/CLK``                   APB, chain 16
+``clk``     slow         ``u_tess_bbox2.intake_base[3]$_DFF_P_/CLK``                   every core port
+``clk``     typical      ``u_axi_master.axi_wdata[101]$_DFF_P_/CLK``                   every core port
+``clk``     fast         ``u_entry_xbar.valid0[22]$_DFF_P_/CLK``                       every core port
+``pclk``    every corner ``u_apb_bridge.apb_prdata[1]$_DFF_P_/CLK``                    APB, chain 16
 =========== ============ ============================================================ ================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` of the library loaded for the
 corner, and outputs carry 10 fF.
 
 Timing the top from these files alone, with OpenSTA and no project script,
-gave the slacks below (run record *Hand-off views read back*). The reference
-pins were chosen on the flow's extraction. On the sign-off's, the slow one
-arrives 4.3 ps earlier than the sign-off's own choice, which makes every
-input's setup 4.3 ps looser there. With the sign-off's SPEF the read-back's
-hold at FF comes within 0.4 ps of the sign-off's. The flow's own extraction
-in the hand-off SPEF reads 7 ps better in hold at FF, on a scan input.
+gave the slacks below (``scripts/handoff_readback.tcl``, on the hand-off views
+of the 122-row top built from commit a9320df; run record *Hand-off views read
+back*).
 
-==================== =================== ==================
-slack (ps), func     top sign-off run 10 hand-off read-back
-==================== =================== ==================
-setup at SS          +13.9               +18.0
-hold at SS           +18.5               +24.5
-hold at FF           +4.7                +11.7
-==================== =================== ==================
+==================== ================== ================== ==================
+slack (ps)           SS                 TT                 FF
+==================== ================== ================== ==================
+setup, func          +22.7              +132.3             +193.3
+hold, func           +27.1              +15.9              +8.5
+setup, shift         +4,482.2                              +4,686.3
+hold, shift          +37.7                                 +13.0
+==================== ================== ================== ==================
 
 Pins
 ----
@@ -92,14 +90,22 @@ exact shapes are in the LEF.
 
 .. include:: pin_map.inc
 
-The L2 return bus enters on the west edge, 80.5 to 105.9 um from the south
-corner, just south of the lanes, and leaves on the east edge, 113.2 to
-129.0 um from the south corner, just north of the drain port. The bits do not
-stand opposite each other, because each edge is filled from the spine's
-centre line outwards. The AXI port stands on the north edge over slices 1 and
-2, its write channels west of its read channels. The APB port, the resets,
-``pclk``, ``irq`` and the scan ports stand on the south edge over slice 5, and
-``clk`` at the mouth of the centre south channel.
+The L2 return bus runs on M6 over the north row of slices. It enters on the
+west edge and leaves on the east edge at the middle of the north row, on every
+second open M6 track, and its two stations stand in the north channels
+between columns 0 and 1 and between columns 2 and 3, so that its wires never
+come down into the spine. The AXI port stands on the north edge over slice 3
+on every third open M7 track, the read channels east-most above the drain
+unit, the write channels west of them, above the AXI master at the spine's
+east end. The APB port, the resets, ``pclk``, ``irq`` and the scan ports stand
+on the south edge over slice 6, and ``clk`` at the mouth of the centre south
+channel.
+
+Spilled chunks reach memory one a cycle at most, each slice's in the order
+the slice sent them and the slices' in the round-robin order of the AXI
+master's grants among the slices with a chunk ready, so that no slice waits
+behind more than seven others. Each chunk is a single-beat write with ID 0,
+and the next write waits until both its AW and W handshakes are done.
 
 Clocks
 ------

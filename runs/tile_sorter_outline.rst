@@ -144,6 +144,13 @@ hold buffers                7,148      10,806     6,984      8,488
 =========================== ========== ========== ========== ==========
 
 (e. counts gcell edges short of tracks, which the report gives for that run.)
+Attempt 3's global-route setup repair was taken back whole (design review
+F12): it had reached -175.6 ps, and the layout tool judged that the hold slack
+it cost outweighed the gain, so the run kept -426.5 ps and its hold repair
+then added 4,502 buffers, whose detours gave -455.8 ps. The worst path there
+ran from the sequencer's retire pointer to a far queue's oldest-patch flag
+(``u_patch_sequencer.pointer[2]`` to ``g_queue[15].oldest0``). In the other
+three runs the repair stood.
 The scan netlist has 43,558 cells; placement adds about 10,500 (54,142 at
 122 rows, of them 2,223 port, L2 and synthesis buffers before repair),
 against 38,108 and 60,602 placed in release 1.0.
