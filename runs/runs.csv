@@ -85,3 +85,7 @@ tile_sorter-route-33,tile_sorter,RTL a6965c7 (route-32 flow with the slice views
 tile_sorter-release-55b60d4,tile_sorter,RTL a6965c7 (flow as at commit 55b60d4; clean build folder),routed with 0 markers and the ECO stage; its figures equal route 33; top sign-off run 9: SIGNOFF OPEN on the die area goal alone,11.8,0.0,11.2,0,0,10977.5
 tile_sorter-route-34,tile_sorter,RTL a6965c7 (flow of e0187b3 with the south port buffers in the spine; slice of the release run at 55b60d4),routed with 0 markers and the ECO stage; sign-off slack +13.9 setup and +4.7 hold; flat run passes,6.9,0.0,11.7,0,0,10979.9
 tile_sorter-release-47ec8ad,tile_sorter,RTL a6965c7 (flow as at commit 47ec8ad; clean build folder),routed with 0 markers and the ECO stage; its figures equal route 34; top sign-off run 10: SIGNOFF OPEN on the die area goal alone,6.9,0.0,11.7,0,0,10979.9
+tile_sorter-chain-1,tile_sorter,RTL of the chain's first form (flow 18db91a; 88 rows),global route; 373 tracks before repair,-202.8,-39464.0,-30.1,2317,,
+tile_sorter-chain-2,tile_sorter,RTL c7a629f (flow d18f06f with the layer plan's scan fix; 88 rows),global route; 9 tracks before repair,-211.5,-25738.4,10.8,15,,12741.0
+tile_sorter-chain-3,tile_sorter,RTL c7a629f (flow 2fde409; 88 rows; setup repair taken back),global route; 11728 tracks before repair and 10185 gcell edges short after,-455.8,-170660.6,15.0,10185,,11783.3
+tile_sorter-route-35,tile_sorter,RTL c7a629f (flow bee8f82; 122 rows),routed with 0 markers and the ECO stage (global route -48.9 ps and 2 tracks after repair),29.1,0.0,8.5,0,0,12036.8
