@@ -192,8 +192,11 @@ lanes' fan-out to four zones overflowed at the south edge near x = 280 um
 
 None of the three closed setup at 88 rows, so the 54% target stays open
 after three attempts. The top is now built with attempt 2's floorplan on the
-122 rows that the table of cuts plans (specification, *Floorplan*; spine
-cuts record), 634.18 x 227.34 um (144,174 um2). Global routing ends with 2
+122 rows that the first version of the table of cuts planned, 634.18 x
+227.34 um (144,174 um2). Measured against these routes, the corrected table
+reads at or under 70% at both 88 and 122 rows (spine cuts record), so it does
+not tell them apart; 122 rows stand as the only height that has routed with
+setup met, and no height between was tried. Global routing ends with 2
 tracks of overflow and setup at -48.9 ps before the detailed router, on the
 sequencer's pointer gate, the AXI master's write-buffer space count (from
 AWREADY) and scan outputs. The crossbar still spans 313 um, because the

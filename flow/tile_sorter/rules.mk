@@ -76,3 +76,25 @@ build/tile_sorter/final.gds: build/tile_sorter/final.odb build/bin_slice/final.g
 # The README's picture, scaled down from the routed top's
 doc/images/tile_sorter_routed.png: build/tile_sorter/final.png
 	convert $< -resize 900x -colors 64 $@
+
+# Table of cuts of the spine, tried on release 1.0's netlist at the 74-row
+# outline that overflowed, and read for the current floorplan at the 88 rows
+# of the 54% outline and at the 122 rows that are built. Release 1.0's top is
+# synthesised again from its own commit.
+RELEASE_1_0 := 47ec8ad
+RELEASE_1_0_DIR := build/release_1_0
+$(RELEASE_1_0_DIR)/build/tile_sorter/synth.v: $(SLICE_VIEWS)/bin_slice_slow.lib
+	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) rtl designs constraints tools | tar -x -C $(RELEASE_1_0_DIR)
+	cd $(RELEASE_1_0_DIR) && files=$$(python3 -c 'import json; top = json.load(open("designs/tile_sorter.json"))["files"]; \
+	  slice = set(json.load(open("designs/bin_slice.json"))["files"]) - {"rtl/clock_gate.v"}; \
+	  print(" ".join(f for f in top if f not in slice))') && mkdir -p build/tile_sorter && \
+	  SYNTH_MACRO_LIBS=$(abspath $(SLICE_VIEWS)/bin_slice_slow.lib) $(SYNTH_RUN) tile_sorter build/tile_sorter \
+	  constraints/tile_sorter.func.sdc $$files > build/tile_sorter/synth.log 2>&1
+
+doc/spine_cuts.inc: scripts/spine_cuts.py scripts/spine_cuts_plan_1_0.toml scripts/spine_cuts_plan.toml \
+    $(RELEASE_1_0_DIR)/build/tile_sorter/synth.v build/tile_sorter/synth.v
+	python3 scripts/spine_cuts.py \
+	  --case 'Release 1.0, attempt 1 (74 rows)' $(RELEASE_1_0_DIR)/build/tile_sorter/synth.v scripts/spine_cuts_plan_1_0.toml \
+	  --case 'Spill chain, crossbar whole' build/tile_sorter/synth.v scripts/spine_cuts_plan.toml \
+	  --at 88 --at 122 --output $@
