@@ -540,8 +540,26 @@ crossbar's allocator loops, whose queues a thin spine stretches over 300
 um). The top is therefore built with a spine of 122 rows (32.9 um), an
 outline 634.2 x 227.3 um (144,174 um2, 40.6% on the slice's basis), which
 routes with setup met (top outline record). The 54% target and the
-outline's area goal stay open. The table of cuts that plans the spine's
-wiring is in the spine cuts record.
+outline's area goal stay open.
+
+Table of cuts
+^^^^^^^^^^^^^
+
+The spine's wiring is planned by a table of cuts before layout
+(``scripts/spine_cuts.py``, a plan file per floorplan). Each vertical cut of
+the spine, at the column boundaries and the centre, counts the east-west
+tracks of M2, M4 and M6 in the spine and of M6 over each slice row; each
+horizontal cut along the spine's edges, column by column and under the
+lanes, the crossbar, the L2 stations and the AXI master, counts the slices'
+pins and the M3, M5 and M7 tracks that reach them. Signals are counted by
+interface from the synthesised netlist, the units' own wiring is a measured
+term per unit, and no layer at any cut is planned above 70% of its tracks.
+Tried on release 1.0's 74-row layout, the table shows its east-west overflow
+at the centre cut but not the overflow on M3 and M5 at the slices' edges, and
+its edge terms are not yet fit to size a spine (spine cuts record). The
+tables below are generated.
+
+.. include:: spine_cuts.inc
 
 The lanes stand at the west end beside their pins, the sequencer and the
 crossbar next to them and the register block east of the crossbar. The AXI
