@@ -417,3 +417,39 @@ cut to two rows of cuts to free M6 tracks for routing (supply-stack record),
 which adds resistance on the way into every slice; that has not been split
 from the bump pattern's share. The slice's own drop (0.21% and 0.30%) comes on
 top of these figures.
+
+Run 11: release 1.1, the spill chain at 122 rows
+------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=12`` from a clean clone at commit a9320df with an
+empty build folder, 11:48 to 14:14 (2 hours 25 minutes). The slice's views
+were byte-identical to release 1.0's, and its sign-off passed again (SIGNOFF
+PASS, 28 checks, setup +46.1 ps SS, hold +7.2 ps FF). The top's build equalled
+the 122-row route of the working checkout (route 35) at global route and
+route.
+
+=============== ======== ==================================================
+check           verdict  figure
+=============== ======== ==================================================
+slack           pass     setup +18.1 ps SS, hold +1.3 ps FF
+electrical      fail     2 pins over 320 ps: ``input572/A`` 335.7 ps (the
+                         L2 input buffer of ``l2_in[75]``), ``load_slew8609/A``
+                         320.4 ps
+ir              fail     VSS 2.515% (17.6 mV at slice 3); VDD passes
+drc             pass     295 of 1,472 windows
+goals           open     die area 144,174 um2 against 135,955
+others          pass     26 checks in all, LVS, equivalence, routing, bench,
+                         coverage, mutants, gatesim, power (567.8 mW)
+=============== ======== ==================================================
+
+The slew at ``input572/A`` sits on a net that the port drives, 154 um over
+slice 0 to the first L2 station, which the ECO stage cannot mend (it resizes
+drivers and splits nets behind a cell); bit 75 alone reads over 300 ps in the
+flow's extraction, so its route detours. The VSS drop moved from 2.44% in
+release 1.0 to 2.515% with the AXI master's write buffer at the east end
+under slice 3. Own checks on the exports: scan shift (17 chains), the reset
+check, clock figures (tap skew 10.3 ps, domain skew 75.9 ps, insertion 523.0
+ps at SS) and the AXI master's unit testbench pass; flat timing fails at FF
+by -0.2 ps of hold at one endpoint; the top's target check fails on
+utilisation (40.0% against 54%) alone. None of these was mended in this
+session; each is in ``signoff/pending``.
