@@ -17,17 +17,24 @@ class PlanError(Exception):
 
 # Kit
 
+def lef_fields(path, head, field):
+    # Each line matching field, with the name of the last head line above it
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            match = re.match(head, line)
+            if match:
+                name = match.group(1)
+            match = re.match(field, line)
+            if match and name:
+                yield name, match
+
+
 def read_kit(platform):
     directions = {}
-    layer = None
-    with open(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")) as lef:
-        for line in lef:
-            match = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
-            if match:
-                layer = match.group(1)
-            match = re.match(r"\s*DIRECTION\s+(HORIZONTAL|VERTICAL)", line)
-            if match and layer:
-                directions[layer] = match.group(1)
+    for layer, match in lef_fields(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
+                                   r"\s*LAYER\s+(\S+)\s*$", r"\s*DIRECTION\s+(HORIZONTAL|VERTICAL)"):
+        directions[layer] = match.group(1)
     tracks = defaultdict(list)
     with open(os.path.join(platform, "openRoad", "make_tracks.tcl")) as script:
         for line in script:
@@ -41,15 +48,9 @@ def read_kit(platform):
                 tracks[words[1]].append((options["-x_offset"], options["-x_pitch"]))
     sizes = {}
     for threshold in ("R", "L", "SL"):
-        name = None
-        with open(os.path.join(platform, "lef", f"asap7sc7p5t_28_{threshold}_1x_220121a.lef")) as lef:
-            for line in lef:
-                match = re.match(r"MACRO\s+(\S+)", line)
-                if match:
-                    name = match.group(1)
-                match = re.match(r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)", line)
-                if match and name:
-                    sizes[name] = float(match.group(1)) * float(match.group(2))
+        for name, match in lef_fields(os.path.join(platform, "lef", f"asap7sc7p5t_28_{threshold}_1x_220121a.lef"),
+                                      r"MACRO\s+(\S+)", r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)"):
+            sizes[name] = float(match.group(1)) * float(match.group(2))
     return tracks, sizes
 
 
