@@ -275,7 +275,9 @@ module axi_master #(
   end
 
   // The interconnect is reset with the core, so the valids drop as rst_n
-  // falls, ahead of the synchronised reset.
+  // falls, ahead of the synchronised reset. That reset clears the held
+  // valids at the fourth clk edge, before the least reset ends, so the gate
+  // never lets a valid rise with rst_n.
   reg arvalid_held;
 
   assign axi_awvalid = awvalid_held & rst_n;
@@ -319,6 +321,13 @@ module axi_master #(
   // response count themselves, so that a fault in idle cannot hide it.
   drain_read_after_writes: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     arvalid_held |-> (held == 4'd0) && (outstanding == 6'd0) && !awvalid_held && !wvalid_held);
+
+  // The gate on the valids only lowers them. Four clk edges with rst_n low
+  // have cleared the registers behind it, so rst_n rising raises none.
+  valids_cleared_in_least_reset: assert property (@(posedge clk) disable iff (!checks_armed)
+    !$past(rst_n, 1) && !$past(rst_n, 2) && !$past(rst_n, 3) && !$past(rst_n, 4)
+      |-> !awvalid_held && !wvalid_held && !arvalid_held)
+    else $error("a held AXI valid survives four clk edges of rst_n low");
 
   // Read address
   assign refill_req_ready = ~arvalid_held | axi_arready;

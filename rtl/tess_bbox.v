@@ -76,16 +76,18 @@ module tess_bbox #(
   // min(window - 1, FLUSH_PATCH - pointer). The pointer is registered at the
   // lane, because the sequencer stands up to 300 um away, and the limit is
   // registered again behind it. The rule therefore uses the pointer of two
-  // cycles ago and a registered copy of FLUSH_PATCH. That can only hold a
-  // beat back a few cycles longer, never admit one early, because the
-  // pointer only moves forward and software only raises FLUSH_PATCH. The
-  // lanes' open state takes the same extra stage, so that it never meets a
-  // base from before a START.
+  // cycles ago and a registered copy of FLUSH_PATCH. Between STARTs that can
+  // only hold a beat back a few cycles longer, because the pointer only moves
+  // forward and software only raises FLUSH_PATCH. A START loads the pointer,
+  // with any value, one cycle after the lanes open, so the open state takes
+  // three stages here and the rule opens only once its base and limit hold
+  // the loaded pointer.
   wire [15:0] flush_span;
   wire        flush_behind;
   wire        flush_far;
   reg  [15:0] pointer_seen;
   reg         open_seen;
+  reg         open_late;
   reg  [15:0] flush_last;
   reg  [15:0] intake_base;
   reg  [6:0]  intake_limit;
@@ -98,6 +100,7 @@ module tess_bbox #(
   always @(posedge clk) begin
     pointer_seen <= retire_ptr;
     open_seen <= lanes_open;
+    open_late <= open_seen;
     flush_last <= flush_patch;
     intake_base <= pointer_seen;
     intake_limit <= flush_far ? LAST_DISTANCE : flush_span[6:0];
@@ -107,7 +110,7 @@ module tess_bbox #(
     if (rst)
       intake_closed <= 1'b1;
     else
-      intake_closed <= !open_seen || flush_behind;
+      intake_closed <= !open_late || flush_behind;
   end
 
   // Lane register
@@ -458,7 +461,7 @@ module tess_bbox #(
     else $error("walk holds patch %0d outside the window at pointer %0d", walk_entry[61:46], retire_ptr);
 
   taken_inside_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    head_go |-> $past(lanes_open, 2))
+    head_go |-> $past(lanes_open, 3))
     else $error("beat taken while the lanes are closed");
 
 endmodule

@@ -106,9 +106,12 @@ module tile_sorter #(
   wire preset;
   wire [7:0] slice_rst;
 
+  // The synchroniser's second stage is the root of the core reset, and the
+  // spine register behind it resets the port registers at the fourth clk edge
+  // after rst_n falls, before a reset of the least length can end.
   reset_sync #(
     .SYNCHRONISE (1),
-    .STAGES      (1)
+    .STAGES      (0)
   ) u_core_reset (
     .clk       (clk),
     .reset_in  (~rst_n),
@@ -1378,7 +1381,9 @@ module tile_sorter #(
   endgenerate
 
   // A granted band loads into an empty slot, and only the grant's own chunk
-  // reaches the end of the chain, five cycles after the grant.
+  // reaches the end of the chain, five cycles after the grant. A reset clears
+  // grants and stations alike, so the last check looks back only over cycles
+  // after it.
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_chain_check
       granted_slot_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
@@ -1387,7 +1392,7 @@ module tile_sorter #(
   endgenerate
 
   granted_slot_arrives_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
-    station_valid[3] == $past(|spill_grant, 4));
+    reset_history == 4'b0000 |-> station_valid[3] == $past(|spill_grant, 4));
 
   // Drain reads start only once every spilled chunk has been written. The
   // AXI master checks its own write buffer and responses.
