@@ -49,10 +49,18 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Asynchronous resets. Each goes straight into its own synchroniser, so it is bounded
-# to one shift period and has no hold check.
+# Asynchronous resets. Into registers, rst_n reaches only the first stages of
+# the core reset's synchroniser and of the APB bridge's copy of it, and presetn
+# only the APB reset's, so each is bounded to one shift period with no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# rst_n also gates axi_awvalid, axi_wvalid and axi_arvalid, which fall with it
+# at any point of the cycle because the interconnect is reset with the core.
+# It never raises them: the synchronised reset clears the registers behind the
+# gate by the fourth clk edge, before the least reset ends (assertion
+# valids_cleared_in_least_reset), so this path is not timed.
+set_false_path -from [get_ports rst_n] -to [get_ports {axi_awvalid axi_wvalid axi_arvalid}]
 
 # APB and core handshake. The two shift clocks are no more related than the
 # functional ones, so each crossing keeps a bound of one shift period and no hold check.

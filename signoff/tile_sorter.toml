@@ -34,12 +34,12 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-# Resets from outside, each into its own synchroniser
+# Resets from outside
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted from outside at any time and synchronised in the clk domain"
+reason = "the core reset is asserted from outside at any time; into registers it reaches only the clk-domain synchroniser of the core reset and the pclk-domain synchroniser of the APB bridge's copy; it also gates axi_awvalid, axi_wvalid and axi_arvalid, which fall with it asynchronously and never rise with it, because the synchronised reset clears the registers behind the gate by the fourth clk edge, before the least reset of four cycles ends"
 
 [[crossing]]
 scheme = "reset"
