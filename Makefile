@@ -50,10 +50,10 @@ build/%/6_cts.odb: build/%/5_placed.odb $(FLOW_COMMON) flow/common/cts.tcl flow/
 build/%/7_groute.odb: build/%/6_cts.odb $(FLOW_COMMON) flow/common/groute.tcl flow/common/report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/groute.tcl 2>&1 | tee build/$*/7_groute.log
 
-build/%/8_route.odb: build/%/7_groute.odb $(FLOW_COMMON) flow/common/route.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
+build/%/8_route.odb: build/%/7_groute.odb $(FLOW_COMMON) flow/common/route.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/rcx.tcl flow/common/report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/route.tcl 2>&1 | tee build/$*/8_route.log
 
-build/%/final.odb: build/%/8_route.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/extract.tcl flow/common/report.tcl flow/common/clock_report.tcl
+build/%/final.odb: build/%/8_route.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/extract.tcl flow/common/rcx.tcl flow/common/report.tcl flow/common/clock_report.tcl
 	DESIGN=$* $(PNR_RUN) flow/common/final.tcl 2>&1 | tee build/$*/final.log
 
 build/%/final.gds: build/%/final.odb flow/common/gds.sh
@@ -176,16 +176,17 @@ signoff: bin_slice-gds
 # netlist, SPEF per corner and SDC per mode, all from the flow's own databases
 # and views, none from a sign-off run. The kit's extraction rules hold one
 # process corner, so the flow times its slow and fast corners on the one
-# final.spef. The typical SPEF is extracted again from the final database by
-# the same rules and must equal final.spef, which catches a final.spef left
-# over from an earlier run whose extraction was refused. The SDC is written
+# final.spef, extracted as the sign-off extracts every corner. The typical SPEF
+# is extracted again from the final DEF and must equal final.spef but for its
+# date, which catches a final.spef left over from an earlier run whose
+# extraction was refused. The SDC is written
 # after the constraints are applied, so that no line needs the sign-off's procedures,
 # one file a mode and corner: each port budget counts from the register nearest
 # the mean clock arrival at that corner, as the sign-off counts it.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 
-build/%/handoff.ok: build/%/final.odb build/%/final.gds build/%/views.ok flow/common/handoff_sdc.tcl flow/common/handoff_spef.tcl \
+build/%/handoff.ok: build/%/final.odb build/%/final.gds build/%/views.ok flow/common/handoff_sdc.tcl flow/common/handoff_spef.tcl flow/common/extract.tcl flow/common/rcx.tcl \
     scripts/plain_sdc.tcl $$(wildcard constraints/$$*.*.sdc)
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
 	cp build/$*/final.gds $(HANDOFF)/$*/$*.gds
@@ -194,7 +195,7 @@ build/%/handoff.ok: build/%/final.odb build/%/final.gds build/%/views.ok flow/co
 	cp build/$*/final.spef $(HANDOFF)/$*/$*_slow.spef
 	cp build/$*/final.spef $(HANDOFF)/$*/$*_fast.spef
 	HANDOFF_SPEF=$(HANDOFF)/$*/$*_typical.spef DESIGN=$* $(PNR_RUN) flow/common/handoff_spef.tcl 2>&1 | tee build/$*/handoff_spef.log
-	cmp -s build/$*/final.spef $(HANDOFF)/$*/$*_typical.spef || \
+	cmp -s <(grep -v '^\*DATE' build/$*/final.spef) <(grep -v '^\*DATE' $(HANDOFF)/$*/$*_typical.spef) || \
 	  { echo "handoff: build/$*/final.spef is not the extraction of build/$*/final.odb"; exit 1; }
 	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$*/$*_$${mode}_$$corner.sdc DESIGN=$* \

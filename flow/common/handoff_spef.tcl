@@ -1,6 +1,5 @@
 # Extracted wires of the routed level for a corner that the flow does not time,
-# by the flow's own rules
+# by the flow's own extraction
 source flow/common/setup.tcl
-read_db $build/final.odb
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(HANDOFF_SPEF)
+source flow/common/extract.tcl
+extract_stage $build/final.def $::env(HANDOFF_SPEF)

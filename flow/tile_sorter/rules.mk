@@ -51,14 +51,14 @@ build/tile_sorter/7_groute.odb: build/tile_sorter/6_cts.odb $(subst %,tile_sorte
     flow/tile_sorter/clock_report.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/groute.tcl 2>&1 | tee build/tile_sorter/7_groute.log
 
-build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/route.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
+build/tile_sorter/8_route.odb: build/tile_sorter/7_groute.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/route.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/rcx.tcl flow/common/report.tcl
 	DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/route.tcl 2>&1 | tee build/tile_sorter/8_route.log
 
 # Last repairs on the routed top, before the fill, in up to three passes. A
 # pass that finds nothing to repair writes no database, and the last one that
 # did becomes the stage's.
 ECO_PASSES := 3
-build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/eco.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/report.tcl
+build/tile_sorter/8_eco.odb: build/tile_sorter/8_route.odb $(subst %,tile_sorter,$(FLOW_COMMON)) flow/tile_sorter/eco.tcl flow/common/routed_save.tcl flow/common/extract.tcl flow/common/rcx.tcl flow/common/report.tcl
 	rm -f build/tile_sorter/8_eco_*
 	for pass in $$(seq $(ECO_PASSES)); do \
 	  ECO_PASS=$$pass DESIGN=tile_sorter $(PNR_RUN) flow/tile_sorter/eco.tcl 2>&1 | tee build/tile_sorter/8_eco_$$pass.log || exit 1; \
