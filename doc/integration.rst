@@ -209,7 +209,8 @@ L2 return bus
 ~~~~~~~~~~~~~
 
 ``l2_in`` reaches ``l2_out`` exactly two ``clk`` cycles later through two
-register stages at one third and two thirds of the spine. The registers have
+register stages, which stand in the north channels between columns 0 and 1
+and between columns 2 and 3. The registers have
 no reset, so the shader cores' credit loop sees the same latency in every
 state of the sorter and through both resets.
 

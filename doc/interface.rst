@@ -24,9 +24,10 @@ Clocks, resets and test
 ============= ===== ========= =====================================================
 port          dir   width     meaning
 ============= ===== ========= =====================================================
-clk           in    1         core clock, 943 ps
+clk           in    1         core clock, a period of 943 ps or longer
 rst_n         in    1         core reset, low active, asynchronous to ``clk``
-pclk          in    1         APB clock, 5.0 ns, asynchronous to ``clk``
+pclk          in    1         APB clock, a period of 5.0 ns or longer, in any phase relation to ``clk``.
+                              It may stop while no APB access is in flight
 presetn       in    1         APB reset, low active, asynchronous to ``pclk``
 scan_en       in    1         scan shift enable, 0 in functional mode
 scan_in       in    17        chain inputs: 0..15 on ``clk``, 16 on ``pclk``
@@ -223,14 +224,28 @@ offset      name          access reset   meaning
 0x024       BIN_BASE_LO   RW     0       [31:12] address bits 31:12; [11:0] read 0
 0x028       BIN_BASE_HI   RW     0       [7:0] address bits 39:32
 0x02C       TILE_CHUNKS   RW     3       [2:0] log2 of the ring size in chunks (1 to 128)
-0x030       DROP_COUNT    RO     0       entries dropped on a full ring in this pass, saturating
-0x034       PERF_CYCLES   RO     0       ``clk`` cycles since reset, as of the last snapshot
+0x030       DROP_COUNT    RO     0       [31:0] entries dropped on a full ring in this pass, saturating at 0xFFFFFFFF
+0x034       PERF_CYCLES   RO     0       ``clk`` cycles counted from 3 ``clk`` cycles after ``rst_n`` rises, as of the last snapshot
 0x038       PERF_APPENDS  RO     0       entries kept in bins since reset (drops not counted), as of the last snapshot
 =========== ============= ====== ======= =============================================================================
 
 Event bits (EVENTS and IRQ_ENABLE): bit 0 FLUSH_DONE, bit 1 DRAIN_DONE, bit 2
 DRAIN_REFUSED, bit 3 AXI_WRITE_ERROR, bit 4 AXI_READ_ERROR, bit 5
-RING_OVERFLOW. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
+RING_OVERFLOW. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero, from
+one ``clk`` cycle after the EVENTS bit is set. An EVENTS bit is set this many
+``clk`` cycles after the edge of its cause:
+
+=============== ======= ==========================================================
+event           cycles  cause
+=============== ======= ==========================================================
+FLUSH_DONE      2       B handshake of the pass's last write, where that is the last
+                        condition of FLUSHED to be met
+DRAIN_DONE      1       handshake of the last drain beat
+DRAIN_REFUSED   1       the ``clk`` side's performing of the COMMAND write, before the
+                        APB access ends
+AXI_WRITE_ERROR 2       B handshake with an error response
+AXI_READ_ERROR  1       R handshake with an error response
+=============== ======= ==========================================================
 
 Unused bits read 0 and ignore writes. A read or write of an unmapped offset,
 a write to a read-only register and a read of a write-only one end with
@@ -266,6 +281,9 @@ its bin entries have left the crossbar. Software raises FLUSH_PATCH as it
 submits patches, so a patch of the next pass can never enter a walk before
 the current pass is drained. FLUSH_PATCH must only be raised: a beat may enter
 a walk under the old value for up to two cycles after a write.
+``(FLUSH_PATCH - RETIRE_PTR) mod 65536`` must stay below 32767, because a
+larger distance counts as zero and FLUSH would then complete with those patches
+never binned.
 
 Register writes that meet other activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,7 +294,9 @@ case                                                outcome
 START outside IDLE                                  PSLVERR, no effect
 FLUSH_PATCH written in FLUSHING, FLUSHED, DRAINING  PSLVERR, no effect
 FLUSH outside OPEN                                  PSLVERR, no effect
-DRAIN in any state but FLUSHED                      write completes, DRAIN_REFUSED is set, no other effect
+DRAIN in any state but FLUSHED                      write completes, DRAIN_REFUSED is set, no other
+                                                    effect; the other commands of the write are
+                                                    still taken
 BIN_BASE_* or TILE_CHUNKS written while a pass      PSLVERR, no effect. A pass holds data from the
 holds data                                          first beat that enters a walk after it opened
                                                     until its drain ends
@@ -343,12 +363,14 @@ core reset          (``rst_n`` low for at least 4 ``clk`` cycles) clears every r
                     ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` follow ``rst_n`` itself and are
                     low within one ``clk`` period after it falls, so a transfer on offer is withdrawn
                     without its handshake while the interconnect, which is reset with the core, is in
-                    reset. From at most 8 ``clk`` cycles after ``rst_n`` falls, no port takes a transfer
-                    while the core is in reset or clearing its tables afterwards (at most 300 ``clk``
-                    cycles after ``rst_n`` rises): ``tessN_ready``, ``drain_valid``, ``axi_*valid``,
-                    ``axi_bready`` and ``axi_rready`` are low. APB accesses then end with PSLVERR. The
-                    state is IDLE once clearing ends, and the lanes stay closed until START names the
-                    next patch, from which the tessellators resend.
+                    reset. From the fourth ``clk`` edge after ``rst_n`` falls, and from its rise at the
+                    latest, no port takes a transfer while the core is in reset or clearing its tables
+                    afterwards (at most 300 ``clk`` cycles after ``rst_n`` rises): ``tessN_ready``,
+                    ``drain_valid``, ``axi_*valid``, ``axi_bready`` and ``axi_rready`` are low. APB
+                    accesses then end with PSLVERR. The state is IDLE once clearing ends, and the lanes
+                    stay closed until START names the next patch. The tessellators are reset with the
+                    core: their offers end as ``rst_n`` falls, and they offer again from the patch that
+                    START names.
 APB reset           (``presetn`` low for at least 4 ``pclk`` cycles) changes no setting or state of the
                     core. An access in flight is abandoned: the core may or may not have performed it,
                     and completes its side of the handshake. The first access after ``presetn`` rises

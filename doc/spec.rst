@@ -99,9 +99,13 @@ those give the tile. The head beat enters the walk when the intake rule holds
 and the walk is on its last pair. A beat that fails the rule waits in the lane
 register. The pointer is registered again at each lane, because the sequencer
 can stand 300 um away, so the rule is evaluated against the pointer of two
-cycles before and a registered copy of FLUSH_PATCH. That can hold a beat back a
-few cycles but never lets one in early, because the pointer only moves forward
-and software only raises FLUSH_PATCH. An ``empty`` or off-screen beat without ``eop``
+cycles before and a registered copy of FLUSH_PATCH. Within a pass that can hold
+a beat back a few cycles but never lets one in early, because the pointer only
+moves forward and software only raises FLUSH_PATCH. START and the end of a
+drain load the pointer with a new value one cycle after the lanes open, so the
+lanes' open state passes three registers before the rule opens, by which time
+its base and limit hold the loaded pointer. Beats on offer at START wait in the
+lane registers until then. An ``empty`` or off-screen beat without ``eop``
 occupies the walk for one cycle.
 
 Crossbar and credits
@@ -179,7 +183,7 @@ cannot serve it.
 An access is taken in its access phase. The ``clk`` side performs it in the
 cycle it sees the request rise, and answers with PSLVERR while it is clearing.
 Clearing ends once every slice's ``slice_ready`` has come back through its
-return stages. A COMMAND write that breaks a rule, such as FLUSH outside OPEN,
+return stages. A COMMAND write that ends with PSLVERR, such as FLUSH outside OPEN,
 has no effect at all, DRAIN and PERF_SNAPSHOT included. An event that the
 hardware sets in the cycle software clears it stays set. The pointer has
 passed FLUSH_PATCH when ``(FLUSH_PATCH + 1 - R) mod 65536`` is 0 or at least
@@ -285,11 +289,14 @@ and no write awaits its response. A chunk still in the chain needs no term of
 its own, because its band's token travels behind it.
 
 The interconnect is reset with our core domain, but the master's synchronous
-reset acts three cycles after ``rst_n`` falls at the earliest. ``axi_awvalid``,
-``axi_wvalid`` and ``axi_arvalid`` are therefore the master's valid registers
-ANDed with ``rst_n``, so they are low from the cycle in which ``rst_n`` is
-asserted. The path from ``rst_n`` to them is timed by the reset ports'
-maximum delay of 943 ps. ``axi_bready`` and ``axi_rready`` are low in reset
+reset acts only at the fourth ``clk`` edge after ``rst_n`` falls.
+``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are therefore the master's
+valid registers ANDed with ``rst_n``, so they fall as soon as ``rst_n`` is
+asserted. The gate never raises them, because those registers are clear from
+the fourth edge on, before a reset of the least length (4 cycles) lets
+``rst_n`` rise. The path from ``rst_n`` to the three outputs is therefore not
+timed, and the assertion ``valids_cleared_in_least_reset`` checks the
+premise. ``axi_bready`` and ``axi_rready`` are low in reset
 and while clearing. Read data passes through one holding register. Refill
 reads for the drain are one burst a tile, in tile order, with ID 0, so their
 data returns in order.
@@ -313,21 +320,24 @@ flush tokens    8 bits                    the token vector of station 3
 
 The RTL checks the spill path with these assertions:
 
-========================= =============== ==============================================================
-assertion                 module          rule
-========================= =============== ==============================================================
-grant_finds_chunk         ``slice_link``  a band loads only when its older buffer is full
-fill_finds_buffer_empty   ``slice_link``  the first beat of a chunk finds its buffer empty, although the
-                                          credit went back before the load
-granted_slot_empty        ``tile_sorter`` a band loads only into an empty slot, and the two bands of a
-                                          column never load in one cycle
-granted_slot_arrives_full ``tile_sorter`` station 3 holds a chunk exactly four cycles after a grant has
-                                          reached the bands, and at no other time
-drain_read_after_writes   ``axi_master``  no AXI read is offered while a chunk is in the write buffer or
-                                          the AW and W registers, or a write awaits its response
-drain_read_after_chain    ``tile_sorter`` no AXI read is offered while a chunk is in the chain
-axi_valids_low_in_reset   ``tile_sorter`` the three AXI valids are low while ``rst_n`` is low
-========================= =============== ==============================================================
+============================= =============== ==============================================================
+assertion                     module          rule
+============================= =============== ==============================================================
+grant_finds_chunk             ``slice_link``  a band loads only when its older buffer is full
+fill_finds_buffer_empty       ``slice_link``  the first beat of a chunk finds its buffer empty, although the
+                                              credit went back before the load
+granted_slot_empty            ``tile_sorter`` a band loads only into an empty slot, and the two bands of a
+                                              column never load in one cycle
+granted_slot_arrives_full     ``tile_sorter`` station 3 holds a chunk exactly four cycles after a grant has
+                                              reached the bands, and at no other time, from the fourth
+                                              cycle after a reset
+drain_read_after_writes       ``axi_master``  no AXI read is offered while a chunk is in the write buffer or
+                                              the AW and W registers, or a write awaits its response
+drain_read_after_chain        ``tile_sorter`` no AXI read is offered while a chunk is in the chain
+axi_valids_low_in_reset       ``tile_sorter`` the three AXI valids are low while ``rst_n`` is low
+valids_cleared_in_least_reset ``axi_master``  the held AXI valids are clear after four ``clk`` edges with
+                                              ``rst_n`` low
+============================= =============== ==============================================================
 
 Drain
 ~~~~~
@@ -618,8 +628,8 @@ and M2 rails and M5 straps; the top adds M8 and M9 meshes over the whole
 outline, M9 straps in pairs under each 16 um bump on a 40 um grid for each
 rail, and via stacks from M8 to the slices' M5 straps. Most of a slice's
 current leaves through the M8 straps nearest its centre line, so each row of
-slices has a 0.96 um VDD and VSS pair of M8 straps about that line with ten
-rows of cuts down to the slices' pins, and 0.24 um pairs every 10 um
+slices has a 0.96 um VDD and VSS pair of M8 straps about that line with six
+rows of cuts down to the slices' pins, the most that M6's width limit allows, and 0.24 um pairs every 10 um
 elsewhere with two or three.
 
 Slice port budgets
@@ -678,10 +688,12 @@ every one of them was met, with at least 140.0 ps of setup and 33.5 ps of hold
 Resets
 ------
 
-``rst_n`` passes a ``sync_cell`` in the ``clk`` domain, one root register and
-one register for each region (the spine and each slice's link registers), so
-every region leaves reset in the same cycle; the slice adds its own input
-register. ``presetn`` passes its own ``sync_cell`` in the
+``rst_n`` passes a ``sync_cell`` in the ``clk`` domain, whose second stage is
+the root of the core reset, and one register for each region (the spine and
+each slice's link registers), so every region leaves reset in the same cycle
+and the spine's port registers are reset at the fourth ``clk`` edge after
+``rst_n`` falls, within the least reset of 4 cycles. The slice adds its own
+input register. ``presetn`` passes its own ``sync_cell`` in the
 ``pclk`` domain. After a core reset each slice clears its tile table (128
 cycles, both register files at once) and its free lists, and raises
 ``slice_ready``. The top clears its sequencer table, then enters IDLE.
@@ -702,6 +714,8 @@ stay within each slice's 256 rows bins at eight appends a cycle while spill
 catches up. This holds for about 1,900 cycles when each slice has 16 open
 tiles. A pass that keeps every tile open, such as a full-screen one, settles
 at the AXI port's four appends a cycle.
+The pointer retires one patch a cycle, so patches of fewer than eight entries
+bin at most their entry count a cycle.
 
 The reorder window bounds how far the lanes can run ahead of the oldest open
 patch. When patch lengths differ widely, the lanes with short patches reach

@@ -89,3 +89,4 @@ tile_sorter-chain-1,tile_sorter,RTL of the chain's first form (flow 18db91a; 88 
 tile_sorter-chain-2,tile_sorter,RTL c7a629f (flow d18f06f with the layer plan's scan fix; 88 rows),global route; 9 tracks before repair,-211.5,-25738.4,10.8,15,,12741.0
 tile_sorter-chain-3,tile_sorter,RTL c7a629f (flow 2fde409; 88 rows; setup repair taken back),global route; 11728 tracks before repair and 10185 gcell edges short after,-455.8,-170660.6,15.0,10185,,11783.3
 tile_sorter-route-35,tile_sorter,RTL c7a629f (flow bee8f82; 122 rows),routed with 0 markers and the ECO stage (global route -48.9 ps and 2 tracks after repair),29.1,0.0,8.5,0,0,12036.8
+tile_sorter-release-a9320df,tile_sorter,RTL c7a629f (flow as at commit a9320df; clean build folder),routed with 0 markers and the ECO stage; equal to route 35 at global route and route; top sign-off run 11: SIGNOFF FAIL on the VSS drop and two slew pins; die area open,29.1,0.0,8.5,0,0,12036.8

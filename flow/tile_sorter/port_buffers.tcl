@@ -1,19 +1,13 @@
 # Port buffers in the spine, straight across from their pins
 #
-# The AXI pins stand on the north edge over slices 1 and 2, where the slices
-# leave no rows. Port buffers placed at their pins were legalised into the
-# 4 um channels beside them: 622 cells crowded the top 33 um of the channel
-# between slices 2 and 3, and the router's last 168 markers sat at its mouth.
-# Each north port's buffer now stands in the spine's top rows straight below
-# its pin, the wire between them runs on M7 over the slice, and that wire is
-# kept from later buffering so that no cell is drawn back to the edge.
-#
-# The south pins (APB, resets, interrupt and scan) over slice 5 met the same
-# fate. Repair buffers on the path from chain 0's last flop to scan_out[0]
-# were legalised into the centre south channel, 73 um east of the pin, and
-# the wire ran 455 um to a pin 310 um away. Their buffers now stand in the
-# spine's bottom rows straight above their pins. The clock ports keep their
-# trees.
+# The AXI pins stand on the north edge over slice 3, and the south pins (APB,
+# resets, interrupt and scan) over slice 6, where the slices leave no rows.
+# Port buffers placed at their pins are legalised into the 4 um channels
+# beside them, where they crowd the channel's mouth and draw repair buffers
+# and long detours after them. Each port's buffer therefore stands in the
+# spine's edge rows straight across from its pin, the wire between them runs
+# on M7 over the slice, and that wire is kept from later buffering so that no
+# cell is drawn back to the edge. The clock ports keep their trees.
 #
 # Inputs keep the buffer that buffer_ports gave them; outputs get one here.
 # Ports driven by a tie cell, and inputs that nothing reads, are left alone.
