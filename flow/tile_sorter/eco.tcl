@@ -8,7 +8,8 @@ set stage_input [expr {$pass == 1 ? "8_route" : "8_eco_[expr {$pass - 1}]"}]
 source flow/common/setup.tcl
 source flow/common/design.tcl
 
-# One set of extraction rules serves both corners, and each corner reads it.
+# The kit's extraction rules hold one process corner, so each corner reads the
+# same extraction, as in sign-off.
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build/$stage_input.spef
 }
@@ -120,11 +121,11 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "eco: [dict size $resized] drivers resized or buffers added"
 
 # Hold
-# The routed top's extraction leaves hold at 0 ps at FF on AXI read data
-# inputs, where sign-off read -3.1 ps at 11 endpoints. Hold repair here asked
-# for 1,808 buffers for the 23 endpoints within 5 ps, and a wider net of 25 ps
-# took in 5,816 endpoints, so each endpoint within 5 ps gets one delay cell in
-# front of its pin instead.
+# Each endpoint within 5 ps of hold at FF gets one delay cell in front of its
+# pin. The layout tool's hold repair asked for 1,808 buffers for 23 such
+# endpoints, and a wider margin of 25 ps took in 5,816 endpoints. The 5 ps
+# also covers flat timing, which read hold across the slices' ports 1.5 ps
+# worse than the top's own timing with the slices as blocks in release 1.1.
 if {$pass == 1} {
   set hold_file $build/$stage.hold.rpt
   report_checks -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
@@ -158,12 +159,10 @@ if {$pass == 1} {
 }
 
 # Setup
-# The sign-off read the window-32 top's axi_arready paths into two clock-gate
-# enables 14 ps worse than this stage's extraction (-12.3 ps against +2.0 ps),
-# because its clock arrivals come out later, by 26 ps at the register that the
-# port budgets count from and by 11 ps at the gates. So endpoints within 30 ps
-# get faster cells: each cell on the worst path takes the next lower threshold
-# of the same size, which keeps every pin where it was and needs no new wires.
+# Endpoints within 30 ps of setup at SS get faster cells, a margin kept from
+# when the flow's extraction read the AXI ready paths 14 ps better than
+# sign-off's. Each cell on the worst path takes the next lower threshold of
+# the same size, which keeps every pin where it was and needs no new wires.
 # Stronger drives were tried as well and cost up to 27 ps, since each loads
 # the cell before it.
 set setup_margin_eco 30
