@@ -77,9 +77,11 @@ random gaps, and holds each ready low at random for a set share of cycles.
 It stores writes under WSTRB, returns SLVERR on the write and read addresses
 that a case lists (a failed write is not stored), and drops its queues,
 contents and waiting responses while ``rst_n`` is low, as the interconnect is
-reset with the core. Its reset lasts at least 8 cycles from the fall of
-``rst_n``, because the design may still drive a valid for that long and then
-drop it in its own reset.
+reset with the core. Its readies are high again in the first cycle after
+``rst_n`` rises, unless a run holds AWREADY or ARREADY low. A manager may
+raise a valid only at an edge after the reset is high (*AMBA AXI Protocol
+Specification*, A3.1.2), so the memory fails any AXI valid that is high in
+that first cycle.
 
 The APB master runs every access as setup and access phases on ``pclk`` and
 waits up to 400 cycles for PREADY. An access whose PRESETN falls is
@@ -103,14 +105,16 @@ refill reads                            only in DRAINING, after every write resp
                                         tile in tile order, at the ring's start with ``ceil(count / 4)`` beats
 AXI attributes                          IDs, sizes, bursts, cache and protection codes as listed, single-beat
                                         writes, no burst across a 4 KB page, at most 32 writes waiting
-handshakes                              AW, W, AR and the drain hold payload and valid until taken
+handshakes                              AW, W, AR and the drain hold payload and valid until taken, in every
+                                        cycle in which ``rst_n`` was high at both edges
 lane intake                             at most two beats per lane that surely fail the intake rule, and
                                         ``tessN_ready`` low while there are two, as described above. No lane
                                         is ready from the FLUSH_DONE that the bench reads until the last
                                         drain beat
-reset                                   from 8 cycles after ``rst_n`` falls until START, no lane is ready, no
-                                        drain or AXI valid is high, BREADY and RREADY are low during reset,
-                                        BREADY is high outside reset and clearing
+reset                                   from 8 cycles after ``rst_n`` falls, or from its rise if that comes
+                                        first, until START, no lane is ready, no drain or AXI valid is high
+                                        and no beat is taken. BREADY and RREADY are low during reset, BREADY
+                                        is high outside reset and clearing
 clearing                                APB accesses during reset and clearing end with PSLVERR and read data
                                         0, and one is served within 300 cycles after ``rst_n`` rises
 L2 bus                                  ``l2_out`` equals ``l2_in`` of two cycles before in every cycle,
@@ -134,6 +138,14 @@ open_patches runs end at FLUSH_DONE instead, because their chunk writes check
 every entry and the drain of such bins is checked in other runs, while a drain
 of all 2048 tiles costs at least 3,200 cycles.
 
+The edges and core_reset runs add directed passes that the bench builds
+after the case's beats and checks against bins it computes itself. Such a
+pass has 44 patches of one one-tile beat each, on tiles 0, 77, 1980 and 2047
+in turn, with FLUSH_PATCH at its last patch. Lanes 1 to 3 carry the last 12
+patches in turn and offer them from before START. Lane 0 carries the first
+32 and is held back until lanes 1 to 3 each hold two beats beyond the window.
+A directed pass ends at FLUSH_DONE.
+
 =============== ==============================================================================================
 run             stimulus and what it adds to the common checks
 =============== ==============================================================================================
@@ -155,18 +167,26 @@ full_window     a long patch on lane 0 floods slice 0 while AWREADY is held low 
                 consecutive cycles. It reads RETIRE_PTR and PERF_APPENDS before AWREADY rises: the pointer
                 must have passed patch 7 while entries still wait. The run ends at FLUSH_DONE
 edges           register access rules first (unmapped offsets, read-only and write-only registers, field
-                widths, address bits 1:0, W1C, ``irq``, FLUSH and DRAIN in IDLE), then empty patches,
-                empty beats within a patch, boxes on tile borders, partly and wholly off screen, and boxes
-                from the extreme coordinates clamped into the screen's corners
+                widths, address bits 1:0, W1C, ``irq``, FLUSH and DRAIN in IDLE). Then two directed passes
+                (see above) that START at 65535 and at 65532, just below the wrap, so lanes 1 to 3 offer
+                patches 31 and up, or 28 and up, beyond the window from the first open cycle. Each is
+                followed by a reset of 16 cycles. Then empty patches, empty beats within a patch, boxes on
+                tile borders, partly and wholly off screen, and boxes from the extreme coordinates clamped
+                into the screen's corners
 core_reset      a reset of 150 cycles in mid-traffic with accesses inside it, then a restart with other
                 settings, then resets of 4 cycles at ten points of an APB read of ID (the first in
-                mid-traffic, about 2 ns ahead of the read's setup phase), then a reset of 4 cycles in
-                mid-traffic and a final restart that completes. The lanes offer the first beat before
-                START, and it must be taken within 40 cycles. In each of the four passes only one lane (1,
-                2, 3, then 0) offers beats until a BIN_BASE_LO and a TILE_CHUNKS write have been refused
-                after its first beat. A read of ID whose setup phase follows the fall of ``rst_n`` must
-                end with PSLVERR after as many wait states as the read of STATUS inside the long reset,
-                and a read that ends without it must return the ID value
+                mid-traffic, about 2 ns ahead of the read's setup phase). Then three resets of exactly 4
+                cycles, each meeting a transfer on offer. After a directed pass (see above) a refill read
+                waits for ARREADY, and after a second one a drain beat waits for drain_ready, both readies
+                held low through the reset. In a restart a chunk write waits for AWREADY after its W was
+                taken, while a lane has room. AWREADY is high again from the rise, and the lanes, held
+                back until the edge before the rise, offer a beat in the first cycle after it. A final
+                restart completes. The lanes offer the first beat before START, and it must be taken
+                within 40 cycles. In each of the four passes of the case only one lane (1, 2, 3, then 0)
+                offers beats until a BIN_BASE_LO and a TILE_CHUNKS write have been refused after its
+                first beat. A read of ID whose setup phase follows the fall of ``rst_n`` must end with
+                PSLVERR after as many wait states as the read of STATUS inside the long reset, and a read
+                that ends without it must return the ID value
 apb_reset       a write of IRQ_ENABLE abandoned by PRESETN in its access phase, with traffic running. The
                 first access after PRESETN rises (raising FLUSH_PATCH) must succeed, settings must be
                 unchanged and the pass must complete. Then PRESETN falls for 4 ``pclk`` cycles at eight
@@ -355,7 +375,8 @@ description names. The core_reset run takes ``+first_lead``, ``+last_lead``
 and ``+lead_step``, the cycles from PSEL to the fall of ``rst_n`` for its
 resets across an APB read (-4, 25 and 3 by default). A negative value makes
 ``rst_n`` fall that many cycles after the ``pclk`` edge ahead of the setup
-phase.
+phase. Every run takes ``+error_limit``, the number of failures after which
+it stops (10 by default).
 
 Note that the two simulators do not schedule the bench's non-blocking
 assignments alike. Verilator lets a register take a value that the bench
@@ -365,4 +386,6 @@ the core reset is released at 22.18 ns in Verilator and at 23.13 ns in the
 four-state simulator, and the first APB access ends at 38.87 ns against
 43.87 ns. From then on the runs are not alike cycle for cycle, so their cycle
 figures differ and a comparison of signals between the two must allow for
-the offset.
+the offset. The core resets after power-up move ``rst_n`` a quarter period
+after a clock edge instead, so the design samples a reset of 4 cycles low at
+exactly four edges in both simulators.

@@ -2,8 +2,7 @@
 `timescale 1ns/1ps
 
 module axi_memory #(
-  parameter int MAX_OUTSTANDING_WRITES = 32,
-  parameter int RESET_GRACE = 8
+  parameter int MAX_OUTSTANDING_WRITES = 32
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -47,6 +46,7 @@ module axi_memory #(
   input  logic               rready,
 
   input  logic               aw_stall,
+  input  logic               ar_stall,
   input  logic [6:0]         ready_low_percent,
   input  logic [6:0]         response_gap_percent,
   input  logic [5:0]         write_latency_max,
@@ -81,7 +81,9 @@ module axi_memory #(
   longint       cycle;
   int           read_beat;
   bit           was_live;
-  int           since_fall;
+  logic         awready_held;
+  logic         wready_held;
+  logic         arready_held;
 
   logic         awvalid_before;
   logic         awready_before;
@@ -114,10 +116,16 @@ module axi_memory #(
     return $urandom_range(99) >= response_gap_percent;
   endfunction
 
+  // The interconnect is reset by rst_n itself, so its readies are back in the
+  // first cycle after the rise.
+  assign awready = awready_held && rst_n;
+  assign wready = wready_held && rst_n;
+  assign arready = arready_held && rst_n;
+
   initial begin
-    awready = 0;
-    wready = 0;
-    arready = 0;
+    awready_held = 0;
+    wready_held = 0;
+    arready_held = 0;
     bvalid = 0;
     bid = 0;
     bresp = 0;
@@ -141,7 +149,6 @@ module axi_memory #(
     cycle = 0;
     read_beat = 0;
     was_live = 0;
-    since_fall = RESET_GRACE;
   end
 
   always @(posedge clk) begin
@@ -154,14 +161,8 @@ module axi_memory #(
     write_seen <= 0;
     read_seen <= 0;
 
-    // Interconnect reset with the core. It lasts at least as long as the
-    // design takes to see a short rst_n pulse, so a valid that the design
-    // drops in its own reset is never taken for a dropped transfer.
-    if (!rst_n)
-      since_fall = 0;
-    else if (since_fall < RESET_GRACE)
-      since_fall++;
-    if (!rst_n || since_fall < RESET_GRACE) begin
+    // Interconnect reset with the core
+    if (!rst_n) begin
       aw_queue.delete();
       w_queue.delete();
       ar_queue.delete();
@@ -171,14 +172,21 @@ module axi_memory #(
       memory.delete();
       b_count = aw_count;
       read_beat = 0;
-      awready <= 0;
-      wready <= 0;
-      arready <= 0;
+      awready_held <= !aw_stall;
+      wready_held <= 1;
+      arready_held <= !ar_stall;
       bvalid <= 0;
       rvalid <= 0;
       rlast <= 0;
       was_live = 0;
     end else begin
+
+      // A manager may raise a valid only at an edge after the reset is high
+      // (AMBA AXI Protocol Specification, A3.1.2), so none may be high in the
+      // first cycle.
+      if (!was_live && (awvalid || wvalid || arvalid))
+        fail($sformatf("valid high in the first cycle after reset (AW %b W %b AR %b)", awvalid, wvalid,
+                       arvalid));
 
       // payload held while valid and not ready
       if (was_live) begin
@@ -294,9 +302,9 @@ module axi_memory #(
         end
       end
 
-      awready <= !aw_stall && aw_queue.size() < 8 && ready_roll();
-      wready <= w_queue.size() < 8 && ready_roll();
-      arready <= ar_queue.size() < 4 && ready_roll();
+      awready_held <= !aw_stall && aw_queue.size() < 8 && ready_roll();
+      wready_held <= w_queue.size() < 8 && ready_roll();
+      arready_held <= !ar_stall && ar_queue.size() < 4 && ready_roll();
     end
 
     awvalid_before <= awvalid;

@@ -219,6 +219,7 @@ module tile_sorter_tb;
   // Memory
 
   logic            aw_stall = 0;
+  logic            ar_stall = 0;
   logic [6:0]      ready_low_percent = 0;
   logic [6:0]      response_gap_percent = 0;
   logic [5:0]      write_latency_max = 4;
@@ -280,6 +281,7 @@ module tile_sorter_tb;
     .rvalid               (axi_rvalid),
     .rready               (axi_rready),
     .aw_stall             (aw_stall),
+    .ar_stall             (ar_stall),
     .ready_low_percent    (ready_low_percent),
     .response_gap_percent (response_gap_percent),
     .write_latency_max    (write_latency_max),
@@ -319,8 +321,13 @@ module tile_sorter_tb;
   endfunction
 
   // stop after the first few failures
+  int error_limit = 10;
+
+  initial
+    void'($value$plusargs("error_limit=%d", error_limit));
+
   always @(posedge clk)
-    if (bench_checks::errors + memory_errors >= 10)
+    if (bench_checks::errors + memory_errors >= error_limit)
       finish_run();
 
   initial begin
@@ -385,11 +392,16 @@ module tile_sorter_tb;
 
   // Reset tracking
 
-  int reset_epoch = 0;
-  int reset_low_cycles = 0;
-  int cycles_since_reset = 0;
+  int               reset_epoch = 0;
+  int               reset_low_cycles = 0;
+  int               cycles_since_reset = 0;
+  logic             rst_n_before = 0;
+  logic [LANES-1:0] offered_at_rise = '0;
 
   always @(posedge clk) begin
+    if (rst_n === 1 && rst_n_before !== 1)
+      offered_at_rise <= lane_valid;
+    rst_n_before <= rst_n;
     if (!rst_n) begin
       if (reset_low_cycles == 0) begin
         reset_epoch <= reset_epoch + 1;
@@ -405,11 +417,12 @@ module tile_sorter_tb;
   end
 
   // The design sees rst_n through a synchroniser and a reset pipeline, so its
-  // ports may still move for a few cycles after rst_n falls.
+  // ports may still move for a few cycles after rst_n falls. Once rst_n is
+  // high again they must be closed, however short the reset was.
   function automatic bit ports_closed();
-    if (reset_epoch == 0 || cycles_since_reset < RESET_GRACE)
+    if (reset_epoch == 0 || start_epoch == reset_epoch)
       return 0;
-    return start_epoch != reset_epoch;
+    return cycles_since_reset >= RESET_GRACE || rst_n === 1;
   endfunction
 
   function automatic bit core_live();
@@ -729,7 +742,7 @@ module tile_sorter_tb;
     if (drain_valid !== 0 && drain_started == drain_finished && core_live())
       fail($sformatf("drain_valid high outside DRAINING (tile %0d)", drain_tile));
 
-    if (rst_n && drain_valid_before === 1 && drain_ready_before === 0 &&
+    if (rst_n && rst_n_before && drain_valid_before === 1 && drain_ready_before === 0 &&
         (drain_valid !== 1 || {drain_data, drain_keep, drain_tile, drain_last} !== drain_payload_before))
       fail("drain beat dropped or changed before drain_ready");
 
@@ -1022,25 +1035,30 @@ module tile_sorter_tb;
   // wait states of an access refused in reset, for reads that start just after the fall
   int refused_waits = -1;
 
-  task automatic core_reset(input int low_cycles, input bit access_in_reset);
+  task automatic core_reset(input int low_cycles, input bit access_in_reset, input bit check_values = 1);
     logic [31:0] data;
     @(posedge clk);
-    rst_n <= 0;
+    #(period_ns / 4.0);
+    rst_n = 0;
     if (access_in_reset) begin
       repeat (RESET_GRACE + 4) @(posedge clk);
       read_register(STATUS, data, 1);
       refused_waits = apb_result_waits;
       write_register(BIN_BASE_LO, 32'h0001_0000, 1);
     end
-    release_core_reset(low_cycles, 1);
+    release_core_reset(low_cycles, check_values);
   endtask
 
   task automatic release_core_reset(input int low_cycles, input bit check_values);
     realtime rise_time;
-    while (reset_low_cycles < low_cycles)
+
+    // rst_n moves a quarter period after an edge, so that the design samples
+    // it low at exactly low_cycles edges in both simulators
+    while (reset_low_cycles < low_cycles) begin
       @(posedge clk);
-    rst_n <= 1;
-    @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    rst_n = 1;
     rise_time = $realtime;
 
     // beats taken before the design saw the reset are lost with the pass
@@ -1053,9 +1071,50 @@ module tile_sorter_tb;
     pass_epoch++;
     appends_before_pass = 0;
     lanes_shut = 0;
+    drain_finished = drain_request;
     wait_clearing(rise_time, 1);
     if (check_values)
       check_reset_values();
+  endtask
+
+  localparam int SHORTEST_RESET = 4;
+
+  // the transfer on offer that a shortest reset is to meet
+  function automatic bit transfer_waiting(input string port);
+    bit write_waits;
+    write_waits = axi_awvalid === 1 && axi_awready === 0 && axi_wvalid === 0;
+    case (port)
+      "aw": return write_waits;
+      "lane": return write_waits && (lane_ready & ~lane_valid) != 0;
+      "ar": return axi_arvalid === 1 && axi_arready === 0;
+      default: return drain_valid === 1 && drain_ready === 0;
+    endcase
+  endfunction
+
+  task automatic wait_transfer(input string port, input longint budget);
+    longint started;
+    started = cycle;
+    do begin
+      @(posedge clk);
+      if (cycle - started > budget) begin
+        fail($sformatf("no %s transfer waiting after %0d cycles", port, budget));
+        finish_run();
+      end
+    end while (!transfer_waiting(port));
+  endtask
+
+  // Shortest reset, falling just after the edge at which the transfer was
+  // seen. The interconnect and the drain sink are reset with the core, so
+  // unless the run holds them they are ready again from the rise.
+  task automatic short_reset(input bit hold_ready);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    if (!hold_ready) begin
+      aw_stall = 0;
+      ar_stall = 0;
+      drain_stall_percent = 0;
+    end
+    release_core_reset(SHORTEST_RESET, 0);
   endtask
 
   // Core reset at a set point of an APB read of ID: lead cycles after PSEL
@@ -1134,6 +1193,119 @@ module tile_sorter_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       pass_lane_start[lane] = pass == 0 ? 0 : pass_lane_end[lane];
       pass_lane_end[lane] = pass_lane_start[lane] + pass_setting(pass, 9 + lane);
+      lane_total[lane] = settings[2 + lane];
+    end
+    pass_epoch++;
+  endtask
+
+  // Directed passes of one-tile beats, one beat a patch, built by the bench
+  // after the case's own beats. Lane 0 carries the first 32 patches and
+  // lanes 1 to 3 the last 12 in turn. The patches take four tiles in turn,
+  // so every bin mixes lane 0's patches with later ones.
+  localparam int DIRECTED_PATCHES = 44;
+  localparam int DIRECTED_LANE0 = 32;
+
+  int directed_end [LANES];
+
+  function automatic int directed_tile(input int index);
+    case (index % 4)
+      0: return 0;
+      1: return 77;
+      2: return 1980;
+      default: return 2047;
+    endcase
+  endfunction
+
+  function automatic logic [171:0] one_tile_beat(input int tile, input logic [15:0] patch, input logic [13:0] prim,
+                                                 input logic [31:0] offset);
+    logic [171:0] beat;
+    logic [17:0] x;
+    logic [17:0] y;
+    x = 18'(((tile % 64) * 32 + 8) * 16);
+    y = 18'(((tile / 64) * 32 + 8) * 16);
+    beat = '0;
+    beat[17:0] = x;
+    beat[35:18] = y;
+    beat[53:36] = x + 18'(12 * 16);
+    beat[71:54] = y;
+    beat[89:72] = x;
+    beat[107:90] = y + 18'(12 * 16);
+    beat[123:108] = patch;
+    beat[137:124] = prim;
+    beat[169:138] = offset;
+    beat[170] = 1;
+    return beat;
+  endfunction
+
+  task automatic set_lane_beat(input int lane, input int position, input logic [171:0] beat);
+    case (lane)
+      0: lane0_beats[position] = beat;
+      1: lane1_beats[position] = beat;
+      2: lane2_beats[position] = beat;
+      default: lane3_beats[position] = beat;
+    endcase
+  endtask
+
+  task automatic load_directed_pass(input int pass, input logic [15:0] first);
+    int field;
+    int tile;
+    int lane;
+    int total;
+    int writes;
+    int placed [4];
+    logic [15:0] patch;
+    logic [31:0] offset;
+    logic [39:0] base;
+
+    for (tile = 0; tile < TILES; tile++)
+      expected_count[tile] = 0;
+    for (int k = 0; k < DIRECTED_PATCHES; k++)
+      expected_count[directed_tile(k)]++;
+    total = 0;
+    writes = 0;
+    for (tile = 0; tile < TILES; tile++) begin
+      expected_first[tile] = total;
+      total += expected_count[tile];
+      writes += (int'(expected_count[tile]) + 3) / 4;
+    end
+
+    for (lane = 0; lane < LANES; lane++)
+      pass_lane_start[lane] = directed_end[lane];
+    placed = '{default: 0};
+    for (int k = 0; k < DIRECTED_PATCHES; k++) begin
+      patch = 16'(first + k);
+      offset = {16'(pass), 16'(k)};
+      tile = directed_tile(k);
+      expected_entries[expected_first[tile] + placed[k % 4]] = {2'b00, patch, 14'(k), offset};
+      placed[k % 4]++;
+      lane = k < DIRECTED_LANE0 ? 0 : 1 + (k - DIRECTED_LANE0) % 3;
+      set_lane_beat(lane, directed_end[lane], one_tile_beat(tile, patch, 14'(k), offset));
+      directed_end[lane]++;
+    end
+
+    base = 40'h01_4000_0000 + 40'(pass) * 40'h0100_0000;
+    field = PASS_SETTINGS + PASS_STRIDE * pass;
+    settings[field + 0] = first;
+    settings[field + 1] = 16'(first + DIRECTED_PATCHES - 1);
+    settings[field + 2] = 3;
+    settings[field + 3] = base[31:0];
+    settings[field + 4] = base[39:32];
+    settings[field + 5] = total;
+    settings[field + 6] = 0;
+    settings[field + 7] = writes;
+    settings[field + 8] = 4;
+    for (lane = 0; lane < LANES; lane++)
+      settings[field + 9 + lane] = directed_end[lane] - pass_lane_start[lane];
+    settings[field + 13] = 0;
+    settings[field + 14] = 0;
+
+    pass_index = pass;
+    tile_chunks_log2 = 3;
+    bin_base = base;
+    expected_writes = writes;
+    for (lane = 0; lane < LANES; lane++) begin
+      pass_lane_end[lane] = directed_end[lane];
+      lane_total[lane] = directed_end[lane];
     end
     pass_epoch++;
   endtask
@@ -1409,8 +1581,10 @@ module tile_sorter_tb;
     $readmemh({folder, "lane1.hex"}, lane1_beats);
     $readmemh({folder, "lane2.hex"}, lane2_beats);
     $readmemh({folder, "lane3.hex"}, lane3_beats);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       lane_total[lane] = settings[2 + lane];
+      directed_end[lane] = lane_total[lane];
+    end
     write_error_count = settings[6][2:0];
     read_error_count = settings[7][2:0];
     for (int n = 0; n < 4; n++) begin
@@ -1429,6 +1603,23 @@ module tile_sorter_tb;
     wait_traffic(40000);
     flush_pass(0, 30000);
     drain_pass(stall_percent, 40000);
+  endtask
+
+  // A directed pass run to FLUSH_DONE, whose chunk writes check every entry.
+  // Lanes 1 to 3 offer their first beats before START and must hold two each
+  // until lane 0 brings the oldest patches.
+  task automatic directed_pass(input int pass, input logic [15:0] first);
+    load_directed_pass(pass, first);
+    write_settings(bin_base);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_stop[lane] = lane == 0 ? pass_lane_start[0] : MAX_BEATS;
+    start_pass(pass_setting(pass, 1), FLUSH_DONE | DRAIN_DONE);
+    for (int lane = 1; lane < LANES; lane++)
+      wait_held(lane, 400);
+    lane_stop[0] = MAX_BEATS;
+    write_register(COMMAND, FLUSH);
+    wait_traffic(4000);
+    flush_pass(0, 4000);
   endtask
 
   task automatic run_measured(input string figure, input int ramp, input int min_window,
@@ -1618,6 +1809,19 @@ module tile_sorter_tb;
     write_register(TILE_CHUNKS, 3);
   endtask
 
+  task automatic run_edges();
+    check_register_access();
+
+    // START just below the wrap of the patch numbers, while lanes 1 to 3
+    // already offer patches beyond the window. These must wait in the lane
+    // registers until the pointer has passed START.
+    directed_pass(settings[1], 16'hFFFF);
+    core_reset(16, 0, 0);
+    directed_pass(settings[1] + 1, 16'hFFFC);
+    core_reset(16, 0);
+    simple_pass(10);
+  endtask
+
   // only one lane offers beats until the pass holds data
   task automatic first_lane_only(input int lane);
     for (int other = 0; other < LANES; other++)
@@ -1673,12 +1877,50 @@ module tile_sorter_tb;
       lead_step = 3;
     for (int lead = first_lead; lead <= last_lead; lead += lead_step)
       reset_in_access(lead, 4);
+
+    // Shortest resets meeting a refill read that waits for ARREADY, then a
+    // drain beat that waits for drain_ready. Both readies stay low through
+    // the reset, so a valid that is still high after the rise is dropped.
+    directed_pass(settings[1], 16'h0200);
+    ar_stall = 1;
+    drain_request++;
+    write_register(COMMAND, DRAIN);
+    wait_transfer("ar", 400);
+    short_reset(1);
+    ar_stall = 0;
+    directed_pass(settings[1] + 1, 16'h0300);
+    drain_stall_percent = 100;
+    drain_request++;
+    write_register(COMMAND, DRAIN);
+    wait_transfer("drain", 400);
+    short_reset(1);
+    drain_stall_percent = 0;
+
+    // Shortest reset in mid-pass, while a chunk write waits for AWREADY after
+    // its W was taken and a lane has room. AWREADY is high again from the
+    // rise. The lanes are held back until they have room, and offer their
+    // next beats from the edge before the rise, so a lane still ready in the
+    // first cycle after it takes one.
+    aw_stall = 1;
+    lane_gap_percent = 0;
     restart_pass(3);
     check_settings_locked();
-    wait_cycles(300);
-
-    // shortest reset
-    core_reset(4, 0);
+    wait_transfer("aw", 2000);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_stop[lane] = lane_position[lane] + 1;
+    wait_transfer("lane", 400);
+    fork
+      short_reset(0);
+      begin
+        repeat (SHORTEST_RESET - 1) @(posedge clk);
+        #(period_ns / 2.0);
+        for (int lane = 0; lane < LANES; lane++)
+          lane_stop[lane] = MAX_BEATS;
+      end
+    join
+    if (offered_at_rise == 0)
+      fail("no lane offered a beat in the first cycle after rst_n rose");
+    lane_gap_percent = 10;
     restart_pass(0);
     check_settings_locked();
     write_register(COMMAND, FLUSH);
@@ -2033,10 +2275,7 @@ module tile_sorter_tb;
       "random": run_random();
       "same_tile": run_same_tile();
       "full_window": run_full_window();
-      "edges": begin
-        check_register_access();
-        simple_pass(10);
-      end
+      "edges": run_edges();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "axi_errors": run_axi_errors();
