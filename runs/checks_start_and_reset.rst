@@ -67,6 +67,10 @@ core reset's ``STAGES`` at 1), in the ``core_reset`` run in the simulator::
 
   ERROR: rtl/axi_master.v:330: a held AXI valid survives four clk edges of rst_n low
 
+The restricted ``granted_slot_arrives_full`` still fails on its mutant of the
+spill chain record (slice 1 loading one cycle late), at 918 ns of the
+workload run in the simulator.
+
 On the mended RTL all twelve bench runs pass in the sign-off's build and in the
 simulator, ``edges`` and ``core_reset`` also with seeds 2 and 3, with the
 figures unchanged (8.000, 3.721, 5.06). ``edges`` grows from 7,131 to 9,869
