@@ -241,8 +241,8 @@ them are in the RTL (*Tile-bin sorter specification*, *AXI master*).
    * - 20
      - ``rst_n`` falls in cycle 0 and the master's synchronous reset acts in cycle 3 at the earliest, so ``axi_awvalid``, ``axi_wvalid`` and, during a drain, ``axi_arvalid`` stay high for three cycles while the interconnect, which is reset with the core domain, is already in reset.
      - low
-     - The three valids are the master's valid registers ANDed with ``rst_n``, so they are low from the cycle in which ``rst_n`` is asserted. The path from ``rst_n`` is timed by the reset ports' maximum delay of 943 ps.
-     - ``test=core_reset`` with ``axi_valids_low_in_reset``
+     - The three valids are the master's valid registers ANDed with ``rst_n``, so they fall as ``rst_n`` is asserted. The registers are clear from the fourth edge (F20), so the gate never raises them and the path through it is not timed (F21).
+     - ``test=core_reset`` with ``axi_valids_low_in_reset`` and ``valids_cleared_in_least_reset``
 
 Reading release 1.0 against the requirements gave F14 to F18.
 
@@ -280,6 +280,38 @@ Reading release 1.0 against the requirements gave F14 to F18.
      - low
      - The floorplan, placement and target checks read each stage's database in the layout tool. On the release build the slice's floorplan and placement checks and both levels' target checks gave the same verdicts and figures there as on the DEF files in OpenROAD, and the tool notes (*Tools*) record where the two tools' messages differ.
      - the tool notes (*Tools*); top outline record, release 1.1
+
+Reading release 1.1 (commit a9320df) against the interface gave F19 to F22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F19
+     - In IDLE with FLUSH_PATCH 0x2A, lanes 1 to 3 offer patches 0x1F and on, lane 0's first beat comes late, and software writes START = 0xFFFF. In the first cycle with the lanes open, lane 1 moves patch 0x1F into its walk while the pointer is 0xFFFF, a distance of 32. The lanes' open state and their copy of the pointer took two registers each, but START loads the pointer one cycle after the lanes open, so the rule ran for one cycle on the pointer from before START. From START = 0xFFFC the early entry lands ahead of older patches in tile 77's bin.
+     - high
+     - The open state takes a third register at each lane, so the rule opens only once its base and limit hold the loaded pointer, and beats on offer wait in the lane registers until then.
+     - ``test=edges`` (START at 65535 and 65532); ``walk_inside_window``; ``taken_inside_rule``
+   * - F20
+     - A core reset of exactly 4 cycles (``rst_n`` falls after edge 0 and rises after edge 4) ends before the port registers are reset at edge 5. Between edges 4 and 5 an AXI valid rises again with ``rst_n`` and is taken at edge 5, ``tessN_ready`` takes a beat that the reset then loses, and ``drain_valid`` still offers a beat of the lost pass. ``granted_slot_arrives_full`` fires after such a reset on a grant from before it.
+     - high
+     - The core reset's root is the synchroniser's second stage, so the spine register resets the port registers at the fourth edge. ``granted_slot_arrives_full`` starts four cycles after a reset.
+     - ``test=core_reset`` (three 4-cycle resets against a waiting AR, drain beat, and AW with the lanes open); the bench's port check from the rise of ``rst_n``; ``valids_cleared_in_least_reset``
+   * - F21
+     - The reset ports' exception gave no hold check and one period "because each goes straight into its own synchroniser", and the reset crossing was waived as "synchronised in the clk domain", while ``rst_n`` also reaches three AXI outputs through a gate.
+     - low
+     - Each reason names where ``rst_n`` goes. The path to ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` is a named false path, since ``rst_n`` only lowers them, which the assertion of F20 backs.
+     - ``valids_cleared_in_least_reset``; sign-off ``sdc``, ``exceptions`` and ``crossings``
+   * - F22
+     - The flow's extraction gave vias no resistance, so its routed top, its ECO's hold repair at FF and the hand-off SPEF read hold about 7 ps better than sign-off's extraction of the same layout (hand-off read-back +8.5 ps, sign-off +1.3 ps, flat -0.2 ps in release 1.1).
+     - medium
+     - Every routed stage, the ECO passes, the views and the hand-off read OpenROAD's extraction of the stage's DEF with the platform's via resistances, as sign-off extracts.
+     - hand-off read-back against sign-off; flat timing
 
 Figures from the runs that cover a finding so far:
 
