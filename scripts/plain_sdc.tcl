@@ -45,7 +45,8 @@ foreach path $argv {
     append command $line "\n"
     if {![info complete $command] || [regexp {\\\n$} $command]} continue
     incr count
-    set name [lindex [regexp -inline {^\s*(\S+)} $command] 1]
+    # A command may end its first line with the continuation itself.
+    set name [lindex [regexp -inline {^\s*([^\s\\]+)} $command] 1]
     if {$name ni $commands} {
       puts "plain_sdc: $path:$first: $name is no SDC command"
       incr faults
