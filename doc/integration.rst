@@ -234,12 +234,12 @@ over the whole outline: strap pairs under the GPU's bump columns, and on each
 slice column's centre line a 2.0 um strap and a 1.2 um strap of each rail
 with full stacks down to the slices' M5 straps. The
 bumps are 16 um pads on a 40 um grid for each rail, VDD centred at
-(20 + 40i, 20 + 40j) um and VSS at (40i, 40j) um from the south-west corner.
-The IR-drop analysis models each pad by four feed points 4 um apart along each
-M9 strap of its rail under it (made from the
+(20 + 40i, 15 + 40j) um and VSS at (40i, 40j - 5) um from the south-west
+corner, so that each rail has a row of bumps within about 15 um of both rows
+of slices' centre lines. The IR-drop analysis models each pad by four feed
+points 4 um apart along each M9 strap of its rail under it (made from the
 floorplan by ``flow/tile_sorter/power_sources.tcl``; 1,536 points on VDD and
-1,449 on VSS on the window-32 top). A different bump map
-needs a new analysis.
+1,323 on VSS). A different bump map needs a new analysis.
 
 Power on the bench's workload at TT, from the sign-off's power reports, is
 below (window-64 databases, slice sign-off run 5 and top sign-off run 4).

@@ -1,8 +1,14 @@
 # Feed points for the sign-off drop analysis
 # Each rail's bumps are 16 um pads on a 40 um grid, VDD centred at
-# (20 + 40i, 20 + 40j) and VSS at (40i, 40j) from the die's corner. A pad is
-# modelled by four points 4 um apart along every M9 strap of its own rail
+# (20 + 40i, 15 + 40j) and VSS at (40i, 40j - 5) from the die's corner. A pad
+# is modelled by four points 4 um apart along every M9 strap of its own rail
 # that runs under it.
+#
+# The rows of bumps sit 5 um south of a grid from the corner so that each
+# rail has a row within about 15 um of both rows of slices' centre lines,
+# where the slices' current comes up. From the corner itself the north row's
+# VSS strap lay 19.7 um from the nearest VSS row, and its drop was the
+# highest.
 
 read_db $::env(TOP_DB)
 set output $::env(TOP_SOURCES)
@@ -33,10 +39,15 @@ proc straps {net_name layer_name} {
 set file [open $output w]
 puts $file "# Feed points under the bumps, from flow/tile_sorter/power_sources.tcl"
 puts $file "\[power\]"
+set row_shift -5.0
 foreach {net first} {VDD 20.0 VSS 0.0} {
   set points {}
   set strap_list [straps $net M9]
-  for {set centre_y $first} {$centre_y - $pad / 2 < $die_height} {set centre_y [expr {$centre_y + $pitch}]} {
+  set first_y [expr {$first + $row_shift}]
+  while {$first_y - $pitch + $pad / 2 > 0} {
+    set first_y [expr {$first_y - $pitch}]
+  }
+  for {set centre_y $first_y} {$centre_y - $pad / 2 < $die_height} {set centre_y [expr {$centre_y + $pitch}]} {
     for {set centre_x $first} {$centre_x - $pad / 2 < $die_width} {set centre_x [expr {$centre_x + $pitch}]} {
       foreach strap $strap_list {
         lassign $strap x0 y0 x1 y1
