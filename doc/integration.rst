@@ -32,7 +32,7 @@ file                        contents
 ``LEVEL_fast.lib``          timing model at FF, 0.77 V, 0 C
 ``LEVEL.v``                 final netlist without fillers and taps; the top's instantiates
                             ``bin_slice`` as a cell
-``LEVEL_CORNER.spef``       extracted wires of the final database, for slow, typical and fast
+``LEVEL_CORNER.spef``       extracted wires of the final layout, for slow, typical and fast
 ``LEVEL_func_CORNER.sdc``   constraints of the functional mode, ``scan_en`` held at 0
 ``LEVEL_shift_CORNER.sdc``  constraints of scan shift, ``scan_en`` held at 1, clocks at 10 ns
 =========================== ==================================================================
@@ -40,9 +40,10 @@ file                        contents
 Each timing model is written in a session that loads its own corner alone,
 because with several corners loaded every model takes the slow clock-to-output.
 It is written from the functional constraints without their input drivers,
-which the model would otherwise count into every arc. The kit's extraction
-rules hold one process corner, so the three SPEF files of a level are the same
-extraction.
+which the model would otherwise count into every arc. The SPEF is OpenROAD's
+extraction of the final DEF by the kit's rules, with each via at the
+platform's resistance, as the sign-off extracts. The rules hold one process
+corner, so the three SPEF files of a level are the same extraction.
 
 The SDC files are plain SDC in ps and fF, which any timing session reads. The
 project's own constraints take their port budgets from the layout's mean clock
@@ -165,7 +166,7 @@ step  action
 1     Start ``clk`` and ``pclk``, hold ``scan_en`` low.
 2     Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` for at least 4
       ``pclk`` cycles. The AXI port belongs to the core reset, so reset the interconnect's
-      port with ``rst_n``.
+      port and the tessellators with ``rst_n``.
 3     Release both. The core clears its tables for at most 300 ``clk`` cycles, and APB
       accesses end with PSLVERR meanwhile. ``tessN_ready``, ``drain_valid``, the AXI valid
       signals, ``axi_bready`` and ``axi_rready`` stay low.
@@ -201,9 +202,11 @@ ports                     outside, in        outside, out
 others                    50% of the period  50% of the period
 ========================= ================== ================
 
-The resets are bounded to one core period and have no hold check, and so are
-the crossings between ``pclk`` and ``clk``, whose data is held while the
-handshake passes its synchronisers.
+The resets are bounded to one core period into their synchronisers and have no
+hold check, and so are the crossings between ``pclk`` and ``clk``, whose data is
+held while the handshake passes its synchronisers. The path from ``rst_n`` to
+``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` is not timed: ``rst_n``
+lowers them at once, and they never rise with it.
 
 L2 return bus
 ~~~~~~~~~~~~~
