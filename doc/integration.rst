@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The sorter (``tile_sorter``) is handed to the GPU as one hard macro of
-634.176 x 234.36 um in ASAP7, with its core clock at 943 ps. Inside it, eight
+634.176 x 227.34 um in ASAP7, with its core clock at 943 ps. Inside it, eight
 hardened slices (``bin_slice``, 155.52 x 97.2 um) stand in two rows either
 side of a spine that holds the top's own logic. The macro routes signals on
 M2 to M7, and its supplies are M9 straps over the whole outline. These notes
@@ -10,9 +10,9 @@ are for the team that places it. Ports, registers and behaviour are in the
 interface description, and the floorplan and clocking are derived in the
 specification.
 
-Figures below come from the window-32 databases of the release run, the
-clean ``make signoff`` at commit 47ec8ad (README), and from the hand-off
-views made from its build folder.
+Figures below come from the release run, the clean ``make signoff`` at commit
+8231298 (README), and from hand-off views made from a build of the same
+layouts.
 
 Hand-off views
 --------------
@@ -56,10 +56,10 @@ nearest the mean arrival at that corner:
 =========== ============ ============================================================ ================
 clock       corner       reference pin of the port budgets                            ports
 =========== ============ ============================================================ ================
-``clk``     slow         ``u_tess_bbox2.intake_base[3]$_DFF_P_/CLK``                   every core port
-``clk``     typical      ``u_axi_master.axi_wdata[101]$_DFF_P_/CLK``                   every core port
-``clk``     fast         ``u_entry_xbar.valid0[22]$_DFF_P_/CLK``                       every core port
-``pclk``    every corner ``u_apb_bridge.apb_prdata[1]$_DFF_P_/CLK``                    APB, chain 16
+``clk``     slow         ``g_station[0].u_spill_station.data[96]$_DFF_P_/CLK``         every core port
+``clk``     typical      ``u_slice_link7.spill_chunk_stage[3]$_DFF_P_/CLK``            every core port
+``clk``     fast         ``u_axi_master.g_entry[5].data[232]$_DFF_P_/CLK``             every core port
+``pclk``    every corner ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``           APB, chain 16
 =========== ============ ============================================================ ================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` of the library loaded for the
@@ -67,16 +67,16 @@ corner, and outputs carry 10 fF.
 
 Timing the top from these files alone, with OpenSTA and no project script,
 gave the slacks below (``scripts/handoff_readback.tcl``, on the hand-off views
-of the 122-row top built from commit a9320df; run record *Hand-off views read
-back*).
+of the layouts of commit 8231298; run record *Hand-off views read back*). In
+the functional mode they are within 0.8 ps of the sign-off.
 
 ==================== ================== ================== ==================
 slack (ps)           SS                 TT                 FF
 ==================== ================== ================== ==================
-setup, func          +22.7              +132.3             +193.3
-hold, func           +27.1              +15.9              +8.5
-setup, shift         +4,482.2                              +4,686.3
-hold, shift          +37.7                                 +13.0
+setup, func          +27.0              +143.6             +185.7
+hold, func           +34.5              +19.9              +6.2
+setup, shift         +4,482.0                              +4,726.1
+hold, shift          +37.9                                 +16.0
 ==================== ================== ================== ==================
 
 Pins
@@ -127,31 +127,31 @@ feeds is given less the tap's own.
 ======================= ========= ========= ================ ================
 tap                     SS (ps)   FF (ps)   registers below  below, SS / FF
 ======================= ========= ========= ================ ================
-``u_slice0/clk``        217.1     151.5     11,223           282.7 / 182.5
-``u_slice1/clk``        217.3     151.6     11,223           282.7 / 182.6
-``u_slice2/clk``        218.1     152.6     11,223           282.8 / 182.6
-``u_slice3/clk``        216.9     151.7     11,223           282.5 / 182.5
-``u_slice4/clk``        217.1     151.5     11,223           282.7 / 182.5
-``u_slice5/clk``        217.5     151.7     11,223           282.8 / 182.6
-``u_slice6/clk``        218.1     152.6     11,223           282.8 / 182.6
-``u_slice7/clk``        216.9     151.7     11,223           282.5 / 182.5
-``clk_tree_quarter0/A`` 216.1     150.4     7,594            297.2 / 189.1
-``clk_tree_quarter1/A`` 216.3     150.6     6,483            290.0 / 183.5
-``clk_tree_quarter2/A`` 217.0     151.5     1,241            290.5 / 177.7
-``clk_tree_quarter3/A`` 215.9     150.6     912              267.3 / 165.6
+``u_slice0/clk``        214.0     149.1     11,223           282.5 / 182.4
+``u_slice1/clk``        213.3     148.4     11,223           282.5 / 182.4
+``u_slice2/clk``        204.9     142.4     11,223           282.3 / 182.3
+``u_slice3/clk``        205.3     142.7     11,223           282.4 / 182.4
+``u_slice4/clk``        214.0     149.1     11,223           282.5 / 182.4
+``u_slice5/clk``        213.2     148.4     11,223           282.5 / 182.4
+``u_slice6/clk``        204.9     142.4     11,223           282.3 / 182.3
+``u_slice7/clk``        205.3     142.7     11,223           282.4 / 182.4
+``clk_tree_quarter0/A`` 213.1     148.2     6,442            322.3 / 212.6
+``clk_tree_quarter1/A`` 212.4     147.5     5,014            330.8 / 223.3
+``clk_tree_quarter2/A`` 204.0     141.5     2,866            280.9 / 180.3
+``clk_tree_quarter3/A`` 204.4     141.8     5,046            305.1 / 188.5
 ======================= ========= ========= ================ ================
 
 ============================== ======================== ======================== ========
 figure                         SS                       FF                       limit
 ============================== ======================== ======================== ========
-skew between taps              2.2 ps                   2.2 ps                   20 ps
-skew over every ``clk`` sink   55.5 ps                  47.7 ps                  100 ps
-latest insertion               513.3 ps                 339.5 ps                 595 ps
+skew between taps              9.9 ps                   7.6 ps                   20 ps
+skew over every ``clk`` sink   97.6 ps                  88.2 ps                  100 ps
+latest insertion               543.2 ps                 370.7 ps                 595 ps
 ============================== ======================== ======================== ========
 
 The latest insertion is at a crossbar queue register in the spine
-(``u_entry_xbar.g_queue[19].entry0[48]`` at SS). It lies below quarter 0,
-whose latest register arrives 14 ps further below its tap than any slice's.
+(``u_entry_xbar.g_queue[15].entry0[50]`` at SS). It lies below quarter 1,
+whose latest register arrives 48 ps further below its tap than any slice's.
 
 Resets and start-up
 -------------------
@@ -244,42 +244,38 @@ points 4 um apart along each M9 strap of its rail under it (made from the
 floorplan by ``flow/tile_sorter/power_sources.tcl``; 1,536 points on VDD and
 1,323 on VSS). A different bump map needs a new analysis.
 
-Power on the bench's workload at TT, from the sign-off's power reports, is
-below (window-64 databases, slice sign-off run 5 and top sign-off run 4).
-The release run on the window-32 databases gives 69.0 mW a slice and
-571.2 mW for the top, each slice counted at its own run's 68.95 mW.
+Power on the bench's workload at TT, from the release run's sign-off power
+reports, is below. The top counts each slice at its own run's 68.95 mW.
 
 =============== ============= ========== ============ ============== =============
 level           total         clock      sequential   combinational  macros
 =============== ============= ========== ============ ============== =============
-``bin_slice``   69.1 mW       3.7 mW     1.9 mW       0.3 mW         63.2 mW (SRAMs)
-``tile_sorter`` 572.9 mW      4.4 mW     4.7 mW       11.0 mW        552.8 mW (slices)
+``bin_slice``   69.0 mW       3.6 mW     1.8 mW       0.3 mW         63.3 mW (SRAMs)
+``tile_sorter`` 568.3 mW      5.3 mW     5.1 mW       6.3 mW         551.6 mW (slices)
 =============== ============= ========== ============ ============== =============
 
-The slice's figure is from slice sign-off run 5 and the top's from top
-sign-off run 4. Leakage is 1.06 mW a slice and 0.30 mW for the top's own cells.
-The workload runs 13,757 ns and takes 7,881 nJ at the top.
+Leakage is 1.05 mW a slice and 0.28 mW for the top's own cells. The workload
+runs 13,757 ns and takes 7,819 nJ at the top.
 
-The static drop inside a slice is 0.36% (2.5 mV) in the release run's slice
-sign-off, against 0.5%. At the top the sign-off feeds each slice's whole
-current in at the slice's centre line. With the centre-line straps and stacks
-of six rows of cuts the top's drop is 2.27% (15.9 mV) on VDD and 2.44%
-(17.1 mV) on VSS in the release run, against 2.5%; the stacks of ten rows had
-given 1.93% and 2.16%, but broke M6's width limit.
+The static drop inside a slice is 0.36% (2.5 mV) against 0.5%. At the top the
+sign-off feeds each slice's whole current in at the slice's centre line. With
+the centre-line straps, stacks of six rows of cuts and the bump rows above,
+the top's drop is 2.18% on VDD (at slice 4) and 2.30% (16.1 mV) on VSS (at
+slice 3), against 2.5%.
 
 Open misses
 -----------
 
 Each of these but the CI time stands in the pending list with its cause.
-The slice is signed off; the top is not, since its verdict is SIGNOFF OPEN.
+The slice is signed off. The top is not, since its verdict is SIGNOFF OPEN on
+its die area goal.
 
 ====================== ===================================================================================
 miss                   figure
 ====================== ===================================================================================
-utilisation            54% target missed at the top: 28.7% over a spine of 148 rows, since spines of 74
-                       and 96 rows did not route; the die area goal (140,062 um2) is missed at 148,625 um2
-bench run time         the twelve bench runs take 80 s alone and 101 s in the release run's slice
-                       sign-off against an aim of 40 s
-CI time                23 min 11 s in the last timed run and 25 min 38 s in the last landing check
-                       against an aim of 20 minutes
+utilisation            54% target missed at the top: 40.0% over a spine of 122 rows, since three attempts
+                       at 88 rows missed setup; the die area goal (135,955 um2) is missed at 144,174 um2
+bench run time         the twelve bench runs take 125 s in the release run's slice sign-off and 128 s in
+                       its top sign-off, against an aim of 40 s
+CI time                28 min 30 s at the last landing check against an aim of 20 minutes
 ====================== ===================================================================================

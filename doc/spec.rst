@@ -681,9 +681,9 @@ makes the slice hold every output until 50 ps after its reference arrival,
 which is the derivation in *Budgets* above. The budgets hold at every
 placement when every path through a slice's ports meets setup at SS and hold
 at SS and FF in a flat run of the top with its eight slices, since that run
-replaces the assumed 566 ps by the real spine paths. On the window-64 exports
-every one of them was met, with at least 140.0 ps of setup and 33.5 ps of hold
-(*Flat timing across both levels, window-64 run-4 exports*).
+replaces the assumed 566 ps by the real spine paths. On the release 1.2
+exports every one of them was met, with at least 175.9 ps of setup and 26.4 ps
+of hold (the integration notes' slice budget table).
 
 Resets
 ------

@@ -68,3 +68,13 @@ The run wrote the slice's figures to ``runs/signoff.csv``. The DRC deck ran on
 36 of the die's 170 windows, which the command chooses. The SRAMs are black
 boxes taken as their LEF pins in DRC and LVS, and their timing and power are
 estimates from typical-only views.
+
+Release 1.2 run
+---------------
+
+The clean ``make signoff`` at commit 8231298 (12 jobs) signed the slice off
+again: SIGNOFF PASS, 28 checks, setup +46.1 ps at SS, hold +7.2 ps at FF,
+69.0 mW. Its layout is the release 1.0 layout. Its timing views changed, since
+the flow now extracts with OpenROAD and the platform's via resistances, and
+the flow's extraction of the slice is byte-identical to the sign-off's
+``parasitics/FF.spef`` but for the date line. The bench took 125 s.

@@ -96,3 +96,46 @@ Not checked
 - The top's own Liberty views were not compared with the read-back timing.
 - The slice's handed-off SDC and SPEF were not timed by themselves.
 - The read-back is not a CI test.
+
+Release 1.2: the sign-off's extraction in the flow
+--------------------------------------------------
+
+From commit 6d982f9 every routed stage, the ECO stage, the views and the
+hand-off take OpenROAD's extraction of the stage's DEF with each via at the
+platform's resistance, which is how the sign-off extracts. The layout tool's
+own extraction gave vias no resistance, and that was the 7 ps left untraced
+above. ``make handoff`` ran in the working checkout on a build whose
+``final.def`` at both levels is byte-identical to that of the release run at
+commit 8231298 (top sign-off run 12). Its SPEF equals the sign-off's
+``parasitics/SS.spef`` of the top and ``parasitics/FF.spef`` of the slice but
+for the date line, so the read-back with the sign-off's SPEF gives the same
+figures as with the hand-off's. The SDC check passed on every handed-off SDC,
+after a fix to the check itself: it had taken the backslash of
+``set_false_path\`` for part of the command's name.
+
+==================== =================== ================= ===================
+slack (ps)           top sign-off run 12 read-back         read-back with the
+                                         (hand-off SPEF)   sign-off's SPEF
+==================== =================== ================= ===================
+setup at SS, func    +26.9               +27.0             +27.0
+hold at SS, func     +34.5               +34.5             +34.5
+hold at FF, func     +6.2                +6.2              +6.2
+setup at TT, func    +144.4              +143.6            +143.6
+hold at TT, func     +20.6               +19.9             +19.9
+setup at FF, func    +186.1              +185.7            +185.7
+setup at SS, shift   +4,482.0            +4,482.0
+hold at SS, shift    +34.5               +37.9
+setup at FF, shift   +4,683.7            +4,726.1
+hold at FF, shift    +6.2                +16.0
+==================== =================== ================= ===================
+
+In the functional mode the read-back is within 0.8 ps of the sign-off at
+every corner. In shift the sign-off's hold figures again equal its functional
+ones, which the read-back with ``scan_en`` held at 1 does not time, and shift
+setup at FF differs by 42.4 ps. Neither difference has been traced.
+
+The ``clk`` port budgets of the hand-off SDC count from
+``g_station[0].u_spill_station.data[96]$_DFF_P_/CLK`` at SS,
+``u_slice_link7.spill_chunk_stage[3]$_DFF_P_/CLK`` at TT and
+``u_axi_master.g_entry[5].data[232]$_DFF_P_/CLK`` at FF, and the ``pclk``
+budgets from ``u_apb_bridge.u_sync_clearing.stage1$_DFF_P_/CLK``.

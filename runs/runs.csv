@@ -90,3 +90,4 @@ tile_sorter-chain-2,tile_sorter,RTL c7a629f (flow d18f06f with the layer plan's 
 tile_sorter-chain-3,tile_sorter,RTL c7a629f (flow 2fde409; 88 rows; setup repair taken back),global route; 11728 tracks before repair and 10185 gcell edges short after,-455.8,-170660.6,15.0,10185,,11783.3
 tile_sorter-route-35,tile_sorter,RTL c7a629f (flow bee8f82; 122 rows),routed with 0 markers and the ECO stage (global route -48.9 ps and 2 tracks after repair),29.1,0.0,8.5,0,0,12036.8
 tile_sorter-release-a9320df,tile_sorter,RTL c7a629f (flow as at commit a9320df; clean build folder),routed with 0 markers and the ECO stage; equal to route 35 at global route and route; top sign-off run 11: SIGNOFF FAIL on the VSS drop and two slew pins; die area open,29.1,0.0,8.5,0,0,12036.8
+tile_sorter-release-8231298,tile_sorter,RTL 93eba7e (flow as at commit 8231298; clean build folder),routed with 0 markers and the ECO stage (route -1.0 ps hold at FF; 5 delay cells and 2 slew repairs); top sign-off run 12: SIGNOFF OPEN on the die area goal alone,32.5,0.0,5.5,0,0,12198.3

@@ -19,16 +19,16 @@ tile_sorter,bench_appends_per_cycle,8
 tile_sorter,bench_cycles,14573
 tile_sorter,bench_full_screen_appends_per_cycle,3.721
 tile_sorter,bench_open_patches_appends_per_cycle,5.06
-tile_sorter,cell_area_um2,10791.5
-tile_sorter,core_area_um2,148283
-tile_sorter,die_area_um2,148625
-tile_sorter,excepted_endpoints,640
-tile_sorter,exceptions,14
-tile_sorter,hold_slack_ns,0.004696
+tile_sorter,cell_area_um2,12020.9
+tile_sorter,core_area_um2,143831
+tile_sorter,die_area_um2,144174
+tile_sorter,excepted_endpoints,658
+tile_sorter,exceptions,16
+tile_sorter,hold_slack_ns,0.00623
 tile_sorter,max_delays_ns,10.943
 tile_sorter,period_ns,0.943
-tile_sorter,power_mw,571.22
-tile_sorter,setup_slack_ns,0.013863
-tile_sorter,synth_cells,38182
-tile_sorter,timed_endpoints,69206
-tile_sorter,wire_length_um,1.34677e+06
+tile_sorter,power_mw,568.345
+tile_sorter,setup_slack_ns,0.026936
+tile_sorter,synth_cells,43532
+tile_sorter,timed_endpoints,81780
+tile_sorter,wire_length_um,1.31896e+06

@@ -453,3 +453,48 @@ ps at SS) and the AXI master's unit testbench pass; flat timing fails at FF
 by -0.2 ps of hold at one endpoint; the top's target check fails on
 utilisation (40.0% against 54%) alone. None of these was mended in this
 session; each is in ``signoff/pending``.
+
+Run 12: release 1.2, the START and reset repairs and the sign-off's extraction
+------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=12`` from a clean clone at commit 8231298 with an
+empty build folder, 05:47 to 08:16 (2 hours 29 minutes). The RTL has the third
+open-state register at each lane and the shorter core reset pipeline, the
+constraints the named false path from ``rst_n`` to the AXI valids, and the
+flow OpenROAD's extraction with the platform's via resistances at every
+routed stage. The feed points sit under bump rows 5 um south of the die's
+corner grid. The slice's layout is unchanged, and its views changed only
+with the extraction. The slice signed off again (SIGNOFF PASS, 28 checks,
+setup +46.1 ps SS, hold +7.2 ps FF, 69.0 mW). The top's ``final.def`` is
+byte-identical to the working checkout's build of the same commit.
+
+::
+
+  SIGNOFF OPEN tile_sorter (not signed off): 28 passed; open: goals; not
+  applicable: frozen, antenna, rebuilt, faults, record
+
+=============== ======== ==================================================
+check           verdict  figure
+=============== ======== ==================================================
+slack           pass     setup +26.9 ps SS, hold +6.2 ps FF (+34.5 SS)
+electrical      pass     no pin over 320 ps
+ir              pass     VDD 2.18% (u_slice4), VSS 2.30% (u_slice3)
+drc             pass     295 of 1,472 windows
+power           pass     568.3 mW at TT on the workload
+goals           open     die area 144,174 um2 against 135,955
+others          pass     LVS, equivalence, routing, crossings, sdc,
+                         exceptions, bench (128 s), coverage, mutants,
+                         gatesim, levels
+=============== ======== ==================================================
+
+Against run 11, hold at FF rose from +1.3 to +6.2 ps because the ECO stage
+now sees the sign-off's extraction: the routed top read -1.0 ps of hold at FF
+in the flow, and the ECO gave five endpoints a delay cell each (+5.5 ps in
+the flow). Its slew rounds mended the two pins over 320 ps that the flow's
+extraction now also sees (324.2 and 323.7 ps). The project's own checks on
+the exports: flat timing passes (setup +26.1 ps SS and +183.0 ps FF, hold
++23.3 ps SS and +6.3 ps FF), clock figures pass (tap skew 9.9 and 7.6 ps,
+domain skew 97.6 and 88.2 ps, insertion 543.2 and 370.7 ps, SS and FF), slice
+budgets pass at all eight placements, scan shift, the reset check and the AXI
+master's unit testbench pass, and the top's target check fails on utilisation
+(40.0% against 54%) alone. ``make signoff`` therefore exits with an error.
