@@ -277,5 +277,5 @@ utilisation            54% target missed at the top: 40.0% over a spine of 122 r
                        at 88 rows missed setup; the die area goal (135,955 um2) is missed at 144,174 um2
 bench run time         the twelve bench runs take 125 s in the release run's slice sign-off and 128 s in
                        its top sign-off, against an aim of 40 s
-CI time                28 min 30 s at the last landing check against an aim of 20 minutes
+CI time                about 37 minutes in a dry run at commit 044d284, against an aim of 20 minutes
 ====================== ===================================================================================

@@ -91,7 +91,7 @@ and the hand-off read-back of a build of the same layouts (byte-identical
 - Closed: the START and short-reset faults, each mended at its cause with a bench test seen to fail before the mend; the reset exceptions' reasons and scope; the flow's extraction, which now equals the sign-off's, so the ECO stage repairs hold that sign-off sees and the hand-off reads back within 0.8 ps in the functional mode; the top's IR drop on both rails; slew at every pin; flat timing at SS and FF. The slice signs off (SIGNOFF PASS, 28 checks). The top passes 28 checks, among them slack, electrical, IR, DRC, LVS, equivalence, crossings, the bench, coverage and mutants. Scan shift, the reset check, clock figures, slice budgets, SLVT share, hold buffers and channels pass. The spill chain, its assertions and the append model stand as in release 1.1.
 - Open, each with its figure in `signoff/pending`:
   - The top's 54% utilisation and its die area goal: three attempts at the 88-row outline of the chain's RTL missed setup at global route (best -211.5 ps, the crossbar's allocator loops), so the top is built at 122 rows, 144,174 um2 and 40.0% (top outline record). The locked goal is still release 1.0's 135,955 um2.
-  - Bench run time, 125 to 128 s against an aim of 40 s; CI time, 28 min 30 s at its last landing check against an aim of 20 (CI time record).
+  - Bench run time, 125 to 128 s against an aim of 40 s; CI time, about 37 minutes in a dry run of `.ci/run` at commit 044d284 (the bench step 2,193 s) and 28 min 30 s at the last landing check, against an aim of 20 (CI time record).
 - Known weaknesses: domain skew at SS is 97.6 ps against its limit of 100 ps. In shift mode the read-back differs from the sign-off (hold at FF +16.0 against +6.2 ps, setup at FF +4,726.1 against +4,683.7 ps), which has not been traced. The table of cuts does not size the spine (spine cuts record), and 122 rows are the only height tried that routes with setup met. The DRC deck reads 295 of the top's 1,472 windows. The bench does not build the window-96 configuration, so the START fault's test runs at window 32 alone. The bump rows' position under the GPU is an assumption of the integration notes (*Power*).
 
 ## RTL freeze
